@@ -1,0 +1,342 @@
+Memory-ordering unit specification
+==================================
+
+The memory-ordering unit (``mou``) sits between the two memory slots of a
+binary-translating VLIW core and its 32 KB L1 data array. It holds the alias
+registers that catch reordered accesses, a gated store buffer that keeps the
+stores of an uncommitted region, and the data array itself. Every cycle it takes
+a bundle of up to two accesses, at most one of them a store, and returns load
+data exactly five cycles after the address. Each of the chip's eight cores has
+one copy. Its neighbours are the issue unit (west), the tag block (west, one
+cycle behind the issue), the commit unit (east) and the L2 interface (north).
+
+The behaviour at the ports and registers is given in the interface document,
+and this specification refers to it rather than repeating it. This document
+describes how the block meets it: the pipeline, the units, the clocks and
+resets, the floorplan, the power grid and the timing budgets.
+
+Parameters
+----------
+
+================= ======= ==================================================
+Name              Value   Meaning
+================= ======= ==================================================
+ALIAS_ENTRIES     48      alias entries; 32 to 64, set from trial synthesis
+buffer entries    32      store-buffer entries, fixed
+banks x ways      4 x 4   data array macros, one ``fakeram_256x64`` each
+store-data copies 3       slot 0, slot 1 and drain, two ``fakeregfile_32x46`` each
+drain in flight   4       store-buffer entries between drain read and write
+urgency bound     16      cycles a drain, fill or eviction waits before it is urgent
+================= ======= ==================================================
+
+Pipeline
+--------
+
+t is the cycle in which the bundle is at the ports. Every stage boundary is a
+register.
+
+======= ==================================================================================
+Cycle   Work
+======= ==================================================================================
+t       Both addresses go from the ports to the alias compares (doubleword equal, masks
+        intersect) and to the 32 store-buffer compares (doubleword equal). The alias
+        window is decoded, hits are qualified by class and ORed in groups of eight
+        entries, and the partial ORs are registered. Store-buffer hits are registered
+        per entry. The store data is shifted to its byte lanes and registered with its
+        mask. A store takes the tail entry. Bank bits of the two loads are compared.
+t+1     ``tr_trap`` is driven from the registered partial ORs (two gate levels). The hit
+        way and hit are registered; a miss takes effect. Banks are arbitrated, and a
+        load launches the read of the four macros of its bank. The youngest older
+        matching store entry is selected and its row read from the slot's store-data
+        copy. A store reads the row of its own youngest older match from its slot's copy
+        (that slot has no load in the bundle).
+t+2     The way is selected from the four macro outputs and registered. A store merges
+        its bytes over the older row (masks ORed) and writes the row to all three copies
+        at its entry. A load captures the forwarded row, taking it from the write
+        register when the row was written in the cycle of its read.
+t+3     Forwarded bytes replace array bytes, then the result is aligned and extended.
+t+4     Spare stage. A load that lost its bank to the other slot reads in t+2 and skips it.
+t+5     ``ld_valid``, ``ld_miss`` and ``ld_data`` are driven from registers.
+======= ==================================================================================
+
+The forward and merge source is the youngest older entry with the same
+doubleword, whatever its mask. Because every store merges the row of its own
+youngest older match, that entry's row holds every buffered byte of the
+doubleword, and a load needs one read. The mask only selects bytes.
+
+Bundle state and cancellation
+-----------------------------
+
+A small control unit registers, for the bundle taken in t, whether it was taken,
+its slot kinds and banks, and whether it is live. In t+1 it computes:
+
+* ``miss_effective``: bundle t was taken and live, a valid slot had ``hw_hit``
+  low, and ``cm_rollback`` is low
+* ``commit_effective``: ``cm_commit`` high, ``cm_rollback`` low, no trap driven
+  in this cycle and no ``miss_effective``
+* ``clear``: ``commit_effective`` or ``cm_rollback``
+
+A bundle taken in t+1 is live unless ``miss_effective`` is high in t+1. The
+liveness and miss of every bundle travel down the load pipe with its loads to
+give ``ld_miss`` in t+5.
+
+``cm_commit``, ``cm_rollback`` and the hit inputs arrive 650 ps into the cycle,
+which leaves about 490 ps. They are used only as late selects into flip-flops:
+entry flags, pointers, alias valid bits and the registered hit masks.
+
+Alias registers
+---------------
+
+Each entry holds the doubleword (37 bits), byte mask, set-by-store bit and valid
+bit. The 46 data bits of an entry share a clock gate whose enable is the decoded
+set request of either slot. The valid bits are plain flip-flops.
+
+For each slot and entry, cycle t forms: entry valid, not cleared or invalidated
+since, in the slot's window, doubleword equal and masks intersecting, and not
+being written by the other slot in this bundle. The three class terms of each
+entry are ORed over groups of eight entries and registered, with the cross-slot
+term (the other slot's set, in the window, overlapping) as one more input. In
+t+1 the group ORs of each slot, masked by bundle liveness and ``TRAP_ENABLE``,
+give ``tr_trap``. Partial ORs keep the t+1 path to two gate levels and the wire,
+which leaves room for the first change order.
+
+Entries set by a bundle that is then cancelled are remembered for one cycle, kept
+out of compares in the following cycle and cleared then. A clear in cycle c
+clears every valid bit except those set in c, and the registered hits of the
+bundle taken in c are forced to zero. The per-class hit counts of each cycle go
+to the counters.
+
+Store buffer
+------------
+
+Thirty-two entries in flip-flops, each with valid, committed, doubleword, byte
+mask, way and a way-known bit. Head, tail and drain pointers are 5-bit counters
+with a 6-bit occupancy. A store taken in t is written at the tail at the end of
+t. Its way is filled in from ``hw_way`` at the end of t+1.
+
+The entries form a ring from head (oldest) to tail. In t each slot's doubleword
+is compared with every entry, and the valid hits are registered. In t+1 the hits
+are masked with the entries dropped in t, and the youngest hit before the tail is
+picked with a priority search over the ring. That entry number addresses the
+slot's store-data copy.
+
+Drops. A rollback sets the tail to the oldest gated entry and clears the valid
+bits of every gated entry. A ``miss_effective`` moves the tail back over the
+store of bundle t and does not write the store of t+1. A store taken in the cycle
+of a rollback is written at the new tail. The store-data write of a dropped
+store is cancelled.
+
+Commit marks every valid entry committed. The drain takes committed entries in
+order from the drain pointer, and an entry is freed, and the head advances, when
+its write to the array is done. Entries stay valid, and keep forwarding, until
+then.
+
+Blocking checks. Every cycle the index and way of the waiting fill beat and of
+the open eviction request are compared with every valid entry (an entry without
+its way matches every way of its index) and with the store of the bundle whose
+hit way arrives in this cycle. A match holds the request; a match with a gated
+entry, or 32 gated entries, raises ``tr_conflict`` in the next cycle, when
+``CONFLICT_ENABLE`` is set. The buffer is full for issue when its occupancy after
+this cycle leaves no entry for the next bundle's store, and ``is_stall`` is then
+raised for the next cycle.
+
+Store data
+----------
+
+Each copy is a pair of ``fakeregfile_32x46`` macros at 32 rows: the low one holds
+data bits 45:0, the high one data bits 63:46 and the eight forward-mask bits.
+All three copies are written together by the store that leaves t+2, so a
+row is written once per store. Slot copies are read in t+1 by their slot; the
+drain copy is read by the drain. A one-entry write register keeps the last row
+written, with its entry number, so that a read in the same cycle as the write
+sees the new row one cycle later.
+
+Data array and bank arbitration
+-------------------------------
+
+Bank b holds the doublewords with ``addr[4:3] = b``, four macros, one per way, at
+row ``{index, addr[5]}``. Each bank serves one operation a cycle, in this order:
+
+1. a load delayed by one cycle (the second load of a same-bank pair)
+2. the loads of the bundle taken in the previous cycle
+3. urgent requesters (drain write, drain read, fill, eviction, in that order)
+4. the drain write, the drain read, the fill beat, the eviction read, in that
+   order, on banks still free
+
+A load reads all four ways. A drain read or write uses one macro, a fill beat
+writes one way of two banks, and an eviction beat reads one way of two banks. A
+requester that has waited 16 cycles, or the drain when the buffer is full, is
+urgent: ``is_stall`` is raised in the next cycle and stays high while any
+requester is urgent, so that no bundle claims banks and the urgent one is served
+by the second cycle. A load already taken is never displaced.
+
+Drain
+-----
+
+The drain keeps up to four committed entries in flight, in buffer order. For
+each it reads the row of the drain copy, then reads the entry's doubleword from
+its way when the bank is free, merges the forward-masked bytes of the row over
+it, and writes it back in a later free cycle of that bank. Writes leave in
+buffer order, so two entries in flight on one doubleword stay correct: the
+younger row already holds the older one's bytes. The drain may read one entry and
+write another in the same cycle. The cycle model (see Performance) sets the
+depth of four.
+
+Load pipe
+---------
+
+In t+2 the way is selected from the four macro outputs with the registered hit
+way, and the forwarded row is captured. In t+3 each byte whose forward-mask bit
+is set takes the forwarded byte, then the doubleword is shifted down by
+``addr[2:0]`` and extended to 64 bits. t+4 holds it, and t+5 drives the ports.
+A delayed load enters t+2 one cycle late and skips the spare stage.
+
+L2 interface
+------------
+
+A fill beat is held in one register until its two banks are free and no store
+blocks it, and is then written. ``fl_ready`` is high while that register is
+empty or being written. An eviction request is held in its own register while a
+store blocks it, then its beats are read two banks at a time, in order, into an
+output register that holds each beat until ``ev_ready``. ``ev_req_ready`` is high
+while no request is open.
+
+APB and crossings
+-----------------
+
+The APB side (``pclk``) holds ID, MODE and STATUS and the transfer state. MODE
+reaches the core by a toggle handshake: the APB side holds MODE steady, flips a
+request bit, and the core side, seeing the synchronized request change, loads
+its copy and returns the toggle as acknowledge. A MODE write ends when the
+acknowledge returns. Counter reads use a second toggle pair: the core side
+copies the three counters into a snapshot register on the request and returns
+the acknowledge, and the APB side reads the snapshot, which is steady by then.
+
+Each side receives the other's reset state through a synchronizer. When the
+core reset ends, or the APB reset ends, the APB side sends MODE again, so the
+copies agree whatever the toggle parity was. While the core is in reset, the
+APB side ends counter reads at once with ``pslverr``, and ends a waiting one the
+same way. The core side does not load MODE while its own reset is asserted, and
+tracks the request toggle then so that no stale request remains.
+
+The synchronizers (``mou_sync``) and reset synchronizers (``mou_reset_sync``)
+are two flip-flops each. Every crossing is one of: a toggle bit into a
+synchronizer, or data (MODE, snapshot) that is steady while the synchronized
+toggle that qualifies it changes.
+
+Clocks and resets
+-----------------
+
+============ ========= ============================== ===================================
+Clock        Period    Domain                          Notes
+============ ========= ============================== ===================================
+clk          1.176 ns  everything but the APB side     root at the south edge
+pclk         10 ns     APB registers and transfer      asynchronous to clk
+both, shift  10 ns     scan shift                      ``scan_en`` high
+============ ========= ============================== ===================================
+
+Each reset is asynchronous at the port and synchronized in its own domain by
+``mou_reset_sync``. All other flip-flops have a synchronous reset, because the
+kit's scan flip-flops have no asynchronous one. The minimum lengths are given in
+the interface document: 48 ``clk`` cycles cover the synchronizer and the
+longest pipeline and drain state; four ``pclk`` cycles let the other domain's
+synchronizer see the reset. The data array and store-data macros are not reset,
+since a reset makes every row unreachable: the buffer is empty and the tag block
+starts empty.
+
+``is_stall`` comes from a flip-flop that the synchronized core reset sets and
+that stays set for two cycles after it, so that no bundle is taken before every
+unit has left reset.
+
+Scan
+----
+
+Every flip-flop but the first stage of each reset synchronizer is a scan
+flip-flop. Eight chains: seven in the ``clk`` domain and one in the ``pclk``
+domain, balanced in length within each domain and stitched by placement. In
+``scan_mode`` the reset synchronizers are bypassed, and every clock gate takes
+``scan_en`` on its test enable. The scan ports are present in the RTL, with
+``scan_out`` tied low until the flow stitches the chains.
+
+Floorplan
+---------
+
+The die is a rectangle twice as wide as tall, sized for 45% utilization of the
+synthesized netlist. The first estimate was 284 um by 142 um.
+
+* West band, about 80 um: alias registers and store-buffer compares, beside the
+  issue and hit-way pins.
+* Data array, east of it: four bank columns. In each column two macros face each
+  other across a vertical pin channel (the left one mirrored), in a north row and
+  a south row.
+* Central horizontal channel between the macro rows: bank datapath, way select,
+  merge, alignment and the six store-data macros, beside the store-buffer logic.
+* East band: APB, counters, crossings, commit capture and trap drivers.
+* Pins: issue and hit way west; load and store data south; fill and eviction
+  north over the channels and the west band; commit, trap, APB and scan east.
+
+Macro pins sit on the left edge in M4, so each pin channel must leave room for
+hold buffers (about five an input) and the macro outputs. Channel mouths get
+soft placement blockages.
+
+Power grid
+----------
+
+M1 and M2 rails, an M5 and M6 mesh over cells and macros (the macro supply pins
+are M4 strips), M7 straps and block supply pins on M8. The static IR drop limit is
+2% per rail (14 mV at 0.7 V), with 2.5 mW on every 256x64 macro and 0.4 mW on
+every 32x46. The macro array draws about twice the die average, so its straps
+and feed points are sized for that. The analysis feeds the pins at points, as
+the core grid will.
+
+Timing budgets
+--------------
+
+At SS, 0.63 V, 100 C, with 5% OCV and 35 ps setup uncertainty:
+
+====================================== ==========================================
+Path                                   Budget
+====================================== ==========================================
+issue port to hit flip-flops           1176 - 530 - 35 = 611 ps, less setup
+hit flip-flops to ``tr_trap``          1176 - 650 - 35 = 491 ps
+``cm_`` and ``hw_`` to flags           491 ps, less setup
+arbitration to macro inputs            about 650 to 750 ps with hold buffers
+macro read to way-select register      240 ps derated access, then about 860 ps
+fill and eviction ports                1176 - 410 - 35 = 731 ps
+``is_stall``                           output budget 650 ps, driven from a flip-flop
+APB ports                              4 ns against ``pclk``
+====================================== ==========================================
+
+The budgets not given by the requirements are the specification's: ``is_stall``
+gets 650 ps because the issue unit holds the bundle in the same cycle, the APB
+ports 4 ns because the peripheral bridge registers both ways, and the scan and
+shift-mode ports those of the constraints file for that mode.
+
+Performance
+-----------
+
+The sustained workload is the bank-spread stream: every bundle holds two
+accesses on different banks, every second bundle one store, a commit every 16
+bundles, all hits. It must show at least 1.8 accesses per cycle. A cycle model
+of the arbitration and drain rules above, run before the drain RTL, gives the
+figures in the bank model document; a drain with one entry in flight does not
+reach the target, which is why four are kept in flight.
+
+Verification
+------------
+
+The testbench is self-checking against a reference model written from the
+interface document, at most twelve runs and under 40 s together. An assertion
+holds every load to t+5 on every run. The run ``+test=workload`` prints
+``FIGURE accesses_per_cycle``; a second run offers a store in every bundle and
+prints its own figure.
+
+Change orders
+-------------
+
+Change order A removes the load-load class from the trap OR, an input removed
+rather than a gate level added; the class is still counted. Change order B adds
+``DRAIN_THRESHOLD`` (5 bits, reset 24) to the APB map; the drain goes ahead of
+loads while the occupancy is above it. The base compares the occupancy with a
+constant at that place, and the new flip-flops load through the existing MODE
+handshake.
