@@ -155,20 +155,25 @@ Data array and bank arbitration
 -------------------------------
 
 Bank b holds the doublewords with ``addr[4:3] = b``, four macros, one per way, at
-row ``{index, addr[5]}``. Each bank serves one operation a cycle, in this order:
+row ``{index, addr[5]}``. A load claims all four macros of its bank. A drain
+read or write claims one macro (its entry's bank and way), a fill beat one way of
+two banks, and an eviction beat one way of two banks. Each macro serves one
+operation a cycle, in this order:
 
 1. a load delayed by one cycle (the second load of a same-bank pair)
 2. the loads of the bundle taken in the previous cycle
 3. urgent requesters (drain write, drain read, fill, eviction, in that order)
 4. the drain write, the drain read, the fill beat, the eviction read, in that
-   order, on banks still free
+   order, on macros still free
 
-A load reads all four ways. A drain read or write uses one macro, a fill beat
-writes one way of two banks, and an eviction beat reads one way of two banks. A
-requester that has waited 16 cycles, or the drain when the buffer is full, is
-urgent: ``is_stall`` is raised in the next cycle and stays high while any
-requester is urgent, so that no bundle claims banks and the urgent one is served
-by the second cycle. A load already taken is never displaced.
+So two drain operations, or a drain and a fill, can use different ways of one
+bank in the same cycle. A requester that has waited 16 cycles, or the drain
+when the buffer is full, is urgent: ``is_stall`` is raised in the next cycle and
+stays high while any requester is urgent, so that no bundle claims banks and the
+urgent one is served by the second cycle. A load already taken is never
+displaced. The cycle model showed that claiming whole banks for the drain costs
+about 0.1 accesses per cycle on the workload, which is why macros are claimed
+one by one.
 
 Drain
 -----

@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who reported only faults they could show with a
+failing case. A second reading of the plan added four cases (S1 to S4). Every
+row below was fixed in the plan or in the interface document, and names the test
+or run that covers it. Run names are those of the test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Stores to bytes 0-3, then 4-7, then 0-1 of one doubleword, then a
+       doubleword load. Choosing the forward source by intersecting masks left
+       bytes 4-7 out of the third store's row.
+     - The merge and forward source is the youngest older entry with the same
+       doubleword, whatever its mask.
+     - run ``test=forward``; pipeline model
+   * - R2
+     - high
+     - A miss in t is seen in t+1, after t+1 was taken. Stores of t and t+1 stay
+       buffered, the core re-issues them, and stores are buffered twice.
+     - A miss is a replay point: stores of t and t+1 are dropped in t+1 and the
+       core offers t again.
+     - run ``test=miss``; message model
+   * - R3
+     - high
+     - A store's way arrives in t+1; an eviction request in t+1 compares a
+       stale way and the store later drains into another line. A fill into a
+       clean victim way holding a buffered store was not held.
+     - Fills and evictions wait on buffered stores to their index and way; an
+       entry without its way matches every way; the incoming hit way is
+       compared too.
+     - run ``test=fill_evict``; message model
+   * - R4
+     - high
+     - Gated stores to all four ways of an index and a load miss in that index
+       in the same region deadlock; a region of 33 stores hangs with
+       ``is_stall`` high.
+     - ``tr_conflict`` asks for a rollback; a region holds at most 32 stores.
+     - run ``test=fill_evict``; message model (deadlock)
+   * - R5
+     - high
+     - A bundle taken in a rollback cycle compares against entries that the
+       rollback drops, forwards rolled-back data and merges it into memory.
+     - Registered hits are masked with the entries dropped or cleared in the
+       issue cycle; a store taken then goes to the new tail.
+     - run ``test=commit_edge``
+   * - R6
+     - high
+     - With the buffer full, an urgent drain takes a load's bank twice and the
+       load leaves in t+6.
+     - A delayed load outranks every requester; urgent requesters take banks
+       by raising ``is_stall`` ahead.
+     - t+5 assertion on every run
+   * - R7
+     - high
+     - A drain with one entry in flight models at 1.70 to 1.82 accesses per
+       cycle on the workload stream.
+     - Four entries in flight; the cycle model must show at least 1.9.
+     - bank cycle model; run ``test=workload`` and its goal
+   * - R8
+     - high
+     - ``is_stall`` fell with ``rst_n`` before the logic left reset; an APB read
+       during core reset hung; after an even number of MODE writes a core reset
+       left the two copies apart.
+     - ``is_stall`` from a flip-flop set by the synchronized reset; each domain
+       sees the other's reset; core-side reads end with ``pslverr``; MODE is
+       sent again after either reset.
+     - runs ``test=reset_core`` and ``test=reset_apb``
+   * - R9
+     - medium
+     - A flat 48-input OR from the hit flip-flops to ``tr_trap`` uses about
+       435 of 491 ps and leaves the first change order no room.
+     - Class-qualified partial ORs are registered in t.
+     - placed timing report of the trap path (trial netlist run record)
+   * - R10
+     - low
+     - The macro read budget used the typical access time and had no input
+       side.
+     - Budget corrected to 240 ps derated, input side added.
+     - placed timing report of the macro paths (trial netlist run record)
+   * - S1
+     - high
+     - A late miss of bundle c-1 arriving with a rollback in c dropped the store
+       of the first bundle after the rollback; the late miss of a cancelled
+       bundle dropped the re-issued store.
+     - A miss takes effect only for a live bundle and without a rollback in the
+       same cycle.
+     - run ``test=miss``
+   * - S2
+     - high
+     - A commit in c covered a bundle whose trap or miss appeared only in c, so
+       a trapping store was committed, or a replayed store fell into the next
+       region and was lost on its rollback.
+     - A trap or an effective miss in c cancels the commit of c, alias clear
+       included.
+     - run ``test=commit_edge``
+   * - S3
+     - high
+     - A store that hit the victim line after its eviction was accepted was
+       buffered, drained into the evicted copy and overwritten by the fill.
+     - The tag block reports a miss on the victim line from the eviction
+       request until the fill ends (integration rule in the interface
+       document).
+     - run ``test=fill_evict`` (the bench's tag model keeps the rule)
+   * - S4
+     - medium
+     - After a miss of t, the re-issued t trapped on an entry set by the
+       cancelled t+1, which reused a number that t's window still covered.
+     - Alias entries set by a cancelled bundle are invalidated.
+     - run ``test=miss``
