@@ -103,7 +103,8 @@ which leaves room for the first change order.
 Entries set by a bundle that is then cancelled are remembered for one cycle, kept
 out of compares in the following cycle and cleared then. A clear in cycle c
 clears every valid bit except those set in c, and the registered hits of the
-bundle taken in c are forced to zero. The per-class hit counts of each cycle go
+bundle taken in c against stored entries are forced to zero. Its cross-slot
+term stands, because the other slot's set in c survives the clear. The per-class hit counts of each cycle go
 to the counters.
 
 Store buffer
