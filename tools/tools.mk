@@ -1,0 +1,11 @@
+# mou tools
+
+# Thread count of every run, pinned
+TOOL_THREADS := 8
+
+# Synthesis: gatesyn with the project's script, arguments OUT_DIR FILE_LIST SDC THREADS
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Place and route: laypnr, which takes OpenROAD's commands and scripts
+PNR := laypnr -threads $(TOOL_THREADS) -no_init -no_splash -exit
