@@ -1,0 +1,249 @@
+# Floorplan and scan check
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+read_db $::env(CHECK_DB)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set misses {}
+proc miss {text} { lappend ::misses $text; puts "check: MISS $text" }
+proc um {value} { expr {$value / double($::dbu)} }
+
+# Utilization of the synthesized netlist at the start
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set netlist_area 0.0
+set channel [open $::env(NETLIST)]
+while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*([A-Za-z]\w*)\s+\S+\s*\($} $line -> cell]} continue
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} continue
+    set netlist_area [expr {$netlist_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+close $channel
+set utilization [expr {$netlist_area / $core_area}]
+puts [format "check: start utilization %.2f%%, core %.2f x %.2f um" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
+if {abs($utilization - $target_utilization) > 0.005} {
+    miss [format "start utilization %.2f%% against %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {abs($aspect - $aspect_ratio) > 0.02} { miss [format "core is %.3f times as wide as tall" $aspect] }
+
+# Macros: bank columns of facing pairs, store data in the central channel
+set rams {}
+set regfiles {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq "fakeram_256x64" && [regexp {g_bank\\?\[(\d+)\\?\].*g_way\\?\[(\d+)\\?\]} $name -> bank way]} {
+        dict set rams $bank $way $inst
+    } elseif {$master eq "fakeregfile_32x46" && [regexp {g_copy\\?\[(\d+)\\?\].*u_(low|high)} $name -> copy half]} {
+        dict set regfiles $copy $half $inst
+    }
+}
+if {[llength [concat {*}[dict values $rams]]] != 32 || [llength [concat {*}[dict values $regfiles]]] != 12} {
+    miss "expected 16 data and 6 store-data macros"
+}
+set previous_x -1
+dict for {bank ways} [lsort -stride 2 -integer -index 0 $rams] {
+    set boxes {}
+    foreach way {0 1 2 3} {
+        set inst [dict get $ways $way]
+        set orient [$inst getOrient]
+        set wanted [expr {$way % 2 ? "R0" : "MY"}]
+        if {$orient ne $wanted} { miss "bank $bank way $way is $orient, not $wanted" }
+        dict set boxes $way [$inst getBBox]
+    }
+    foreach {left right} {0 1 2 3} {
+        set gap [um [expr {[[dict get $boxes $right] xMin] - [[dict get $boxes $left] xMax]}]]
+        if {abs($gap - $pin_channel) > 0.1} { miss [format "bank %d ways %d and %d face across %.2f um" $bank $left $right $gap] }
+        if {[[dict get $boxes $left] yMin] != [[dict get $boxes $right] yMin]} { miss "bank $bank ways $left and $right are not level" }
+    }
+    if {[[dict get $boxes 0] yMin] <= [[dict get $boxes 2] yMax]} { miss "bank $bank ways 0 and 1 are not north of ways 2 and 3" }
+    if {[[dict get $boxes 0] xMin] <= $previous_x} { miss "bank $bank is not east of bank [expr {$bank - 1}]" }
+    set previous_x [[dict get $boxes 0] xMin]
+    set north_bottom [[dict get $boxes 0] yMin]
+    set south_top [[dict get $boxes 2] yMax]
+}
+dict for {copy halves} $regfiles {
+    dict for {half inst} $halves {
+        set box [$inst getBBox]
+        if {[$inst getOrient] ne "R0"} { miss "store data $copy $half is [$inst getOrient]" }
+        if {[$box yMin] < $south_top || [$box yMax] > $north_bottom} { miss "store data $copy $half is outside the central channel" }
+    }
+}
+
+# Halos: no cell and no row inside a macro's margin
+set halo [expr {round($macro_halo * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] } }
+proc inside_halo {box} {
+    foreach macro $::macros {
+        if {[$box xMin] < [$macro xMax] + $::halo && [$macro xMin] - $::halo < [$box xMax] &&
+            [$box yMin] < [$macro yMax] + $::halo && [$macro yMin] - $::halo < [$box yMax]} { return 1 }
+    }
+    return 0
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[inside_halo [$inst getBBox]]} { incr intruders }
+}
+if {$intruders} { miss "$intruders cells inside macro halos" }
+set cut_rows 0
+foreach row [$block getRows] { if {[inside_halo [$row getBBox]]} { incr cut_rows } }
+if {$cut_rows} { miss "$cut_rows rows inside macro halos" }
+
+# Soft blockages at the channel mouths
+set mouths 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { incr mouths }
+}
+if {$mouths != 16} { miss "$mouths soft blockages, expected 4 at each of the 4 columns" }
+
+# Pins by edge; clk in the channel nearest the die centre
+set die [$block getDieArea]
+set edges {
+    left   {is0_* is1_* hw0_* hw1_* is_stall}
+    bottom {ld0_* ld1_* sd_* clk}
+    top    {fl_* ev_*}
+    right  {cm_* tr_* pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_* rst_n}
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set wanted ""
+    dict for {edge patterns} $edges {
+        foreach pattern $patterns { if {[string match $pattern $name]} { set wanted $edge } }
+    }
+    set pin [lindex [$bterm getBPins] 0]
+    if {$pin eq ""} { miss "$name has no pin"; continue }
+    set box [$pin getBBox]
+    set found ""
+    if {[$box xMin] <= [$die xMin]} { set found left }
+    if {[$box xMax] >= [$die xMax]} { set found right }
+    if {[$box yMin] <= [$die yMin]} { set found bottom }
+    if {[$box yMax] >= [$die yMax]} { set found top }
+    if {$found ne $wanted} { miss "$name is on the $found edge, not the $wanted" }
+    foreach shape [$pin getBoxes] {
+        if {[[$shape getTechLayer] getRoutingLevel] > [[[$db getTech] findLayer $top_signal_layer] getRoutingLevel]} {
+            miss "$name has a pin above $top_signal_layer"
+        }
+    }
+}
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clk_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set nearest ""
+dict for {bank ways} $rams {
+    set channel_x [expr {([[[dict get $ways 0] getBBox] xMax] + [[[dict get $ways 1] getBBox] xMin]) / 2}]
+    if {$nearest eq "" || abs($channel_x - $centre) < abs($nearest - $centre)} { set nearest $channel_x }
+}
+if {abs($clk_x - $nearest) > $pin_channel * $dbu / 2} { miss [format "clk at %.2f um is not in the channel at %.2f um" [um $clk_x] [um $nearest]] }
+
+# Supply pins on M8, signal routing up to M7
+foreach net {VDD VSS} {
+    set layers {}
+    foreach bterm [[$block findNet $net] getBTerms] {
+        foreach pin [$bterm getBPins] { foreach shape [$pin getBoxes] { lappend layers [[$shape getTechLayer] getName] } }
+    }
+    if {[lsort -unique $layers] ne "M8"} { miss "$net pins are on {[lsort -unique $layers]}, not M8" }
+}
+lassign [split $signal_layers -] low high
+if {$high ne $top_signal_layer || [[[$db getTech] findLayer $low] getRoutingLevel] < 1} { miss "signal layers $signal_layers" }
+
+# Scan chains: trace each from its scan_in through buffers and inverters to its scan_out
+proc follow {net} {
+    # Returns {kind object}: the scan flop or scan output that the net reaches through buffers and inverters
+    set found {}
+    set nets [list $net]
+    for {set hops 0} {$hops < 32 && [llength $nets]} {incr hops} {
+        set next {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { lappend found [list flop $inst] }
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    foreach out [$inst getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] } }
+                }
+            }
+        }
+        set nets $next
+    }
+    if {[llength $found] != 1} { return [list fault "[$net getName] reaches {$found}"] }
+    return [lindex $found 0]
+}
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set hops 0} {$hops < 64} {incr hops} {
+        set net [$iterm getNet]
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { set iterm [$driver findITerm CLK]; continue }
+        set iterm ""
+        foreach input [$driver getITerms] { if {[$input isInputSignal]} { set iterm $input } }
+        if {$iterm eq "" || ![regexp {^(BUF|INV|HB|CKINV)} $master]} { return "" }
+    }
+    return ""
+}
+set on_chain {}
+set lengths {}
+dict for {domain ports} $scan_port_of_chain {
+    foreach port $ports {
+        set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+        set flops {}
+        while {1} {
+            lassign [follow $net] kind object
+            if {$kind ne "flop"} break
+            lappend flops $object
+            set net [[$object findITerm QN] getNet]
+            if {$net eq "NULL"} { set kind fault; set object "open QN of [$object getName]"; break }
+        }
+        if {$kind ne "port" || $object ne "scan_out\[$port\]"} { miss "chain $port ends at $kind $object" }
+        set previous ""
+        foreach flop $flops {
+            set name [$flop getName]
+            if {[dict exists $on_chain $name]} { miss "$name is on two chains" }
+            dict set on_chain $name $port
+            if {[clock_port $flop] ne $domain} { miss "$name on chain $port is not clocked from $domain" }
+            if {$previous ne "" && [string match *stage1_q* $previous] && $name ne [string map {stage1_q stage2_q} $previous]} {
+                miss "$previous is followed by $name, not by its second stage"
+            }
+            set previous $name
+        }
+        if {[string match *stage1_q* $previous]} { miss "chain $port ends on the first stage $previous" }
+        dict lappend lengths $domain [llength $flops]
+        puts "check: chain $port ($domain) [llength $flops] flops"
+    }
+}
+dict for {domain counts} $lengths {
+    set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+    if {$spread > 2} { miss "$domain chains differ by $spread flops" }
+}
+set plain {}
+set off_chain {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && ![dict exists $on_chain [$inst getName]]} { lappend off_chain [$inst getName] }
+    if {[string match DFF* $master]} { lappend plain [$inst getName] }
+}
+if {[llength $off_chain]} { miss "[llength $off_chain] scan flops on no chain, such as [lrange $off_chain 0 4]" }
+if {[llength $plain] != 2 || [llength [lsearch -all -glob $plain *stage1_q*]] != 2} {
+    miss "plain flops {$plain}, expected the first stages of the two reset synchronizers"
+}
+
+if {[llength $misses]} {
+    puts "check: [llength $misses] misses"
+    exit 1
+}
+puts "check: floorplan and scan as planned"

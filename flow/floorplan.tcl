@@ -1,0 +1,225 @@
+# mou floorplan
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set results $::env(RESULTS_DIR)
+
+# Read the netlist
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_32x46.lef
+source $flow_dir/libraries.tcl
+read_verilog $::env(NETLIST)
+link_design mou
+read_sdc $::env(SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [$db getLibs] {
+    set found [$lib findSite $site]
+    if {$found ne "NULL"} { set site_master $found; break }
+}
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
+
+# Size the core from the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_height [expr {sqrt(($cell_area + $macro_area) / $target_utilization / $aspect_ratio)}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set sites [expr {int(ceil($core_height * $aspect_ratio / $site_width))}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
+set margin_y [expr {$core_margin_rows * $row_height}]
+set margin_x [expr {round($margin_y / $site_width) * $site_width}]
+set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set die [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+initialize_floorplan -site $site -die_area $die -core_area $core
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Find the macros by master and parse their places in the array
+set rams {}
+set regfiles {}
+set ram_count 0
+set regfile_count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq "fakeram_256x64"} {
+        if {![regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank] || ![regexp {g_way\\?\[(\d+)\\?\]} $name -> way]} {
+            error "floorplan: no bank and way in $name"
+        }
+        dict set rams $bank $way $inst
+        incr ram_count
+    } elseif {$master eq "fakeregfile_32x46"} {
+        if {![regexp {g_copy\\?\[(\d+)\\?\]} $name -> copy] || ![regexp {u_(low|high)} $name -> half]} {
+            error "floorplan: no copy and half in $name"
+        }
+        dict set regfiles $copy $half $inst
+        incr regfile_count
+    }
+}
+if {$ram_count != 16 || $regfile_count != 6} {
+    error "floorplan: found $ram_count data macros and $regfile_count store-data macros, expected 16 and 6"
+}
+
+# Macro sizes and the array's extent
+set ram_master [$db findMaster fakeram_256x64]
+set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
+set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
+set regfile_master [$db findMaster fakeregfile_32x46]
+set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
+set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
+lassign $core core_llx core_lly core_urx core_ury
+set column_pitch [expr {2 * $ram_width + $pin_channel + 2 * $macro_halo}]
+set array_width [expr {4 * $column_pitch - 2 * $macro_halo}]
+set beside [expr {$core_width - $array_width}]
+if {$beside < 0} {
+    error [format "floorplan: the array needs %.2f um, the core is %.2f um wide" $array_width $core_width]
+}
+set array_x0 [expr {$core_llx + round($west_band_share * $beside / $site_width) * $site_width}]
+set array_x1 [expr {$array_x0 + $array_width}]
+puts [format "floorplan: west band %.2f um, array %.2f to %.2f um, east band %.2f um" \
+    [expr {$array_x0 - $core_llx}] $array_x0 $array_x1 [expr {$core_urx - $array_x1}]]
+
+# Snap macro rows to the M4 pitch so that the left-edge pins sit on tracks
+set m4_pitch [expr {[[[$db getTech] findLayer M4] getPitch] / double($dbu)}]
+set south_y [expr {ceil($core_lly / $m4_pitch) * $m4_pitch}]
+set north_y [expr {floor(($core_ury - $ram_height) / $m4_pitch) * $m4_pitch}]
+set channel_lly [expr {$south_y + $ram_height}]
+set channel_ury $north_y
+set needed [expr {2 * $regfile_height + 4 * $macro_halo}]
+if {$channel_ury - $channel_lly < $needed} {
+    error [format "floorplan: the central channel is %.2f um high, the store data needs %.2f um" \
+        [expr {$channel_ury - $channel_lly}] $needed]
+}
+
+# Bank columns: the left macro is mirrored so that both pin edges face the vertical channel
+set channel_centres {}
+dict for {bank ways} $rams {
+    set left_x [expr {$array_x0 + $bank * $column_pitch}]
+    set right_x [expr {$left_x + $ram_width + $pin_channel}]
+    lappend channel_centres [expr {$left_x + $ram_width + $pin_channel / 2}]
+    foreach {way x y orient} [list 0 $left_x $north_y MY 1 $right_x $north_y R0 \
+                                   2 $left_x $south_y MY 3 $right_x $south_y R0] {
+        set inst [dict get $ways $way]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Store data in the central channel, pins facing the store buffer in the west band
+set channel_mid [expr {($channel_lly + $channel_ury) / 2}]
+dict for {copy halves} $regfiles {
+    set x [expr {$array_x0 + $pin_channel + $copy * ($regfile_width + $pin_channel)}]
+    set low_y [expr {floor(($channel_mid - $macro_halo - $regfile_height) / $m4_pitch) * $m4_pitch}]
+    set high_y [expr {ceil(($channel_mid + $macro_halo) / $m4_pitch) * $m4_pitch}]
+    foreach {half y} [list low $low_y high $high_y] {
+        set inst [dict get $halves $half]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+        $inst setPlacementStatus FIRM
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    puts [format "floorplan: %-48s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Taps, with rows cut around the macros
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Soft blockages at both mouths of every pin channel
+foreach centre $channel_centres {
+    set x0 [expr {$centre - $pin_channel / 2}]
+    set x1 [expr {$centre + $pin_channel / 2}]
+    foreach {y0 y1} [list $south_y [expr {$south_y + $mouth_depth}] \
+                          [expr {$channel_lly - $mouth_depth}] $channel_lly \
+                          $north_y [expr {$north_y + $mouth_depth}] \
+                          [expr {$north_y + $ram_height - $mouth_depth}] [expr {$north_y + $ram_height}]] {
+        create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+    }
+}
+
+# Pins by edge
+set edges {
+    left   {is0_* is1_* hw0_* hw1_* is_stall}
+    bottom {ld0_* ld1_* sd_*}
+    top    {fl_* ev_*}
+    right  {cm_* tr_* pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_* rst_n}
+}
+set side_of {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} continue
+    set sides {}
+    dict for {edge patterns} $edges {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { lappend sides $edge; break }
+        }
+    }
+    if {[llength $sides] != 1} { error "floorplan: port $name matches edges {$sides}" }
+    dict lappend side_of [lindex $sides 0] $name
+}
+set_io_pin_constraint -pin_names [dict get $side_of left] -region left:*
+set_io_pin_constraint -pin_names [dict get $side_of right] -region right:*
+set_io_pin_constraint -pin_names [dict get $side_of top] -region [format "top:%.3f-%.3f" $core_llx $array_x1]
+set_io_pin_constraint -pin_names [dict get $side_of bottom] -region [format "bottom:%.3f-%.3f" $array_x0 $array_x1]
+
+# clk enters through the pin channel nearest the die centre
+set die_mid [expr {[lindex $die 2] / 2.0}]
+set clk_x [lindex $channel_centres 0]
+foreach centre $channel_centres {
+    if {abs($centre - $die_mid) < abs($clk_x - $die_mid)} { set clk_x $centre }
+}
+place_pin -pin_name clk -layer M5 -location [list $clk_x 0] -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $pin_corner_avoidance
+
+# Power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M8
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $mesh_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] \
+    -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$pin_strap_pitch / 2 - 1.6}] \
+    -pitch $pin_strap_pitch -offset [expr {$pin_strap_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Space the upper vias to the deck's 45 nm, wider than the vias that pdngen picks.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} -halo $macro_halo
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen
+
+# Scan flops in place of the plain ones
+source $flow_dir/scan_swap.tcl
+global_connect
+
+write_db $results/floorplan.odb
+write_def $results/floorplan.def
+puts "floorplan: written $results/floorplan.odb"

@@ -1,0 +1,17 @@
+# mou layout picture
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_32x46.lef
+read_def $::env(IMAGE_DEF)
+
+# Draw cells, macros and pins without the supply grid, and make sure that the picture came out
+set png [file normalize $::env(IMAGE_PNG)]
+file delete -force $png
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $png
+if {![file exists $png] || [file size $png] == 0} { error "image: $png was not written" }
+puts "image: written $png"
