@@ -251,7 +251,8 @@ An eviction request for line ``(ev_req_index, ev_req_way)`` is taken when
 buffered store targets its line, then reads the line and offers its beats in
 order 0 to 3 on ``ev_valid``. ``ev_req_ready`` is high again once beat 3 is
 taken. Each beat carries the array's contents with every store that was
-buffered to the line when the request was taken.
+buffered to the line when the request was taken and has not been dropped
+since.
 
 The tag block and the L2 interface must keep these rules, which the testbench
 holds them to:

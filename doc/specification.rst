@@ -110,10 +110,13 @@ to the counters.
 Store buffer
 ------------
 
-Thirty-two entries in flip-flops, each with valid, committed, doubleword, byte
-mask, way and a way-known bit. Head, tail and drain pointers are 5-bit counters
-with a 6-bit occupancy. A store taken in t is written at the tail at the end of
-t. Its way is filled in from ``hw_way`` at the end of t+1.
+Thirty-two entries in flip-flops, each with valid, committed, doubleword and
+way. The byte mask lives in the store-data row, where the merge and the drain
+need it. Head, tail, commit and drain pointers are 6-bit counters with a wrap
+bit, and the occupancy is registered. A store taken in t is written at the tail
+at the end of t, each entry's payload behind its own clock gate. Its way is
+filled in from ``hw_way`` at the end of t+1, so the only entry without a way is
+the store whose hit way arrives in the current cycle.
 
 The entries form a ring from head (oldest) to tail. In t each slot's doubleword
 is compared with every entry, and the valid hits are registered. In t+1 the hits
@@ -121,8 +124,8 @@ are masked with the entries dropped in t, and the youngest hit before the tail i
 picked with a priority search over the ring. That entry number addresses the
 slot's store-data copy.
 
-Drops. A rollback sets the tail to the oldest gated entry and clears the valid
-bits of every gated entry. A ``miss_effective`` moves the tail back over the
+Drops. A rollback sets the tail to the commit pointer (the oldest gated entry)
+and clears the valid bits of every gated entry. A ``miss_effective`` moves the tail back over the
 store of bundle t and does not write the store of t+1. A store taken in the cycle
 of a rollback is written at the new tail. The store-data write of a dropped
 store is cancelled.
@@ -137,7 +140,8 @@ the open eviction request are compared with every valid entry (an entry without
 its way matches every way of its index) and with the store of the bundle whose
 hit way arrives in this cycle. A match holds the request; a match with a gated
 entry, or 32 gated entries, raises ``tr_conflict`` in the next cycle, when
-``CONFLICT_ENABLE`` is set. The buffer is full for issue when its occupancy after
+``CONFLICT_ENABLE`` is set. A commit in the cycle of the cause clears it one
+cycle later, in x+2. The buffer is full for issue when its occupancy after
 this cycle leaves no entry for the next bundle's store, and ``is_stall`` is then
 raised for the next cycle.
 
@@ -168,21 +172,28 @@ operation a cycle, in this order:
    order, on macros still free
 
 So two drain operations, or a drain and a fill, can use different ways of one
-bank in the same cycle. A requester that has waited 16 cycles, or the drain
-when the buffer is full, is urgent: ``is_stall`` is raised in the next cycle and
-stays high while any requester is urgent, so that no bundle claims banks and the
-urgent one is served by the second cycle. A load already taken is never
-displaced. The cycle model showed that claiming whole banks for the drain costs
+bank in the same cycle. A requester that has waited 16 cycles is urgent:
+``is_stall`` is raised in the next cycle and stays high while any requester is
+urgent, so that no bundle claims banks and the urgent one is served by the
+second cycle. Only the first urgent requester in the fixed order moves ahead of
+the others, which keeps the grant logic short for ``fl_ready``; two requesters
+are seldom urgent at once, and each is served within a few cycles either way.
+The drain is also ranked first when the occupancy is above a constant (31, so
+only a full buffer); it raises no extra stall, because a full buffer already
+stalls issue. A load already taken is never displaced. The cycle model showed that claiming whole banks for the drain costs
 about 0.1 accesses per cycle on the workload, which is why macros are claimed
 one by one.
 
 Drain
 -----
 
-The drain keeps up to four committed entries in flight, in buffer order. For
-each it reads the row of the drain copy, then reads the entry's doubleword from
-its way when the bank is free, merges the forward-masked bytes of the row over
-it, and writes it back in a later free cycle of that bank. Writes leave in
+The drain keeps up to four committed entries in flight between array read and
+write, in buffer order, and one more in a register ahead of them. The entry at
+the drain pointer is read from the drain copy when it is handed over, and waits
+in that register until its macro is free for the array read. The row's
+forward-masked bytes are merged over the doubleword read, and the result is
+written back at least two cycles after the read, in a later free cycle of that
+macro. Writes leave in
 buffer order, so two entries in flight on one doubleword stay correct: the
 younger row already holds the older one's bytes. The drain may read one entry and
 write another in the same cycle. The cycle model (see Performance) sets the
@@ -200,12 +211,17 @@ A delayed load enters t+2 one cycle late and skips the spare stage.
 L2 interface
 ------------
 
-A fill beat is held in one register until its two banks are free and no store
-blocks it, and is then written. ``fl_ready`` is high while that register is
-empty or being written. An eviction request is held in its own register while a
-store blocks it, then its beats are read two banks at a time, in order, into an
-output register that holds each beat until ``ev_ready``. ``ev_req_ready`` is high
-while no request is open.
+A fill beat is held in one register until its two macros are free and no store
+blocks it, and is then written, at the earliest two cycles after its transfer.
+``fl_ready`` is high while that register is empty or being written. An eviction
+request is held in its own register while a store blocks it. Once its first
+beat has been read, stores no longer hold it: the tag block's miss rule keeps
+new stores off the victim line. Its beats are read two macros at a time, in
+order, into an output register that holds each beat until ``ev_ready``, at best
+one beat every three cycles. ``ev_req_ready`` is high while no request is open.
+
+Loads of a cancelled bundle do not read the array; they still answer in t+5
+with ``ld_miss``.
 
 APB and crossings
 -----------------
