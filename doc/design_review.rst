@@ -116,5 +116,7 @@ or run that covers it. Run names are those of the test plan.
      - medium
      - After a miss of t, the re-issued t trapped on an entry set by the
        cancelled t+1, which reused a number that t's window still covered.
-     - Alias entries set by a cancelled bundle are invalidated.
+     - A bundle cancelled by a miss writes no alias entry. Invalidating its
+       entries a cycle later, as first proposed, also erased entries of older
+       bundles under the same numbers; the pipeline model found that.
      - run ``test=miss``

@@ -224,8 +224,9 @@ effect in t+1 when bundle t is live and ``cm_rollback`` is low in t+1. Then:
 
 * every store of bundles t and t+1 is dropped
 * bundle t+1 is cancelled: its loads respond with ``ld<s>_miss`` high, its
-  ``tr_trap`` bits stay low, its hit results are ignored, and the alias entries
-  it set are invalid from t+2 on (unless set again since)
+  ``tr_trap`` bits stay low, its hit results are ignored, and it writes no
+  alias entry (an entry that an older bundle set under the same number keeps
+  its values)
 * loads of bundle t respond with ``ld<s>_miss`` high
 * the core offers bundle t again next; the alias entries that bundle t set stay
 

@@ -21,7 +21,7 @@ Parameters
 ================= ======= ==================================================
 Name              Value   Meaning
 ================= ======= ==================================================
-ALIAS_ENTRIES     48      alias entries; 32 to 64, set from trial synthesis
+ALIAS_ENTRIES     64      alias entries; 32 to 64, set from trial synthesis
 buffer entries    32      store-buffer entries, fixed
 banks x ways      4 x 4   data array macros, one ``fakeram_256x64`` each
 store-data copies 3       slot 0, slot 1 and drain, two ``fakeregfile_32x46`` each
@@ -91,8 +91,7 @@ Each entry holds the doubleword (37 bits), byte mask, set-by-store bit and valid
 bit. The 46 data bits of an entry share a clock gate whose enable is the decoded
 set request of either slot. The valid bits are plain flip-flops.
 
-For each slot and entry, cycle t forms: entry valid, not cleared or invalidated
-since, in the slot's window, doubleword equal and masks intersecting, and not
+For each slot and entry, cycle t forms: entry valid, in the slot's window, doubleword equal and masks intersecting, and not
 being written by the other slot in this bundle. The three class terms of each
 entry are ORed over groups of eight entries and registered, with the cross-slot
 term (the other slot's set, in the window, overlapping) as one more input. In
@@ -100,8 +99,11 @@ t+1 the group ORs of each slot, masked by bundle liveness and ``TRAP_ENABLE``,
 give ``tr_trap``. Partial ORs keep the t+1 path to two gate levels and the wire,
 which leaves room for the first change order.
 
-Entries set by a bundle that is then cancelled are remembered for one cycle, kept
-out of compares in the following cycle and cleared then. A clear in cycle c
+A bundle cancelled in its issue cycle writes no entry: ``miss_effective`` gates
+the set enables of the entries' clock gates, within the same budget as the
+entry flags. The message and pipeline models showed why it must not write and
+clear later: the clear would also remove an entry that an older live bundle set
+under the same number. A clear in cycle c
 clears every valid bit except those set in c, and the registered hits of the
 bundle taken in c against stored entries are forced to zero. Its cross-slot
 term stands, because the other slot's set in c survives the clear. The per-class hit counts of each cycle go

@@ -1,7 +1,7 @@
 // Memory-ordering unit
 
 module mou #(
-  parameter int ALIAS_ENTRIES = 48
+  parameter int ALIAS_ENTRIES = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -53,7 +53,7 @@ module mou_alias #(
   for (genvar k = 0; k < ENTRIES; k++) begin : g_set
     assign set_by_slot[0][k] = slot_valid[0] & slot_set[0] & (slot0_num == 6'(k));
     assign set_by_slot[1][k] = slot_valid[1] & slot_set[1] & (slot1_num == 6'(k));
-    assign entry_write[k]    = taken & (set_by_slot[0][k] | set_by_slot[1][k]);
+    assign entry_write[k]    = taken & ~cancel_current & (set_by_slot[0][k] | set_by_slot[1][k]);
   end
 
   // Hold each payload behind its own clock gate
@@ -86,17 +86,16 @@ module mou_alias #(
     assign entry_by_store[k] = by_store_q;
   end
 
-  // Track valid bits and cancelled sets
+  // Track valid bits
+  // A bundle cancelled in its issue cycle writes nothing, so an entry that an
+  // older live bundle set under the same number keeps its values.
   logic [ENTRIES-1:0] entry_valid;
-  logic [ENTRIES-1:0] entry_cancelled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid     <= '0;
-      entry_cancelled <= '0;
+      entry_valid <= '0;
     end else begin
-      entry_valid     <= entry_write | (entry_valid & ~entry_cancelled & {ENTRIES{~clear}});
-      entry_cancelled <= entry_write & {ENTRIES{cancel_current}};
+      entry_valid <= entry_write | (entry_valid & {ENTRIES{~clear}});
     end
   end
 
@@ -132,7 +131,7 @@ module mou_alias #(
   logic [ENTRIES-1:0]  entry_live;
   logic [GROUPS*8-1:0] overlap [2];
 
-  assign entry_live = entry_valid & ~entry_cancelled;
+  assign entry_live = entry_valid;
 
   for (genvar s = 0; s < 2; s++) begin : g_overlap
     for (genvar k = 0; k < GROUPS * 8; k++) begin : g_entry

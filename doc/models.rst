@@ -1,0 +1,253 @@
+Protocol models
+===============
+
+Two Murphi models check the ordering and replay rules of the memory-ordering
+unit. They were written beside the RTL, from the plan and the interface
+document. The message model follows the
+requests between the issue port, the tag block, the commit unit, the store
+buffer, the drain and the L2 interface, one message at a time. The pipeline
+model follows the unit cycle by cycle from t to t+5 with its alias table,
+store-buffer entries, store-data rows, bank use and drain. Both are kept at the
+smallest size at which requests collide, and both check ownership, data, order
+and progress.
+
+Running the models
+------------------
+
+You run both with ``make model`` from the top of the repository. The target
+needs the Debian package ``rumur`` and a C compiler, and fails at once with a
+message when ``rumur`` is missing. It installs nothing. For each model it
+generates the checker in C, compiles it with ``cc -std=c11 -O2 -mcx16`` and runs
+it on four threads with a limit of 300 s. A model fails when the checker reports
+an error or runs past the limit. Checkers and logs are placed in
+``build/model``, and a failing model leaves its counterexample trace in its log.
+The target is not part of CI.
+
+Message model
+-------------
+
+``model/mou_messages.m`` holds two lines (addresses) of one index in two ways, an
+L2 copy of each line, a store buffer of two entries and one modelled doubleword
+per line, whose value is one bit. A store always writes the complement of the
+value its program order expects, so a lost, stale, doubled or reordered store
+always shows. Every core clock is one rule. In it the hit way of the previous
+bundle arrives, the commit unit answers, and the next bundle (an optional load
+and an optional store, each to either address) is offered and taken or stalled.
+The tag block looks the bundle up when it is taken and reports in the next
+clock. The tag block, the L2, the drain, fills and evictions act between clocks.
+
+The receivers follow the protocol states. A hit way with no bundle issued in the
+previous cycle, a load response with no load in flight, a fill beat for a way
+that is not filling or out of order, and eviction data without an accepted
+request each end the check with an error. So does a trap or conflict message
+that the commit unit's state does not expect.
+
+Ghost state holds the committed and the program-order value of each address and
+the program number (modulo two) of every bundle. The checks are:
+
+================================ ======================================================================
+Check                            Rule
+================================ ======================================================================
+load data                        a hit load of a live bundle returns the youngest older store over memory
+memory                           for each address, youngest committed buffered store, else the line in
+                                 the array, else L2, equals the committed value (order, no loss, no
+                                 dropped store)
+line ownership                   a buffered store with a known way keeps its line present or leaving
+                                 in that way until it drains
+eviction                         an eviction is never accepted while a store to its line is buffered
+fill                             a fill beat is never accepted over a buffered store to its way
+program order                    live bundles complete in program order across replays and rollbacks
+trapped region                   a region that holds a trapped bundle is never committed
+buffer order                     committed entries are older than gated ones
+fills and evictions complete     from every state, with no new bundles, victims or traps, every open
+                                 fill and eviction completes
+regions complete                 from every state, with no new work, the buffer empties, the replay ends
+                                 and no rollback stays owed
+================================ ======================================================================
+
+The two progress checks use a freeze rule. Once it fires, the core offers only a
+held or replayed bundle, no trap is raised, the tag block chooses no victim and
+requests a fill only for the address that the held bundle needs. The commit
+unit may then only commit a finished region, or roll back after a trap or while
+``tr_conflict`` is high. A deadlock that only a new event would break therefore
+fails the check.
+
+The model leaves out the alias tables (any live bundle may trap), byte masks
+(stores write the whole doubleword), bank arbitration, the drain's read and
+write as separate steps (each drain is one step), the other doublewords of a
+line, more than one fill or eviction at a time, four beats (a fill has two), the
+APB side and resets.
+
+Pipeline model
+--------------
+
+``model/mou_pipeline.m`` is one rule per clock. It holds three alias entries,
+two store-buffer entries with their rows (two data lanes and a forward mask),
+two doublewords in banks 0 and 1, the write register of t+2, the load stages t+1
+and t+2, the drain with two entries in flight, and the masks for commit,
+rollback and miss. Slot 0 carries loads and slot 1 a load or a store, always to
+doubleword 0. A load reads all its lanes. Alias numbers rotate by two for each
+live bundle, slot 0 taking the first number. The rule takes the offered bundle,
+the commit unit's command and the tag block's hit result for the bundle taken in
+the previous cycle.
+
+There are two start states, so that the run stays within its limit. From the
+data start state bundles carry no alias fields. From the alias start state they
+carry alias set and check fields (an empty window, a window of one entry and a
+window of all other entries) and no data path runs.
+
+The checks are:
+
+================================ ======================================================================
+Check                            Rule
+================================ ======================================================================
+load timing                      slot 0 is never delayed, a delayed load keeps its bank in t+2, and every
+                                 load has read the array by the end of t+2 (t+3 to t+5 are a fixed delay)
+load data                        forwarded row over the array read equals the youngest older stores over
+                                 memory for every load that does not miss
+merged rows                      each written row holds the youngest older stores of its lanes
+drain                            only committed entries drain, writes follow buffer order, bytes outside
+                                 the forward mask are not stale, bytes inside are the committed stores'
+drain bound                      a committed head entry waits at most three cycles for its bank
+traps                            ``tr_trap`` in t+1 equals the window rule, computed entry by entry on a
+                                 reference table that holds only the entries of live bundles
+================================ ======================================================================
+
+The model leaves out fills, evictions and the tag block (the hit way is the
+line's own), stores in slot 0, stores to a second doubleword, loads of part of
+a doubleword, alignment and sign extension, both slots setting one alias number,
+commit and rollback in one cycle, and the APB side. With two buffer entries the
+three-store case of review finding R1 is left to the testbench. The drain keeps
+two entries in flight rather than four.
+
+Results
+-------
+
+These figures come from ``make model`` on four threads.
+
+================ ======== ============= ========= ==========================================
+Model            Result   States        Time      Note
+================ ======== ============= ========= ==========================================
+message model    pass     1,566,304     78 s
+pipeline model   fail     233,769       28 s      ``tr_trap differs from the window rule``
+pipeline model   pass     465,456       116 s     with the alias write rule proposed below,
+                                                  run from a copy in ``build/model``
+================ ======== ============= ========= ==========================================
+
+Each check was also seen to fail on a copy with one rule broken. In the message
+model these were an eviction accepted over a buffered store, a fill beat
+accepted over one, a lookup that hits a leaving line, a store whose unknown way
+is ignored, no drop on a miss, a late miss of a cancelled bundle that still
+acts, a miss that acts in a rollback cycle, a commit despite a trap, a drain of
+gated stores, a store hit that does not mark the line dirty, and no
+``tr_conflict`` for an eviction or for a full buffer. The last two failed the
+progress checks. In the pipeline model these were no bypass from the write
+register, no stall after a delayed load, no urgent drain, a dropped store's
+write register kept, an empty window decoded as full, a trap from a cancelled
+bundle, entries of a cancelled bundle kept, and no drop on a miss. None of these
+copies is kept in the repository.
+
+Counterexample
+--------------
+
+The pipeline model failed on the first rule, under which entries set by a cancelled bundle were
+written, kept out of compares for one cycle and then cleared. When the
+cancelled bundle t+1 sets a number that an older live bundle had set, the clear
+removes the older entry. The re-issued bundle t then checks a window that holds
+that number and finds nothing, where the window rule finds the older entry. The
+search runs on four threads and may report a different trace of the same kind
+on each run. The last one, with three alias entries:
+
+===== ============================================================ ==================================
+Cycle Bundle                                                       Effect
+===== ============================================================ ==================================
+1     slot 1 load                                                  numbers 0 and 1, nothing set
+2     slot 1 store of lane 0, sets number 0                        entry 0 holds the store
+3     slot 0 load, sets number 1                                   entry 1 holds the load
+4     slot 1 load, number 1, checks number 0                       overlaps entry 0
+5     hit result of cycle 4 is a miss, slot 1 load sets number 0   bundle 5 cancelled, entry 0
+                                                                   overwritten, ``tr_trap[1]`` high
+6     bundle 4 again                                               entry 0 cleared before it compares
+7                                                                  ``tr_trap[1]`` low, rule says high
+===== ============================================================ ==================================
+
+The first issue of t traps, so the core rolls the region back and no wrong data
+is committed. The re-issue of t still gives a ``tr_trap`` and trap counts that
+differ from the rule. With 48 entries the case needs a window that covers the
+numbers of the next bundle, that is, a region that has wrapped the numbers.
+
+The proposed rule is that a bundle cancelled in its issue cycle writes no alias
+entry. The effective miss of the previous bundle arrives in that cycle and gates
+the set enables, as ``cm_commit`` and ``cm_rollback`` gate the entry flags within
+the same 491 ps budget. The one-cycle mask and the clear for entries of a
+cancelled bundle then go away. The specification and the RTL took this rule,
+and the pipeline model in the repository models it.
+
+Decisions taken in the models
+-----------------------------
+
+The plan leaves these open. The models take them as follows, and the
+specification should state them.
+
+=== ========================================================================================
+No. Decision
+=== ========================================================================================
+1   ``is_stall`` for a full buffer stalls only a bundle that holds a store, from the
+    occupancy at the clock edge. A stalled load-only bundle behind a buffer of gated stores
+    would hold the region open with no ``tr_conflict``.
+2   The tag block marks a line dirty when a store hits it, because the unit has no port
+    that reports a drained write. A clean victim is released without an eviction.
+3   The tag block's miss rule covers a clean victim as well, from its choice until its
+    fill ends.
+4   The first fill beat into a victim way arrives no earlier than two cycles after the
+    victim is chosen, so a load that hit in t reads the same line in t+1 or t+2.
+5   The commit unit commits only when no replay is owed and no bundle is held at the port,
+    and rolls back after a trap or while ``tr_conflict`` is high.
+6   After a miss of t the core offers t and then the cancelled t+1 unchanged, unless it
+    rolls back. With any other next bundle the present alias rule loses an older entry in
+    more cases than the counterexample above.
+7   A bundle held at the port in a rollback cycle and not taken is dropped by the core.
+8   The drain writes an entry back only after the store's own row write in t+2, which
+    holds because the commit that opens the entry comes at the earliest in the store's t+1.
+9   With an urgency bound of one cycle, a committed head entry waits at most three cycles
+    for its bank in the model, the bound plus two.
+=== ========================================================================================
+
+Testbench cases
+---------------
+
+Each case below comes from a trace of the models, the counterexample first.
+
+=== ============================================================ ==================================================
+No. Stimulus                                                     Expected outcome
+=== ============================================================ ==================================================
+1   Alias entry n set by a store. Bundle t checks a window that  ``tr_trap`` high after each issue of t, and the
+    holds n and the numbers of t+1. Bundle t+1 sets n.           class counted each time (after the rule change)
+    ``hw_hit`` low for t.
+2   Gated store to a line, eviction request for its way, then a  ``tr_conflict`` high while the request waits,
+    load that misses on that line, replayed.                     rollback, eviction accepted, fill, replay hits
+3   Buffer full of gated stores, a store offered.                ``is_stall`` high, ``tr_conflict`` high, then
+                                                                 rollback and the store taken
+4   Store taken in c, eviction request for its index in c+1.     request waits until the store drains or is dropped
+5   Fill beat for a way that holds a buffered store.             beat waits until the store drains
+6   Victim chosen in the cycle after a store to that line is     store hits, line dirty, eviction waits for the
+    taken.                                                       drain
+7   Miss of t with a store in t and in t+1, and a load of that   both stores dropped, re-issued load returns the
+    doubleword in t+1.                                           older value
+8   Miss of t, then a miss for the cancelled t+1.                second miss ignored, re-issued t completes, then
+                                                                 t+1
+9   Miss reported in a rollback cycle.                           miss ignored, no replay
+10  Trap reported in a commit cycle.                             commit and its alias clear cancelled
+11  Store, then a load of the same doubleword in the next        load gets the store's bytes from the write
+    bundle.                                                      register
+12  Rollback in the issue cycle of a store whose youngest older  dropped store's row never merged or written
+    match is gated.
+13  Two loads of one bank in a bundle.                           slot 1 reads in t+2, ``is_stall`` high in t+1,
+                                                                 both answer in t+5
+14  Loads on the drain's bank in every bundle with committed     drain turns urgent, ``is_stall`` raised ahead,
+    stores.                                                      head waits at most the bound plus two
+15  Check with ``alias_base`` equal to ``alias_num`` over an     no trap
+    overlapping entry.
+16  Bundle cancelled by a miss, with an alias check that         no ``tr_trap``
+    overlaps.
+=== ============================================================ ==================================================
