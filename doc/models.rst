@@ -128,10 +128,10 @@ These figures come from ``make model`` on four threads.
 ================ ======== ============= ========= ==========================================
 Model            Result   States        Time      Note
 ================ ======== ============= ========= ==========================================
-message model    pass     1,566,304     78 s
-pipeline model   fail     233,769       28 s      ``tr_trap differs from the window rule``
-pipeline model   pass     465,456       116 s     with the alias write rule proposed below,
-                                                  run from a copy in ``build/model``
+message model    pass     1,566,304     79 s
+pipeline model   fail     233,769       28 s      first alias rule: ``tr_trap differs from
+                                                  the window rule``
+pipeline model   pass     465,456       124 s     alias rule adopted below (commit d1bd421)
 ================ ======== ============= ========= ==========================================
 
 Each check was also seen to fail on a copy with one rule broken. In the message
