@@ -184,12 +184,13 @@ module mou_bank_arbiter (
                             | ({8{by_fill}} & fill_row)
                             | ({8{by_evict}} & evict_row);
 
-    // Pick the write data from flops rather than from the grant, which would
-    // load 64 selects a macro. The fill writes a macro that the drain claims
-    // only as the first urgent requester.
+    // Pick the write data from the claims rather than from the grant chain,
+    // which would load 64 selects a macro. The fill writes a macro that the
+    // drain claims only as the first urgent requester, and only when a load
+    // does not hold it back; the drain write may take the macro otherwise.
     logic drain_data;
 
-    assign drain_data = claim[DRAIN_WRITE][m] & ~(first_urgent[FILL] & claim[FILL][m]);
+    assign drain_data = claim[DRAIN_WRITE][m] & ~(first_urgent[FILL] & urgent_grant & claim[FILL][m]);
 
     // Odd banks hold the upper doubleword of a fill beat
     assign macro_write_data[m] = drain_data           ? drain_write_data
