@@ -359,8 +359,8 @@ its line. While the APB side is in reset, ``pready`` and ``pslverr`` are low.
 
 A core reset alone loses every buffered store and all alias state; the core
 must reset with it. After either reset ends, the core copy of MODE is loaded
-again from the APB copy, so the two agree once the load has passed (a few
-cycles of each clock). An APB reset alone returns MODE to its reset value in
+again from the APB copy, so the two agree within 10 ``pclk`` cycles (100 ns)
+after the reset ends. An APB reset alone returns MODE to its reset value in
 both copies and ends any transfer in progress without a response.
 
 Test
