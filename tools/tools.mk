@@ -9,3 +9,6 @@ SYNTH_SCRIPT := tools/synth.tcl
 
 # Place and route: laypnr, which takes OpenROAD's commands and scripts
 PNR := laypnr -threads $(TOOL_THREADS) -no_init -no_splash -exit
+
+# Router commands of its own that the layout stages call, kept here by name
+PNR_HOOKS := tools/pnr_hooks.tcl
