@@ -202,16 +202,31 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $mesh_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] \
-    -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$pin_strap_pitch / 2 - 1.6}] \
-    -pitch $pin_strap_pitch -offset [expr {$pin_strap_pitch / 4}]
+
+# Use half the M7 and M8 pitches of the settings. The store-data macros in the central channel draw about
+# 30 mW together in the power analysis, and the drop there was 3.1% with the settings' pitches and 2.4%
+# with only the M8 pitch halved, against the limit of 2%, with the M8 pins fed every 43.2 um.
+set m7_pitch [expr {$strap_pitch / 2}]
+set m8_pitch [expr {$pin_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] \
+    -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$m8_pitch / 2 - 1.6}] \
+    -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Space the upper vias to the deck's 45 nm, wider than the vias that pdngen picks.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
+# The power analysis gives each store-data macro about 5 mW (its Liberty clock power and the 0.4 mW budget),
+# which the one M5 pair of the mesh over its 6 um width carried with a 5% drop. Give them wide M5 stripes
+# at a fifth of the mesh pitch.
+set regfile_strap_width 0.216
+set regfile_strap_pitch [expr {$mesh_pitch / 5}]
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo $macro_halo
+add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -spacing 0.072 -pitch $regfile_strap_pitch -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen

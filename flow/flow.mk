@@ -1,4 +1,4 @@
-# mou flow rules: synthesis, floorplan, placement
+# mou flow rules: synthesis, floorplan, placement, clock tree, routing and the final layout
 
 ifndef PNR
 include tools/tools.mk
@@ -19,6 +19,9 @@ VIEWER := QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_init -
 MOU_RTL := $(foreach source,$(shell sed -e 's|//.*||' -e 's|#.*||' $(MOU_FILE_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]'),\
 	$(firstword $(wildcard $(source) $(dir $(MOU_FILE_LIST))$(source)) $(source)))
 MOU_FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(MOU_SDC)
+MOU_FINAL := $(MOU_BUILD)/final
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # A stamp holds the sums of a stage's inputs and is rewritten only when they change,
 # so stages follow content, not dates.
@@ -28,7 +31,8 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place place-picture report-vt check-floorplan check-floorplan-test check-place-test
+.PHONY: FORCE synth floorplan place place-picture report-vt check-floorplan check-floorplan-test check-place-test \
+	cts route route-global final final-picture report-clock report-clock-test check-final-test
 
 $(MOU_STAMPS)/synth.sha: $(MOU_FILE_LIST) $(MOU_RTL) $(SYNTH_SCRIPT) $(MOU_SDC) FORCE
 	$(update_stamp)
@@ -58,10 +62,75 @@ $(MOU_STAMPS)/picture.sha: $(MOU_BUILD)/place.odb flow/image.tcl FORCE
 $(MOU_BUILD)/place.png: $(MOU_STAMPS)/picture.sha
 	IMAGE_DEF=$(MOU_BUILD)/place.def IMAGE_PNG=$@ $(VIEWER) flow/image.tcl 2>&1 | tee $(MOU_LOGS)/picture.log
 
+$(MOU_STAMPS)/cts.sha: $(MOU_BUILD)/place.odb flow/cts.tcl flow/corners.tcl $(MOU_FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(MOU_BUILD)/cts.odb: $(MOU_STAMPS)/cts.sha
+	time SDC=$(MOU_SDC) RESULTS_DIR=$(MOU_BUILD) $(PNR) flow/cts.tcl 2>&1 | tee $(MOU_LOGS)/cts.log
+
+$(MOU_STAMPS)/route.sha: $(MOU_BUILD)/cts.odb flow/route.tcl flow/corners.tcl $(PNR_HOOKS) $(MOU_FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(MOU_BUILD)/route.odb: $(MOU_STAMPS)/route.sha
+	time SDC=$(MOU_SDC) RESULTS_DIR=$(MOU_BUILD) ROUTER_HOOKS=$(PNR_HOOKS) \
+		$(PNR) flow/route.tcl 2>&1 | tee $(MOU_LOGS)/route.log
+
+$(MOU_STAMPS)/finish.sha: $(MOU_BUILD)/route.odb flow/finish.tcl flow/check_final.tcl flow/settings.tcl FORCE
+	$(update_stamp)
+
+$(MOU_FINAL)/mou.def: $(MOU_STAMPS)/finish.sha
+	time RESULTS_DIR=$(MOU_BUILD) $(PNR) flow/finish.tcl 2>&1 | tee $(MOU_LOGS)/finish.log
+
+# The macros have no layout in the platform and stay black boxes in the GDS
+$(MOU_STAMPS)/stream.sha: $(MOU_FINAL)/mou.def flow/stream_gds.py FORCE
+	$(update_stamp)
+
+$(MOU_FINAL)/mou.gds: $(MOU_STAMPS)/stream.sha
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(MOU_FINAL)/mou.def --top mou --out $@ \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --black-box 'fake(ram|regfile)_.*' \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+		--gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) 2>&1 | tee $(MOU_LOGS)/stream.log
+
+$(MOU_STAMPS)/final_picture.sha: $(MOU_FINAL)/mou.def flow/image.tcl FORCE
+	$(update_stamp)
+
+$(MOU_BUILD)/final.png: $(MOU_STAMPS)/final_picture.sha
+	IMAGE_DEF=$(MOU_FINAL)/mou.def IMAGE_PNG=$@ $(VIEWER) flow/image.tcl 2>&1 | tee $(MOU_LOGS)/final_picture.log
+
 synth: $(MOU_BUILD)/synth/mou.v
 floorplan: $(MOU_BUILD)/floorplan.odb
 place: $(MOU_BUILD)/place.odb
 place-picture: $(MOU_BUILD)/place.png
+cts: $(MOU_BUILD)/cts.odb
+route: $(MOU_BUILD)/route.odb
+final: $(MOU_FINAL)/mou.def $(MOU_FINAL)/mou.gds
+final-picture: $(MOU_BUILD)/final.png
+
+# Global route and its repair alone, to judge a change before detailed routing
+route-global: $(MOU_BUILD)/cts.odb
+	ROUTE_GLOBAL_ONLY=1 SDC=$(MOU_SDC) RESULTS_DIR=$(MOU_BUILD) ROUTER_HOOKS=$(PNR_HOOKS) \
+		$(PNR) flow/route.tcl 2>&1 | tee $(MOU_LOGS)/route_global.log
+
+# Insertion delay, port-register spread and clock slew of the final layout, in both modes at both corners
+report-clock: $(MOU_FINAL)/mou.def
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+		MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc REPORT_DB=$(MOU_FINAL)/mou.odb \
+		REPORT_SPEF=$(MOU_FINAL)/mou.spef $(PNR) flow/report_clock.tcl 2>&1 | tee $(MOU_LOGS)/report_clock_$${mode}_$$corner.log \
+		| grep '^clock:' || failed=1; done; done; \
+	if [ $$failed = 1 ]; then echo "report-clock: FAIL"; exit 1; else echo "report-clock: PASS"; fi
+
+# The clock report must refuse an insertion limit and a clock-path slew limit below the tree's
+report-clock-test: $(MOU_FINAL)/mou.def
+	if MODE=func CORNER=slow SDC=$(MOU_SDC) REPORT_DB=$(MOU_FINAL)/mou.odb REPORT_SPEF=$(MOU_FINAL)/mou.spef \
+		$(PNR) tests/cases/clock_limit_low.tcl 2>&1 | tee $(MOU_LOGS)/report_clock_test.log; then \
+		echo "report-clock-test: FAIL, the low insertion limit passed"; exit 1; fi
+	grep -q "clock: FAIL func slow clk insertion .* is over 100.0 ps" $(MOU_LOGS)/report_clock_test.log
+	if MODE=func CORNER=slow SDC=tests/cases/clock_slew_tight.sdc REPORT_DB=$(MOU_FINAL)/mou.odb \
+		REPORT_SPEF=$(MOU_FINAL)/mou.spef $(PNR) flow/report_clock.tcl 2>&1 | tee $(MOU_LOGS)/report_clock_slew_test.log; then \
+		echo "report-clock-test: FAIL, the tight slew limit passed"; exit 1; fi
+	grep -q "clock: FAIL func slow .* clock network pins over the slew limit of 20 ps" $(MOU_LOGS)/report_clock_slew_test.log
+	@echo "report-clock-test: PASS, the report refused an insertion limit of 100 ps and a slew limit of 20 ps"
 
 report-vt: $(MOU_BUILD)/place.odb
 	REPORT_DB=$< $(PNR) flow/report_vt.tcl 2>&1 | tee $(MOU_LOGS)/report_vt.log
@@ -85,3 +154,11 @@ check-place-test: $(MOU_BUILD)/place.odb
 	grep -q "place: FAIL macros .* overlap" $(MOU_LOGS)/check_place_test.log
 	grep -q "place: FAIL .* is on no POWER net" $(MOU_LOGS)/check_place_test.log
 	@echo "check-place-test: PASS, the broken design was refused for its macros and its supply"
+
+# The final stage's own check must refuse a layout with missing fill and an open supply pin
+check-final-test: $(MOU_FINAL)/mou.def
+	if SOURCE_DB=$(MOU_FINAL)/mou.odb $(PNR) tests/cases/final_broken.tcl 2>&1 | tee $(MOU_LOGS)/check_final_test.log; then \
+		echo "check-final-test: FAIL, the broken layout passed"; exit 1; fi
+	grep -q "finish: FAIL rows hold" $(MOU_LOGS)/check_final_test.log
+	grep -q "finish: FAIL .*/VDD is on no POWER net" $(MOU_LOGS)/check_final_test.log
+	@echo "check-final-test: PASS, the broken layout was refused for its fill and its supply"

@@ -1,0 +1,230 @@
+# mou clock tree
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+file mkdir $reports
+
+# Read the placement at both corners
+read_db $results/place.odb
+source $flow_dir/corners.tcl
+read_sdc $::env(SDC)
+
+# Free scan_en, which the functional constraints hold at 0. The timer then sizes its tree for slew,
+# and the shift paths get hold repair in the same runs.
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Clock wires are estimated as M5, which has 19 mOhm/um against the platform's mean of 51.
+set_wire_rc -clock -layer M5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Move each clock gate to the middle of its registers
+set gates_moved 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} continue
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $gate setPlacementStatus PLACED
+    incr gates_moved
+}
+detailed_placement
+puts "cts: $gates_moved clock gates moved beside their registers"
+
+# Take the macro clock pins off the clock net
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { error "cts: [$inst getName]/[[$iterm getMTerm] getName] has no clock" }
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# Build the tree
+set root_buffer BUFx24_ASAP7_75t_SL
+set macro_clock_buffer BUFx12_ASAP7_75t_SL
+set macro_parent_buffer BUFx12f_ASAP7_75t_SL
+set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_buffer BUFx4f_ASAP7_75t_SL \
+    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 30 -max_slew 60 -apply_ndr none
+
+# Give a clock that the tree builder left without a tree a buffer at its port
+foreach clock [all_clocks] {
+    set port [get_full_name [get_property $clock sources]]
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            insert_buffer -net [$net getName] -buffer_cell $root_buffer -buffer_name ${port}_root -net_name ${port}_root
+            puts "cts: $port had no tree, buffered at its port"
+            break
+        }
+    }
+}
+
+# Tree cells below a net, through the buffers and inverters that the tree builder added
+proc tree_buffers_below {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            lappend found $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+# Hang each macro on its own buffer beside the nearest register leaf, fed from that leaf's input net.
+# A macro clock pin loads as much as forty registers, so the drivers of those nets are upsized after.
+set macro_buffers 0
+set macro_buffers_on {}
+foreach entry $macro_clocks {
+    lassign $entry iterm net_name
+    set inst [$iterm getInst]
+
+    # The regfiles' wclk and rclk sit side by side and share one buffer
+    set pair_net ""
+    foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && [string match macro_clock_* [$other_net getName]]} { set pair_net $other_net }
+    }
+    if {$pair_net ne ""} {
+        $iterm connect $pair_net
+        continue
+    }
+
+    set leaves {}
+    foreach buffer [tree_buffers_below [$block findNet $net_name]] {
+        set output_net [[$buffer findITerm Y] getNet]
+        if {$output_net eq "NULL"} continue
+        foreach load [$output_net getITerms] {
+            if {[$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                lappend leaves $buffer
+                break
+            }
+        }
+    }
+    if {![llength $leaves]} { error "cts: no leaf buffer below $net_name for [$inst getName]" }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+
+    dict incr macro_buffers_on [[[$nearest findITerm A] getNet] getName]
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] "macro_clock_buffer_$macro_buffers"]
+    set output_net [odb::dbNet_create $block "macro_clock_$macro_buffers"]
+    $output_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $output_net
+    $iterm connect $output_net
+    $buffer setLocation {*}[$nearest getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s beside %s, %.1f um from the pin" [$inst getName] [$nearest getName] [expr {$best / double($dbu)}]]
+    incr macro_buffers
+}
+
+# Upsize the drivers that took macro buffers
+foreach net_name [dict keys $macro_buffers_on] {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] getName] ne $macro_parent_buffer} { $driver swapMaster [$db findMaster $macro_parent_buffer] }
+    }
+}
+global_connect
+detailed_placement
+puts "cts: $macro_buffers macro clock buffers on the register tree, [dict size $macro_buffers_on] parent buffers upsized"
+
+# Put the trunk rule, at double width and spacing, on every tree net that drives only other tree cells
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { incr sinks }
+    }
+    if {$loads == 0 || $sinks > 0} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+}
+puts "cts: clock_trunk rule on $trunk_nets nets"
+
+# Read the constraints again, so that the port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency > $reports/cts_latency.rpt
+puts [format "cts: before repair, worst setup %.1f ps, worst hold %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Keep the port buffers that placement put in. Repair would otherwise drive logic straight from a port.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
+}
+
+# Repair slew and load, scan_en's tree too, then setup at SS and hold at both corners
+repair_design -case_ports
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+# Report timing after the tree
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
+    > $reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
+    > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
+puts [format "cts: worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_db $results/cts.odb
+write_def $results/cts.def
+puts "cts: written $results/cts.odb"
