@@ -58,15 +58,14 @@
     "plusargs": [
       "+test=workload",
       "+test=store_every_bundle",
-      "+test=partial_stores",
-      "+test=miss_replay",
-      "+test=evict_fill",
-      "+test=conflict",
-      "+test=commit_rollback",
+      "+test=forward",
+      "+test=miss",
+      "+test=fill_evict",
+      "+test=commit_edge",
       "+test=alias",
       "+test=apb_map",
-      "+test=resets",
-      "+test=reset_crossing",
+      "+test=reset_core",
+      "+test=reset_apb",
       "+test=random"
     ]
   },

@@ -67,3 +67,8 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 
 [power]
 workload = "test=workload"
+# Feed points where the core grid's upper straps cross the block's M8 pins: every
+# 43.2 um along each pin, VSS offset by half a pitch from VDD (specification, Power grid).
+# The points follow the die, which is sized from the netlist.
+sources.VDD = [["M8", 21.60, 9.18], ["M8", 64.80, 9.18], ["M8", 108.00, 9.18], ["M8", 151.20, 9.18], ["M8", 194.40, 9.18], ["M8", 237.60, 9.18], ["M8", 21.60, 19.98], ["M8", 64.80, 19.98], ["M8", 108.00, 19.98], ["M8", 151.20, 19.98], ["M8", 194.40, 19.98], ["M8", 237.60, 19.98], ["M8", 21.60, 30.78], ["M8", 64.80, 30.78], ["M8", 108.00, 30.78], ["M8", 151.20, 30.78], ["M8", 194.40, 30.78], ["M8", 237.60, 30.78], ["M8", 21.60, 41.58], ["M8", 64.80, 41.58], ["M8", 108.00, 41.58], ["M8", 151.20, 41.58], ["M8", 194.40, 41.58], ["M8", 237.60, 41.58], ["M8", 21.60, 52.38], ["M8", 64.80, 52.38], ["M8", 108.00, 52.38], ["M8", 151.20, 52.38], ["M8", 194.40, 52.38], ["M8", 237.60, 52.38], ["M8", 21.60, 63.18], ["M8", 64.80, 63.18], ["M8", 108.00, 63.18], ["M8", 151.20, 63.18], ["M8", 194.40, 63.18], ["M8", 237.60, 63.18], ["M8", 21.60, 73.98], ["M8", 64.80, 73.98], ["M8", 108.00, 73.98], ["M8", 151.20, 73.98], ["M8", 194.40, 73.98], ["M8", 237.60, 73.98], ["M8", 21.60, 84.78], ["M8", 64.80, 84.78], ["M8", 108.00, 84.78], ["M8", 151.20, 84.78], ["M8", 194.40, 84.78], ["M8", 237.60, 84.78], ["M8", 21.60, 95.58], ["M8", 64.80, 95.58], ["M8", 108.00, 95.58], ["M8", 151.20, 95.58], ["M8", 194.40, 95.58], ["M8", 237.60, 95.58], ["M8", 21.60, 106.38], ["M8", 64.80, 106.38], ["M8", 108.00, 106.38], ["M8", 151.20, 106.38], ["M8", 194.40, 106.38], ["M8", 237.60, 106.38], ["M8", 21.60, 117.18], ["M8", 64.80, 117.18], ["M8", 108.00, 117.18], ["M8", 151.20, 117.18], ["M8", 194.40, 117.18], ["M8", 237.60, 117.18], ["M8", 21.60, 127.98], ["M8", 64.80, 127.98], ["M8", 108.00, 127.98], ["M8", 151.20, 127.98], ["M8", 194.40, 127.98], ["M8", 237.60, 127.98]]
+sources.VSS = [["M8", 43.20, 3.78], ["M8", 86.40, 3.78], ["M8", 129.60, 3.78], ["M8", 172.80, 3.78], ["M8", 216.00, 3.78], ["M8", 259.20, 3.78], ["M8", 43.20, 14.58], ["M8", 86.40, 14.58], ["M8", 129.60, 14.58], ["M8", 172.80, 14.58], ["M8", 216.00, 14.58], ["M8", 259.20, 14.58], ["M8", 43.20, 25.38], ["M8", 86.40, 25.38], ["M8", 129.60, 25.38], ["M8", 172.80, 25.38], ["M8", 216.00, 25.38], ["M8", 259.20, 25.38], ["M8", 43.20, 36.18], ["M8", 86.40, 36.18], ["M8", 129.60, 36.18], ["M8", 172.80, 36.18], ["M8", 216.00, 36.18], ["M8", 259.20, 36.18], ["M8", 43.20, 46.98], ["M8", 86.40, 46.98], ["M8", 129.60, 46.98], ["M8", 172.80, 46.98], ["M8", 216.00, 46.98], ["M8", 259.20, 46.98], ["M8", 43.20, 57.78], ["M8", 86.40, 57.78], ["M8", 129.60, 57.78], ["M8", 172.80, 57.78], ["M8", 216.00, 57.78], ["M8", 259.20, 57.78], ["M8", 43.20, 68.58], ["M8", 86.40, 68.58], ["M8", 129.60, 68.58], ["M8", 172.80, 68.58], ["M8", 216.00, 68.58], ["M8", 259.20, 68.58], ["M8", 43.20, 79.38], ["M8", 86.40, 79.38], ["M8", 129.60, 79.38], ["M8", 172.80, 79.38], ["M8", 216.00, 79.38], ["M8", 259.20, 79.38], ["M8", 43.20, 90.18], ["M8", 86.40, 90.18], ["M8", 129.60, 90.18], ["M8", 172.80, 90.18], ["M8", 216.00, 90.18], ["M8", 259.20, 90.18], ["M8", 43.20, 100.98], ["M8", 86.40, 100.98], ["M8", 129.60, 100.98], ["M8", 172.80, 100.98], ["M8", 216.00, 100.98], ["M8", 259.20, 100.98], ["M8", 43.20, 111.78], ["M8", 86.40, 111.78], ["M8", 129.60, 111.78], ["M8", 172.80, 111.78], ["M8", 216.00, 111.78], ["M8", 259.20, 111.78], ["M8", 43.20, 122.58], ["M8", 86.40, 122.58], ["M8", 129.60, 122.58], ["M8", 172.80, 122.58], ["M8", 216.00, 122.58], ["M8", 259.20, 122.58], ["M8", 43.20, 133.38], ["M8", 86.40, 133.38], ["M8", 129.60, 133.38], ["M8", 172.80, 133.38], ["M8", 216.00, 133.38], ["M8", 259.20, 133.38]]
