@@ -190,14 +190,24 @@ module mou_alias #(
   end
 
   // Register group hits
-  // Mask only the stored entries with a clear. An entry that the other slot
-  // sets in the clear cycle survives it, so the pair terms still count.
+  // A clear masks only the stored entries, and one cycle late, because the
+  // clear follows the hit inputs at 650 ps. An entry that the other slot sets in
+  // the clear cycle survives it, so the pair terms still count.
+  logic              clear_q;
   logic [GROUPS-1:0] group_store_q      [2];
   logic [GROUPS-1:0] group_load_store_q [2];
   logic [GROUPS-1:0] group_load_load_q  [2];
   logic [1:0]        pair_store_q;
   logic [1:0]        pair_load_store_q;
   logic [1:0]        pair_load_load_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= clear;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
@@ -209,9 +219,9 @@ module mou_alias #(
         pair_load_store_q[s]  <= 1'b0;
         pair_load_load_q[s]   <= 1'b0;
       end else begin
-        group_store_q[s]      <= group_store_next[s] & {GROUPS{qualify[s] & ~clear}};
-        group_load_store_q[s] <= group_load_store_next[s] & {GROUPS{qualify[s] & ~clear}};
-        group_load_load_q[s]  <= group_load_load_next[s] & {GROUPS{qualify[s] & ~clear}};
+        group_store_q[s]      <= group_store_next[s] & {GROUPS{qualify[s]}};
+        group_load_store_q[s] <= group_load_store_next[s] & {GROUPS{qualify[s]}};
+        group_load_load_q[s]  <= group_load_load_next[s] & {GROUPS{qualify[s]}};
         pair_store_q[s]       <= pair_store_next[s] & qualify[s];
         pair_load_store_q[s]  <= pair_load_store_next[s] & qualify[s];
         pair_load_load_q[s]   <= pair_load_load_next[s] & qualify[s];
@@ -225,9 +235,9 @@ module mou_alias #(
     logic load_store_any;
     logic load_load_any;
 
-    assign store_any      = (|group_store_q[s]) | pair_store_q[s];
-    assign load_store_any = (|group_load_store_q[s]) | pair_load_store_q[s];
-    assign load_load_any  = (|group_load_load_q[s]) | pair_load_load_q[s];
+    assign store_any      = ((|group_store_q[s]) & ~clear_q) | pair_store_q[s];
+    assign load_store_any = ((|group_load_store_q[s]) & ~clear_q) | pair_load_store_q[s];
+    assign load_load_any  = ((|group_load_load_q[s]) & ~clear_q) | pair_load_load_q[s];
 
     assign trap[s]           = trap_enable & live_previous & (store_any | load_store_any | load_load_any);
     assign hit_store[s]      = live_previous & store_any;
