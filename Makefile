@@ -7,6 +7,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tb/bench.mk
 include model/model.mk
+include tests/netlist.mk
 
 SIGNOFF := signoff run signoff/mou.toml -j $(TOOL_THREADS)
 SIGNOFF_OUT := build/signoff
@@ -40,7 +41,8 @@ check:
 	[ $$failed -eq 0 ]
 
 # The project's own checks on the final layout
-own-checks: report-clock report-clock-test report-vt check-floorplan
+own-checks: report-clock report-clock-test report-vt check-floorplan \
+	scan-shift scan-shift-test reset-x reset-x-test
 
 # Full sign-off from a clean checkout: every stage to GDS, then the command and the own checks
 signoff: final own-checks

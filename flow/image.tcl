@@ -12,6 +12,7 @@ read_def $::env(IMAGE_DEF)
 # Draw cells, macros and pins without the supply grid, and make sure that the picture came out
 set png [file normalize $::env(IMAGE_PNG)]
 file delete -force $png
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $png
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $png
 if {![file exists $png] || [file size $png] == 0} { error "image: $png was not written" }
 puts "image: written $png"
