@@ -64,6 +64,41 @@ what = "unread_input"
 names = ["pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "the register map's only writable bits are MODE[1:0]; the upper write data bits select nothing"
 
+# Crossings between clk and pclk (specification, APB and crossings)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_q"]
+reason = "core reset port, asserted asynchronously and taken through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1_q"]
+reason = "APB reset port, asserted asynchronously and taken through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb.apb_running", "u_core_regs.core_running"]
+reason = "each domain's reset state, passed to the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.mode_request", "u_apb.snapshot_request", "u_core_regs.mode_acknowledge", "u_core_regs.snapshot_acknowledge"]
+reason = "toggle handshakes of the MODE copy and the counter snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.mode_apb"]
+to = ["u_core_regs.conflict_enable", "u_core_regs.trap_enable"]
+reason = "MODE is held steady by the APB side until the acknowledge returns; the core loads it only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.snapshot_load_load", "u_core_regs.snapshot_load_store", "u_core_regs.snapshot_store"]
+to = ["u_apb.prdata"]
+reason = "the snapshot changes only on a request and is read after the synchronized acknowledge returns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
