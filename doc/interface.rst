@@ -29,82 +29,238 @@ Issue, west edge
 
 Each slot s (0 and 1) has its own set, prefixed ``is0_`` and ``is1_``.
 
-============== ===== ===== =======================================================
-Port           Dir   Width Meaning
-============== ===== ===== =======================================================
-is<s>_valid    in    1     the slot holds an access
-is<s>_store    in    1     the access is a store (else a load)
-is<s>_size     in    2     0 byte, 1 halfword, 2 word, 3 doubleword
-is<s>_signed   in    1     a load is sign extended (else zero extended)
-is<s>_addr     in    40    byte address, aligned to the size
-is<s>_alias_set   in 1     write alias entry ``alias_num`` with this access
-is<s>_alias_check in 1     check this access against the alias window
-is<s>_alias_num   in 6     alias number of this access
-is<s>_alias_base  in 6     oldest alias number still live
-is_stall       out   1     the bundle offered in this cycle is not taken
-hw<s>_hit      in    1     tag result of slot s of bundle t, in t+1
-hw<s>_way      in    2     hit way of slot s of bundle t, in t+1
-============== ===== ===== =======================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - is<s>_valid
+     - in
+     - 1
+     - the slot holds an access
+   * - is<s>_store
+     - in
+     - 1
+     - the access is a store (else a load)
+   * - is<s>_size
+     - in
+     - 2
+     - 0 byte, 1 halfword, 2 word, 3 doubleword
+   * - is<s>_signed
+     - in
+     - 1
+     - a load is sign extended (else zero extended)
+   * - is<s>_addr
+     - in
+     - 40
+     - byte address, aligned to the size
+   * - is<s>_alias_set
+     - in
+     - 1
+     - write alias entry ``alias_num`` with this access
+   * - is<s>_alias_check
+     - in
+     - 1
+     - check this access against the alias window
+   * - is<s>_alias_num
+     - in
+     - 6
+     - alias number of this access
+   * - is<s>_alias_base
+     - in
+     - 6
+     - oldest alias number still live
+   * - is_stall
+     - out
+     - 1
+     - the bundle offered in this cycle is not taken
+   * - hw<s>_hit
+     - in
+     - 1
+     - tag result of slot s of bundle t, in t+1
+   * - hw<s>_way
+     - in
+     - 2
+     - hit way of slot s of bundle t, in t+1
 
 Load and store data, south edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============== ===== ===== =======================================================
-Port           Dir   Width Meaning
-============== ===== ===== =======================================================
-ld<s>_valid    out   1     response of the load of slot s of bundle t, in t+5
-ld<s>_miss     out   1     the response carries no data (miss or cancelled)
-ld<s>_data     out   64    loaded value, right aligned and extended
-sd_data        in    64    data of the store of bundle t, right aligned, in t
-clk            in    1     core clock, 850 MHz
-============== ===== ===== =======================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ld<s>_valid
+     - out
+     - 1
+     - response of the load of slot s of bundle t, in t+5
+   * - ld<s>_miss
+     - out
+     - 1
+     - the response carries no data (miss or cancelled)
+   * - ld<s>_data
+     - out
+     - 64
+     - loaded value, right aligned and extended
+   * - sd_data
+     - in
+     - 64
+     - data of the store of bundle t, right aligned, in t
+   * - clk
+     - in
+     - 1
+     - core clock, 850 MHz
 
 Line fill and eviction, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============== ===== ===== =======================================================
-Port           Dir   Width Meaning
-============== ===== ===== =======================================================
-fl_valid       in    1     a fill beat is offered
-fl_index       in    7     line index of the beat
-fl_way         in    2     way of the beat
-fl_beat        in    2     beat number (bytes 16*beat to 16*beat+15 of the line)
-fl_data        in    128   beat data, the lower doubleword in bits 63:0
-fl_ready       out   1     the block takes a beat in this cycle
-ev_req_valid   in    1     an eviction request is offered
-ev_req_index   in    7     line index to evict
-ev_req_way     in    2     way to evict
-ev_req_ready   out   1     the block takes a request in this cycle
-ev_valid       out   1     an eviction beat is offered
-ev_beat        out   2     its beat number
-ev_data        out   128   its data, the lower doubleword in bits 63:0
-ev_ready       in    1     the L2 interface takes the beat in this cycle
-============== ===== ===== =======================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - fl_valid
+     - in
+     - 1
+     - a fill beat is offered
+   * - fl_index
+     - in
+     - 7
+     - line index of the beat
+   * - fl_way
+     - in
+     - 2
+     - way of the beat
+   * - fl_beat
+     - in
+     - 2
+     - beat number (bytes 16*beat to 16*beat+15 of the line)
+   * - fl_data
+     - in
+     - 128
+     - beat data, the lower doubleword in bits 63:0
+   * - fl_ready
+     - out
+     - 1
+     - the block takes a beat in this cycle
+   * - ev_req_valid
+     - in
+     - 1
+     - an eviction request is offered
+   * - ev_req_index
+     - in
+     - 7
+     - line index to evict
+   * - ev_req_way
+     - in
+     - 2
+     - way to evict
+   * - ev_req_ready
+     - out
+     - 1
+     - the block takes a request in this cycle
+   * - ev_valid
+     - out
+     - 1
+     - an eviction beat is offered
+   * - ev_beat
+     - out
+     - 2
+     - its beat number
+   * - ev_data
+     - out
+     - 128
+     - its data, the lower doubleword in bits 63:0
+   * - ev_ready
+     - in
+     - 1
+     - the L2 interface takes the beat in this cycle
 
 Commit unit, APB, scan and reset, east edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============== ===== ===== =======================================================
-Port           Dir   Width Meaning
-============== ===== ===== =======================================================
-cm_commit      in    1     commit every access taken before this cycle
-cm_rollback    in    1     roll back every access taken before this cycle
-tr_trap        out   2     bit s: slot s of bundle t overlaps an alias entry, in t+1
-tr_conflict    out   1     request to roll the region back
-pclk           in    1     APB clock, 100 MHz, asynchronous to clk
-presetn        in    1     APB reset, active low, asynchronous
-psel, penable, pwrite in 1 APB controls
-paddr          in    12    byte address
-pwdata         in    32    write data
-prdata         out   32    read data
-pready         out   1     transfer ends
-pslverr        out   1     transfer failed
-scan_en        in    1     shift enable (0 in functional operation)
-scan_mode      in    1     test mode (0 in functional operation)
-scan_in        in    8     chain inputs
-scan_out       out   8     chain outputs
-rst_n          in    1     core reset, active low, asynchronous
-============== ===== ===== =======================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - cm_commit
+     - in
+     - 1
+     - commit every access taken before this cycle
+   * - cm_rollback
+     - in
+     - 1
+     - roll back every access taken before this cycle
+   * - tr_trap
+     - out
+     - 2
+     - bit s: slot s of bundle t overlaps an alias entry, in t+1
+   * - tr_conflict
+     - out
+     - 1
+     - request to roll the region back
+   * - pclk
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to clk
+   * - presetn
+     - in
+     - 1
+     - APB reset, active low, asynchronous
+   * - psel, penable, pwrite
+     - in
+     - 1
+     - APB controls
+   * - paddr
+     - in
+     - 12
+     - byte address
+   * - pwdata
+     - in
+     - 32
+     - write data
+   * - prdata
+     - out
+     - 32
+     - read data
+   * - pready
+     - out
+     - 1
+     - transfer ends
+   * - pslverr
+     - out
+     - 1
+     - transfer failed
+   * - scan_en
+     - in
+     - 1
+     - shift enable (0 in functional operation)
+   * - scan_mode
+     - in
+     - 1
+     - test mode (0 in functional operation)
+   * - scan_in
+     - in
+     - 8
+     - chain inputs
+   * - scan_out
+     - out
+     - 8
+     - chain outputs
+   * - rst_n
+     - in
+     - 1
+     - core reset, active low, asynchronous
 
 A transfer on a valid and ready pair takes place at a rising edge at which both
 are high. ``fl_ready``, ``ev_req_ready`` and ``ev_valid`` never depend on the
@@ -181,13 +337,17 @@ in the window. The values that an entry held before that write do not count.
 
 Classes. Every overlap falls into one class:
 
-============= ==================================================
-Class         Access and entry
-============= ==================================================
-store         a store over any entry
-load-store    a load over an entry set by a store
-load-load     a load over an entry set by a load
-============= ==================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Access and entry
+   * - store
+     - a store over any entry
+   * - load-store
+     - a load over an entry set by a store
+   * - load-load
+     - a load over an entry set by a load
 
 Trap. ``tr_trap[s]`` is asserted in t+1 when slot s of bundle t overlaps at
 least one entry of its window, bundle t is live and the mode bit
@@ -275,26 +435,39 @@ set. It stays asserted while the cause lasts. A commit resolves it too.
 Requests that meet
 ------------------
 
-====================================================== ==================================================
-Case                                                   Outcome
-====================================================== ==================================================
-both slots set the same alias number                   slot 1's values are written
-one slot sets an entry in the other's window           the other slot sees the new values
-a load and a store of one bundle on one doubleword     the load does not see the store
-a load and a store of one bundle on one bank            no stall: the store takes no bank at issue
-two loads of one bundle on one bank                    slot 1 reads a cycle late, ``is_stall`` in t+1,
-                                                       both respond in t+5
-a load after stores of several sizes to its doubleword each byte from the youngest store of that byte
-drain write and a load of the same row                 the load sees the store either way
-drain, fill or eviction against loads for a bank       the load is served first; order among the others
-                                                       is free
-commit or rollback in the issue cycle of a bundle      the bundle is not covered, and sees the result
-commit with a trap or a miss in the same cycle         the commit is cancelled
-miss and rollback in the same cycle                    the rollback stands, the miss is ignored
-fill beat or eviction on a line with a buffered store  it waits until the store has drained or is dropped
-fill beat and eviction request in one cycle            both are taken; order between them is free
-APB access and core reset                              see the register section
-====================================================== ==================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - both slots set the same alias number
+     - slot 1's values are written
+   * - one slot sets an entry in the other's window
+     - the other slot sees the new values
+   * - a load and a store of one bundle on one doubleword
+     - the load does not see the store
+   * - a load and a store of one bundle on one bank
+     - no stall: the store takes no bank at issue
+   * - two loads of one bundle on one bank
+     - slot 1 reads a cycle late, ``is_stall`` in t+1, both respond in t+5
+   * - a load after stores of several sizes to its doubleword
+     - each byte from the youngest store of that byte
+   * - drain write and a load of the same row
+     - the load sees the store either way
+   * - drain, fill or eviction against loads for a bank
+     - the load is served first; order among the others is free
+   * - commit or rollback in the issue cycle of a bundle
+     - the bundle is not covered, and sees the result
+   * - commit with a trap or a miss in the same cycle
+     - the commit is cancelled
+   * - miss and rollback in the same cycle
+     - the rollback stands, the miss is ignored
+   * - fill beat or eviction on a line with a buffered store
+     - it waits until the store has drained or is dropped
+   * - fill beat and eviction request in one cycle
+     - both are taken; order between them is free
+   * - APB access and core reset
+     - see the register section
 
 Registers
 ---------
@@ -303,16 +476,44 @@ The registers are reached over APB in the ``pclk`` domain. Every transfer has
 a setup phase and at least one access phase. Addresses are byte addresses of
 32-bit words.
 
-======= ================= ==== =========== ===================================================
-Address Name              Kind Reset       Content
-======= ================= ==== =========== ===================================================
-0x000   ID                RO   0x4D4F5501  block identifier
-0x004   MODE              RW   0x00000003  bit 0 TRAP_ENABLE, bit 1 CONFLICT_ENABLE
-0x010   TRAP_STORE        RO   0           overlaps of class store
-0x014   TRAP_LOAD_STORE   RO   0           overlaps of class load-store
-0x018   TRAP_LOAD_LOAD    RO   0           overlaps of class load-load
-0x01C   STATUS            RO   0           bit 0: core out of reset, as the APB side sees it
-======= ================= ==== =========== ===================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Kind
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D4F5501
+     - block identifier
+   * - 0x004
+     - MODE
+     - RW
+     - 0x00000003
+     - bit 0 TRAP_ENABLE, bit 1 CONFLICT_ENABLE
+   * - 0x010
+     - TRAP_STORE
+     - RO
+     - 0
+     - overlaps of class store
+   * - 0x014
+     - TRAP_LOAD_STORE
+     - RO
+     - 0
+     - overlaps of class load-store
+   * - 0x018
+     - TRAP_LOAD_LOAD
+     - RO
+     - 0
+     - overlaps of class load-load
+   * - 0x01C
+     - STATUS
+     - RO
+     - 0
+     - bit 0: core out of reset, as the APB side sees it
 
 Bits of MODE above bit 1 read as zero and are not written. A write to a
 read-only register, or any access to another address, ends at once with
@@ -341,14 +542,18 @@ and released asynchronously, and each reset acts only on its own domain. Each is
 taken through a two-stage synchronizer, so it takes effect at the second rising
 edge of its clock after the change.
 
-======== ======================================== ===================================
-Reset    Minimum length                            Cleared
-======== ======================================== ===================================
-rst_n    48 ``clk`` cycles and 4 ``pclk`` cycles    alias file, store buffer, pipeline,
-                                                   fill and eviction state, counters,
-                                                   the core copy of MODE
-presetn  4 ``pclk`` cycles                          MODE, the APB transfer in progress
-======== ======================================== ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Cleared
+   * - rst_n
+     - 48 ``clk`` cycles and 4 ``pclk`` cycles
+     - alias file, store buffer, pipeline, fill and eviction state, counters, the core copy of MODE
+   * - presetn
+     - 4 ``pclk`` cycles
+     - MODE, the APB transfer in progress
 
 The clocks run during reset. While the core is in reset, ``is_stall`` is high,
 ``ld<s>_valid``, ``tr_trap``, ``tr_conflict``, ``fl_ready``, ``ev_req_ready`` and

@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is a run that decided something; its record, where it has one, says
+what failed, why, and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells / area (um2)
+     - Record
+   * - trial synthesis, 32 to 64 alias entries
+     - 0761285
+     - synthesis
+     - met (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 27,378 to 35,746
+     - trial-synthesis.rst
+   * - first placement, 48 entries
+     - before 0761285
+     - placement
+     - -39.6
+     - -73.5
+     - 
+     - 
+     - 
+     - 31,917 / 
+     - placement.rst
+   * - placement, 64 entries
+     - d1bd421
+     - placement
+     - -63.1
+     - -1322.5
+     - 
+     - 
+     - 
+     - 35,281
+     - placement.rst
+   * - placement, clear masked in t+1
+     - 05af03d
+     - placement
+     - -37.6
+     - -512.5
+     - 
+     - 
+     - 
+     - 40,538 placed / 5,777
+     - placement.rst
+   * - first route, 48 entries
+     - before 0761285
+     - final
+     - +12.9
+     - 0
+     - -14.6 (FF)
+     - 0
+     - 0 router
+     - 
+     - (hold at port registers; port nets re-buffered)
+   * - route, IR and scan_en slew
+     - 0761285
+     - final
+     - +44.7
+     - 0
+     - +9.1
+     - 0
+     - 0 router
+     - 38,639 / 5,450
+     - (scan_en slew 372 ps, IR 5.1%; grid pitches halved)
+   * - first full sign-off
+     - 05af03d
+     - sign-off
+     - +49.2
+     - 0
+     - +9.5
+     - 0
+     - 1 deck, 0 router
+     - 42,702 placed / 6,061
+     - first-signoff.rst
