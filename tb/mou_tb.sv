@@ -67,6 +67,7 @@ module mou_tb;
   logic          pwrite = 1'b0;
   logic [11:0]   paddr = '0;
   logic [31:0]   pwdata = '0;
+  logic          scan_mode = 1'b0;
 
   // Outputs
   wire           is_stall;
@@ -150,7 +151,7 @@ module mou_tb;
     .pready           (pready),
     .pslverr          (pslverr),
     .scan_en          (1'b0),
-    .scan_mode        (1'b0),
+    .scan_mode        (scan_mode),
     .scan_in          (8'h00),
     .scan_out         (scan_out)
   );
@@ -388,7 +389,8 @@ module mou_tb;
       core_high_edges = 0;
       if (core_low_edges >= 4)
         core_reset_acted = 1'b1;
-      if (core_reset_acted && core_low_edges >= 4)
+      // With scan_mode high the synchronizer is bypassed and the reset acts at its first edge
+      if (core_reset_acted && core_low_edges >= (scan_mode === 1'b1 ? 2 : 4))
         check_reset_outputs();
       load_pipe0 = '0;
       load_pipe1 = '0;
@@ -398,6 +400,9 @@ module mou_tb;
       return;
     end
     core_low_edges = 0;
+    // Test mode ends the reset without the two synchronizer edges
+    if (core_high_edges == 0 && scan_mode === 1'b1)
+      core_high_edges = 2;
     if (core_high_edges < 1000000)
       core_high_edges++;
     if (!core_reset_acted) begin
@@ -485,8 +490,9 @@ module mou_tb;
       commit_next = entry.commit;
       rollback_next = entry.rollback;
       issue.reset();
+      // A slot that the sequence left empty carries random fields
       for (int slot = 0; slot < 2; slot++)
-        if (!next_bundle.slot[slot].valid) begin
+        if (next_bundle.slot[slot] == '0) begin
           next_bundle.slot[slot] = issue.random_access();
           next_bundle.slot[slot].valid = 1'b0;
           next_bundle.slot[slot].alias_num = 6'(random.below(ALIAS_ENTRIES));
@@ -1001,6 +1007,12 @@ module mou_tb;
     return access;
   endfunction
 
+  // An access in a slot that is not valid, whose other fields must be ignored
+  function automatic access_t invalid_of(access_t access);
+    access.valid = 1'b0;
+    return access;
+  endfunction
+
   function automatic script_entry_t step_of(access_t slot0, access_t slot1, bit [63:0] data = '0,
                                             bit [1:0] force_miss = '0, bit commit_now = 1'b0,
                                             bit rollback_now = 1'b0);
@@ -1285,11 +1297,82 @@ module mou_tb;
     commit.wait_commit = 0;
   endtask
 
+  // A fill behind one gated store, then a buffer full of gated stores, at each position of the store ring.
+  // Every round commits one store more than a whole buffer, so the ring turns by one entry. Two turns
+  // are made because the hit way of a bundle that is not taken is random, and with it what a wrong
+  // way would write.
+  task automatic ring_sweep();
+    bit [33:0]     lines [$];
+    script_entry_t steps [$];
+    bit [33:0]     victim;
+    bit [39:0]     first_store;
+    int            guard;
+    spread_lines(3, lines);
+    warm_up(lines);
+    victim = lines[2];
+    for (int round = 0; round < 2 * BUFFER_ENTRIES; round++) begin
+      bit [33:0] incoming;
+      bit [2:0]  doubleword;
+      if (round % 8 == 0)
+        $display("ring sweep: round %0d at cycle %0d", round, cycle);
+
+      // Refill the way of a line with a gated store, and let the store drain after a while
+      doubleword = 3'(round);
+      steps.delete();
+      steps.push_back(step_of(store_of({victim, doubleword, 3'd0}, 2'd3), '0, random.next()));
+      run_script(steps);
+      if (cache.resident(victim) < 0) begin
+        error($sformatf("round %0d: line %h is not resident", round, victim));
+        break;
+      end
+      incoming = cache.refill_clean(cache.resident(victim));
+      cycles(16);
+      steps.delete();
+      steps.push_back(idle_step(1'b1));
+      run_script(steps);
+      guard = 0;
+      while (cache.resident(incoming) < 0 && guard < 400) begin
+        next_cycle();
+        guard++;
+      end
+      if (guard >= 400)
+        error($sformatf("round %0d: refill of line %h did not end", round, incoming));
+      victim = incoming;
+      steps.delete();
+      steps.push_back(step_of(load_of({victim, doubleword, 3'd0}, 2'd3), '0));
+      run_script(steps);
+
+      // Fill the buffer with gated stores, hold it full, then commit and read the oldest store back
+      first_store = {lines[0], 3'(round + 3), 3'd0};
+      steps.delete();
+      steps.push_back(step_of(store_of(first_store, 2'd3), '0, random.next()));
+      for (int count = 1; count < BUFFER_ENTRIES; count++)
+        steps.push_back(step_of(store_of({lines[1], 3'(count), 3'd0}, 2'(count % 4)), '0, random.next()));
+      foreach (steps[position])
+        script.push_back(steps[position]);
+      while (script.size() > 0)
+        next_cycle();
+      cycles(6);
+      if (model.gated_stores() != BUFFER_ENTRIES)
+        error($sformatf("round %0d: %0d gated stores, expected a full buffer", round, model.gated_stores()));
+      steps.delete();
+      steps.push_back(idle_step(1'b1));
+      for (int count = 0; count < 80; count++)
+        steps.push_back(idle_step());
+      steps.push_back(step_of(load_of(first_store, 2'd3), '0));
+      run_script(steps);
+    end
+    require_case("fill_held_by_gated_store");
+    $display("fill and eviction: ring sweep done");
+  endtask
+
   // Evictions and fills right after stores, and the two deadlock cases
   task automatic test_fill_evict();
     bit [33:0] crowded [$];
     bit [33:0] spread [$];
     bit [33:0] lines [$];
+
+    ring_sweep();
 
     // Random traffic on crowded indices
     crowded_lines(2, 5, lines);
@@ -1518,6 +1601,12 @@ module mou_tb;
     steps.push_back(step_of(with_check(store_of(x, 2'd0), 0, 3), '0, 64'h8));
     steps.push_back(step_of(with_check(load_of(x + 4, 2'd1), 1, 3), with_check(load_of(x, 2'd1), 2, 1)));
     steps.push_back(idle_step(1'b0, 1'b1));
+
+    // An invalid slot whose fields overlap an entry of its window, beside a valid one
+    steps.push_back(step_of(with_set(load_of(x, 2'd3), 40), '0));
+    steps.push_back(step_of(load_of(y, 2'd3), invalid_of(with_check(load_of(x, 2'd3), 38, 42))));
+    steps.push_back(step_of(invalid_of(with_check(store_of(x, 2'd2), 39, 41)), load_of(y, 2'd2)));
+    steps.push_back(idle_step(1'b0, 1'b1));
     run_script(steps);
     cycles(8);
     expect_counters("after the window cases");
@@ -1540,6 +1629,24 @@ module mou_tb;
     apb_wait_edge();
     apb_write_check(ADDRESS_MODE, 32'h0000_0003);
     $display("alias: directed part done");
+
+    // Read the counters while every bundle overlaps, so that the count moves in each cycle of a read
+    steps.delete();
+    steps.push_back(step_of(with_set(load_of(x, 2'd3), 50), '0));
+    for (int count = 0; count < 640; count++)
+      steps.push_back(step_of(with_check(load_of(x, 2'd2), 49, 51), '0));
+    steps.push_back(idle_step(1'b0, 1'b1));
+    fork
+      run_script(steps);
+      begin
+        bit [31:0] value;
+        cycles(4);
+        for (int round = 0; round < 10; round++)
+          apb_read_check(ADDRESS_TRAP_LOAD_LOAD, value);
+      end
+    join
+    cycles(8);
+    expect_counters("after reads under steady overlaps");
 
     // Random alias traffic, with MODE changed under it
     issue.lines = lines[0:1];
@@ -1749,6 +1856,18 @@ module mou_tb;
     $display("%0d of 34 counter reads ended with pslverr", crossing_errors);
     if (crossing_errors == 0)
       error("no counter read was waiting when the core reset began");
+
+    // A core reset in test mode, where it acts and ends without the synchronizer
+    cycles(8);
+    scan_mode = 1'b1;
+    cycles(4);
+    $display("core reset with scan_mode high at cycle %0d", cycle);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_running();
+    cycles(4);
+    scan_mode = 1'b0;
+    #(MODE_SETTLE_NS);
+    trap_probe(lines[0]);
   endtask
 
   // APB reset alone in traffic and in each pclk cycle of a MODE write and of a counter read

@@ -226,6 +226,17 @@ package mou_tb_pkg;
       end
     endfunction
 
+    // Give a resident line's way to a new line without an eviction, as for a clean line
+    function bit [33:0] refill_clean(int line);
+      bit [26:0] incoming;
+      incoming = tag[line] ^ 27'h155;
+      while (busy.exists({incoming, 7'(line >> 2)}) || resident({incoming, 7'(line >> 2)}) >= 0)
+        incoming = incoming + 27'd4;
+      busy[{incoming, 7'(line >> 2)}] = 1'b1;
+      replace(line, incoming, 1'b0);
+      return {incoming, 7'(line >> 2)};
+    endfunction
+
     // Handshakes and writes of the cycle just ended
     function void observe(sample_t s, mou_reference model);
       now = s.cycle;
