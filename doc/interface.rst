@@ -523,7 +523,8 @@ The counters live in the core domain, count modulo 2**32 and are cleared by the
 core reset alone. A counter read asks the core side for a snapshot of all three
 counters and ends when it arrives, a few cycles of each clock later. The value
 read includes every overlap whose bundle was taken at least three ``clk``
-cycles before the read's access phase began.
+cycles before the read's access phase began, and none whose bundle was taken
+more than eight ``clk`` cycles after it began.
 
 MODE is held in the APB domain and copied to the core. A write ends once the
 core holds the new value, so the next bundle taken after the transfer ends uses
