@@ -125,6 +125,19 @@ package mou_reference_pkg;
     return ones << offset;
   endfunction
 
+  function automatic int store_slot(bundle_t bundle);
+    for (int slot = 0; slot < 2; slot++)
+      if (bundle.slot[slot].valid && bundle.slot[slot].store)
+        return slot;
+    return -1;
+  endfunction
+
+  function automatic bit [36:0] store_doubleword(bundle_t bundle);
+    int slot;
+    slot = store_slot(bundle);
+    return slot < 0 ? '0 : bundle.slot[slot].addr[39:3];
+  endfunction
+
   function automatic bit [11:0] array_key(bit [6:0] index, bit [1:0] way, bit [2:0] doubleword);
     return {index, way, doubleword};
   endfunction
@@ -248,6 +261,7 @@ package mou_reference_pkg;
 
     // Cases seen, by name
     int coverage [string];
+    bit notes_muted;
 
     // Model faults and port rule breaches found while advancing
     string errors [$];
@@ -267,6 +281,8 @@ package mou_reference_pkg;
     endfunction
 
     function void note(string name);
+      if (notes_muted)
+        return;
       if (coverage.exists(name))
         coverage[name] = coverage[name] + 1;
       else
@@ -607,8 +623,11 @@ package mou_reference_pkg;
               (cancelled_entries[position].mask & mask) != 0)
             note("overlap_hidden_by_cancel");
           if (!clear && alias_valid[number] && alias_doubleword[number] == access.addr[39:3] &&
-              (alias_mask[number] & mask) != 0)
+              (alias_mask[number] & mask) != 0) begin
             note("older_entry_kept_through_cancel");
+            if (alias_by_store[number])
+              note("older_store_entry_kept_through_cancel");
+          end
         end
 
       if (classes != 0) begin
@@ -692,6 +711,11 @@ package mou_reference_pkg;
         note("miss_effective");
         if (prev_store_sequence >= 0)
           note("miss_drops_store");
+        if (prev_store_sequence >= 0 && taken && store_slot(s.bundle) >= 0)
+          for (int slot = 0; slot < 2; slot++)
+            if (s.bundle.slot[slot].valid && !s.bundle.slot[slot].store &&
+                s.bundle.slot[slot].addr[39:3] == store_doubleword(prev_bundle))
+              note("miss_drops_stores_of_both_bundles");
         if (prev_bundle.slot[0].valid && !prev_bundle.slot[0].store ||
             prev_bundle.slot[1].valid && !prev_bundle.slot[1].store)
           note("miss_of_load");
@@ -795,6 +819,10 @@ package mou_reference_pkg;
               foreach (gated[position])
                 if (gated[position].doubleword == s.bundle.slot[slot].addr[39:3])
                   note("load_in_rollback_cycle_over_dropped_store");
+        if (taken && store_slot(s.bundle) >= 0)
+          foreach (gated[position])
+            if (gated[position].doubleword == store_doubleword(s.bundle))
+              note("store_in_rollback_cycle_over_dropped_store");
         gated.delete();
       end
       if (commit_effective) begin
@@ -864,6 +892,23 @@ package mou_reference_pkg;
       end
       if (counts_changed)
         record_counts(now);
+
+      // Note checks of a cancelled bundle that would overlap, without counting them
+      if (taken && !live) begin
+        bit [2:0] hidden;
+        notes_muted = 1'b1;
+        hidden = overlap_classes(s.bundle, 0, clear) | overlap_classes(s.bundle, 1, clear);
+        notes_muted = 1'b0;
+        if (hidden != 0)
+          note("overlap_in_cancelled_bundle");
+      end
+
+      // Note a load of the doubleword that the previous bundle stored to
+      if (taken && live && prev_taken && prev_live && prev_store_sequence >= 0 && !s.cm_rollback)
+        for (int slot = 0; slot < 2; slot++)
+          if (s.bundle.slot[slot].valid && !s.bundle.slot[slot].store &&
+              s.bundle.slot[slot].addr[39:3] == store_doubleword(prev_bundle))
+            note("load_after_store_of_previous_bundle");
 
       // Alias file at the end of the cycle
       cancelled_entries.delete();

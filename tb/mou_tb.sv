@@ -217,6 +217,7 @@ module mou_tb;
   int            loads_after_reset = 0;
   int            conflicts_observed = 0;
   int            traps_observed = 0;
+  int            stalls_observed = 0;
 
   function automatic void error(string message);
     errors++;
@@ -428,6 +429,8 @@ module mou_tb;
       conflicts_observed++;
     if (tr_trap !== 2'b00)
       traps_observed++;
+    if (core_high_edges > 4 && s.offered && is_stall === 1'b1 && !e.stall_must)
+      stalls_observed++;
 
     if (cycle >= trace_from && cycle <= trace_to)
       trace_cycle(s);
@@ -622,6 +625,10 @@ module mou_tb;
   realtime   apb_access_time = 0.0;
   realtime   apb_end_time = 0.0;
 
+  // Bounds of the last counter read that was checked
+  bit [31:0] read_lower = '0;
+  bit [31:0] read_upper = '0;
+
   function automatic void apb_pins_idle();
     psel <= 1'b0;
     penable <= 1'b0;
@@ -747,6 +754,7 @@ module mou_tb;
                                     realtime setup_time, realtime access_time, realtime end_time);
     bit [31:0] lower [3];
     bit [31:0] upper [3];
+    realtime   upper_time;
     if (core_surely_in_reset(setup_time)) begin
       if (!failed || waits != 0)
         error($sformatf("counter %0d read during core reset: pslverr %b after %0d waits", index, failed, waits));
@@ -756,8 +764,15 @@ module mou_tb;
       error($sformatf("counter %0d read waiting when the core reset began ended without pslverr", index));
     if (!core_surely_running(setup_time) || core_fall_time > setup_time)
       return;
+
+    // Take the bounds three cycles before and eight cycles after the access phase began
+    upper_time = access_time + 8.0 * period_ns;
+    if (end_time < upper_time)
+      upper_time = end_time;
     model.counts_at(longint'((access_time - 3.0 * period_ns) * 1000.0), lower);
-    model.counts_at(longint'(end_time * 1000.0), upper);
+    model.counts_at(longint'(upper_time * 1000.0), upper);
+    read_lower = lower[index];
+    read_upper = upper[index];
     if (failed)
       error($sformatf("counter %0d read failed with the core out of reset", index));
     else if (value < lower[index] || value > upper[index])
@@ -1162,6 +1177,8 @@ module mou_tb;
     wait_quiet();
     require_case("load_from_several_stores");
     require_case("load_from_store_and_array");
+    require_case("load_after_store_of_previous_bundle");
+    require_case("same_bank_loads");
   endtask
 
   // Misses behind stores and loads, and the replay cases
@@ -1226,6 +1243,41 @@ module mou_tb;
     steps.push_back(idle_step(1'b0, 1'b1));
     run_script(steps);
     steps.delete();
+
+    // Repeat with an entry set by a store, so that both issues of the check trap and count as load-store
+    steps.push_back(step_of(with_set(store_of(x, 2'd3), 30), '0, 64'hC0DE_0006_0000_0006));
+    steps.push_back(step_of(with_set(load_of(z, 2'd3), 31), '0));
+    steps.push_back(step_of('0, with_check(load_of(x, 2'd2), 30, 31), '0, 2'b10));
+    steps.push_back(step_of('0, with_set(load_of(y, 2'd3), 30)));
+    steps.push_back(step_of('0, with_check(load_of(x, 2'd2), 30, 31)));
+    steps.push_back(step_of('0, with_set(load_of(y, 2'd3), 30)));
+    steps.push_back(idle_step());
+    steps.push_back(idle_step(1'b0, 1'b1));
+    run_script(steps);
+    steps.delete();
+
+    // A cancelled bundle whose check overlaps neither traps nor counts, and traps once re-issued
+    steps.push_back(step_of(with_set(load_of(x, 2'd3), 40), '0));
+    steps.push_back(step_of(load_of(y, 2'd3), '0, '0, 2'b01));
+    steps.push_back(step_of(with_check(load_of(x, 2'd3), 39, 41), '0));
+    steps.push_back(step_of(load_of(y, 2'd3), '0));
+    steps.push_back(step_of(with_check(load_of(x, 2'd3), 39, 41), '0));
+    steps.push_back(idle_step());
+    steps.push_back(idle_step(1'b0, 1'b1));
+    run_script(steps);
+    steps.delete();
+
+    // A miss drops the store of its bundle and of the cancelled one, whose load must not see either
+    steps.push_back(step_of(store_of(z, 2'd3), '0, 64'hC0DE_0007_0000_0007, 2'b01));
+    steps.push_back(step_of(load_of(z, 2'd3), store_of(z + 4, 2'd2), 64'h0000_0000_7777_7777));
+    steps.push_back(step_of(store_of(z, 2'd3), '0, 64'hC0DE_0007_0000_0007));
+    steps.push_back(step_of(load_of(z, 2'd3), store_of(z + 4, 2'd2), 64'h0000_0000_7777_7777));
+    steps.push_back(step_of(load_of(z, 2'd3), '0));
+    steps.push_back(idle_step(1'b1));
+    run_script(steps);
+    steps.delete();
+    cycles(8);
+    expect_counters("after the directed misses");
     $display("miss: directed part done");
 
     // Random traffic with misses
@@ -1250,6 +1302,9 @@ module mou_tb;
     require_case("commit_cancelled_by_miss");
     require_case("overlap_hidden_by_cancel");
     require_case("older_entry_kept_through_cancel");
+    require_case("older_store_entry_kept_through_cancel");
+    require_case("overlap_in_cancelled_bundle");
+    require_case("miss_drops_stores_of_both_bundles");
   endtask
 
   // Stores to all ways of an index and a miss there, then a region of 33 stores
@@ -1423,6 +1478,29 @@ module mou_tb;
     apb_write_check(ADDRESS_MODE, 32'h0000_0003);
     $display("fill and eviction: deadlock cases without conflict done");
 
+    // Loads hold bank 2 in every bundle while committed stores drain into it
+    spread_lines(4, spread);
+    warm_up(spread);
+    issue.lines = spread;
+    issue.offer_percent = 100;
+    issue.bank_spread = 1'b1;
+    issue.hot_bank = 2;
+    issue.store_bank = 2;
+    issue.store_percent = 50;
+    issue.replay_pause = 0;
+    issue.alias_set_percent = 0;
+    issue.alias_check_percent = 0;
+    commit.interval = 3;
+    commit.region_limit = 24;
+    stalls_observed = 0;
+    issue.active = 1'b1;
+    commit.active = 1'b1;
+    cycles(1500);
+    wait_quiet();
+    if (stalls_observed == 0)
+      error("no bundle stalled while loads held the bank of the drain");
+    $display("fill and eviction: drain pressure done, %0d stalled cycles", stalls_observed);
+
     // Loads that hit hold bank 1 in every bundle while stores drain into bank 0,
     // and fills of new lines into the same way wait on bank 1 until urgent
     spread_lines(4, spread);
@@ -1553,6 +1631,7 @@ module mou_tb;
     cycles(8000);
     wait_quiet();
     require_case("load_in_rollback_cycle_over_dropped_store");
+    require_case("store_in_rollback_cycle_over_dropped_store");
     require_case("load_in_commit_cycle_over_committed_store");
     require_case("overlap_hidden_by_clear");
     require_case("commit_cancelled_by_trap");
@@ -1641,8 +1720,10 @@ module mou_tb;
       begin
         bit [31:0] value;
         cycles(4);
-        for (int round = 0; round < 10; round++)
+        for (int round = 0; round < 10; round++) begin
           apb_read_check(ADDRESS_TRAP_LOAD_LOAD, value);
+          $display("alias: steady read %0d gave %0d, bounds %0d to %0d", round, value, read_lower, read_upper);
+        end
       end
     join
     cycles(8);
