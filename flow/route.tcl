@@ -93,8 +93,9 @@ proc route_violations {report} {
     return $count
 }
 
-# Detailed route
-set route_options [list -bottom_routing_layer M1 -top_routing_layer $top_signal_layer -droute_end_iter 64 -verbose 1]
+# Detailed route, with signal wires kept off M1. Wires that the router ran on M1 crossed the M1 stubs
+# of cell pins, and the pin's M1 was then wider than the V0 under it (V0.M1.AUX.3 of the kit's deck).
+set route_options [list -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -droute_end_iter 64 -verbose 1]
 detailed_route -output_drc $reports/route_drc.rpt {*}$route_options
 puts "route: [route_violations $reports/route_drc.rpt] router violations"
 puts "route: extracted, [time_extracted $results/route.spef]"
