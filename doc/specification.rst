@@ -355,6 +355,16 @@ holds every load to t+5 on every run. The run ``+test=workload`` prints
 ``FIGURE accesses_per_cycle``; a second run offers a store in every bundle and
 prints its own figure.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 05af03d, with ``ALIAS_ENTRIES`` at 64. The frozen
+netlist synthesizes to 35,323 cells, and 45% starting utilization gives a die of
+275.13 um by 138.78 um (38,183 um2) with a core of 272.97 um by 136.62 um. These
+figures come from the sign-off run recorded as the sign-off pass of the base
+layout. Change orders after the freeze leave this RTL as it is and apply as
+patches to a copy.
+
 Change orders
 -------------
 

@@ -87,3 +87,13 @@ what failed, why, and what followed.
      - 1 deck, 0 router
      - 42,702 placed / 6,061
      - first-signoff.rst
+   * - sign-off pass, routing from M2
+     - deb309f
+     - sign-off
+     - +49.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 42,703 placed / 6,061
+     - signoff-pass.rst

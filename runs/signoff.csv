@@ -4,16 +4,16 @@ mou,bench_cycles,4824
 mou,bench_store_every_bundle_accesses_per_cycle,1.295
 mou,bench_workload_end_ns,5410.2
 mou,bench_workload_start_ns,706.2
-mou,cell_area_um2,6061.31
+mou,cell_area_um2,6061.08
 mou,core_area_um2,37293.2
 mou,die_area_um2,38182.5
 mou,excepted_endpoints,1212
 mou,exceptions,18
-mou,hold_slack_ns,0.00949
+mou,hold_slack_ns,0.009063
 mou,max_delays_ns,11.176
 mou,period_ns,1.176
-mou,power_mw,121.861
-mou,setup_slack_ns,0.049241
+mou,power_mw,121.883
+mou,setup_slack_ns,0.049165
 mou,synth_cells,35323
 mou,timed_endpoints,29772
-mou,wire_length_um,525423
+mou,wire_length_um,525012
