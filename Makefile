@@ -45,5 +45,5 @@ own-checks: report-clock report-clock-test report-vt check-floorplan \
 	scan-shift scan-shift-test reset-x reset-x-test
 
 # Full sign-off from a clean checkout: every stage to GDS, then the command and the own checks
-signoff: final own-checks
+signoff: final views own-checks
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/mou

@@ -162,3 +162,26 @@ check-final-test: $(MOU_FINAL)/mou.def
 	grep -q "finish: FAIL rows hold" $(MOU_LOGS)/check_final_test.log
 	grep -q "finish: FAIL .*/VDD is on no POWER net" $(MOU_LOGS)/check_final_test.log
 	@echo "check-final-test: PASS, the broken layout was refused for its fill and its supply"
+
+# Hand-off views: the abstract, a timing model a corner, each in a session of its own, and the mode constraints
+MOU_VIEWS := $(MOU_BUILD)/views
+VIEW_CORNERS := SS TT FF
+MOU_MODES := func shift
+
+.PHONY: views
+
+$(MOU_VIEWS)/mou.lef: $(MOU_FINAL)/mou.def flow/views.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(MOU_LOGS)
+	VIEW=lef RESULTS_DIR=$(MOU_BUILD) $(PNR) flow/views.tcl 2>&1 | tee $(MOU_LOGS)/views_lef.log
+
+$(MOU_VIEWS)/mou_%.lib: $(MOU_FINAL)/mou.def flow/views.tcl flow/corners.tcl flow/settings.tcl $(MOU_SDC)
+	@mkdir -p $(@D) $(MOU_LOGS)
+	VIEW=$* SDC=$(MOU_SDC) RESULTS_DIR=$(MOU_BUILD) $(PNR) flow/views.tcl 2>&1 | tee $(MOU_LOGS)/views_$*.log
+
+$(MOU_VIEWS)/mou_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(MOU_VIEWS)/mou.lef $(foreach corner,$(VIEW_CORNERS),$(MOU_VIEWS)/mou_$(corner).lib) \
+	$(foreach mode,$(MOU_MODES),$(MOU_VIEWS)/mou_$(mode).sdc)
+	@echo "views: $(words $^) files in $(MOU_VIEWS)"

@@ -43,9 +43,15 @@ verdict                        SIGNOFF FAIL     SIGNOFF PASS
 What went unchecked
 -------------------
 
-The deck samples 79 of 392 windows of 10 um; the ``--seed`` runs that sample
-others are recorded in the DRC record if they were run. IR drop, power and the
-macro paths rest on the SRAMs' typical-only views and are estimates. Two
-control mutants survive: one changes a reset value that no output reads for a
-cycle, the other lies in an APB state that no legal input reaches (test plan,
-section on mutants).
+The deck samples 79 of 392 windows of 10 um on each run. Runs with ``--seed
+2`` and ``--seed 3`` on a layout built the same way passed drc and routing too.
+A whole-die run of the deck's via rules (V0 to V9, in 20 um tiles) found no
+V0.M1.AUX.3 after the fix and two before it (the second at 194.18, 88.42, in a
+window the first run had not sampled). It also found 1,452 M4.W.3 markers on
+the grid's via4 pads over the six register-file macros, inside their M4 pin
+shapes; sign-off does not judge them. The deck's transistor and cell-layer
+rules were not run over the whole die. IR drop, power and the macro paths rest
+on the SRAMs' typical-only views and are estimates. Two control mutants
+survive: one changes a reset value that no output reads for a cycle, the other
+lies in an APB state that no legal input reaches (test plan, section on
+mutants).
