@@ -84,7 +84,7 @@ var
   architectural: array [Address] of Value;
   speculative: array [Address] of Value;
 
--- Helpers
+-- Shared procedures
 
 function following(n: Number): Number;
 begin
