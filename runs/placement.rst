@@ -64,3 +64,11 @@ From ``make report-vt`` on the placed design of commit 05af03d::
 
 The SLVT share (7.4%) is well inside the 28% limit. The starting utilization is
 44.9% against the 45% target.
+
+Picture
+-------
+
+``doc/images/mou_placed.png`` shows the placed design of commit 05af03d (the
+flow's placement picture at 900 pixels): the alias registers and store-buffer
+compares in the west band, the bank datapath and store-data macros in the
+central channel, and the APB side in the east band.
