@@ -40,6 +40,15 @@ power (workload)               121.9 mW         121.9 mW
 verdict                        SIGNOFF FAIL     SIGNOFF PASS
 ============================== ================ ================
 
+Repeat from a clean checkout
+----------------------------
+
+``make signoff`` in a fresh clone of commit 23bfc79 rebuilt every stage from the RTL
+to GDS and the views, ran the project's own checks, and ran the full sign-off:
+``SIGNOFF PASS``, with the record check passing (every main figure within 2% of
+``runs/signoff.csv``). Lock was not applicable there, because the clone stood
+outside the project's folder.
+
 What went unchecked
 -------------------
 
