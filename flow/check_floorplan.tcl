@@ -25,11 +25,11 @@ while {[gets $channel line] >= 0} {
 close $channel
 set utilization [expr {$netlist_area / $core_area}]
 puts [format "check: start utilization %.2f%%, core %.2f x %.2f um" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
-if {abs($utilization - $target_utilization) > 0.005} {
-    miss [format "start utilization %.2f%% against %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+# The outline is the one fixed at RTL freeze
+set die [$block getDieArea]
+if {abs([um [$die dx]] - $die_width) > 0.0005 || abs([um [$die dy]] - $die_height) > 0.0005} {
+    miss [format "die is %.3f x %.3f um, not the fixed %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
 }
-set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($aspect - $aspect_ratio) > 0.02} { miss [format "core is %.3f times as wide as tall" $aspect] }
 
 # Macros: bank columns of facing pairs, store data in the central channel
 set rams {}

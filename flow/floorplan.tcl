@@ -24,7 +24,7 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 
-# Size the core from the netlist
+# Area of the netlist, for the utilization that the log reports
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,10 +36,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_height [expr {sqrt(($cell_area + $macro_area) / $target_utilization / $aspect_ratio)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil($core_height * $aspect_ratio / $site_width))}]
+# The outline is fixed at RTL freeze (specification, RTL freeze): a 2:1 rectangle that 45% starting
+# utilization of the frozen netlist gave. A change order keeps it, so it is not derived from the netlist.
+set rows [expr {int(round(($die_height - 2 * $core_margin_rows * $row_height) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
+set margin_x_sites [expr {round($core_margin_rows * $row_height / $site_width)}]
+set sites [expr {int(round($die_width / $site_width)) - 2 * $margin_x_sites}]
 set core_width [expr {$sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set margin_x [expr {round($margin_y / $site_width) * $site_width}]

@@ -7,8 +7,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Floorplan
-set target_utilization 0.45
-set aspect_ratio 2.0
+# Outline fixed at RTL freeze, in um (specification, RTL freeze)
+set die_width 275.13
+set die_height 138.78
 set core_margin_rows 4
 set west_band_share 0.8
 set pin_channel 10.0

@@ -77,3 +77,8 @@ output_ns = [0.0, 0.410]
 [[goal]]
 figure = "bench_accesses_per_cycle"
 min = 1.8
+
+# outline fixed at RTL freeze: a 2:1 rectangle at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 38200
