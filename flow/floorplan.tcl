@@ -227,7 +227,10 @@ set regfile_strap_width 0.216
 set regfile_strap_pitch [expr {$mesh_pitch / 5}]
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo $macro_halo
 add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -spacing 0.072 -pitch $regfile_strap_pitch -offset 0.3
-add_pdn_connect -grid regfiles -layers {M4 M5}
+# Use single-row pairs of the plain via over the store-data pins. The generated power via filled
+# the whole 96 nm pin height with its M4 pad, and M4.W.3 of the kit's deck bars M4 shapes whose
+# vertical width is an even multiple of 24 nm.
+add_pdn_connect -grid regfiles -layers {M4 M5} -fixed_vias VIA45 -max_rows 1 -max_columns 2
 add_pdn_connect -grid regfiles -layers {M5 M6}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
