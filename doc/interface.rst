@@ -287,6 +287,8 @@ doubleword. A store writes byte k of ``sd_data`` to byte ``addr[2:0] + k``.
 * the store buffer could not take another store
 * a drain, fill or eviction has waited too long for a bank and takes the banks
   of the bundle not taken
+* in revision B only, the buffer holds more entries than ``DRAIN_THRESHOLD``
+  and a drain operation found its macro claimed by a load in the previous cycle
 
 A taken bundle is live unless the previous bundle missed (see Miss and replay).
 
@@ -351,9 +353,30 @@ Classes. Every overlap falls into one class:
 
 Trap. ``tr_trap[s]`` is asserted in t+1 when slot s of bundle t overlaps at
 least one entry of its window, bundle t is live and the mode bit
-``TRAP_ENABLE`` is set. Every class traps. A slot that overlaps entries of
-several classes counts once in each of them, in the counters below, whether or
-not ``TRAP_ENABLE`` is set, provided its bundle is live.
+``TRAP_ENABLE`` is set, and the overlap is of a class that traps in the
+revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base
+     - Revisions A and B
+   * - store
+     - traps
+     - traps
+   * - load-store
+     - traps
+     - traps
+   * - load-load
+     - traps
+     - counted only
+
+A slot that overlaps entries of several classes counts once in each of them,
+in the counters below, whether or not ``TRAP_ENABLE`` is set and whether or not
+the class traps, provided its bundle is live. In revisions A and B a load whose
+only overlaps are of class load-load does not trap, and ``TRAP_LOAD_LOAD``
+still counts it.
 
 Commit and rollback
 -------------------
@@ -494,6 +517,11 @@ a setup phase and at least one access phase. Addresses are byte addresses of
      - RW
      - 0x00000003
      - bit 0 TRAP_ENABLE, bit 1 CONFLICT_ENABLE
+   * - 0x008
+     - DRAIN_THRESHOLD
+     - RW
+     - 0x00000018
+     - revision B only: bits 4:0, the occupancy above which the drain goes first
    * - 0x010
      - TRAP_STORE
      - RO
@@ -515,7 +543,8 @@ a setup phase and at least one access phase. Addresses are byte addresses of
      - 0
      - bit 0: core out of reset, as the APB side sees it
 
-Bits of MODE above bit 1 read as zero and are not written. A write to a
+Bits of MODE above bit 1, and of DRAIN_THRESHOLD above bit 4, read as zero and
+are not written. In the base and revision A, 0x008 is an unmapped address. A write to a
 read-only register, or any access to another address, ends at once with
 ``pslverr`` and changes nothing; such a read returns zero.
 
@@ -529,7 +558,9 @@ more than eight ``clk`` cycles after it began.
 MODE is held in the APB domain and copied to the core. A write ends once the
 core holds the new value, so the next bundle taken after the transfer ends uses
 it. While the core is in reset a MODE write ends at once, without error, and the
-core takes the value when its reset ends.
+core takes the value when its reset ends. In revision B, DRAIN_THRESHOLD is
+copied to the core in the same way and with the same timing, and a write to
+either register sends both.
 
 While the core is in reset, as STATUS shows, a counter read ends at once with
 ``pslverr``. A counter read that is waiting when the core reset begins ends
@@ -551,10 +582,10 @@ edge of its clock after the change.
      - Cleared
    * - rst_n
      - 48 ``clk`` cycles and 4 ``pclk`` cycles
-     - alias file, store buffer, pipeline, fill and eviction state, counters, the core copy of MODE
+     - alias file, store buffer, pipeline, fill and eviction state, counters, the core copies of MODE and DRAIN_THRESHOLD
    * - presetn
      - 4 ``pclk`` cycles
-     - MODE, the APB transfer in progress
+     - MODE, DRAIN_THRESHOLD, the APB transfer in progress
 
 The clocks run during reset. While the core is in reset, ``is_stall`` is high,
 ``ld<s>_valid``, ``tr_trap``, ``tr_conflict``, ``fl_ready``, ``ev_req_ready`` and
@@ -564,10 +595,12 @@ memories are not cleared: a load after reset returns what the array holds at
 its line. While the APB side is in reset, ``pready`` and ``pslverr`` are low.
 
 A core reset alone loses every buffered store and all alias state; the core
-must reset with it. After either reset ends, the core copy of MODE is loaded
-again from the APB copy, so the two agree within 10 ``pclk`` cycles (100 ns)
-after the reset ends. An APB reset alone returns MODE to its reset value in
-both copies and ends any transfer in progress without a response.
+must reset with it. After either reset ends, the core copy of MODE (and in
+revision B of DRAIN_THRESHOLD) is loaded again from the APB copy, so the two
+agree within 10 ``pclk`` cycles (100 ns) after the reset ends. Until then the
+core uses the reset values. An APB reset alone returns MODE (and
+DRAIN_THRESHOLD) to its reset value in both copies and ends any transfer in
+progress without a response.
 
 Test
 ----

@@ -362,15 +362,84 @@ The RTL is frozen at commit 05af03d, with ``ALIAS_ENTRIES`` at 64. The frozen
 netlist synthesizes to 35,323 cells, and 45% starting utilization gives a die of
 275.13 um by 138.78 um (38,183 um2) with a core of 272.97 um by 136.62 um. These
 figures come from the sign-off run recorded as the sign-off pass of the base
-layout. Change orders after the freeze leave this RTL as it is and apply as
+layout. The floorplan fixes the outline at these figures rather than deriving
+it from the netlist, and the specification's limits hold the die to at most
+38,200 um2. Change orders after the freeze leave this RTL as it is and apply as
 patches to a copy.
 
 Change orders
 -------------
 
-Change order A removes the load-load class from the trap OR, an input removed
-rather than a gate level added; the class is still counted. Change order B adds
-``DRAIN_THRESHOLD`` (5 bits, reset 24) to the APB map; the drain goes ahead of
-loads while the occupancy is above it. The base compares the occupancy with a
-constant at that place, and the new flip-flops load through the existing MODE
-handshake.
+Two change orders follow the freeze. Each is delivered as a revision of its own
+beside the base: ``mou_eco_a`` carries change order A, and ``mou_eco_b``
+carries A and B. Each starts from the routed database of the revision before
+it, keeps the macros, pins, outline, clock tree and power grid, and adds,
+resizes or moves at most 300 instances. The RTL change of each is a patch under
+``eco/``, applied to a copy of the frozen RTL.
+
+======== ======================= ============================================
+Revision Start                   Change
+======== ======================= ============================================
+base     RTL at the freeze       none
+A        routed base             load-load overlaps no longer trap
+B        routed revision A       ``DRAIN_THRESHOLD`` register for the drain
+======== ======================= ============================================
+
+Change order A
+~~~~~~~~~~~~~~
+
+A load no longer traps on an entry that a load set. In t+1 the trap of slot s
+is the OR of the store and load-store class terms only. The load-load group
+ORs and the cross-slot load-load term stay, because they still feed the
+counter, so ``TRAP_LOAD_LOAD`` keeps counting such overlaps although they no
+longer trap. A store over an entry that a load set is of class store and still
+traps. The ports, the register map and the other outputs are unchanged. At the
+gates the trap OR loses one input, so the tightest path of the block gets
+shorter, and the load-load terms lose one of their two loads.
+
+Change order B
+~~~~~~~~~~~~~~
+
+The drain is ranked first at the macros while the buffer holds more entries
+than a programmable threshold. The base ranks it first only when the buffer is
+full (occupancy above 31), and a full buffer stalls issue. The commit unit
+then sees long runs of stalls on store-heavy code. Revision B starts the drain
+earlier and stalls issue for a cycle or two at a time instead.
+
+Register. ``DRAIN_THRESHOLD`` at 0x008 holds 5 bits and resets to 24. It is
+written and read over APB like MODE, and the upper bits read as zero. Writes
+take the MODE path to the core: the APB side keeps the written value for reads,
+and a held copy, loaded together with the held MODE when a handshake starts, is
+what the core side loads on the synchronized request toggle. A write to either
+register starts one handshake that carries both values, and the write ends when
+the acknowledge returns. While the core is in reset a write ends at once, and
+the core takes the value when the APB side sends MODE again after the core
+reset ends.
+
+Core copy. The core holds ``drain_threshold`` in five flip-flops, which return
+to 24 in the core reset and while the APB side is in reset, as the MODE copy
+returns to its reset value. Between the end of either reset and the arrival of
+the resent values, a few cycles of each clock, the core
+uses 24.
+
+Arbitration. A flip-flop registers ``occupancy > drain_threshold`` each cycle,
+so the comparison adds no gate to the grant logic, whose paths end at the
+macros and at ``fl_ready``. While it is set:
+
+* a drain read or write request is urgent, so it is ranked first among the
+  requesters, as in the base with a full buffer;
+* a drain request whose macro is claimed by a load raises ``is_stall`` in the
+  next cycle, so that the following bundle claims no bank and the drain takes
+  its macro ahead of later loads.
+
+A load already taken is never displaced and still answers in t+5. At 31 the
+drain is ranked first only with a full buffer, as in the base, and the extra
+stall then falls on cycles that the full buffer already stalls. At 0 every
+committed entry in the buffer ranks the drain first. The workload must still
+reach 1.8 accesses per cycle at the reset value.
+
+Cells. The change adds ten ``pclk`` flip-flops (written and held copies), six
+``clk`` flip-flops (the core copy and the registered comparison), the address
+decode and read mux of the new register, a 6-bit comparator and a few gates at
+the stall. The new flip-flops are clocked from existing leaves of their
+clock's tree and join existing scan chains of their clock domain.
