@@ -8,6 +8,7 @@ include tools/equiv.mk
 include tb/bench.mk
 include model/model.mk
 include tests/netlist.mk
+include eco/eco.mk
 
 SIGNOFF := signoff run signoff/mou.toml -j $(TOOL_THREADS)
 SIGNOFF_OUT := build/signoff
