@@ -70,7 +70,10 @@ def main():
             print(f"stream: FAIL {name} is placed nowhere")
         sys.exit(1)
 
-    merged.write(args.out)
+    # Write no time stamps, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"stream: written {args.out}, {sum(1 for _ in merged.each_cell())} cells")
 
 
