@@ -120,3 +120,49 @@ or run that covers it. Run names are those of the test plan.
        entries a cycle later, as first proposed, also erased entries of older
        bundles under the same numbers; the pipeline model found that.
      - run ``test=miss``
+   * - B1
+     - medium
+     - Change order B, first plan: with the threshold at 0 and 30 committed
+       stores on the two macros of a fill beat that had waited 16 cycles, the
+       pressed drain stayed the first urgent requester and the fill was written
+       about 30 cycles late, with ``is_stall`` high throughout.
+     - The threshold drives only the new stall. The drain's urgency keeps the
+       base rule (full buffer), so a waited fill is served by the second cycle.
+     - revision B run ``test=fill_evict`` at threshold 0 (fill liveness), and
+       the watchdog on every run
+   * - B2
+     - high
+     - Change order B, first plan: a write that met the MODE resend after a
+       reset could end on the resend's acknowledge, leaving the core with the
+       old value while reads returned the new one.
+     - One handshake at a time. A write or the end of a reset marks the values
+       pending, and a write ends only after a handshake that started after it.
+       The base RTL already works this way; the plan and the interface document
+       now say so.
+     - revision B run ``test=reset_apb`` and ``test=reset_core`` (a write in
+       each ``pclk`` cycle around the resend, core copy checked through its
+       effect)
+   * - B3
+     - low
+     - Change order B, first plan: "urgent" for the pressed drain could be read
+       as starting the 16-cycle stall, which the interface document does not
+       allow.
+     - Removed with B1: the threshold does not make the drain urgent.
+     - covered by the B1 fix; no separate test
+   * - B4
+     - low
+     - Change order B, first plan: the new ``is_stall`` reason named no cycle,
+       and a stall with 26 entries just after a core reset, while the core copy
+       was still 24, fitted no stated reason.
+     - The reason names cycles c-2 and c-1 and the core's copy, which is 24
+       after either reset until the resend arrives.
+     - revision B run ``test=reset_core``
+   * - B5
+     - low
+     - Change order B, first plan: at threshold 31 the registered flag ranked
+       the drain first one cycle later than the base, so ``fl_ready`` moved by a
+       cycle.
+     - Removed with B1. At 31 the new stall never fires, because a full buffer
+       already stalls issue, so revision B at 31 behaves as the base.
+     - revision B run ``test=store_every_bundle`` at threshold 31 against the
+       base figures

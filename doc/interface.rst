@@ -287,8 +287,10 @@ doubleword. A store writes byte k of ``sd_data`` to byte ``addr[2:0] + k``.
 * the store buffer could not take another store
 * a drain, fill or eviction has waited too long for a bank and takes the banks
   of the bundle not taken
-* in revision B only, the buffer holds more entries than ``DRAIN_THRESHOLD``
-  and a drain operation found its macro claimed by a load in the previous cycle
+* in revision B only, in cycle c-1 a drain operation found its macro claimed by
+  a load, and in cycle c-2 the buffer held more entries than the core's copy of
+  ``DRAIN_THRESHOLD`` (24 after either reset until the APB side sends the
+  register again)
 
 A taken bundle is live unless the previous bundle missed (see Miss and replay).
 
@@ -560,7 +562,9 @@ core holds the new value, so the next bundle taken after the transfer ends uses
 it. While the core is in reset a MODE write ends at once, without error, and the
 core takes the value when its reset ends. In revision B, DRAIN_THRESHOLD is
 copied to the core in the same way and with the same timing, and a write to
-either register sends both.
+either register sends both. A write that meets a transfer to the core already
+under way, such as the one that follows the end of a reset, ends only after a
+second transfer that carries its value.
 
 While the core is in reset, as STATUS shows, a counter read ends at once with
 ``pslverr``. A counter read that is waiting when the core reset begins ends

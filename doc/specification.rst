@@ -423,23 +423,31 @@ the resent values, a few cycles of each clock, the core
 uses 24.
 
 Arbitration. A flip-flop registers ``occupancy > drain_threshold`` each cycle,
-so the comparison adds no gate to the grant logic, whose paths end at the
-macros and at ``fl_ready``. While it is set:
-
-* a drain read or write request is urgent, so it is ranked first among the
-  requesters, as in the base with a full buffer;
-* a drain request whose macro is claimed by a load raises ``is_stall`` in the
-  next cycle, so that the following bundle claims no bank and the drain takes
-  its macro ahead of later loads.
+so the comparison adds no gate to the path into ``is_stall``. While it is set,
+a drain read or write whose macro is claimed by a load raises ``is_stall`` in
+the next cycle. The following bundle then claims no bank, and the drain takes
+its macro ahead of later loads. The drain's rank among the other requesters is
+the base's: it is urgent only with a full buffer, so a fill or eviction that has
+waited 16 cycles is still served by the second cycle at any threshold.
 
 A load already taken is never displaced and still answers in t+5. At 31 the
-drain is ranked first only with a full buffer, as in the base, and the extra
-stall then falls on cycles that the full buffer already stalls. At 0 every
-committed entry in the buffer ranks the drain first. The workload must still
-reach 1.8 accesses per cycle at the reset value.
+flag is set only with a full buffer, and then issue is already stalled, so no
+load claims a bank and the revision behaves exactly as the base. At 0 every
+drain operation that meets a load stalls issue, which slows loads on
+store-heavy code but never starves them, because a stall leaves the next cycle
+free of new claims. Gated stores make no drain request, so they never stall
+issue. The workload must still reach 1.8 accesses per cycle at the reset value.
+
+Handshake. MODE and DRAIN_THRESHOLD share one handshake, and one handshake is
+open at a time. A write, or the end of either reset, marks the values as
+pending. A handshake starts only when none is open, and loads the held copies
+with the values of that cycle. A write ends only once a handshake that started
+after it has been acknowledged, so a write that meets the resend after a reset
+waits for a second handshake and the core ends up with the written value.
 
 Cells. The change adds ten ``pclk`` flip-flops (written and held copies), six
 ``clk`` flip-flops (the core copy and the registered comparison), the address
 decode and read mux of the new register, a 6-bit comparator and a few gates at
-the stall. The new flip-flops are clocked from existing leaves of their
+the stall. A review of this plan found the faults listed as B1 to B5 in the
+design review, and the plan above includes their fixes. The new flip-flops are clocked from existing leaves of their
 clock's tree and join existing scan chains of their clock domain.

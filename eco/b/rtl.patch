@@ -135,7 +135,7 @@ index 1496b36..83cdccd 100644
              end
            end
 diff --git a/rtl/mou_bank_arbiter.sv b/rtl/mou_bank_arbiter.sv
-index c599176..8e328e3 100644
+index c599176..37862d1 100644
 --- a/rtl/mou_bank_arbiter.sv
 +++ b/rtl/mou_bank_arbiter.sv
 @@ -26,6 +26,7 @@ module mou_bank_arbiter (
@@ -146,33 +146,7 @@ index c599176..8e328e3 100644
    output logic              drain_write_grant,
    output logic              drain_read_grant,
    output logic              fill_grant,
-@@ -43,9 +44,6 @@ module mou_bank_arbiter (
-   localparam int FILL = 2;
-   localparam int EVICT = 3;
- 
--  // The drain turns urgent above this occupancy
--  localparam logic [5:0] DRAIN_LIMIT = 6'd31;
--
-   // Claim the banks of the loads
-   logic [3:0]      load_bank;
-   logic [3:0][7:0] load_row;
-@@ -82,7 +80,14 @@ module mou_bank_arbiter (
-   logic [REQUESTERS-1:0]      grant;
-   logic                       drain_pressure;
- 
--  assign drain_pressure = occupancy > DRAIN_LIMIT;
-+  // Register the threshold compare, which keeps it out of the grant paths
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      drain_pressure <= 1'b0;
-+    end else begin
-+      drain_pressure <= occupancy > {1'b0, drain_threshold};
-+    end
-+  end
- 
-   for (genvar r = 0; r < REQUESTERS; r++) begin : g_urgent
-     assign waited[r] = request[r] & wait_count_q[r][4];
-@@ -104,9 +109,6 @@ module mou_bank_arbiter (
+@@ -104,9 +105,6 @@ module mou_bank_arbiter (
      end
    end
  
@@ -182,15 +156,26 @@ index c599176..8e328e3 100644
    // Compare the claims in pairs
    logic [REQUESTERS-1:0]                 load_overlap;
    logic [REQUESTERS-1:0][REQUESTERS-1:0] overlap;
-@@ -119,6 +121,15 @@ module mou_bank_arbiter (
+@@ -119,6 +117,26 @@ module mou_bank_arbiter (
      end
    end
  
++  // Register the threshold compare, which keeps it out of the stall path
++  logic above_threshold;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      above_threshold <= 1'b0;
++    end else begin
++      above_threshold <= occupancy > {1'b0, drain_threshold};
++    end
++  end
++
 +  // Stall the issue in the cycle after a requester has waited too long, or
-+  // after a pressed drain found its macro held by a load
++  // after a drain above the threshold found its macro held by a load
 +  logic drain_blocked;
 +
-+  assign drain_blocked = drain_pressure
++  assign drain_blocked = above_threshold
 +                       & ((request[DRAIN_WRITE] & load_overlap[DRAIN_WRITE])
 +                        | (request[DRAIN_READ] & load_overlap[DRAIN_READ]));
 +  assign urgent_next   = (|waited) | drain_blocked;
