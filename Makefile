@@ -9,6 +9,7 @@ include tb/bench.mk
 include model/model.mk
 include tests/netlist.mk
 include eco/eco.mk
+include flow/reports.mk
 
 SIGNOFF := signoff run signoff/mou.toml -j $(TOOL_THREADS)
 SIGNOFF_OUT := build/signoff

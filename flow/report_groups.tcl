@@ -1,0 +1,179 @@
+# mou path groups
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set check [dict get {slow setup fast hold} $corner]
+set reports $::env(GROUPS_DIR)
+file mkdir $reports
+
+# Read the layout at one corner, as sign-off times it
+set timing_corners [list $corner [dict get {slow SS fast FF} $corner]]
+read_db $::env(REPORT_DB)
+source $flow_dir/corners.tcl
+set ::clock_tree_built 1
+
+# Read the parasitics ahead of the constraints, so that the port budgets count from the mean clock
+# arrival of the routed tree. Read them again afterwards, because the port loads that the constraints
+# set are timed only on parasitics read after them.
+read_spef $::env(REPORT_SPEF)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(REPORT_SPEF)
+
+# Stop on a pattern that matches nothing, which would otherwise widen the selection to every path
+proc matched {group what objects} {
+    if {![llength $objects]} {
+        puts "groups: FAIL $group, $what matches nothing"
+        exit 1
+    }
+    return $objects
+}
+
+# Find the objects of the groups
+set hit_pattern {u_alias.group_*_q*}
+if {[info exists ::env(GROUPS_HIT_FLOPS)]} { set hit_pattern $::env(GROUPS_HIT_FLOPS) }
+set hit_flops [matched issue-to-hit "hit flip-flop pattern $hit_pattern" [get_cells -quiet $hit_pattern]]
+set macro_masters {fakeram_256x64 fakeregfile_32x46}
+set macros [matched into-macros "masters $macro_masters" \
+    [get_cells -quiet -filter "ref_name == fakeram_256x64 || ref_name == fakeregfile_32x46" *]]
+set macro_inputs {}
+foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+    if {![get_property $pin is_clock]} { lappend macro_inputs $pin }
+}
+set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
+set flops {}
+foreach cell [all_registers -cells -edge_triggered] {
+    if {[get_property $cell ref_name] ni $macro_masters} { lappend flops $cell }
+}
+set issue_ports [matched issue-to-hit "is0_* is1_*" [get_ports -quiet {is0_* is1_*}]]
+set trap_ports [matched hit-to-trap "tr_trap*" [get_ports -quiet tr_trap*]]
+set commit_ports [matched commit-to-flags "cm_*" [get_ports -quiet cm_*]]
+set load_ports [matched load-data-out "ld0_* ld1_*" [get_ports -quiet {ld0_* ld1_*}]]
+set core_clock [matched crossings "clock clk" [get_clocks -quiet clk]]
+set apb_clock [matched apb "clock pclk" [get_clocks -quiet pclk]]
+matched into-macros "macro data pins" $macro_inputs
+matched out-of-macros "macro outputs" $macro_outputs
+matched commit-to-flags "flip-flops" $flops
+
+# List the groups by name, the selections whose worst path counts, and whether none may be timed
+set groups [list \
+    issue-to-hit    [list [list -from $issue_ports -to $hit_flops]] 0 \
+    hit-to-trap     [list [list -from $hit_flops -to $trap_ports]] 0 \
+    commit-to-flags [list [list -from $commit_ports -to $flops]] 0 \
+    into-macros     [list [list -to $macro_inputs]] 0 \
+    out-of-macros   [list [list -through $macro_outputs]] 0 \
+    load-data-out   [list [list -to $load_ports]] 0 \
+    apb             [list [list -from $apb_clock -to $apb_clock]] 0 \
+    crossings       [list [list -from $core_clock -to $apb_clock] [list -from $apb_clock -to $core_clock]] 1]
+
+# Find the worst path of each group and cut its excerpt
+set path_delay [dict get {setup max hold min} $check]
+set results {}
+set excerpts {}
+foreach {group selections may_be_untimed} $groups {
+    set worst ""
+    foreach selection $selections {
+        foreach path [find_timing_paths -path_delay $path_delay -group_path_count 1 -sort_by_slack {*}$selection] {
+            if {$worst eq "" || [$path slack] < [$worst slack]} { set worst $path }
+        }
+    }
+
+    # The crossings are timed only where the constraints bound them, and never for hold
+    if {$worst eq ""} {
+        if {$may_be_untimed} {
+            puts "groups: $mode $check $group untimed, the constraints time no such path"
+            dict set results $group untimed
+            append excerpts "== $mode $check $corner $group\nNo path of the group is timed.\n\n"
+            continue
+        }
+        puts "groups: FAIL $mode $check $group matches no timed path"
+        exit 1
+    }
+    set slack [sta::time_sta_ui [$worst slack]]
+    set start [$worst startpoint]
+    set end [$worst endpoint]
+    dict set results $group [format %.1f $slack]
+    puts [format "groups: %s %s %s %+.1f ps, %s to %s" $mode $check $group $slack \
+        [get_full_name $start] [get_full_name $end]]
+
+    # Report the same path between its two ends, and keep the stages, the clock terms and the slack.
+    # The repeated summary of required and arrival times is dropped.
+    with_output_to_variable text [list report_checks -path_delay $path_delay -from $start -to $end \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack -format full -fields {fanout} -digits 1]
+    set lines {}
+    set seen {}
+    foreach line [split $text \n] {
+        if {[string trim $line] eq "" || [regexp {^-+$|^Path (Group|Type):} $line]} continue
+        if {[regexp {data (required|arrival) time$} $line -> kind]} {
+            if {[dict exists $seen $kind]} continue
+            dict set seen $kind 1
+        }
+        lappend lines $line
+        if {[regexp {slack \((MET|VIOLATED)\)} $line]} break
+    }
+    if {![regexp {(-?[0-9.]+)\s+slack} [lindex $lines end] -> reported] || abs($reported - $slack) > 0.1} {
+        puts "groups: FAIL $mode $check $group, the report between the path's ends differs from the group's worst"
+        exit 1
+    }
+    append excerpts "== $mode $check $corner $group\n[join $lines \n]\n\n"
+}
+
+# Write this session's part
+set part $reports/groups_${mode}_$corner
+set channel [open $part.rpt w]
+puts -nonewline $channel $excerpts
+close $channel
+set channel [open $part.dict w]
+puts $channel $results
+close $channel
+
+# Print the mode's summary once both corners are in
+set setup_part $reports/groups_${mode}_slow.dict
+if {$check eq "hold"} {
+    if {![file exists $setup_part]} {
+        puts "groups: FAIL $mode has no setup results in $setup_part; run the slow corner first"
+        exit 1
+    }
+    set channel [open $setup_part]
+    set setup_results [read $channel]
+    close $channel
+    foreach group [dict keys $results] {
+        puts [format "groups: %s/%s setup %s hold %s" $mode $group \
+            [dict get $setup_results $group] [dict get $results $group]]
+    }
+}
+
+# Gather the parts present into the layout's report, below a table of the slacks
+set table [format "%-24s %10s %10s\n" group "setup ps" "hold ps"]
+set body ""
+foreach part_mode {func shift} {
+    foreach part_corner {slow fast} {
+        set name $reports/groups_${part_mode}_$part_corner
+        if {![file exists $name.rpt]} continue
+        set channel [open $name.rpt]
+        append body [read $channel]
+        close $channel
+    }
+    set setup_part $reports/groups_${part_mode}_slow.dict
+    set hold_part $reports/groups_${part_mode}_fast.dict
+    if {![file exists $setup_part] || ![file exists $hold_part]} continue
+    set channel [open $setup_part]
+    set setup_results [read $channel]
+    close $channel
+    set channel [open $hold_part]
+    set hold_results [read $channel]
+    close $channel
+    foreach group [dict keys $setup_results] {
+        append table [format "%-24s %10s %10s\n" $part_mode/$group \
+            [dict get $setup_results $group] [dict get $hold_results $group]]
+    }
+}
+set channel [open $reports/groups.rpt w]
+puts $channel "Path groups of $::env(REPORT_DB)"
+puts $channel "Setup at SS, hold at FF, worst slack in ps\n"
+puts $channel $table
+puts -nonewline $channel $body
+close $channel
+puts "groups: $mode $check written $part.rpt and $reports/groups.rpt"
