@@ -10,6 +10,7 @@ include model/model.mk
 include tests/netlist.mk
 include eco/eco.mk
 include flow/reports.mk
+include flow/views.mk
 
 SIGNOFF := signoff run signoff/mou.toml -j $(TOOL_THREADS)
 SIGNOFF_OUT := build/signoff

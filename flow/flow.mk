@@ -85,12 +85,15 @@ $(MOU_FINAL)/mou.def: $(MOU_STAMPS)/finish.sha
 $(MOU_STAMPS)/stream.sha: $(MOU_FINAL)/mou.def flow/stream_gds.py FORCE
 	$(update_stamp)
 
+# Stream a final DEF to GDS: arguments DEF, GDS, log
+stream_gds = $(KLAYOUT_PYTHON) flow/stream_gds.py --def $(1) --top mou --out $(2) \
+	--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --black-box 'fake(ram|regfile)_.*' \
+	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+	--gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) 2>&1 | tee $(3)
+
 $(MOU_FINAL)/mou.gds: $(MOU_STAMPS)/stream.sha
-	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(MOU_FINAL)/mou.def --top mou --out $@ \
-		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --black-box 'fake(ram|regfile)_.*' \
-		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-		$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
-		--gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) 2>&1 | tee $(MOU_LOGS)/stream.log
+	$(call stream_gds,$(MOU_FINAL)/mou.def,$@,$(MOU_LOGS)/stream.log)
 
 $(MOU_STAMPS)/final_picture.sha: $(MOU_FINAL)/mou.def flow/image.tcl FORCE
 	$(update_stamp)
@@ -162,26 +165,3 @@ check-final-test: $(MOU_FINAL)/mou.def
 	grep -q "finish: FAIL rows hold" $(MOU_LOGS)/check_final_test.log
 	grep -q "finish: FAIL .*/VDD is on no POWER net" $(MOU_LOGS)/check_final_test.log
 	@echo "check-final-test: PASS, the broken layout was refused for its fill and its supply"
-
-# Hand-off views: the abstract, a timing model a corner, each in a session of its own, and the mode constraints
-MOU_VIEWS := $(MOU_BUILD)/views
-VIEW_CORNERS := SS TT FF
-MOU_MODES := func shift
-
-.PHONY: views
-
-$(MOU_VIEWS)/mou.lef: $(MOU_FINAL)/mou.def flow/views.tcl flow/settings.tcl
-	@mkdir -p $(@D) $(MOU_LOGS)
-	VIEW=lef RESULTS_DIR=$(MOU_BUILD) $(PNR) flow/views.tcl 2>&1 | tee $(MOU_LOGS)/views_lef.log
-
-$(MOU_VIEWS)/mou_%.lib: $(MOU_FINAL)/mou.def flow/views.tcl flow/corners.tcl flow/settings.tcl $(MOU_SDC)
-	@mkdir -p $(@D) $(MOU_LOGS)
-	VIEW=$* SDC=$(MOU_SDC) RESULTS_DIR=$(MOU_BUILD) $(PNR) flow/views.tcl 2>&1 | tee $(MOU_LOGS)/views_$*.log
-
-$(MOU_VIEWS)/mou_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-views: $(MOU_VIEWS)/mou.lef $(foreach corner,$(VIEW_CORNERS),$(MOU_VIEWS)/mou_$(corner).lib) \
-	$(foreach mode,$(MOU_MODES),$(MOU_VIEWS)/mou_$(mode).sdc)
-	@echo "views: $(words $^) files in $(MOU_VIEWS)"

@@ -2,14 +2,15 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
-set results $::env(RESULTS_DIR)
-set views $results/views
-file mkdir $views
+set final $::env(FINAL_DIR)
+set views $::env(VIEWS_DIR)
+set work $views/check
+file mkdir $views $work
 set view $::env(VIEW)
 
 # Write the abstract in a session without timing
 if {$view eq "lef"} {
-    read_db $results/final/mou.odb
+    read_db $final/mou.odb
     write_abstract_lef -bloat_occupied_layers $views/mou.lef
     puts "views: written $views/mou.lef"
     exit 0
@@ -31,20 +32,19 @@ if {[lsearch -regexp $kept {set_driving_cell}] >= 0} {
     puts "views: FAIL set_driving_cell is still in the constraints for the model"
     exit 1
 }
-set model_sdc $results/reports/views_[file rootname [file tail $::env(SDC)]]_[string tolower $view].sdc
-file mkdir [file dirname $model_sdc]
+set model_sdc $work/model_[file rootname [file tail $::env(SDC)]]_$view.sdc
 set channel [open $model_sdc w]
 puts $channel [join $kept "\n"]
 close $channel
 
 # Load this corner alone, since a second corner in the session leaks its clock-to-output into the model
 set timing_corners [list $view $view]
-read_db $results/final/mou.odb
+read_db $final/mou.odb
 source $flow_dir/corners.tcl
+read_spef $final/mou.spef
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-read_spef $results/final/mou.spef
 
 # Write the model and check that it names the block
 set library $views/mou_$view.lib
