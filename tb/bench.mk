@@ -7,13 +7,40 @@ RUNS := workload store_every_bundle forward miss fill_evict commit_edge alias ap
 PERIOD_NS := 1.176
 PARALLEL := 4
 
+# Runs of each change-order revision, and the plusargs of a run that is not just +test=NAME
+RUNS_mou_eco_a := $(RUNS)
+RUNS_mou_eco_b := $(RUNS) store_every_bundle_16
+PLUSARGS_store_every_bundle_16 := +test=store_every_bundle +drain_threshold=16
+run_plusargs = $(or $(PLUSARGS_$(1)),+test=$(1))
+
+# Stream runs of the performance measurement
+PERF_RUNS := store_every_bundle
+PERF_RUNS_mou_eco_b := store_every_bundle store_every_bundle_16
+
+# REVISION names a change-order revision, whose patched copy the change-order rules build
+REVISION :=
+ifeq ($(REVISION),)
 BENCH_DIR := build/tb
-BENCH_FILES := tb/files.f
-BENCH_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.sv) rtl/files.f tb/files.f
+BENCH_ROOT := .
+BENCH_DEPENDS :=
+else
+BENCH_DIR := build/$(REVISION)/tb
+BENCH_ROOT := build/$(REVISION)/src
+BENCH_DEPENDS := eco-sources-$(REVISION)
+RUNS := $(RUNS_$(REVISION))
+PERF_RUNS := $(or $(PERF_RUNS_$(REVISION)),$(PERF_RUNS))
+endif
+
+BENCH_FILES := $(BENCH_ROOT)/tb/files.f
+BENCH_SOURCES := $(wildcard $(addprefix $(BENCH_ROOT)/,rtl/*.sv tb/*.sv tb/models/*.v model/*.sv)) \
+  $(BENCH_ROOT)/rtl/files.f $(BENCH_FILES)
 
 SIM_OUT := $(BENCH_DIR)/sim
 VERILATOR_OUT := $(BENCH_DIR)/verilator
 VERILATOR_BINARY := $(VERILATOR_OUT)/Vmou_tb
+PERF_OUT := $(BENCH_DIR)/perf
+PERF_TOP := mou_perf_tb
+PERF_FILES := tb/perf/mou_perf_tb.sv
 
 # A run passes when it exits cleanly and its last line is BENCH PASS. Verilator
 # ends with report lines of its own that start with a dash, so those are skipped.
@@ -22,7 +49,7 @@ if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(1).log | tail -n 1)" = "BENCH PAS
   ! grep -q "BENCH FAIL" $(1).log; \
 then result=passed; else result=failed; fi; \
 seconds=$$(awk "BEGIN { printf \"%.1f\", $$end - $$start }"); \
-printf '%-20s %s in %s s\n' $* $$result $$seconds | tee $(1).result
+printf '%-22s %s in %s s\n' $* $$result $$seconds | tee $(1).result
 endef
 
 define summary
@@ -30,12 +57,12 @@ define summary
 END { printf "%d passed, %d failed\n", passed, failed; exit failed > 0 }'
 endef
 
-.PHONY: test test-verilator sim-runs verilator-runs
+.PHONY: test test-verilator sim-runs verilator-runs perf perf-runs
 
-test:
+test: $(BENCH_DEPENDS)
 	@mkdir -p $(SIM_OUT)
 	@rm -f $(SIM_OUT)/*.result
-	@echo "simulator: $(words $(RUNS)) runs, $(PARALLEL) at a time"
+	@echo "simulator: $(or $(REVISION),base), $(words $(RUNS)) runs, $(PARALLEL) at a time"
 	@$(MAKE) -f tb/bench.mk --no-print-directory -j $(PARALLEL) sim-runs
 	$(call summary,$(SIM_OUT))
 
@@ -43,15 +70,17 @@ sim-runs: $(RUNS:%=$(SIM_OUT)/%.result)
 
 $(SIM_OUT)/%.result: FORCE
 	@start=$$(date +%s.%N); \
-	$(SIM_RUN) $(SIM_FILES) $(BENCH_FILES) $(SIM_TOP) mou_tb +test=$* +period_ns=$(PERIOD_NS) \
+	$(SIM_RUN) $(SIM_FILES) $(BENCH_FILES) $(SIM_TOP) mou_tb $(call run_plusargs,$*) +period_ns=$(PERIOD_NS) \
 	  > $(SIM_OUT)/$*.log 2> $(SIM_OUT)/$*.err; status=$$?; \
 	end=$$(date +%s.%N); \
 	$(call judge,$(SIM_OUT)/$*)
 
-test-verilator: $(VERILATOR_BINARY)
+# The binary is made by a second make, which sees the revision's copy as it stands after the patches
+test-verilator: $(BENCH_DEPENDS)
+	@$(MAKE) -f tb/bench.mk --no-print-directory $(VERILATOR_BINARY)
 	@mkdir -p $(VERILATOR_OUT)/runs
 	@rm -f $(VERILATOR_OUT)/runs/*.result
-	@echo "verilator: $(words $(RUNS)) runs, $(PARALLEL) at a time"
+	@echo "verilator: $(or $(REVISION),base), $(words $(RUNS)) runs, $(PARALLEL) at a time"
 	@$(MAKE) -f tb/bench.mk --no-print-directory -j $(PARALLEL) verilator-runs
 	$(call summary,$(VERILATOR_OUT)/runs)
 
@@ -59,7 +88,7 @@ verilator-runs: $(RUNS:%=$(VERILATOR_OUT)/runs/%.result)
 
 $(VERILATOR_OUT)/runs/%.result: $(VERILATOR_BINARY) FORCE
 	@start=$$(date +%s.%N); \
-	$(VERILATOR_BINARY) $(VERILATOR_RUN_FLAGS) +test=$* +period_ns=$(PERIOD_NS) \
+	$(VERILATOR_BINARY) $(VERILATOR_RUN_FLAGS) $(call run_plusargs,$*) +period_ns=$(PERIOD_NS) \
 	  > $(VERILATOR_OUT)/runs/$*.log 2> $(VERILATOR_OUT)/runs/$*.err; status=$$?; \
 	end=$$(date +%s.%N); \
 	$(call judge,$(VERILATOR_OUT)/runs/$*)
@@ -70,5 +99,25 @@ $(VERILATOR_BINARY): $(BENCH_SOURCES)
 	@$(VERILATOR_BUILD) $(VERILATOR_TOP) mou_tb $(VERILATOR_DIR) $(VERILATOR_OUT) \
 	  $(VERILATOR_FILES) $(BENCH_FILES) > $(VERILATOR_OUT)/build.log 2>&1 \
 	  || { tail -n 20 $(VERILATOR_OUT)/build.log; exit 1; }
+
+# Performance of the RTL on the stream runs, with a monitor that reads the store
+# buffer inside the design, which the sign-off bench may not do
+perf: $(BENCH_DEPENDS)
+	@mkdir -p $(PERF_OUT)
+	@rm -f $(PERF_OUT)/*.result
+	@echo "perf: $(or $(REVISION),base), $(words $(PERF_RUNS)) stream runs"
+	@$(MAKE) -f tb/bench.mk --no-print-directory perf-runs
+	$(call summary,$(PERF_OUT))
+
+perf-runs: $(PERF_RUNS:%=$(PERF_OUT)/%.result)
+
+$(PERF_OUT)/%.result: FORCE
+	@start=$$(date +%s.%N); \
+	$(SIM_RUN) $(SIM_FILES) $(BENCH_FILES) $(PERF_FILES) $(SIM_TOP) $(PERF_TOP) \
+	  $(call run_plusargs,$*) +period_ns=$(PERIOD_NS) > $(PERF_OUT)/$*.log 2> $(PERF_OUT)/$*.err; status=$$?; \
+	end=$$(date +%s.%N); \
+	if ! grep -q '^PERF accesses_per_cycle' $(PERF_OUT)/$*.log; then status=1; fi; \
+	$(call judge,$(PERF_OUT)/$*); \
+	grep '^PERF' $(PERF_OUT)/$*.log | sed 's/^PERF /  /'
 
 FORCE:

@@ -208,6 +208,7 @@ module mou_tb;
   bit            measuring = 1'b0;
   longint        measured_cycles = 0;
   longint        measured_accesses = 0;
+  longint        measured_stalls = 0;
 
   // Cycle trace, for diagnosis
   longint        trace_from = -1;
@@ -450,6 +451,8 @@ module mou_tb;
       measured_cycles++;
       if (model.event_taken)
         measured_accesses += access_count(s.bundle);
+      if (s.is_stall)
+        measured_stalls++;
     end
 
     // Liveness
@@ -1089,6 +1092,35 @@ module mou_tb;
     run_script(steps);
   endtask
 
+  // One access checked against one entry, set by the bundle before or by the other slot of its
+  // own bundle, and the number of cycles with tr_trap that it must give
+  task automatic class_case(bit [39:0] address, bit set_by_store, bit check_by_store, bit cross_slot,
+                            int traps_expected);
+    script_entry_t steps [$];
+    access_t       setting;
+    access_t       checked;
+    int            traps_before;
+    setting = with_set(set_by_store ? store_of(address, 2'd3) : load_of(address, 2'd3), 9);
+    checked = with_check(check_by_store ? store_of(address + 4, 2'd2) : load_of(address + 4, 2'd2), 8, 10);
+    if (cross_slot)
+      steps.push_back(step_of(checked, setting, 64'hCA5E_0000_0000_0001));
+    else begin
+      steps.push_back(step_of(setting, '0, 64'hCA5E_0000_0000_0002));
+      steps.push_back(step_of('0, checked, 64'hCA5E_0000_0000_0003));
+    end
+    steps.push_back(idle_step());
+    steps.push_back(idle_step(1'b0, 1'b1));
+    traps_before = traps_observed;
+    run_script(steps);
+    $display("alias: %s over a %s entry%s, %0d trap cycles", check_by_store ? "store" : "load",
+             set_by_store ? "store" : "load", cross_slot ? " of the other slot" : "",
+             traps_observed - traps_before);
+    if (traps_observed - traps_before != traps_expected)
+      error($sformatf("%s over a %s entry%s gave %0d trap cycles, expected %0d",
+                      check_by_store ? "store" : "load", set_by_store ? "store" : "load",
+                      cross_slot ? " of the other slot" : "", traps_observed - traps_before, traps_expected));
+  endtask
+
   //--------------------------------------------------------------------------
   // Tests
 
@@ -1120,9 +1152,10 @@ module mou_tb;
     figure = real'(measured_accesses) / real'(measured_cycles);
     $display("FIGURE workload_start_ns %0.1f", start_time);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
-    if (every_bundle)
+    if (every_bundle) begin
       $display("FIGURE store_every_bundle_accesses_per_cycle %0.4f", figure);
-    else begin
+      $display("FIGURE store_every_bundle_stall_cycles %0d", measured_stalls);
+    end else begin
       $display("FIGURE accesses_per_cycle %0.4f", figure);
       if (figure < 1.8)
         error($sformatf("workload gives %0.4f accesses per cycle, below 1.8", figure));
@@ -1696,6 +1729,15 @@ module mou_tb;
     require_case("class_load_store");
     require_case("class_load_load");
     require_case("class_load_both");
+
+    // Each class alone, from the bundle before and from the other slot
+    for (int cross_slot = 0; cross_slot < 2; cross_slot++) begin
+      class_case(x, 1'b0, 1'b0, cross_slot, 1);
+      class_case(x, 1'b1, 1'b0, cross_slot, 1);
+      class_case(x, 1'b0, 1'b1, cross_slot, 1);
+    end
+    cycles(8);
+    expect_counters("after each class alone");
 
     // With TRAP_ENABLE clear, overlaps count but do not trap
     apb_wait_edge();
