@@ -29,7 +29,7 @@ empty :=
 space := $(empty) $(empty)
 equiv_quoted = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 
-.PHONY: equiv equiv-synth equiv-test
+.PHONY: equiv equiv-synth equiv-final equiv-test
 
 # The reference follows the RTL by content
 $(EQUIV_DIR)/reference.sha: $(MOU_FILE_LIST) $(MOU_RTL) FORCE
@@ -57,7 +57,13 @@ define copy_reference
 	cp $<.boxes $@.boxes
 endef
 
-$(EQUIV_DIR)/placed/inputs/ref.v $(EQUIV_DIR)/broken/inputs/ref.v: $(EQUIV_DIR)/reference/placed.v
+# The final netlist, for a layout that a change order edited after routing
+$(EQUIV_DIR)/final/inputs/netlist.v: $(MOU_FINAL)/mou.v tools/equiv_netlist.py
+	@mkdir -p $(@D)
+	python3 tools/equiv_netlist.py $(MOU_FINAL)/mou.v $@ --top $(EQUIV_TOP) \
+		$(addprefix --remove-port ,$(EQUIV_SCAN_PORTS)) $(addprefix --drop-cell ,$(EQUIV_PINLESS_CELLS))
+
+$(EQUIV_DIR)/placed/inputs/ref.v $(EQUIV_DIR)/broken/inputs/ref.v $(EQUIV_DIR)/final/inputs/ref.v: $(EQUIV_DIR)/reference/placed.v
 	$(copy_reference)
 
 $(EQUIV_DIR)/synth/inputs/ref.v: $(EQUIV_DIR)/reference/synth.v
@@ -117,6 +123,11 @@ equiv-synth: $(call EQUIV_JOB_INPUTS,synth)
 	$(check_same_rtl)
 	@rm -f $(EQUIV_DIR)/synth/report.json
 	$(call run_job,synth); exit $$status
+
+equiv-final: $(call EQUIV_JOB_INPUTS,final)
+	$(check_same_rtl)
+	@rm -f $(EQUIV_DIR)/final/report.json
+	$(call run_job,final); exit $$status
 
 # The broken copy must end in a difference (exit 1), not in a pass or in no answer
 equiv-test: equiv $(call EQUIV_JOB_INPUTS,broken)
