@@ -21,12 +21,16 @@ SIGNOFF_OUT := build/signoff
 bench-signoff:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
 
+# The same for each change-order revision, on its patched copy of the sources
+bench-signoff-%: eco-sources-%
+	signoff run signoff/$*.toml -j $(TOOL_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_$*
+
 # Constraints and taps on the placed design
 early: $(MOU_BUILD)/place.odb
 	$(SIGNOFF) --early $(MOU_BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: every step runs, and the summary line counts them
-CHECK_STEPS := bench-signoff place check-floorplan check-floorplan-test check-place-test \
+CHECK_STEPS := bench-signoff bench-signoff-mou_eco_a bench-signoff-mou_eco_b place check-floorplan check-floorplan-test check-place-test \
 	report-vt equiv equiv-test early
 
 check:
@@ -47,6 +51,34 @@ check:
 own-checks: report-clock report-clock-test report-vt check-floorplan \
 	scan-shift scan-shift-test reset-x reset-x-test
 
-# Full sign-off from a clean checkout: every stage to GDS, then the command and the own checks
-signoff: final views own-checks
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/mou
+# Sign-off configuration of each revision
+REVISIONS := mou mou_eco_a mou_eco_b
+
+# Run the command on every revision, and fail at the end if any failed
+define signoff_each
+	@failed=""; for revision in $(REVISIONS); do \
+		echo "signoff: $$revision"; \
+		signoff run signoff/$$revision.toml -j $(TOOL_THREADS) $(1) --out $(SIGNOFF_OUT)/$$revision$(2) \
+			|| failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
+endef
+
+.PHONY: layouts views-all signoff-release
+
+# Every revision to GDS: the base through the flow, then A and B as scripted stages on it
+layouts: final eco-final
+
+views-all: layouts
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views REVISION=mou_eco_a
+	$(MAKE) --no-print-directory views REVISION=mou_eco_b
+
+# Full sign-off from a clean checkout: every revision to GDS with its views, the own checks of
+# each, then the command on each configuration
+signoff: layouts views-all own-checks eco-checks check-frozen-test
+	$(call signoff_each,,)
+
+# The release bars of each configuration, on layouts that have passed
+signoff-release: layouts views-all own-checks eco-checks check-frozen-test
+	$(call signoff_each,--release,_release)

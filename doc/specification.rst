@@ -385,6 +385,30 @@ A        routed base             load-load overlaps no longer trap
 B        routed revision A       ``DRAIN_THRESHOLD`` register for the drain
 ======== ======================= ============================================
 
+Each revision is built as a stage of its own on the routed database of its
+start (``make eco-final``):
+
+1. The patched sources are synthesized with the base's synthesis script.
+2. The new netlist is compared with the start's final netlist. Nets of the two
+   are matched by their values over random cycles, the endpoints whose logic
+   differs (register data, clock-gate enables, macro inputs, output ports) are
+   found, and each is mended: a gate of the start whose function and inputs
+   the new netlist's gate shares gets its differing inputs connected anew, and
+   logic that the start lacks is copied from the new netlist, down to nets that
+   the start already has. Gates that no longer drive anything are removed.
+   The edited netlist is then proved equal to the new one by a combinational
+   equivalence check, with registers paired by name, before any layout work.
+3. On the start's database the new cells are placed beside the cells that they
+   connect to, with every start cell locked, and new registers take the scan
+   twin of their flip-flop, the nearest leaf of their clock's tree that has
+   fewer than 20 sinks, and a place in the scan chain ahead of the nearest
+   register of their clock that is not a synchronizer stage.
+4. The changed nets are routed globally, slew and fanout of the new nets are
+   repaired, timing is repaired a few cells at a time, and the nets whose pins
+   changed are routed again in detail. Fill is placed again and the final
+   database, DEF, netlist, SPEF and GDS are written in the revision's build
+   folder.
+
 Change order A
 ~~~~~~~~~~~~~~
 

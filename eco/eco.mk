@@ -34,3 +34,78 @@ endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_sources_rule,$(revision))))
 
 eco-sources: $(addprefix eco-sources-,$(ECO_REVISIONS))
+
+# Libraries whose functions the patch reads: the slow corner of every Vt, and the macros
+ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# Endpoints whose paths each change order alters, timed before and after
+ECO_PATHS_mou_eco_a := tr_trap*
+ECO_PATHS_mou_eco_b := u_control.is_stall*/D
+
+.PHONY: $(addprefix eco-final-,$(ECO_REVISIONS))
+
+# The revision stages exist only in the base's make, since the sub-make that synthesizes a revision
+# points the flow's own rules at the revision's folder.
+ifeq ($(MOU_BUILD),build/mou)
+
+# Synthesize the patched sources, compute the patch against the start's routed netlist, and
+# apply it to the start's routed database as a layout stage of its own
+define eco_stage_rule
+build/$(1)/synth/mou.v: build/$(1)/src/rtl/files.f FORCE
+	@$$(MAKE) --no-print-directory MOU_BUILD=build/$(1) MOU_FILE_LIST=build/$(1)/src/rtl/files.f synth
+
+build/$(1)/stamps/eco.sha: build/$(1)/synth/mou.v $(ECO_START_$(1))/final/mou.def flow/eco_patch.py flow/eco.tcl \
+		flow/settings.tcl flow/corners.tcl flow/check_final.tcl $(MOU_SDC) FORCE
+	$$(update_stamp)
+
+build/$(1)/final/mou.def: build/$(1)/stamps/eco.sha
+	@mkdir -p build/$(1)/eco build/$(1)/logs
+	python3 flow/eco_patch.py --start $(ECO_START_$(1))/final/mou.v --new build/$(1)/synth/mou.v \
+		--liberty $(ECO_LIBERTY) --prefix $(subst mou_,,$(1)) --out build/$(1)/eco/patch.tcl \
+		2>&1 | tee build/$(1)/logs/eco_patch.log
+	time RESULTS_DIR=build/$(1) START_DIR=$(ECO_START_$(1)) PATCH=build/$(1)/eco/patch.tcl SDC=$(MOU_SDC) \
+		ECO_PATHS='$(ECO_PATHS_$(1))' $(PNR) flow/eco.tcl 2>&1 | tee build/$(1)/logs/eco.log
+
+build/$(1)/stamps/stream.sha: build/$(1)/final/mou.def flow/stream_gds.py FORCE
+	$$(update_stamp)
+
+build/$(1)/final/mou.gds: build/$(1)/stamps/stream.sha
+	$$(call stream_gds,build/$(1)/final/mou.def,$$@,build/$(1)/logs/stream.log)
+
+eco-final-$(1): build/$(1)/final/mou.def build/$(1)/final/mou.gds
+endef
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_stage_rule,$(revision))))
+
+endif
+
+# Own checks of each revision on its final layout: clock report, scan shift through every chain,
+# four-state reset, equivalence of the final netlist with the revision's RTL, and the frozen macros
+# and grid. The base's flow rules are held off the revision's final files, which the stage made.
+REVISION_MAKE = $(MAKE) --no-print-directory MOU_BUILD=build/$(1) MOU_FILE_LIST=build/$(1)/src/rtl/files.f \
+	NETLIST_SIM_DIR=build/$(1)/netlist_sim -o build/$(1)/final/mou.def
+
+.PHONY: eco-final eco-checks check-frozen-test $(addprefix eco-checks-,$(ECO_REVISIONS))
+
+define eco_checks_rule
+eco-checks-$(1): eco-final-$(1)
+	python3 flow/check_frozen.py --start $(ECO_START_$(1))/final/mou.def --final build/$(1)/final/mou.def \
+		2>&1 | tee build/$(1)/logs/check_frozen.log
+	$(call REVISION_MAKE,$(1)) report-clock scan-shift reset-x equiv-final
+endef
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_checks_rule,$(revision))))
+
+eco-final: $(addprefix eco-final-,$(ECO_REVISIONS))
+eco-checks: $(addprefix eco-checks-,$(ECO_REVISIONS))
+
+# The frozen check must refuse a layout with a macro moved and a grid via dropped
+check-frozen-test: eco-final-mou_eco_a
+	@mkdir -p build/mou_eco_a/tests
+	python3 tests/cases/frozen_broken.py build/mou_eco_a/final/mou.def build/mou_eco_a/tests/frozen_broken.def
+	if python3 flow/check_frozen.py --start build/mou/final/mou.def --final build/mou_eco_a/tests/frozen_broken.def \
+		2>&1 | tee build/mou_eco_a/logs/check_frozen_test.log; then \
+		echo "check-frozen-test: FAIL, the broken layout passed"; exit 1; fi
+	grep -q "frozen: FAIL macro .* was" build/mou_eco_a/logs/check_frozen_test.log
+	grep -q "frozen: FAIL VDD lost" build/mou_eco_a/logs/check_frozen_test.log
+	@echo "check-frozen-test: PASS, the moved macro and the dropped via were refused"
