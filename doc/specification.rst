@@ -390,14 +390,18 @@ start (``make eco-final``):
 
 1. The patched sources are synthesized with the base's synthesis script.
 2. The new netlist is compared with the start's final netlist. Nets of the two
-   are matched by their values over random cycles, the endpoints whose logic
-   differs (register data, clock-gate enables, macro inputs, output ports) are
-   found, and each is mended: a gate of the start whose function and inputs
-   the new netlist's gate shares gets its differing inputs connected anew, and
-   logic that the start lacks is copied from the new netlist, down to nets that
-   the start already has. Gates that no longer drive anything are removed.
-   The edited netlist is then proved equal to the new one by a combinational
-   equivalence check, with registers paired by name, before any layout work.
+   are matched by their values over random cycles, and the endpoints whose
+   logic differs (register data, clock-gate enables, macro inputs, output
+   ports) are found. The first new nets that the start lacks are set in turn
+   in place of the start's nets of the changed cones that differ from them in
+   the fewest cycles, and the replacement that mends the most endpoints and
+   breaks none is kept, until no replacement helps. Endpoints still wrong are
+   then mended one by one: a gate of the start with the new gate's function
+   gets its differing inputs connected anew, or the logic is copied from the
+   new netlist down to nets that the start already has. Gates that no longer
+   drive anything are removed. The edited netlist is then proved equal to the
+   new one by a combinational equivalence check, with registers paired by
+   name, before any layout work.
 3. On the start's database the new cells are placed beside the cells that they
    connect to, with every start cell locked, and new registers take the scan
    twin of their flip-flop, the nearest leaf of their clock's tree that has

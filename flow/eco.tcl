@@ -65,6 +65,7 @@ proc touch {net} {
     if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
 }
 set touched [dict create]
+set removed_places [dict create]
 set added {}
 set removed {}
 set registers {}
@@ -88,10 +89,17 @@ proc eco_register {name master_name domain} {
 }
 proc eco_remove {name} {
     set inst [find_inst $name]
+    dict set ::removed_places $name [$inst getLocation]
     foreach iterm [$inst getITerms] { touch [$iterm getNet] }
     lappend ::removed $name
     odb::dbInst_destroy $inst
     dict unset ::inst_by_name $name
+}
+# A gate that takes over the net of a removed gate starts where that gate stood
+proc eco_place_as {name old_name} {
+    set inst [find_inst $name]
+    $inst setLocation {*}[dict get $::removed_places $old_name]
+    $inst setPlacementStatus PLACED
 }
 proc eco_connect {name pin net_name} {
     set iterm [[find_inst $name] findITerm $pin]
@@ -209,7 +217,9 @@ set unplaced $added
 for {set round 0} {$round < 8 && [llength $unplaced]} {incr round} {
     set left {}
     foreach name $unplaced {
-        if {![place_near_pins [find_inst $name]]} { lappend left $name }
+        set inst [find_inst $name]
+        if {[$inst isPlaced]} continue
+        if {![place_near_pins $inst]} { lappend left $name }
     }
     set unplaced $left
 }
@@ -309,14 +319,21 @@ puts [format "eco: global route, worst setup %.1f ps, worst hold %.1f ps" \
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
     > $reports/eco_grt_setup.rpt
 
-# Buffer and size for the new nets' loads, then mend timing a few cells at a time, so that cells on
-# paths that met keep their sizes
+# Buffer and size for the new nets' loads, then mend failing setup a few cells at a time, so that
+# cells on paths that met keep their sizes
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -few_cells -skip_pin_swap -skip_gate_cloning -skip_cell_moves
-repair_timing -hold -hold_margin 4 -skip_cell_moves
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 0 -few_cells -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+}
+
+# Mend only the hold checks that fail. The repair would otherwise pad every endpoint that meets hold
+# narrowly, which here means cells on paths that the change order never touched.
+if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+}
 lock_start_cells LOCKED
 detailed_placement
 lock_start_cells PLACED

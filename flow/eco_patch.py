@@ -385,6 +385,7 @@ class Patch:
         self.added, self.registers, self.connections = [], [], []
         self.removed = []
         self.pairs = []
+        self.places = {}
         start.index()
         self.idle = {name for name in self.dead()}
 
@@ -419,19 +420,23 @@ class Patch:
         self.memo = {}
 
     def candidate(self, value):
-        """An equal net of the start, preferring a gate's output to a port, whose buffer must stay."""
-        port = None
+        """An equal net of the start: a gate's output rather than a port, whose buffer must stay, and of
+        equal gates' outputs the one with the strongest driver, which is most often the buffered copy
+        that timing repair made for far loads."""
+        port, found, strongest = None, None, -1.0
         for net in self.by_value.get(value, []):
             source = self.start.driver.get(net)
             if source[0] == "port":
                 port = net
                 continue
-            cell = self.start.cells[self.start.instances[source[0]][0]]
+            master = self.start.instances[source[0]][0]
+            cell = self.start.cells[master]
             if cell.kind in ("icg", "physical"):
                 continue
             if cell.kind in ("ff", "macro", "tie") or informative(value):
-                return net
-        return port
+                if self.drive(master) > strongest:
+                    found, strongest = net, self.drive(master)
+        return found if found is not None else port
 
     def add_instance(self, master, pins, name=None):
         name = name or self.fresh("cell")
@@ -613,6 +618,122 @@ class Patch:
         only_new = sorted(key for key in new_ends if key not in start_ends and key[1] not in self.start.instances)
         return changed, only_start, only_new
 
+    def cone_nets(self, netlist, nets):
+        """Nets in the combinational fan-in of the given nets, these included."""
+        seen, stack = set(), list(nets)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = netlist.driver.get(net)
+            if not source or source[0] == "port":
+                continue
+            master, pins = netlist.instances[source[0]]
+            cell = netlist.cells[master]
+            if cell.kind == "comb":
+                stack.extend(pins[pin] for pin in cell.inputs if pin in pins)
+        return seen
+
+    def resimulate(self, net, value):
+        """Values of the start with one net forced, through that net's fan-out alone."""
+        values = {net: value}
+        frontier = {net}
+        for name in self.start_order:
+            master, pins = self.start.instances[name]
+            cell = self.start.cells[master]
+            if not any(pins.get(pin) in frontier for pin in cell.inputs):
+                continue
+            scope = {"MASK": MASK}
+            for pin in cell.inputs:
+                other = pins.get(pin)
+                scope[pin] = values[other] if other in values else self.start_values.get(other, 0)
+            for pin, code in cell.functions.items():
+                if pin in pins:
+                    values[pins[pin]] = eval(code, scope) & MASK
+                    frontier.add(pins[pin])
+        return values
+
+    def rectify(self, changed):
+        """Replace single nets of the start by the new logic where that mends endpoints and breaks none.
+
+        The new netlist's first nets that the start lacks are set against the start's nets of the changed
+        cones with the fewest differing cycles; the replacement is kept that mends the most endpoints."""
+        self.start_order = self.start.order()
+        new_cone = self.cone_nets(self.new, [new for _, new in changed.values()])
+        start_cone = self.cone_nets(self.start, [start for start, _ in changed.values()])
+        lacking = {net for net in new_cone if net in self.new.driver and self.new.driver[net][0] != "port"
+                   and self.candidate(self.new_values[net]) is None and self.candidate(~self.new_values[net] & MASK) is None}
+        frontier = []
+        for net in lacking:
+            master, pins = self.new.instances[self.new.driver[net][0]]
+            cell = self.new.cells[master]
+            if cell.kind == "comb" and not any(pins.get(pin) in lacking for pin in cell.inputs):
+                frontier.append(net)
+        pool = [net for net in start_cone if net in self.start.driver and self.start.driver[net][0] != "port"
+                and self.start.cells[self.start.instances[self.start.driver[net][0]][0]].kind == "comb"
+                and net not in self.start.outputs]
+        ends = self.start.endpoints()
+        wanted = {key: self.new_values.get(net) for key, net in self.new.endpoints().items()}
+        best = None
+        for target in sorted(frontier):
+            value = self.new_values[target]
+            ranked = sorted(pool, key=lambda net: bin(self.start_values.get(net, 0) ^ value).count("1"))[:8]
+            for net in ranked:
+                if self.start_values.get(net) == value:
+                    continue
+                values = self.resimulate(net, value)
+                mended, broken = 0, 0
+                for key, end_net in ends.items():
+                    if end_net not in values or key not in wanted:
+                        continue
+                    if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in self.inserted):
+                        continue
+                    if values[end_net] == wanted[key]:
+                        mended += key in changed
+                    else:
+                        broken += key not in changed
+                if broken == 0 and mended and (best is None or mended > best[0]):
+                    best = (mended, net, target)
+        if best is None:
+            return False
+        mended, net, target = best
+        replacement = self.realize(target)
+        old_driver = self.start.driver[net][0]
+        new_driver = self.start.driver.get(replacement, ("port",))[0]
+        if new_driver in self.added:
+            self.match_drive(new_driver, old_driver)
+            self.places[new_driver] = old_driver
+        for sink, pin in list(self.start.sinks.get(net, [])):
+            if sink != "port":
+                self.connect(sink, pin, replacement)
+        print(f"eco_patch:   {net} of the start takes the new logic of {target}, which mends {mended} endpoints")
+        return True
+
+    @staticmethod
+    def drive(master):
+        match = re.search(r"x(p?)(\d+)(?:p(\d+))?[a-z]*_ASAP7", master)
+        if not match:
+            return 1.0
+        whole = float(match.group(2)) / (10 ** len(match.group(2)) if match.group(1) else 1)
+        return whole + (float("0." + match.group(3)) if match.group(3) else 0.0)
+
+    def match_drive(self, name, old_name):
+        """Give a replacing gate the drive of the gate it replaces, as near as its family allows."""
+        master, pins = self.start.instances[name]
+        cell = self.start.cells[master]
+        flavor = master.rsplit("_", 1)[1]
+        family = [other for other, candidate in self.start.cells.items()
+                  if candidate.kind == "comb" and candidate.signature() == cell.signature()
+                  and sorted(candidate.inputs) == sorted(cell.inputs) and other.endswith("_" + flavor)
+                  and not re.search(r"x(p\d+|1p\d+)[a-z]*_ASAP7", other)]
+        if not family:
+            return
+        wanted = self.drive(self.start.instances[old_name][0])
+        stronger = [other for other in family if self.drive(other) >= wanted]
+        chosen = min(stronger, key=self.drive) if stronger else max(family, key=self.drive)
+        self.start.instances[name][0] = chosen
+
     def sweep(self):
         """Remove gates whose outputs reach nothing, and report them."""
         while True:
@@ -673,6 +794,9 @@ def main():
             continue
         clean = 0
         patch.changed = changed
+        if patch.rectify(changed):
+            patch.sweep()
+            continue
         for key, (start_net, new_net) in sorted(changed.items()):
             patch.mend(key, start_net, new_net)
         patch.sweep()
@@ -728,6 +852,9 @@ def write_tcl(path, patch, rewired):
             lines.append(f"eco_register {tcl_word(name)} {master} {tcl_word(pins['clock_domain'])}")
         else:
             lines.append(f"eco_cell {tcl_word(name)} {master}")
+    for name, old_name in sorted(patch.places.items()):
+        if name in patch.added and old_name in patch.removed:
+            lines.append(f"eco_place_as {tcl_word(name)} {tcl_word(old_name)}")
     for name in patch.added:
         master, pins = start.instances[name]
         for pin, net in sorted(pins.items()):
