@@ -386,6 +386,7 @@ class Patch:
         self.removed = []
         self.pairs = []
         self.places = {}
+        self.output_ports = set(start.outputs)
         start.index()
         self.idle = {name for name in self.dead()}
 
@@ -422,9 +423,11 @@ class Patch:
     def candidate(self, value):
         """An equal net of the start: a gate's output rather than a port, whose buffer must stay, and of
         equal gates' outputs the one with the strongest driver, which is most often the buffered copy
-        that timing repair made for far loads."""
+        that timing repair made for far loads. An output port's net feeds nothing inside."""
         port, found, strongest = None, None, -1.0
         for net in self.by_value.get(value, []):
+            if net in self.output_ports:
+                continue
             source = self.start.driver.get(net)
             if source[0] == "port":
                 port = net
