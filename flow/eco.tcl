@@ -77,7 +77,11 @@ proc eco_net {name} {
 proc eco_cell {name master_name} {
     set master [$::db findMaster $master_name]
     if {$master eq "NULL"} { error "eco: no cell $master_name" }
-    dict set ::inst_by_name $name [odb::dbInst_create $::block $master $name]
+
+    # Escape the brackets of a register's name as the netlist reader does, or timing and parasitics
+    # take the name for a bus bit
+    set escaped [regsub -all {([][])} $name {\\\1}]
+    dict set ::inst_by_name $name [odb::dbInst_create $::block $master $escaped]
     lappend ::added $name
 }
 proc eco_register {name master_name domain} {
