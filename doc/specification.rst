@@ -406,7 +406,8 @@ start (``make eco-final``):
    connect to, with every start cell locked, and new registers take the scan
    twin of their flip-flop, the nearest leaf of their clock's tree that has
    fewer than 20 sinks, and a place in the scan chain ahead of the nearest
-   register of their clock that is not a synchronizer stage.
+   register of their clock that is not a synchronizer stage, whose branch of
+   the ``scan_en`` tree they share.
 4. The changed nets are routed globally, slew and fanout of the new nets are
    repaired, timing is repaired a few cells at a time, and the nets whose pins
    changed are routed again in detail. Fill is placed again and the final

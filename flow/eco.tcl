@@ -229,7 +229,6 @@ for {set round 0} {$round < 8 && [llength $unplaced]} {incr round} {
 }
 if {[llength $unplaced]} { error "eco: no place found for $unplaced" }
 
-set scan_en_net [[$block findBTerm scan_en] getNet]
 foreach entry $registers {
     lassign $entry name domain
     set inst [find_inst $name]
@@ -277,8 +276,10 @@ foreach entry $registers {
         attach [$inst findITerm QN] $own_output
     }
     attach $si_iterm $own_output
-    attach [$inst findITerm SE] $scan_en_net
-    foreach net [list $chain_net $own_output $scan_en_net] { touch $net }
+    # Take the scan enable from the same branch of the scan_en tree as that register
+    set enable_net [[$next findITerm SE] getNet]
+    attach [$inst findITerm SE] $enable_net
+    foreach net [list $chain_net $own_output $enable_net] { touch $net }
     dict lappend scan_flops $domain $inst
     puts [format "eco: register %s on leaf %s (%.1f um), ahead of %s in its chain (%.1f um)" $name $best \
         [expr {$best_distance / double($dbu)}] [$next getName] [expr {$next_distance / double($dbu)}]]
