@@ -64,7 +64,12 @@ define signoff_each
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 endef
 
-.PHONY: layouts views-all signoff-release
+.PHONY: layouts views-all signoff-release doc-picture
+
+# The README's picture of the base layout, drawn from its final DEF
+doc-picture: final
+	IMAGE_DEF=$(MOU_FINAL)/mou.def IMAGE_PNG=doc/images/mou_layout.png IMAGE_WIDTH=900 \
+		$(VIEWER) flow/image.tcl 2>&1 | tee $(MOU_LOGS)/doc_picture.log
 
 # Every revision to GDS: the base through the flow, then A and B as scripted stages on it
 layouts: final eco-final

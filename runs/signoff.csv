@@ -17,3 +17,23 @@ mou,setup_slack_ns,0.049165
 mou,synth_cells,35323
 mou,timed_endpoints,29772
 mou,wire_length_um,525012
+mou_eco_a,bench_accesses_per_cycle,1.9115
+mou_eco_a,bench_cycles,4824
+mou_eco_a,bench_store_every_bundle_accesses_per_cycle,1.295
+mou_eco_a,bench_store_every_bundle_stall_cycles,1410
+mou_eco_a,bench_workload_end_ns,5410.2
+mou_eco_a,bench_workload_start_ns,706.2
+mou_eco_a,cell_area_um2,6061.01
+mou_eco_a,core_area_um2,37293.2
+mou_eco_a,die_area_um2,38182.5
+mou_eco_a,eco_instances,3
+mou_eco_a,excepted_endpoints,1212
+mou_eco_a,exceptions,18
+mou_eco_a,hold_slack_ns,0.009063
+mou_eco_a,max_delays_ns,11.176
+mou_eco_a,period_ns,1.176
+mou_eco_a,power_mw,121.883
+mou_eco_a,setup_slack_ns,0.049165
+mou_eco_a,synth_cells,35313
+mou_eco_a,timed_endpoints,29772
+mou_eco_a,wire_length_um,525016

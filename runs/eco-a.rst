@@ -1,0 +1,93 @@
+Change order A on the routed base
+=================================
+
+Revision ``mou_eco_a`` drops the load-load class from the trap (specification,
+Change order A). ``make eco-final-mou_eco_a`` built it from the routed base of
+commit b040c2a with the patch and stage scripts of commit 5bb6407, and
+``signoff run signoff/mou_eco_a.toml -j 5 --record`` judged it.
+
+What changed
+------------
+
+The RTL patch removes one term from the trap OR of each slot. The new
+netlist differed from the base's final netlist at 86 endpoints: the two trap
+ports, and 84 register inputs of the alias file and the store buffer that the
+trap reaches through the commit's cancel term (the valid bits, the clear
+register, the commit pointer and the committed flags). The patch script found
+three nets of the base whose replacement by the new logic mends them all::
+
+    eco_patch:   net6175 of the start takes the new logic of tr_trap[0], which mends 1 endpoints
+    eco_patch:   net6176 of the start takes the new logic of tr_trap[1], which mends 1 endpoints
+    eco_patch:   net8071 of the start takes the new logic of _20590_, which mends 84 endpoints
+    eco_patch: the edited netlist is proved equal to the new one, registers paired by name
+    eco_patch: 3 gates and 0 registers added, 5 gates removed, 3 pins of kept cells connected anew
+
+Each slot's old trap OR (an AO32 of the three class terms and an inverter)
+gave way to one AOI21 of the store and load-store terms, placed where the old
+gate stood, and the commit's cancel term takes a NOR2 of the two new trap
+nets. The load-load group registers and their counter path are untouched, so
+TRAP_LOAD_LOAD still counts. No timing repair was needed after global
+routing, so no start cell was resized or moved, and 15 nets were routed again
+with no router violation.
+
+Slack on the changed paths
+--------------------------
+
+============================================ ============ ============
+Path (func, SS setup)                        base         revision A
+============================================ ============ ============
+``tr_trap`` ports, router's timing           +73.7 ps     +94.2 ps
+hit flip-flops to ``tr_trap`` (group report) +78.6 ps     +99.0 ps
+``cm_*`` to flags (group report)             +98.1 ps     +98.1 ps
+worst of the block, router's timing          +41.0 ps     +41.0 ps
+worst hold, router's timing (FF)             +9.3 ps      +9.3 ps
+============================================ ============ ============
+
+The trap path lost a gate level: the class group register, AND4, AO32 and the
+repair's inverter pair now reach the AOI21 and the port buffer, where the base
+went through a second AO32 and an inverter. The tightest path of the block
+stays the issue compare into the class group registers (+41.3 ps in the group
+report), which the change does not touch.
+
+Sign-off
+--------
+
+The full run passed, with the record written to ``runs/signoff.csv`` under
+``mou_eco_a``::
+
+    PASS  frozen       5 of 5 items passed
+            ports, pins, pin_order, outline, clock_tree: 0 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  goals        3 of 3 items passed
+            eco_instances 3 (at most 300)
+    SIGNOFF PASS mou_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=============================== ============ ============
+Figure                          base         revision A
+=============================== ============ ============
+cells added / removed           \-           3 / 5
+cells resized / moved           \-           0 / 0
+nets routed again               \-           15
+setup slack, func SS            +49.2 ps     +49.2 ps
+hold slack, FF                  +9.1 ps      +9.1 ps
+static IR drop, VDD / VSS       1.87 / 1.93% 1.87 / 1.93%
+DRC beyond stock (79 windows)   0            0
+coverage, lines / branches      98.0 / 97.6% 98.0 / 97.6%
+mutants, all / control          100 / 90%    96.7 / 85%
+workload, accesses per cycle    1.91         1.91
+power (workload)                121.9 mW     121.9 mW
+=============================== ============ ============
+
+The worst setup and hold paths of the block are the base's, which the change
+does not touch. Two mutants that the base's draw did not pick survived here: a
+byte lane of the overlap test (mutant 30) and one entry number that slot 0
+never sets (mutant 90). Both come from tests that relied on load-load traps,
+which revision A no longer raises; they are the subject of the next bench
+change, and the test plan keeps their status. Mutants 94 and 99 survive in
+the base too (test plan, mutants).
+
+Own checks (``make eco-checks-mou_eco_a``): the macros and the power grid
+equal the base's (22 macros, 39,795 VDD and 40,328 VSS grid shapes), the clock
+report passes in both modes, the scan shift runs through all eight chains, no
+control output is unknown after reset, and the equivalence checker proves the
+final netlist equal to the revision's RTL (EQUIVALENT in 68 s).
