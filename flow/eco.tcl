@@ -29,8 +29,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Time the start on its own parasitics, to compare the changed paths before and after
+set start_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: start, worst setup %.1f ps, worst hold %.1f ps" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] $start_hold]
 proc changed_endpoints {} {
     set found {}
     foreach pattern $::env(ECO_PATHS) {
@@ -334,10 +335,10 @@ if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0 -few_cells -skip_pin_swap -skip_gate_cloning -skip_cell_moves
 }
 
-# Mend only the hold checks that fail. The repair would otherwise pad every endpoint that meets hold
-# narrowly, which here means cells on paths that the change order never touched.
-if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+# Keep the start's hold margin on the new paths. Only the ends below it are mended, since the repair
+# would otherwise pad every endpoint that meets hold narrowly, on paths that the change never touched.
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $start_hold} {
+    repair_timing -hold -hold_margin $start_hold -hold_missed_only -skip_cell_moves
 }
 lock_start_cells LOCKED
 detailed_placement
