@@ -30,6 +30,20 @@ TRAP_LOAD_LOAD still counts. No timing repair was needed after global
 routing, so no start cell was resized or moved, and 15 nets were routed again
 with no router violation.
 
+Earlier patches
+---------------
+
+The first patches mended each differing endpoint on its own, copying the new
+netlist's logic down to nets that the base already had. That rebuilt the
+commit's cancel term for each of the 84 registers: 69 gates added and 74
+removed, and after timing repair 134 cells added and 84 resized, with the trap
+ports 20 ps slower than the base. One of those patches had been checked by
+simulation with ``scan_mode`` held low, and the equivalence checker, which
+leaves it free, found six commit-pointer registers that differ with it high
+(``NOT-EQUIVALENT``). The patch script now leaves ``scan_mode`` free, proves
+every patch by a combinational equivalence check before layout, and looks for
+single replacement nets first, which gave the patch above.
+
 Slack on the changed paths
 --------------------------
 

@@ -97,3 +97,73 @@ what failed, why, and what followed.
      - 0
      - 42,703 placed / 6,061
      - signoff-pass.rst
+   * - base closure, fixed outline, via fix
+     - b040c2a
+     - sign-off
+     - +49.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 42,703 placed / 6,061
+     - base-closure.rst
+   * - path groups of the routed base
+     - b040c2a
+     - final
+     - +41.3 (router)
+     - 0
+     - +13.2 (APB)
+     - 
+     - 
+     - 
+     - path-groups.rst
+   * - change order A, first patch (cones copied)
+     - 4676577
+     - eco
+     - +14.3 (router)
+     - 0
+     - +10.6
+     - 0
+     - 0 router
+     - 134 added, 84 resized
+     - (replaced by the next run; eco-a.rst)
+   * - change order A, replacement nets
+     - 5bb6407
+     - sign-off
+     - +49.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3 added, 5 removed
+     - eco-a.rst
+   * - change order B, first run
+     - 507b31b
+     - sign-off (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 106 added
+     - (43 nets with partial parasitics; eco-b.rst)
+   * - change order B, hold margin kept
+     - d81c596
+     - sign-off
+     - +48.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 114 added, 2 resized, 25 removed
+     - eco-b.rst
+   * - hand-off views, three revisions
+     - d81c596
+     - views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - views.rst

@@ -204,26 +204,42 @@ exit with 1::
 Revisions A and B
 -----------------
 
-**Not yet run.** Fill this section in once ``build/mou_eco_a/final`` and
-``build/mou_eco_b/final`` exist, from ``make report-groups
-GROUPS_BUILD=build/mou_eco_a`` and ``GROUPS_BUILD=build/mou_eco_b``. The base
-column is repeated from the results above.
+The same report on the final layouts of revision A (``make report-groups
+GROUPS_BUILD=build/mou_eco_a``, stage scripts of commit 5bb6407) and
+revision B (``GROUPS_BUILD=build/mou_eco_b``, stage of commit d81c596), in
+the functional mode:
 
 ================= ========== ========== ========== ========== ========== ==========
 Group             base setup A setup    B setup    base hold  A hold     B hold
 ================= ========== ========== ========== ========== ========== ==========
-issue-to-hit      +41.3                            +41.7
-hit-to-trap       +78.6                            +122.4
-commit-to-flags   +98.1                            +27.1
-into-macros       +65.3                            +21.2
-out-of-macros     +367.5                           +192.8
-load-data-out     +160.2                           +37.6
-apb               +5386.8                          +13.2
-crossings         +862.6                           untimed
+issue-to-hit      +41.3      +41.3      +41.4      +41.7      +41.7      +40.9
+hit-to-trap       +78.6      +99.0      +98.7      +122.4     +123.7     +123.3
+commit-to-flags   +98.1      +98.1      +97.7      +27.1      +27.1      +26.1
+into-macros       +65.3      +65.3      +64.7      +21.2      +21.2      +21.2
+out-of-macros     +367.5     +367.5     +367.6     +192.8     +192.8     +192.7
+load-data-out     +160.2     +160.2     +160.2     +37.6      +37.6      +36.6
+apb               +5386.8    +5386.8    +5377.1    +13.2      +13.2      +13.7
+crossings         +862.6     +862.6     +892.0     untimed    untimed    untimed
 ================= ========== ========== ========== ========== ========== ==========
 
-Revision A takes the load-load class out of the trap OR, which removes the
-path of the present worst hit-to-trap start, a load-load group flip-flop.
-Revision B adds a drain threshold
-register on the APB side, whose value crosses to ``clk`` beside the mode bits,
-so its crossings group gains paths from ``pclk``.
+Revision A takes the load-load class out of the trap OR. The trap now leaves
+through one AOI21 where the base had a second AO32 and an inverter, and the
+hit-to-trap group gains 20.4 ps. Its worst path still starts at a load-store
+group flip-flop::
+
+    Startpoint: u_alias.group_load_store_q[0][0]$_SDFF_PP0_
+    Endpoint: tr_trap[0] (output port clocked by clk)
+         2   76.5  319.7 ^ u_alias.group_load_store_q[0][0]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_SL)
+         1   57.7  377.4 ^ _36334_/Y (AND4x1_ASAP7_75t_L)
+         1   32.1  409.5 ^ _36336_/Y (AO32x1_ASAP7_75t_SL)
+         1   25.5  435.0 v rebuffer1580/Y (INVx3_ASAP7_75t_L)
+         2   56.6  491.6 ^ rebuffer1581/Y (INVx3_ASAP7_75t_L)
+         2   79.6  571.2 v eco_a_cell_2/Y (AOI21x1_ASAP7_75t_SL)
+         1   44.7  615.9 v output6183/Y (BUFx2_ASAP7_75t_SL)
+
+Revision B's new APB register sits in the APB group, whose worst hold is
+now ``pwdata[2]`` into ``u_apb.threshold_value[2]`` (+13.7 ps). The worst
+crossing path moved from ``snapshot_load_load[1]`` to ``snapshot_store[1]``
+into ``u_apb.prdata[1]`` (+892.0 ps), since the read mux of that bit changed. The tightest path of the block stays the issue compare in every
+revision; the change orders do not touch it. The next try on it is the one
+given above for the base.

@@ -1,0 +1,410 @@
+Hand-off views
+==============
+
+The views of the base are gathered by ``make views`` into
+``build/mou/views``, and those of a revision by ``make views
+REVISION=mou_eco_a`` (or ``mou_eco_b``) into its own build folder. ``make
+views-check`` and ``make views-test`` check them. The runs of the base used
+``TOOL_THREADS=4`` and those of the revisions ``TOOL_THREADS=2``.
+
+Base
+----
+
+The base views come from ``build/mou/final``, the layout whose DEF (SHA-256
+``a4fc985e``) passed the full sign-off run of the rebuilt base with ``SIGNOFF
+PASS``. Make was given ``-o build/mou/final/mou.def -o build/mou/final/mou.gds``,
+so that it could not rebuild the layout while that sign-off run read it. ``make
+views`` took 67 s for the abstract, three models, two constraint files, the
+copies and the sums.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's constraints were written by the router's ``write_sdc`` from the
+routed layout and its SPEF, and read back in a fresh session without the
+sign-off budget procs::
+
+    handoff: func source constraints, worst setup 41.0 ps, worst hold 9.3 ps
+    handoff check: func pass, 713 ports, setup and hold slacks within 0.000 ps of the source constraints
+    handoff: shift source constraints, worst setup 862.6 ps, worst hold 9.3 ps
+    handoff check: shift pass, 713 ports, setup and hold slacks within 0.000 ps of the source constraints
+
+The port budgets keep the reference pin that the source constraints chose from
+both corners, ``u_alias.g_entry[36].dword_q[14]$_DFF_P_/CLK`` for ``clk`` and
+``u_apb.prdata[10]$_DFF_P_/CLK`` for ``pclk``. Sign-off reads the constraints
+one corner at a time and chose other registers. In the router's timing their
+arrivals lie within 1 ps of the hand-off reference:
+
+====== ======================================== ============== ==============
+Corner Reference                                Early (ps)     Late (ps)
+====== ======================================== ============== ==============
+SS     hand-off, ``u_alias.g_entry[36]...``     208.7          247.9
+SS     sign-off, ``u_alias.g_entry[16]...``     208.3          247.2
+FF     hand-off, ``u_alias.g_entry[36]...``     133.2          156.0
+FF     sign-off, ``u_load_pipe.valid4_q[1]...`` 134.2          155.1
+====== ======================================== ============== ==============
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the comparison, each reference arrival is folded into the port delays, so
+that the budgets stand against the clock port as a top sees them. The routed
+block (netlist and SPEF) and the model in a wrapper of the same ports are then
+timed under those budgets, each at one corner. The figures are the worst slack
+over each group of ports, in ps, and the tolerance is 10 ps.
+
+=================== ===== ======= ======= ======= ======= ======= =======
+Path                Check SS flat SS mod. SS diff FF flat FF mod. FF diff
+=================== ===== ======= ======= ======= ======= ======= =======
+issue address in    setup 41.0    41.0    +0.0    284.5   284.5   +0.0
+issue address in    hold  34.1    34.1    +0.0    9.3     9.4     +0.0
+hit way in          setup 91.7    82.8    -8.9    261.1   254.4   -6.7
+hit way in          hold  53.4    60.1    +6.7    23.8    29.2    +5.5
+load data out       setup 149.9   149.5   -0.3    365.8   365.7   -0.2
+load data out       hold  78.6    78.6    -0.0    30.4    30.5    +0.0
+trap out            setup 63.0    62.7    -0.3    259.6   259.4   -0.2
+trap out            hold  182.0   181.7   -0.3    84.3    84.2    -0.1
+fill in             setup 232.2   232.4   +0.1    483.6   483.7   +0.1
+fill in             hold  58.5    58.5    -0.0    15.2    15.2    -0.0
+=================== ===== ======= ======= ======= ======= ======= =======
+
+::
+
+    model check: SS pass, every pair within 10.0 ps
+    model check: FF pass, every pair within 10.0 ps
+    views-check: PASS mou
+
+The same port sets the worst slack in the model and in the block for every
+pair. The output slacks here are about 10 ps below those under the hand-off
+constraints (load data out 149.9 against 160.6 ps at SS), because a budget
+against the clock port gets no credit for the clock path that the launching
+register shares with the reference register.
+
+Clock
+~~~~~
+
+``make views-clock`` runs the clock report on the revision's layout, in both
+modes at both corners. The shift mode gives the same lines::
+
+    clock: func slow clk insertion 183.1 to 267.8 ps at 6478 pins (28 of macros), latest u_store_buffer.g_entry[3].dword_q[35]$_DFF_P_/CLK
+    clock: func slow pclk insertion 57.1 to 67.8 ps at 54 pins (0 of macros), latest u_apb.u_mode_acknowledge_sync.stage1_q$_DFF_P_/CLK
+    clock: func slow clk port registers 5244, arrival 198.9 to 247.6 ps, mean 229.6 ps, farthest 30.7 ps from it
+    clock: func fast clk insertion 122.0 to 181.3 ps at 6478 pins (28 of macros), latest u_array.g_bank[0].g_way[0].u_ram.u_macro/clk
+    clock: func fast pclk insertion 33.7 to 39.8 ps at 54 pins (0 of macros), latest u_apb.u_mode_acknowledge_sync.stage1_q$_DFF_P_/CLK
+    clock: func fast clk port registers 5244, arrival 131.7 to 157.7 ps, mean 145.1 ps, farthest 13.4 ps from it
+    views-clock: PASS mou
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The first comparison took the derates out of the model's session, on the
+view that the model already held them. The outputs then read 18 to 30 ps
+better through the model. The model's clock-to-output arcs turned out to be
+nominal (593 ps to ``tr_trap[1]`` against 622 ps derated in the block, a
+ratio of 1.05), while its setup and hold arcs already hold the derate. The
+model session now applies the budgets' derates as a top would, and the
+outputs agree within 0.3 ps.
+
+==================== ============================= ===========================
+Pair at SS           derates off, model minus flat derates on, model minus flat
+==================== ============================= ===========================
+load data out, setup +28.7 ps                      -0.3 ps
+load data out, hold  +17.6 ps                      -0.0 ps
+trap out, setup      +30.0 ps                      -0.3 ps
+trap out, hold       +22.7 ps                      -0.3 ps
+hit way in, setup    -5.9 ps                       -8.9 ps
+hit way in, hold     +9.5 ps                       +6.7 ps
+==================== ============================= ===========================
+
+That run also failed the hit-way pairs at a tolerance of 5 ps. The four
+``hw*_way`` pins each drive a wire of about 140 um from the west edge to a
+repair buffer near x = 141 um (``rebuffer557`` to ``rebuffer560``), so the
+model gives them pin loads of 25.7 to 29.2 fF, against at most 6 fF on any
+other pin. The model lumps that load onto the port's driver, which is then
+slower than under the wire's resistance in the block. Setup reads up to 8.9 ps
+worse through the model and hold up to 6.7 ps better. The tolerance was set to
+10 ps to take this in, and the integration notes ask for that hold margin at
+the hit-way ports.
+
+A first writer read the constraints before the parasitics, as the clock
+report does. The budget procs then chose the clock pin of a store-data macro
+(``u_store_data.g_copy[1].u_high.u_macro/rclk``, late arrival 257.3 ps at SS)
+and the budgets moved by 10 ps from sign-off's. The writer now reads the SPEF
+first, as the route stage does before its last timing, and the reference is a
+register.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make views-test`` gives each check a bad input. They are the functional
+constraints with the budget procs sourced after the clocks, the same with the
+late budget of ``is0_addr[5]`` moved from 530 to 550 ps, and the FF model
+timed against the layout at SS::
+
+    handoff check: FAIL func line 19 needs the sign-off budget procs: source /opt/signoff/sdc.tcl
+    handoff check: FAIL func the session holds the budget proc at_mean_arrival after the constraints
+    handoff check: FAIL func 1 port slacks differ from the source constraints by more than 0.05 ps, first is0_addr[5] setup 75.523193 against 55.523193 ps
+    model check:   load data out      hold        78.6     -51.7     -130.3  ld0_data[50] / ld0_data[50]  FAIL
+    model check: FAIL SS, 10 of 10 pairs outside 10.0 ps
+    views-test: PASS, the checks refused the sourced budget procs, the moved budget and the FF model at SS
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+The TT model was written but not compared, and the models are of the
+functional mode alone. The flat figures are the router's timing, which read
+setup +41.0 ps at SS where sign-off read +49.2 ps on the same layout, and hold
++9.3 ps at FF where sign-off read +9.1 ps. The abstract was linked with the
+model in the check, so their pins agree, but no top has routed to it. Its
+obstructions cover M1 to M8 over the whole outline, over the M8 supply pins
+too, and a top grid's vias onto those pins were not tried.
+
+Revision A
+----------
+
+The views of revision A come from ``build/mou_eco_a/final`` (DEF SHA-256
+``3cc404de``), built by the change-order stage of commit 5bb6407. ``make
+views views-check views-clock REVISION=mou_eco_a`` read the layout without
+rebuilding it, and ``sha256sum -c MANIFEST`` passed on the nine files.
+
+Constraints
+~~~~~~~~~~~
+
+::
+
+    handoff: func source constraints, worst setup 41.0 ps, worst hold 9.3 ps
+    handoff check: func pass, 713 ports, setup and hold slacks within 0.000 ps of the source constraints
+    handoff: shift source constraints, worst setup 862.6 ps, worst hold 9.3 ps
+    handoff check: shift pass, 713 ports, setup and hold slacks within 0.000 ps of the source constraints
+
+The reference pins and their arrivals are the base's, and both constraint
+files have the base's SHA-256.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slacks in ps, with a tolerance of 10 ps:
+
+=================== ===== ======= ======= ======= ======= ======= =======
+Path                Check SS flat SS mod. SS diff FF flat FF mod. FF diff
+=================== ===== ======= ======= ======= ======= ======= =======
+issue address in    setup 41.0    41.0    +0.0    284.5   284.5   +0.0
+issue address in    hold  34.1    34.1    +0.0    9.3     9.4     +0.0
+hit way in          setup 91.7    82.8    -8.9    261.1   254.4   -6.7
+hit way in          hold  53.4    60.1    +6.7    23.8    29.2    +5.5
+load data out       setup 149.9   149.5   -0.3    365.8   365.7   -0.2
+load data out       hold  78.6    78.6    -0.0    30.4    30.5    +0.0
+trap out            setup 83.5    82.8    -0.7    256.8   256.6   -0.2
+trap out            hold  178.4   178.4   -0.0    84.1    84.0    -0.1
+fill in             setup 232.2   232.4   +0.1    483.6   483.7   +0.1
+fill in             hold  58.5    58.5    -0.0    15.2    15.2    -0.0
+=================== ===== ======= ======= ======= ======= ======= =======
+
+::
+
+    model check: SS pass, every pair within 10.0 ps
+    model check: FF pass, every pair within 10.0 ps
+    views-check: PASS mou_eco_a
+
+Only the trap rows differ from the base. The trap OR lost its load-load input,
+so the trap outputs gained 20.5 ps of setup slack at SS (63.0 to 83.5 ps) and
+their worst port moved from ``tr_trap[1]`` to ``tr_trap[0]``. At FF the trap
+rows moved by less than 3 ps. The model follows the block within 0.7 ps on
+these rows, and the same port is the worst in both for every pair.
+
+Clock
+~~~~~
+
+The clock report reads the base's figures in both modes::
+
+    clock: func slow clk insertion 183.1 to 267.8 ps at 6478 pins (28 of macros), latest u_store_buffer.g_entry[3].dword_q[35]$_DFF_P_/CLK
+    clock: func slow pclk insertion 57.1 to 67.8 ps at 54 pins (0 of macros), latest u_apb.u_mode_acknowledge_sync.stage1_q$_DFF_P_/CLK
+    clock: func slow clk port registers 5244, arrival 198.9 to 247.6 ps, mean 229.6 ps, farthest 30.7 ps from it
+    clock: func fast clk insertion 122.0 to 181.3 ps at 6478 pins (28 of macros), latest u_array.g_bank[0].g_way[0].u_ram.u_macro/clk
+    clock: func fast pclk insertion 33.7 to 39.8 ps at 54 pins (0 of macros), latest u_apb.u_mode_acknowledge_sync.stage1_q$_DFF_P_/CLK
+    clock: func fast clk port registers 5244, arrival 131.7 to 157.7 ps, mean 145.1 ps, farthest 13.4 ps from it
+    views-clock: PASS mou_eco_a
+
+The revision's own checks passed on the same layout. The macros and the
+power grid equal the base's, a shift ran through all eight chains, no control
+output was unknown after reset, and the equivalence checker proved the final
+netlist equal to the revision's RTL in 73 s.
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+``make views-test`` was not run on the revision. Its cases drive the same
+check scripts that refused the bad inputs on the base. The TT model was
+written but not compared, and the revision's own sign-off is not part of this
+record. Commits f552a46, 9e965e1 and d81c596 changed the change-order script
+after this layout was built, so the next ``make eco-final`` runs revision A's
+stage again. The first two only escape brackets in the names of new cells and
+take a new register's scan enable from its chain neighbour, and none of
+revision A's three new cells has a bracket in its name or is a register. The
+third mends hold on the new paths where they fall below the start's worst
+hold, and revision A ends at the base's +9.3 ps. The same layout is expected
+but was not checked.
+
+Revision B
+----------
+
+The views of revision B come from ``build/mou_eco_b/final`` (DEF SHA-256
+``a36151d2``), built by the change-order stage of commit d81c596 on revision
+A's layout. That stage escapes the brackets in the new registers' instance
+names, as the start's registers have them (``u_apb.threshold_value\[1\]`` in
+the DEF), and takes the scan enable of each new register from the ``scan_en``
+branch of the register that it goes ahead of in the chain. It also mends hold
+on the new paths up to the start's worst hold slack. ``make views views-check
+views-clock REVISION=mou_eco_b`` streamed the GDS again from that DEF and then
+read the layout without rebuilding it. ``sha256sum -c MANIFEST`` passed on the
+nine files.
+
+Constraints
+~~~~~~~~~~~
+
+::
+
+    handoff: func source constraints, worst setup 40.9 ps, worst hold 9.4 ps
+    handoff check: func pass, 713 ports, setup and hold slacks within 0.000 ps of the source constraints
+    handoff: shift source constraints, worst setup 892.0 ps, worst hold 9.4 ps
+    handoff check: shift pass, 713 ports, setup and hold slacks within 0.000 ps of the source constraints
+
+The worst hold slack lies on the base's worst port again, ``is1_addr[35]`` at
+FF, and is 0.1 ps above the base's. The new APB paths keep at least 13.7 ps,
+at ``pwdata[2]`` into ``u_apb.threshold_value[2]``. The budgets count from
+``u_alias.g_entry[36].dword_q[11]$_DFF_P_/CLK`` for ``clk`` and from
+``u_apb.threshold_apb[0]$_DFFE_PP_/CLK``, a new register, for ``pclk``:
+
+====== ======= ================= =================
+Corner Clock   base and A (ps)   B (ps)
+====== ======= ================= =================
+SS     clk     208.7, 247.9      208.7, 248.0
+SS     pclk    57.4, 67.3        58.8, 69.3
+FF     clk     133.2, 156.0      133.2, 156.1
+FF     pclk    34.0, 39.3        35.0, 40.6
+====== ======= ================= =================
+
+Each pair is the early and the late arrival at the reference.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slacks in ps, with a tolerance of 10 ps:
+
+=================== ===== ======= ======= ======= ======= ======= =======
+Path                Check SS flat SS mod. SS diff FF flat FF mod. FF diff
+=================== ===== ======= ======= ======= ======= ======= =======
+issue address in    setup 40.9    40.9    +0.0    284.5   284.5   +0.0
+issue address in    hold  34.1    34.2    +0.0    9.4     9.4     +0.0
+hit way in          setup 92.1    83.3    -8.9    261.4   254.6   -6.8
+hit way in          hold  53.5    60.2    +6.7    23.8    29.3    +5.5
+load data out       setup 149.4   149.1   -0.3    365.6   365.4   -0.2
+load data out       hold  78.5    78.5    +0.0    30.4    30.4    +0.0
+trap out            setup 82.6    82.0    -0.7    256.3   256.1   -0.2
+trap out            hold  179.3   179.3   -0.0    84.6    84.4    -0.1
+fill in             setup 232.7   232.8   +0.1    483.9   484.0   +0.1
+fill in             hold  57.9    57.9    -0.0    14.9    14.8    -0.0
+=================== ===== ======= ======= ======= ======= ======= =======
+
+::
+
+    model check: SS pass, every pair within 10.0 ps
+    model check: FF pass, every pair within 10.0 ps
+    views-check: PASS mou_eco_b
+
+Every row lies within 1 ps of revision A's, and the same port is the worst in
+the model and in the block for every pair.
+
+Clock
+~~~~~
+
+::
+
+    clock: func slow clk insertion 183.2 to 267.8 ps at 6484 pins (28 of macros), latest u_store_buffer.g_entry[3].dword_q[35]$_DFF_P_/CLK
+    clock: func slow pclk insertion 57.3 to 73.7 ps at 64 pins (0 of macros), latest u_apb.threshold_value[4]$_DFFE_PP_/CLK
+    clock: func slow clk port registers 5250, arrival 198.9 to 247.6 ps, mean 229.7 ps, farthest 30.8 ps from it
+    clock: func slow pclk port registers 57, arrival 62.2 to 67.8 ps, mean 64.3 ps, farthest 3.5 ps from it
+    clock: func fast clk insertion 122.0 to 181.3 ps at 6484 pins (28 of macros), latest u_array.g_bank[0].g_way[0].u_ram.u_macro/clk
+    clock: func fast pclk insertion 33.8 to 43.3 ps at 64 pins (0 of macros), latest u_apb.threshold_value[4]$_DFFE_PP_/CLK
+    clock: func fast clk port registers 5250, arrival 131.7 to 157.7 ps, mean 145.2 ps, farthest 13.5 ps from it
+    clock: func fast pclk port registers 57, arrival 36.4 to 40.1 ps, mean 37.9 ps, farthest 2.3 ps from it
+    views-clock: PASS mou_eco_b
+
+The shift mode gives the same lines. Nine of the ten new ``pclk`` registers
+hang on one leaf (``clknet_leaf_4_pclk``), and the ``pclk`` figures move most:
+
+================================== ============== ==============
+Figure                             base and A     B
+================================== ============== ==============
+``clk`` sinks                      6,478          6,484
+``pclk`` sinks                     54             64
+``clk`` insertion, SS              183.1 to 267.8 183.2 to 267.8
+``pclk`` insertion, SS             57.1 to 67.8   57.3 to 73.7
+``pclk`` insertion, FF             33.7 to 39.8   33.8 to 43.3
+``pclk`` port registers, SS mean   62.3           64.3
+================================== ============== ==============
+
+The revision's own checks passed on the same layout. The 22 macros and the
+power grid equal revision A's, a shift ran through all eight chains (chain 4
+now 927 flip-flops and chain 7 now 63), no control output was unknown after
+reset, and the equivalence checker proved the final netlist equal to the
+revision's RTL in 12 s.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The views were first gathered from a layout (DEF SHA-256 ``805c8076``) that
+the stage of commit f552a46 had built. That stage connected the scan enable of
+the 16 new registers straight to the ``scan_en`` port net, where the start's
+registers are fed through the scan-enable buffers, so the SS model gave
+``scan_en`` a pin load of 32.2 fF against 1.4 fF in the base and revision A.
+The stage of 9e965e1 hangs each new register on the branch of its chain
+neighbour. In the new netlist the ten ``pclk`` registers share one branch and
+the six ``clk`` registers three others, and the port keeps its base load.
+
+The layout of that stage (DEF ``e5005222``) met hold by only 6.5 ps at FF,
+from ``pwdata[1]`` into ``u_apb.threshold_value[1]``, against 9.3 ps in the
+start, because the stage of 9e965e1 repaired hold only where the slack was
+negative. The stage of d81c596 mends every end that falls below the start's
+worst hold, to that margin. On the rebuilt layout it found the path into
+``u_apb.threshold_value[1]`` at 5.7 ps after the global route and added four
+hold buffers::
+
+    eco: start, worst setup 41.0 ps, worst hold 9.3 ps
+    eco: global route, worst setup 31.0 ps, worst hold 5.7 ps
+    eco: after repair, 114 cells added in all, 2 start cells resized, worst setup 31.0 ps, worst hold 10.4 ps
+    eco: final, worst setup 40.9 ps, total negative slack 0.0 ps, worst hold 9.4 ps
+
+=================================== ============ ============ ============
+Figure                              ``805c8076`` ``e5005222`` ``a36151d2``
+=================================== ============ ============ ============
+``scan_en`` pin load, SS model      32.2 fF      1.4 fF       1.4 fF
+``scan_en`` pin load, FF model      34.4 fF      1.6 fF       1.6 fF
+worst hold at FF                    6.4 ps       6.5 ps       9.4 ps
+hold at ``pwdata[1]``, FF           6.4 ps       6.5 ps       17.0 ps
+trap out setup, SS flat             81.6 ps      82.6 ps      82.6 ps
+trap out setup, hand-off            92.3 ps      93.4 ps      93.4 ps
+``pclk`` latest arrival, SS         73.8 ps      73.7 ps      73.7 ps
+=================================== ============ ============ ============
+
+Between the first two layouts the trap figures moved by up to 1.1 ps and
+every other by at most 0.4 ps. On the third layout the worst hold went back
+to ``is1_addr[35]``. The APB inputs' worst hold rose to 13.7 ps at
+``pwdata[2]``, and their worst setup slack fell from 5378.7 to 5377.1 ps.
+Every other slack or arrival that this record and the integration notes quote
+moved by 0.2 ps or less, and the ``scan_mode`` pin load at SS rose from 10.7
+to 10.8 fF.
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+``make views-test`` was not run on the revision, and the TT model was not
+compared. The model check's groups hold neither ``is_stall``, ``fl_ready`` nor
+the APB ports, where the change's logic lies, so the model was not compared
+with flat timing there. Its hand-off constraints cover them, and the hand-off
+check above agreed on all 713 ports. The references were not compared with
+sign-off's choice on this layout. The stage's stamp
+(``build/mou_eco_b/stamps/eco.sha``) still lists the change-order script of
+5bb6407, so the next ``make eco-final`` runs revision B's stage again and its
+views must then be gathered again. The revision's own sign-off is not part of
+this record.
