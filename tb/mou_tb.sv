@@ -1121,6 +1121,130 @@ module mou_tb;
                       cross_slot ? " of the other slot" : "", traps_observed - traps_before, traps_expected));
   endtask
 
+  // Doubleword of an entry number in the sweeps, eight numbers to a resident line, so that
+  // neighbouring numbers lie on different banks
+  function automatic bit [39:0] sweep_address(bit [33:0] lines [$], int number);
+    return {lines[(number / 8) % lines.size()], 3'(number % 8), 3'd0};
+  endfunction
+
+  // A bundle with one access in the given slot and the other slot empty
+  function automatic script_entry_t single_step(int slot, access_t access, bit [63:0] data = '0);
+    return slot == 0 ? step_of(access, '0, data) : step_of('0, access, data);
+  endfunction
+
+  // A check whose window holds one entry number
+  function automatic access_t check_one(access_t access, int number);
+    return with_check(access, number, (number + 1) % ALIAS_ENTRIES);
+  endfunction
+
+  // Run the steps and require their number of tr_trap cycles, which also shows that every
+  // bundle was taken
+  task automatic run_trap_steps(string name, script_entry_t steps [$], int traps_expected);
+    int traps_before;
+    traps_before = traps_observed;
+    run_script(steps);
+    if (traps_observed - traps_before != traps_expected)
+      error($sformatf("%s gave %0d trap cycles, expected %0d", name, traps_observed - traps_before,
+                      traps_expected));
+  endtask
+
+  // Set every entry number from each slot, by a load and by a store, and check each entry
+  // alone with an access of a class that traps in every revision
+  task automatic entry_sweep(bit [33:0] lines [$]);
+    int traps_total;
+    traps_total = 0;
+    for (int set_slot = 0; set_slot < 2; set_slot++)
+      for (int by_store = 0; by_store < 2; by_store++)
+        for (int first = 0; first < ALIAS_ENTRIES; first += 16) begin
+          script_entry_t steps [$];
+
+          // Set sixteen numbers from one slot
+          for (int number = first; number < first + 16; number++) begin
+            bit [39:0] address;
+            address = sweep_address(lines, number);
+            steps.push_back(single_step(set_slot, with_set(by_store ? store_of(address, 2'd3)
+                                                                    : load_of(address, 2'd3), number),
+                                        {32'h5E70_0000, 32'(number)}));
+          end
+
+          // Check each number with a store over a load entry or a load over a store entry
+          for (int number = first; number < first + 16; number++) begin
+            bit [39:0] address;
+            address = sweep_address(lines, number) + 4;
+            steps.push_back(single_step((number + by_store) % 2,
+                                        check_one(by_store ? load_of(address, 2'd2) : store_of(address, 2'd2),
+                                                  number),
+                                        {32'hC4EC_0000, 32'(number)}));
+          end
+
+          steps.push_back(idle_step(1'b0, 1'b1));
+          run_trap_steps($sformatf("entries %0d to %0d set by slot %0d by a %s", first, first + 15, set_slot,
+                                   by_store ? "store" : "load"), steps, 16);
+          traps_total += 16;
+        end
+    $display("alias: every entry set by each slot by a load and by a store, %0d trap cycles", traps_total);
+  endtask
+
+  // Overlaps in one byte lane alone and in none, on every entry and from both slots. Entries
+  // are set by stores and checked by loads, a class that traps in every revision.
+  task automatic lane_sweep(bit [33:0] lines [$]);
+    int traps_total;
+    traps_total = 0;
+    for (int first = 0; first < ALIAS_ENTRIES; first += 8) begin
+      script_entry_t steps [$];
+
+      // Set eight entries with doubleword stores
+      for (int number = first; number < first + 8; number++)
+        steps.push_back(single_step(number % 2, with_set(store_of(sweep_address(lines, number), 2'd3), number),
+                                    {32'h1A7E_0000, 32'(number)}));
+
+      // Check each entry from both slots with a byte load in every lane, two entries a bundle
+      for (int lane = 0; lane < 8; lane++)
+        for (int pair = first; pair < first + 8; pair += 2)
+          for (int swap = 0; swap < 2; swap++) begin
+            int number0;
+            int number1;
+            number0 = pair + swap;
+            number1 = pair + 1 - swap;
+            steps.push_back(step_of(check_one(load_of(sweep_address(lines, number0) + 40'(lane), 2'd0), number0),
+                                    check_one(load_of(sweep_address(lines, number1) + 40'(lane), 2'd0), number1)));
+          end
+      steps.push_back(idle_step(1'b0, 1'b1));
+      run_trap_steps($sformatf("byte loads over doubleword entries %0d to %0d", first, first + 7), steps, 64);
+      traps_total += 64;
+
+      for (int lane = 0; lane < 8; lane++) begin
+        steps.delete();
+
+        // Set eight entries with byte stores in one lane
+        for (int number = first; number < first + 8; number++)
+          steps.push_back(single_step(number % 2, with_set(store_of(sweep_address(lines, number) + 40'(lane), 2'd0),
+                                                           number), {56'h0, 8'(number)}));
+
+        // Check with a doubleword load, which overlaps in that lane alone, beside a load of the
+        // word without the lane, which shares the doubleword but no byte
+        for (int pair = first; pair < first + 8; pair += 2)
+          for (int order = 0; order < 4; order++) begin
+            access_t overlapping;
+            access_t disjoint;
+            int      wide_number;
+            int      other_number;
+            wide_number = pair + order / 2;
+            other_number = pair + 1 - order / 2;
+            overlapping = check_one(load_of(sweep_address(lines, wide_number), 2'd3), wide_number);
+            disjoint = check_one(load_of(sweep_address(lines, other_number) + (lane < 4 ? 40'd4 : 40'd0), 2'd2),
+                                 other_number);
+            steps.push_back(order % 2 == 0 ? step_of(overlapping, disjoint) : step_of(disjoint, overlapping));
+          end
+        steps.push_back(idle_step(1'b0, 1'b1));
+        run_trap_steps($sformatf("lane %0d of entries %0d to %0d", lane, first, first + 7), steps, 16);
+        traps_total += 16;
+      end
+    end
+    $display("alias: single-lane and disjoint overlaps on every entry from both slots, %0d trap cycles",
+             traps_total);
+  endtask
+
   //--------------------------------------------------------------------------
   // Tests
 
@@ -1738,6 +1862,12 @@ module mou_tb;
     end
     cycles(8);
     expect_counters("after each class alone");
+
+    // Every entry number from both slots, and overlaps in each byte lane alone
+    entry_sweep(lines);
+    lane_sweep(lines);
+    cycles(8);
+    expect_counters("after the entry and lane sweeps");
 
     // With TRAP_ENABLE clear, overlaps count but do not trap
     apb_wait_edge();

@@ -23,7 +23,7 @@ index 80d44b4..87d98d3 100644
              if (!mode_bit_may(0))
                note("overlap_with_trap_disabled");
 diff --git a/tb/mou_tb.sv b/tb/mou_tb.sv
-index 72e0a84..c64a03c 100644
+index 64ecdad..ddc1a02 100644
 --- a/tb/mou_tb.sv
 +++ b/tb/mou_tb.sv
 @@ -1079,17 +1079,36 @@ module mou_tb;
@@ -66,7 +66,7 @@ index 72e0a84..c64a03c 100644
    endtask
  
    // One access checked against one entry, set by the bundle before or by the other slot of its
-@@ -1630,7 +1649,7 @@ module mou_tb;
+@@ -1754,7 +1773,7 @@ module mou_tb;
      steps.delete();
  
      // A commit in the cycle of a trap is cancelled, so stores stay gated and entries stay
@@ -75,7 +75,7 @@ index 72e0a84..c64a03c 100644
      steps.push_back(step_of(store_of(y, 2'd3), with_check(load_of(x, 2'd2), 3, 4), 64'h6666_0000_0000_0006));
      steps.push_back(idle_step(1'b1));
      steps.push_back(step_of(with_check(load_of(x, 2'd1), 2, 9), '0));
-@@ -1729,10 +1748,11 @@ module mou_tb;
+@@ -1853,10 +1872,11 @@ module mou_tb;
      require_case("class_load_store");
      require_case("class_load_load");
      require_case("class_load_both");

@@ -101,7 +101,7 @@ index 87d98d3..ba5e5c7 100644
      function void counts_at(longint time_ps, output bit [31:0] counts [3]);
        counts[0] = '0;
 diff --git a/tb/mou_tb.sv b/tb/mou_tb.sv
-index c64a03c..6cf299d 100644
+index ddc1a02..f602fd4 100644
 --- a/tb/mou_tb.sv
 +++ b/tb/mou_tb.sv
 @@ -17,6 +17,7 @@ module mou_tb;
@@ -180,7 +180,7 @@ index c64a03c..6cf299d 100644
    // One access checked against one entry, set by the bundle before or by the other slot of its
    // own bundle, and the number of cycles with tr_trap that it must give
    task automatic class_case(bit [39:0] address, bit set_by_store, bit check_by_store, bit cross_slot,
-@@ -1148,9 +1185,15 @@ module mou_tb;
+@@ -1272,9 +1309,15 @@ module mou_tb;
      bit [33:0] lines [$];
      real       figure;
      realtime   start_time;
@@ -196,7 +196,7 @@ index c64a03c..6cf299d 100644
      issue.bank_spread = 1'b1;
      issue.store_every = every_bundle ? 1 : 2;
      issue.offer_percent = 100;
-@@ -1530,7 +1573,8 @@ module mou_tb;
+@@ -1654,7 +1697,8 @@ module mou_tb;
      apb_write_check(ADDRESS_MODE, 32'h0000_0003);
      $display("fill and eviction: deadlock cases without conflict done");
  
@@ -206,7 +206,7 @@ index c64a03c..6cf299d 100644
      spread_lines(4, spread);
      warm_up(spread);
      issue.lines = spread;
-@@ -1555,6 +1599,7 @@ module mou_tb;
+@@ -1679,6 +1723,7 @@ module mou_tb;
  
      // Loads that hit hold bank 1 in every bundle while stores drain into bank 0,
      // and fills of new lines into the same way wait on bank 1 until urgent
@@ -214,7 +214,7 @@ index c64a03c..6cf299d 100644
      spread_lines(4, spread);
      warm_up(spread);
      issue.lines = spread;
-@@ -1580,6 +1625,7 @@ module mou_tb;
+@@ -1704,6 +1749,7 @@ module mou_tb;
      end
      wait_quiet();
      $display("fill and eviction: bank pressure done");
@@ -222,7 +222,7 @@ index c64a03c..6cf299d 100644
  
      // Random traffic that keeps requests waiting on gated stores
      issue.store_lines.delete();
-@@ -1826,6 +1872,7 @@ module mou_tb;
+@@ -1956,6 +2002,7 @@ module mou_tb;
      bit [33:0] lines [$];
      bit [31:0] value;
      bit [11:0] unmapped [$];
@@ -230,7 +230,7 @@ index c64a03c..6cf299d 100644
      spread_lines(2, lines);
      warm_up(lines);
  
-@@ -1839,6 +1886,31 @@ module mou_tb;
+@@ -1969,6 +2016,31 @@ module mou_tb;
        apb_read_check(ADDRESS_MODE, value);
      end
  
@@ -262,7 +262,7 @@ index c64a03c..6cf299d 100644
      // Read-only registers refuse writes and keep their values
      apb_write_check(ADDRESS_ID, 32'h1234_5678);
      apb_write_check(ADDRESS_STATUS, 32'h0);
-@@ -1850,7 +1922,7 @@ module mou_tb;
+@@ -1980,7 +2052,7 @@ module mou_tb;
      read_all_counters();
  
      // Other addresses end at once with pslverr and read zero
@@ -271,7 +271,7 @@ index c64a03c..6cf299d 100644
      foreach (unmapped[position]) begin
        apb_read_check(unmapped[position], value);
        apb_write_check(unmapped[position], apb_random.next());
-@@ -1876,6 +1948,8 @@ module mou_tb;
+@@ -2006,6 +2078,8 @@ module mou_tb;
          read_all_counters();
          apb_write_check(ADDRESS_MODE, 32'h0000_0000);
          apb_read_check(ADDRESS_MODE, value);
@@ -280,7 +280,7 @@ index c64a03c..6cf299d 100644
          apb_read_check(ADDRESS_ID, value);
        end
      join
-@@ -1884,6 +1958,7 @@ module mou_tb;
+@@ -2014,6 +2088,7 @@ module mou_tb;
      apb_wait_edge();
      apb_read_check(ADDRESS_STATUS, value);
      expect_counters("after core reset");
@@ -288,7 +288,7 @@ index c64a03c..6cf299d 100644
      trap_probe(lines[0]);
      apb_wait_edge();
      apb_write_check(ADDRESS_MODE, 32'h0000_0003);
-@@ -1905,8 +1980,10 @@ module mou_tb;
+@@ -2035,8 +2110,10 @@ module mou_tb;
      pulse_apb_reset(APB_RESET_CYCLES);
      apb_wait_edge();
      apb_read_check(ADDRESS_MODE, value);
@@ -299,7 +299,7 @@ index c64a03c..6cf299d 100644
      apb_wait_edge();
      apb_read_check(ADDRESS_ID, value);
    endtask
-@@ -1967,16 +2044,18 @@ module mou_tb;
+@@ -2097,16 +2174,18 @@ module mou_tb;
        error("no load was checked right after a core reset");
      require_case("bundle_in_first_cycle_after_core_reset");
  
@@ -320,7 +320,7 @@ index c64a03c..6cf299d 100644
            else begin
              apb_read_check(ADDRESS_TRAP_LOAD_LOAD, value);
              if (apb_failed)
-@@ -1995,6 +2074,10 @@ module mou_tb;
+@@ -2125,6 +2204,10 @@ module mou_tb;
          if (kind == 1)
            expect_counters("after a core reset in a counter read");
          trap_probe(lines[offset % 2]);
@@ -331,7 +331,7 @@ index c64a03c..6cf299d 100644
        end
      $display("%0d of 34 counter reads ended with pslverr", crossing_errors);
      if (crossing_errors == 0)
-@@ -2042,17 +2125,21 @@ module mou_tb;
+@@ -2172,17 +2255,21 @@ module mou_tb;
      trap_probe(lines[0]);
      require_case("apb_transfer_in_first_cycle_after_apb_reset");
  
@@ -355,7 +355,7 @@ index c64a03c..6cf299d 100644
            else
              apb_read_check(ADDRESS_TRAP_LOAD_LOAD, value);
            begin
-@@ -2065,6 +2152,10 @@ module mou_tb;
+@@ -2195,6 +2282,10 @@ module mou_tb;
          apb_read_check(ADDRESS_MODE, value);
          #(MODE_SETTLE_NS);
          trap_probe(lines[1]);
@@ -366,7 +366,7 @@ index c64a03c..6cf299d 100644
          expect_counters("after an APB reset");
        end
    endtask
-@@ -2098,6 +2189,8 @@ module mou_tb;
+@@ -2228,6 +2319,8 @@ module mou_tb;
          for (int round = 0; round < 40; round++) begin
            repeat (15 + apb_random.below(20)) @(posedge pclk);
            apb_wait_edge();
@@ -375,7 +375,7 @@ index c64a03c..6cf299d 100644
            case (apb_random.below(6))
              0: apb_write_check(ADDRESS_MODE, 32'(apb_random.below(4)));
              1: apb_read_check(ADDRESS_MODE, value);
-@@ -2107,6 +2200,7 @@ module mou_tb;
+@@ -2237,6 +2330,7 @@ module mou_tb;
          end
          apb_wait_edge();
          apb_write_check(ADDRESS_MODE, 32'h3);
