@@ -75,9 +75,9 @@ doc-picture: final
 layouts: final eco-final
 
 views-all: layouts
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory views REVISION=mou_eco_a
-	$(MAKE) --no-print-directory views REVISION=mou_eco_b
+	$(MAKE) --no-print-directory views views-check
+	$(MAKE) --no-print-directory views views-check REVISION=mou_eco_a
+	$(MAKE) --no-print-directory views views-check REVISION=mou_eco_b
 
 # Full sign-off from a clean checkout: every revision to GDS with its views, the own checks of
 # each, then the command on each configuration
