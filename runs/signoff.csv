@@ -2,6 +2,7 @@ name,figure,value
 mou,bench_accesses_per_cycle,1.9115
 mou,bench_cycles,4824
 mou,bench_store_every_bundle_accesses_per_cycle,1.295
+mou,bench_store_every_bundle_stall_cycles,1410
 mou,bench_workload_end_ns,5410.2
 mou,bench_workload_start_ns,706.2
 mou,cell_area_um2,6061.08
