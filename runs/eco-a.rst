@@ -95,9 +95,11 @@ power (workload)                121.9 mW     121.9 mW
 The worst setup and hold paths of the block are the base's, which the change
 does not touch. Two mutants that the base's draw did not pick survived here: a
 byte lane of the overlap test (mutant 30) and one entry number that slot 0
-never sets (mutant 90). Both come from tests that relied on load-load traps,
-which revision A no longer raises; they are the subject of the next bench
-change, and the test plan keeps their status. Mutants 94 and 99 survive in
+never sets (mutant 90). Both came from tests that relied on load-load traps,
+which revision A no longer raises. The alias run now sweeps every entry number
+and byte lane with classes that trap in every revision (commit fc996e0), and
+the release run of this revision catches 100% and 90% of its mutants
+(``runs/release-1.0.rst``). Mutants 94 and 99 survive in
 the base too (test plan, mutants).
 
 Own checks (``make eco-checks-mou_eco_a``): the macros and the power grid

@@ -167,3 +167,13 @@ what failed, why, and what followed.
      - 
      - 
      - views.rst
+   * - release 1.0, fresh clone
+     - 910a136
+     - sign-off, three revisions
+     - +49.2 / +49.2 / +48.7
+     - 0
+     - +9.1 / +9.1 / +9.2
+     - 0
+     - 0
+     - 3 and 116 changed by A and B
+     - release-1.0.rst
