@@ -68,8 +68,8 @@ Continuous integration
 641 s: ``11 passed, 0 failed`` (the base's and both revisions' benches with
 mutants, the flow through placement, the floorplan, placement and SLVT checks
 with their failing cases, equivalence of the placed netlist with its failing
-case, and the early sign-off). The commits after 51312fa change no file that
-CI reads but the Makefile's sign-off target and ``runs/signoff.csv``.
+case, and the early sign-off). A second fresh clone, of commit 3a08880 after
+the release record, passed the same way in 527 s.
 
 Release bars
 ------------
