@@ -65,10 +65,40 @@ APB budgets count from one of the new ``DRAIN_THRESHOLD`` registers
 the base's reference.
 
 ``make views-check`` times the routed block flat and its model under those
-budgets, at SS and FF, and fails when a pair of slacks differs by more than
-10 ps. Every pair agreed within 0.3 ps on the base and within 0.7 ps on
-revisions A and B, except at the hit-way inputs (see Timing at the ports).
-The comparison is in the run record of the hand-off views.
+budgets, at SS and FF. For each group of ports below it takes the worst setup
+and the worst hold slack, and it fails when the model's differs from the
+block's by more than 10 ps.
+
+================ ========================================================== =====
+Group            Ports                                                      Clock
+================ ========================================================== =====
+issue address in ``is0_addr``, ``is1_addr``                                 clk
+hit way in       ``hw0_way``, ``hw1_way``                                   clk
+load data out    ``ld0_data``, ``ld1_data``                                 clk
+trap out         ``tr_trap``                                                clk
+fill in          ``fl_valid``, ``fl_index``, ``fl_way``, ``fl_beat``,       clk
+                 ``fl_data``
+stall out        ``is_stall``                                               clk
+fill ready out   ``fl_ready``                                               clk
+APB in           ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``   pclk
+APB out          ``prdata``, ``pready``, ``pslverr``                        pclk
+================ ========================================================== =====
+
+Every pair agreed within 0.6 ps on the base and within 0.7 ps on revisions A
+and B, except at the hit-way inputs (see Timing at the ports). The comparison
+is in the run record of the hand-off views.
+
+The other ports are not compared. The model cannot represent the bound on the
+resets (``rst_n``, ``presetn``), a maximum delay from the pin that ignores
+clock latency and has no hold check. It turns that bound into a setup arc
+against the clock pin, which takes off the insertion delay of the
+synchronizer's first register. In the base at SS, ``rst_n`` then reads
+203.4 ps and ``presetn`` 45.8 ps more slack through the model than in the
+block. Take that much off the reset pins' slack in your top's timing, or
+time them flat with the netlist and SPEF. ``scan_en`` and ``scan_mode`` are
+held at 0 in the functional mode and have no timed path. The remaining data
+and scan ports are in no group, and a trial that grouped them agreed within
+0.7 ps.
 
 Outline and pins
 ----------------

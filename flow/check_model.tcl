@@ -13,6 +13,10 @@ set port_groups {
     "load data out" {ld0_data* ld1_data*}
     "trap out" {tr_trap*}
     "fill in" {fl_valid fl_index* fl_way* fl_beat* fl_data*}
+    "stall out" {is_stall}
+    "fill ready out" {fl_ready}
+    "APB in" {psel penable pwrite paddr* pwdata*}
+    "APB out" {prdata* pready pslverr}
 }
 
 # Worst setup and hold slack over the ports of each group, with the port that sets each

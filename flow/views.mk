@@ -82,7 +82,8 @@ views-check: $(VIEWS_CHECK_INPUTS)
 	for corner in $(VIEWS_CHECK_CORNERS); do grep '^model check:' $(VIEWS_LOGS)/model_$$corner.log; done; \
 	if [ $$failed = 1 ]; then echo "views-check: FAIL $(VIEWS_REVISION)"; exit 1; else echo "views-check: PASS $(VIEWS_REVISION)"; fi
 
-# The checks must refuse constraints that source the budget procs or move a budget, and a model of the wrong corner
+# The checks must refuse constraints that source the budget procs or move a budget, a model of the wrong corner
+# and a model whose APB outputs are 20 ps slow
 views-test: $(VIEWS_CHECK_INPUTS)
 	if MODE=func FINAL_DIR=$(VIEWS_FINAL) HANDOFF=$(VIEWS_DIR)/mou_func.sdc BROKEN=$(VIEWS_CHECK)/broken_sourced.sdc \
 		SLACKS=$(VIEWS_CHECK)/source_func.slacks $(PNR) tests/cases/handoff_sdc_sourced.tcl 2>&1 \
@@ -98,7 +99,14 @@ views-test: $(VIEWS_CHECK_INPUTS)
 	if $(call model_check,SS,$(VIEWS_DIR)/mou_FF.lib,$(VIEWS_LOGS)/test_model_corner.log); then \
 		echo "views-test: FAIL, the FF model passed against the SS layout"; exit 1; fi
 	grep -q "model check: FAIL SS" $(VIEWS_LOGS)/test_model_corner.log
-	@echo "views-test: PASS, the checks refused the sourced budget procs, the moved budget and the FF model at SS"
+	python3 tests/cases/model_slow_apb.py $(VIEWS_DIR)/mou_SS.lib $(VIEWS_CHECK)/broken_apb_SS.lib
+	if $(call model_check,SS,$(VIEWS_CHECK)/broken_apb_SS.lib,$(VIEWS_LOGS)/test_model_apb.log); then \
+		echo "views-test: FAIL, the model with slow APB outputs passed"; exit 1; fi
+	grep -q "model check:   APB out .* setup .*  FAIL$$" $(VIEWS_LOGS)/test_model_apb.log
+	grep -q "model check:   APB out .* hold .*  FAIL$$" $(VIEWS_LOGS)/test_model_apb.log
+	grep -q "model check: FAIL SS, 2 of [0-9]* pairs" $(VIEWS_LOGS)/test_model_apb.log
+	@echo "views-test: PASS, the checks refused the sourced budget procs, the moved budget, the FF model at SS" \
+		"and the model with slow APB outputs"
 
 # Insertion delay and clock slew of the revision's layout, in both modes at both corners
 views-clock: $(VIEWS_FINAL)/mou.odb $(VIEWS_FINAL)/mou.spef

@@ -408,3 +408,155 @@ sign-off's choice on this layout. The stage's stamp
 5bb6407, so the next ``make eco-final`` runs revision B's stage again and its
 views must then be gathered again. The revision's own sign-off is not part of
 this record.
+
+Stall, fill-ready and APB ports
+-------------------------------
+
+The model check first compared five groups of ports. ``is_stall``,
+``fl_ready`` and the APB ports (``psel``, ``penable``, ``pwrite``, ``paddr``,
+``pwdata``, ``prdata``, ``pready`` and ``pslverr``) lay in none of them, so no
+model had been held to flat timing there, although revision B's logic sits
+behind ``fl_ready`` and the APB ports.
+
+Cause
+~~~~~
+
+Only the check's list of groups kept these ports out. The budget step already
+folds the reference arrival of ``pclk`` as well as that of ``clk`` into the
+port delays (1418 of them), so ``is_stall`` keeps its late budget of 650 ps
+and the APB ports their 4000 ps against the 10 ns ``pclk``, as the
+functional constraints and the sign-off configuration give them. Every model
+holds ``pclk`` as a clock, with setup and hold arcs to the APB inputs that the
+block reads and clock-to-output arcs to ``prdata``, ``pready`` and
+``pslverr``. ``is_stall`` and ``fl_ready`` have clock-to-output arcs from
+``clk``. No model holds an arc from an input to an output, and flat timing
+finds no path from an input port to an output port. These ports can therefore
+be compared like the five groups before them.
+
+Fix
+~~~
+
+The check compares four more groups, at SS and FF with the same tolerance of
+10 ps:
+
+============== ============================================================ ======
+Group          Ports                                                        Clock
+============== ============================================================ ======
+stall out      ``is_stall``                                                 clk
+fill ready out ``fl_ready``                                                 clk
+APB in         ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``     pclk
+APB out        ``prdata``, ``pready``, ``pslverr``                          pclk
+============== ============================================================ ======
+
+The block does not read ``pwdata[31:2]`` in the base and revision A, nor
+``pwdata[31:5]`` in revision B. These bits have no timed path and add nothing
+to the APB in group.
+
+Results
+~~~~~~~
+
+``make views-check`` and ``make views-test`` ran for the base and with
+``REVISION=mou_eco_a`` and ``REVISION=mou_eco_b``, on the release 1.0
+layouts (final DEF SHA-256 ``a4fc985e``, ``3cc404de`` and ``a36151d2``) and
+their release views, with the pinned 8 threads. Make was given ``-o`` for the
+revision's final DEF and for the four views that the check reads
+(``mou_func.sdc``, ``mou.lef``, ``mou_SS.lib``, ``mou_FF.lib``). The checkout
+is newer than these files, and without ``-o`` make would have written the
+views again. ``sha256sum -c MANIFEST`` passed on the nine files of every
+revision before and after the runs. Each ``views-check`` took 6 s and each
+``views-test`` 11 s.
+
+The new groups of the base, in ps. Revision A reads the same figures:
+
+============== ===== ======= ======= ======= ======= ======= =======
+Path           Check SS flat SS mod. SS diff FF flat FF mod. FF diff
+============== ===== ======= ======= ======= ======= ======= =======
+stall out      setup 121.0   120.6   -0.4    290.5   290.3   -0.2
+stall out      hold  237.7   237.7   -0.0    123.5   123.3   -0.2
+fill ready out setup 65.5    65.0    -0.6    378.1   377.9   -0.2
+fill ready out hold  146.6   146.4   -0.1    68.4    68.4    -0.0
+APB in         setup 5386.8  5386.8  -0.0    5693.3  5693.3  +0.0
+APB in         hold  44.4    44.4    -0.0    14.8    14.8    -0.1
+APB out        setup 5776.9  5776.5  -0.4    5878.4  5878.1  -0.3
+APB out        hold  106.0   106.1   +0.1    45.7    45.7    +0.1
+============== ===== ======= ======= ======= ======= ======= =======
+
+Revision B:
+
+============== ===== ======= ======= ======= ======= ======= =======
+Path           Check SS flat SS mod. SS diff FF flat FF mod. FF diff
+============== ===== ======= ======= ======= ======= ======= =======
+stall out      setup 120.4   120.0   -0.4    290.2   290.0   -0.2
+stall out      hold  238.2   238.2   -0.0    123.7   123.5   -0.2
+fill ready out setup 52.0    51.6    -0.4    369.0   368.8   -0.3
+fill ready out hold  147.1   146.9   -0.1    68.7    68.7    -0.0
+APB in         setup 5377.1  5377.1  -0.0    5689.6  5689.7  +0.0
+APB in         hold  41.6    41.6    -0.0    13.7    13.6    -0.1
+APB out        setup 5778.1  5777.7  -0.4    5879.3  5879.1  -0.3
+APB out        hold  108.5   108.6   +0.1    45.8    45.9    +0.1
+============== ===== ======= ======= ======= ======= ======= =======
+
+::
+
+    model check: SS pass, every pair within 10.0 ps
+    model check: FF pass, every pair within 10.0 ps
+    views-check: PASS mou_eco_b
+
+The model follows the block within 0.6 ps on every new pair, and the same port
+is the worst in both for every pair. On the APB the worst setup is at
+``paddr[11]`` and ``prdata[23]`` in every revision. The worst hold is at
+``paddr[2]`` and ``pslverr`` in the base and revision A, and at ``pwdata[2]``
+and ``prdata[18]`` in revision B. Revision B's new logic takes 13.5 ps of
+setup slack from ``fl_ready`` at SS (65.5 to 52.0 ps), and its model shows
+the same loss. The five older groups read the figures of the tables above,
+pair for pair, in all three revisions.
+
+Failing case
+~~~~~~~~~~~~
+
+``make views-test`` now also copies the SS model with every delay table of
+its clock-to-output arcs from ``pclk`` raised by 20 ps, twice the tolerance,
+and times that copy against the SS layout. It must fail on the APB outputs,
+setup and hold, and on no other pair. On the base::
+
+    broken model: build/mou/views/check/broken_apb_SS.lib, 140 delay tables of 35 outputs clocked by pclk raised by 20 ps
+    model check:   APB out            setup     5776.9    5755.5      -21.4  prdata[23] / prdata[23]  FAIL
+    model check:   APB out            hold       106.0     125.1      +19.1  pslverr / pslverr  FAIL
+    model check: FAIL SS, 2 of 18 pairs outside 10.0 ps
+    views-test: PASS, the checks refused the sourced budget procs, the moved budget, the FF model at SS and the model with slow APB outputs
+
+The check as it stood before, with five groups, passed the same broken model.
+The FF model timed against the SS layout still fails, now on 18 of 18 pairs in
+the base and revision A and on 17 of 18 in revision B, where the APB input hold
+differs by 7.9 ps. ``make views-test`` passed on both revisions as well, which
+the earlier runs had not tried.
+
+What is still left out
+~~~~~~~~~~~~~~~~~~~~~~
+
+These ports lie in no group:
+
+================================================= =============================================
+Ports                                             Why
+================================================= =============================================
+``rst_n``, ``presetn``                            the model cannot hold their bound
+``clk``, ``pclk``                                 clock pins, whose tree arcs in the model the
+                                                  check does not compare
+``scan_en``, ``scan_mode``                        held at 0 in the functional mode, no timed path
+``scan_in``, ``scan_out``                         not grouped
+other issue inputs (``valid``, ``store``,         not grouped
+``size``, ``signed``, ``alias_*``), ``hw*_hit``,
+``cm_*``, ``sd_data``
+``ev_*``, ``ld*_valid``, ``ld*_miss``,            not grouped
+``tr_conflict``
+================================================= =============================================
+
+The resets are bounded by a maximum delay that ignores clock latency and have
+no hold check. The model turns that bound into a setup arc against the clock
+pin, which subtracts the capture register's clock insertion, so it reads more
+slack than the block. With each reset put in a group of its own, the check
+read ``rst_n`` 203.4 ps (SS) and 132.4 ps (FF) better through the model and
+``presetn`` 45.8 ps and 28.8 ps better, and found no hold pair. The same trial
+put the ungrouped data and scan ports into nine more groups, and they agreed
+within 0.7 ps at both corners in the base and revision B. The TT model is
+still not compared, and the models are of the functional mode alone.
