@@ -48,7 +48,7 @@ check:
 	[ $$failed -eq 0 ]
 
 # The project's own checks on the final layout
-own-checks: report-clock report-clock-test report-vt check-floorplan \
+own-checks: report-clock report-clock-test report-vt report-spares report-spares-test check-floorplan \
 	scan-shift scan-shift-test reset-x reset-x-test
 
 # Sign-off configuration of each revision

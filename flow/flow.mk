@@ -31,7 +31,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place place-picture report-vt check-floorplan check-floorplan-test check-place-test \
+.PHONY: FORCE synth floorplan place place-picture report-vt report-spares report-spares-test check-floorplan check-floorplan-test check-place-test \
 	cts route route-global final final-picture report-clock report-clock-test check-final-test
 
 $(MOU_STAMPS)/synth.sha: $(MOU_FILE_LIST) $(MOU_RTL) $(SYNTH_SCRIPT) $(MOU_SDC) FORCE
@@ -49,7 +49,7 @@ $(MOU_BUILD)/floorplan.odb: $(MOU_STAMPS)/floorplan.sha
 	time NETLIST=$(MOU_BUILD)/synth/mou.v SDC=$(MOU_SDC) RESULTS_DIR=$(MOU_BUILD) \
 		$(PNR) flow/floorplan.tcl 2>&1 | tee $(MOU_LOGS)/floorplan.log
 
-$(MOU_STAMPS)/place.sha: $(MOU_BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report_paths.tcl \
+$(MOU_STAMPS)/place.sha: $(MOU_BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_query.tcl flow/report_paths.tcl \
 		$(MOU_FLOW_COMMON) FORCE
 	$(update_stamp)
 
@@ -165,3 +165,18 @@ check-final-test: $(MOU_FINAL)/mou.def
 	grep -q "finish: FAIL rows hold" $(MOU_LOGS)/check_final_test.log
 	grep -q "finish: FAIL .*/VDD is on no POWER net" $(MOU_LOGS)/check_final_test.log
 	@echo "check-final-test: PASS, the broken layout was refused for its fill and its supply"
+
+# Spare cells: kinds, counts, ties and spacing on the final layout
+report-spares: $(MOU_FINAL)/mou.def
+	REPORT_DB=$(MOU_FINAL)/mou.odb $(PNR) flow/report_spares.tcl 2>&1 | tee $(MOU_LOGS)/report_spares.log
+
+# The spare report must refuse a layout without AO32 spares and without its first island
+report-spares-test: $(MOU_FINAL)/mou.def
+	@mkdir -p $(MOU_BUILD)/tests
+	SOURCE_DB=$(MOU_FINAL)/mou.odb BROKEN_DB=$(MOU_BUILD)/tests/spares_broken.odb $(PNR) tests/cases/spares_broken.tcl
+	if REPORT_DB=$(MOU_BUILD)/tests/spares_broken.odb $(PNR) flow/report_spares.tcl 2>&1 \
+		| tee $(MOU_LOGS)/report_spares_test.log; then \
+		echo "report-spares-test: FAIL, the broken layout passed"; exit 1; fi
+	grep -q "spares: FAIL no free spare of kind AO32" $(MOU_LOGS)/report_spares_test.log
+	grep -q "spares: FAIL a cell of alias_trap is .* um from the nearest" $(MOU_LOGS)/report_spares_test.log
+	@echo "report-spares-test: PASS, the missing kind and the missing island were refused"

@@ -23,6 +23,9 @@ global_placement -timing_driven -density $place_density
 # Scan chains by location
 source $flow_dir/scan_stitch.tcl
 
+# Spare cells, after the chains so that no spare flop joins one
+source $flow_dir/spares.tcl
+
 # Repair and legalize
 estimate_parasitics -placement
 buffer_ports

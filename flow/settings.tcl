@@ -34,3 +34,27 @@ set top_signal_layer M7
 # Scan
 set scan_chains {clk 7 pclk 1}
 set scan_port_of_chain {clk {0 1 2 3 4 5 6} pclk {7}}
+
+# Spare cells (specification, Spare cells)
+# Kinds by function, as the change orders used them. The full set goes beside the units that late changes
+# touch, in the fastest threshold; the common set and a turn of the rare kinds go elsewhere.
+set spare_full_kinds {INVx1 INVx1 INVx1 BUFx2 BUFx2 BUFx4 NAND2x1 NOR2x2 AND3x1 AND4x1 AND5x1 OR2x2 OR4x1 OR5x1
+    AOI21x1 OAI21x1 OAI22x1 AO21x1 AO32x1 AO221x1 AO331x1 AO332x1 OA21x2 OA22x2 OA211x2 OA331x1 OA332x1}
+set spare_common_kinds {INVx1 INVx1 BUFx2 NAND2x1 NOR2x2 AOI21x1 OAI21x1 OAI22x1 AO21x1 AO32x1 AO221x1}
+set spare_rare_kinds {AND3x1 AND4x1 AND5x1 OR2x2 OR4x1 OR5x1 AO331x1 AO332x1 OA21x2 OA22x2 OA211x2 OA331x1 OA332x1}
+set spare_rare_per_island 3
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_hot_flavor SL
+set spare_flavor R
+set spare_tie_fanout 24
+set spare_island_width 4.0
+set spare_hot_units {
+    alias_trap {registers {u_alias.group_* u_alias.pair_* u_alias.clear_q*} ports {tr_trap*} macro_pins {}}
+    bank_arbitration {registers {u_arbiter.*} ports {} macro_pins {fakeram_256x64/ce_in fakeram_256x64/we_in}}
+}
+set spare_hot_islands {alias_trap 10 bank_arbitration 4}
+set spare_row_islands 16
+set spare_hot_limit 30.0
+set spare_row_limit 35.0
+set spare_rare_limit 80.0

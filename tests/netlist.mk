@@ -45,10 +45,13 @@ define netlist_passed
 endef
 
 # Shift a pattern through every chain, with lengths and parities traced from the netlist
+# Spare flops stay off the chains, clock tied, until a change takes them (specification, Spare cells)
+SCAN_UNCHAINED := --unchained 'spare_*'
+
 scan-shift: $(NETLIST_SIM_CELLS) $(NETLIST_SIM_LAYOUT)
 	@mkdir -p $(SCAN_DIR)
 	@rm -f $(SCAN_DIR)/chains.f
-	python3 tests/trace_chains.py $(NETLIST_SIM_NETLIST) --plusargs $(SCAN_DIR)/chains.f | tee $(SCAN_DIR)/trace.log
+	python3 tests/trace_chains.py $(NETLIST_SIM_NETLIST) --plusargs $(SCAN_DIR)/chains.f $(SCAN_UNCHAINED) | tee $(SCAN_DIR)/trace.log
 	@echo "scan-shift: shifting through every chain, log in $(SCAN_DIR)/sim.log"
 	@$(call netlist_run,scan_shift_tb,$(NETLIST_SIM_NETLIST),$(SCAN_DIR)/sim.log,$(NETLIST_SIM_FILES) $(SCAN_DIR)/chains.f); \
 	sed -n '/^chain/,$$p' $(SCAN_DIR)/sim.log; \

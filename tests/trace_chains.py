@@ -2,13 +2,14 @@
 # Scan chains of a netlist
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out", "rdata_out"}
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out", "rdata_out"}
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 SCAN_FLOP = re.compile(r"SDF[HL]x")
 PASS_THROUGH = re.compile(r"(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_\w+$")
@@ -113,6 +114,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", help="file to receive the chain table as plusargs")
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="name pattern of scan flops that may stay off the chains while their clock is tied")
     args = parser.parse_args()
 
     print(f"trace chains: reading {args.netlist}", flush=True)
@@ -136,6 +139,14 @@ def main():
 
     # Check that each scan flop is on one chain
     unchained = [name for name in scan_flops if name not in chained]
+    spares = [name for name in unchained if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.unchained)]
+    for name in spares:
+        driver = netlist.driver.get(netlist.pins[name].get("CLK"))
+        if driver is None or not netlist.cells[driver[0]].startswith("TIE"):
+            errors.append(f"{name} is off the chains but its clock is not tied")
+    if spares:
+        print(f"trace chains: {len(spares)} spare flops off the chains, clocks tied", flush=True)
+    unchained = [name for name in unchained if name not in spares]
     if unchained:
         errors.append(f"{len(unchained)} scan flops on no chain, first {unchained[0]}")
     repeated = [name for name, ports in chained.items() if len(ports) > 1]
