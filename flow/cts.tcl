@@ -66,6 +66,9 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 # Build the tree
 set root_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_buffer BUFx12_ASAP7_75t_SL
+# The store-data macros stand in the narrow channels where the static drop peaks, so their clock buffers
+# are smaller: a BUFx12 on a channel row raised the drop there to 2.07%, over the 2% limit.
+set regfile_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_parent_buffer BUFx12f_ASAP7_75t_SL
 set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_buffer BUFx4f_ASAP7_75t_SL \
@@ -148,7 +151,8 @@ foreach entry $macro_clocks {
     }
 
     dict incr macro_buffers_on [[[$nearest findITerm A] getNet] getName]
-    set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] "macro_clock_buffer_$macro_buffers"]
+    set buffer_master [expr {[[$inst getMaster] getName] eq "fakeregfile_32x46" ? $regfile_clock_buffer : $macro_clock_buffer}]
+    set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "macro_clock_buffer_$macro_buffers"]
     set output_net [odb::dbNet_create $block "macro_clock_$macro_buffers"]
     $output_net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]

@@ -68,7 +68,7 @@ $(MOU_STAMPS)/cts.sha: $(MOU_BUILD)/place.odb flow/cts.tcl flow/corners.tcl $(MO
 $(MOU_BUILD)/cts.odb: $(MOU_STAMPS)/cts.sha
 	time SDC=$(MOU_SDC) RESULTS_DIR=$(MOU_BUILD) $(PNR) flow/cts.tcl 2>&1 | tee $(MOU_LOGS)/cts.log
 
-$(MOU_STAMPS)/route.sha: $(MOU_BUILD)/cts.odb flow/route.tcl flow/corners.tcl $(PNR_HOOKS) $(MOU_FLOW_COMMON) FORCE
+$(MOU_STAMPS)/route.sha: $(MOU_BUILD)/cts.odb flow/route.tcl flow/issue_compare.tcl flow/corners.tcl $(PNR_HOOKS) $(MOU_FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(MOU_BUILD)/route.odb: $(MOU_STAMPS)/route.sha

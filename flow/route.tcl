@@ -105,6 +105,9 @@ puts "route: extracted, [time_extracted $results/route.spef]"
 # their routed neighbours, and the router gave up with some 6,000 violations.
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 4
+
+# Speed the issue compare, the tightest group, with the LVT step that the path-group run record proposes
+source $flow_dir/issue_compare.tcl
 detailed_placement
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue

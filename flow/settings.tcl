@@ -58,3 +58,8 @@ set spare_row_islands 16
 set spare_hot_limit 30.0
 set spare_row_limit 35.0
 set spare_rare_limit 80.0
+
+# Issue compare after the routed repair (path-group run record, Tightest paths): RVT cells on its paths
+# within the margin, in ps, go to LVT
+set issue_margin 50
+set issue_path_count 200
