@@ -701,14 +701,18 @@ class Patch:
         if best is None:
             return False
         mended, net, target = best
+
         replacement = self.realize(target)
         old_driver = self.start.driver[net][0]
         new_driver = self.start.driver.get(replacement, ("port",))[0]
         if new_driver in self.added:
             self.match_drive(new_driver, old_driver)
             self.places[new_driver] = old_driver
+        # Gates that build the replacement from the old net keep reading it, or the edit would close a loop
+        builders = {self.start.driver[cone_net][0] for cone_net in self.cone_nets(self.start, [replacement])
+                    if cone_net in self.start.driver}
         for sink, pin in list(self.start.sinks.get(net, [])):
-            if sink != "port":
+            if sink != "port" and sink not in builders:
                 self.connect(sink, pin, replacement)
         print(f"eco_patch:   {net} of the start takes the new logic of {target}, which mends {mended} endpoints")
         return True
@@ -811,9 +815,16 @@ def main():
         sys.exit(f"eco_patch: FAIL registers of the new netlist never built: {registers_missing[:5]}")
 
     # Prove the edited netlist equal to the new one, register by register, before any layout work
+    # Registers of the start that the new netlist lacks and that nothing reads, the spare flops, stay out of
+    # the proof, since it pairs registers by name
+    unread = {name for name, (master, pins) in start.instances.items()
+              if cells[master].kind == "ff" and name not in new.instances
+              and not any(pin in pins for pin in cells[master].state_output)}
+    if unread:
+        print(f"eco_patch: {len(unread)} unread registers of the start left out of the proof, first {sorted(unread)[0]}")
     folder = Path(args.out).parent
     write_blif(new, folder / "new.blif", args.inserted)
-    write_blif(start, folder / "edited.blif", args.inserted)
+    write_blif(start, folder / "edited.blif", args.inserted, unread)
     proof = subprocess.run([args.abc, "-c", f"cec {folder / 'new.blif'} {folder / 'edited.blif'}"],
                            capture_output=True, text=True, timeout=3600)
     (folder / "proof.log").write_text(proof.stdout + proof.stderr)
@@ -888,7 +899,7 @@ def truth_rows(cell, pin, inputs):
     return rows
 
 
-def write_blif(netlist, path, inserted):
+def write_blif(netlist, path, inserted, unread=frozenset()):
     lines = [".model mou"]
     inputs, outputs, body = [], [], []
     names = {}
@@ -909,6 +920,8 @@ def write_blif(netlist, path, inserted):
     body.append(f".names {wire('CONST1')}\n1")
     for name, (master, pins) in netlist.instances.items():
         cell = netlist.cells[master]
+        if name in unread:
+            continue
         if cell.kind == "ff":
             state = blif_name("r", name)
             inputs.append(state)
@@ -942,6 +955,8 @@ def write_blif(netlist, path, inserted):
     ends = {}
     for key, net in netlist.endpoints().items():
         if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in inserted):
+            continue
+        if key[0] == "D" and key[1] in unread:
             continue
         port = blif_name("e", key)
         ends[port] = key
