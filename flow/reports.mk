@@ -39,3 +39,38 @@ report-groups-test: $(GROUPS_FINAL)/mou.odb $(GROUPS_FINAL)/mou.spef
 		echo "report-groups-test: FAIL, the unreached flip-flops passed"; exit 1; fi
 	grep -q "groups: FAIL func setup issue-to-hit matches no timed path" $(GROUPS_LOGS)/report_groups_unreached_test.log
 	@echo "report-groups-test: PASS, the report refused a pattern that matches nothing and one that no path reaches"
+
+# GDS layers that differ between two layouts, named from the platform's layer map
+LAYERS_BUILD ?= build/mou
+BASE_GDS ?= $(LAYERS_BUILD)/final/mou.gds
+REVISED_GDS ?=
+ALLOW ?=
+REPORT ?= $(LAYERS_BUILD)/reports/gds_layers.rpt
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LAYERS = $(KLAYOUT_PYTHON) flow/gds_layers.py --top mou --threads $(TOOL_THREADS) \
+	--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+# Layers that a metal-only revision may change: the routing metals and vias above the cells' M1
+LAYERS_METAL := V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
+
+.PHONY: gds-layers gds-layers-test
+
+gds-layers: $(BASE_GDS) $(REVISED_GDS)
+	@test -n "$(REVISED_GDS)" || { echo "gds-layers: FAIL, REVISED_GDS names no layout"; exit 1; }
+	@mkdir -p $(LAYERS_BUILD)/logs
+	$(GDS_LAYERS) --base $(BASE_GDS) --revised $(REVISED_GDS) $(if $(ALLOW),--allow $(ALLOW)) --report $(REPORT) \
+		2>&1 | tee $(LAYERS_BUILD)/logs/gds_layers.log
+
+# The comparison must refuse a gate shape and a moved cell under the metal-only list, and pass the base against itself
+gds-layers-test: $(LAYERS_BUILD)/final/mou.gds
+	@mkdir -p $(LAYERS_BUILD)/tests $(LAYERS_BUILD)/logs
+	$(KLAYOUT_PYTHON) tests/cases/gds_base_layer.py $< $(LAYERS_BUILD)/tests/gds_base_layer.gds
+	if $(GDS_LAYERS) --base $< --revised $(LAYERS_BUILD)/tests/gds_base_layer.gds --allow $(LAYERS_METAL) \
+		2>&1 | tee $(LAYERS_BUILD)/logs/gds_layers_test.log; then \
+		echo "gds-layers-test: FAIL, the broken layout passed"; exit 1; fi
+	grep -Eq "layers: FAIL Gate drawing 7/0 differs, .* ([1-9]|0\.0*[1-9])[0-9.e-]* um2 of it outside changed instances" \
+		$(LAYERS_BUILD)/logs/gds_layers_test.log
+	grep -q "layers: FAIL instance .* moved from .* outside the allow list" $(LAYERS_BUILD)/logs/gds_layers_test.log
+	$(GDS_LAYERS) --base $< --revised $< --allow $(LAYERS_METAL) 2>&1 | tee $(LAYERS_BUILD)/logs/gds_layers_self.log
+	grep -q "layers: PASS, no layer differs" $(LAYERS_BUILD)/logs/gds_layers_self.log
+	@echo "gds-layers-test: PASS, the extra gate shape and the moved cell were refused, and the base matches itself"
