@@ -30,7 +30,7 @@ early: $(MOU_BUILD)/place.odb
 	$(SIGNOFF) --early $(MOU_BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: every step runs, and the summary line counts them
-CHECK_STEPS := bench-signoff bench-signoff-mou_eco_a bench-signoff-mou_eco_b place check-floorplan check-floorplan-test check-place-test \
+CHECK_STEPS := bench-signoff bench-signoff-mou_eco_a bench-signoff-mou_eco_b bench-signoff-mou_eco_a_metal place check-floorplan check-floorplan-test check-place-test \
 	report-vt equiv equiv-test early
 
 check:
@@ -48,11 +48,11 @@ check:
 	[ $$failed -eq 0 ]
 
 # The project's own checks on the final layout
-own-checks: report-clock report-clock-test report-vt report-spares report-spares-test check-floorplan \
+own-checks: report-clock report-clock-test report-vt report-vt-final report-spares report-spares-test check-floorplan \
 	scan-shift scan-shift-test reset-x reset-x-test
 
 # Sign-off configuration of each revision
-REVISIONS := mou mou_eco_a mou_eco_b
+REVISIONS := mou mou_eco_a mou_eco_b mou_eco_a_metal
 
 # Run the command on every revision, and fail at the end if any failed
 define signoff_each
@@ -71,19 +71,20 @@ doc-picture: final
 	IMAGE_DEF=$(MOU_FINAL)/mou.def IMAGE_PNG=doc/images/mou_layout.png IMAGE_WIDTH=900 \
 		$(VIEWER) flow/image.tcl 2>&1 | tee $(MOU_LOGS)/doc_picture.log
 
-# Every revision to GDS: the base through the flow, then A and B as scripted stages on it
+# Every revision to GDS: the base through the flow, then A, B and A on metal alone as scripted stages on it
 layouts: final eco-final
 
 views-all: layouts
 	$(MAKE) --no-print-directory views views-check
 	$(MAKE) --no-print-directory views views-check REVISION=mou_eco_a
 	$(MAKE) --no-print-directory views views-check REVISION=mou_eco_b
+	$(MAKE) --no-print-directory views views-check REVISION=mou_eco_a_metal
 
 # Full sign-off from a clean checkout: every revision to GDS with its views, the own checks of
 # each, then the command on each configuration
-signoff: layouts views-all own-checks eco-checks check-frozen-test
+signoff: layouts views-all own-checks eco-checks check-frozen-test gds-layers-test
 	$(call signoff_each,,)
 
 # The release bars of each configuration, on layouts that have passed
-signoff-release: layouts views-all own-checks eco-checks check-frozen-test
+signoff-release: layouts views-all own-checks eco-checks check-frozen-test gds-layers-test
 	$(call signoff_each,--release,_release)

@@ -1,12 +1,17 @@
 # Change-order revisions: patched sources, the scripted layout stage and its checks
 
-ECO_REVISIONS := mou_eco_a mou_eco_b
+ECO_REVISIONS := mou_eco_a mou_eco_b mou_eco_a_metal
 
 # Patches of each revision, in the order they apply to a copy of the frozen sources
 ECO_PATCHES_mou_eco_a := eco/a/rtl.patch eco/a/bench.patch
 ECO_PATCHES_mou_eco_b := $(ECO_PATCHES_mou_eco_a) eco/b/rtl.patch eco/b/bench.patch
 ECO_START_mou_eco_a := build/mou
 ECO_START_mou_eco_b := build/mou_eco_a
+
+# Change order A again, on metal alone: the same patches, wired through the base's spare cells
+ECO_PATCHES_mou_eco_a_metal := $(ECO_PATCHES_mou_eco_a)
+ECO_START_mou_eco_a_metal := build/mou
+ECO_SCRIPT_mou_eco_a_metal := flow/eco_metal.tcl
 
 ECO_SOURCES := $(wildcard rtl/*.sv rtl/files.f tb/*.sv tb/*.f tb/models/*.v model/*.sv)
 
@@ -40,9 +45,13 @@ ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(PLATFORM_
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 
+# Layout script of each revision
+$(foreach revision,$(ECO_REVISIONS),$(eval ECO_SCRIPT_$(revision) ?= flow/eco.tcl))
+
 # Endpoints whose paths each change order alters, timed before and after
 ECO_PATHS_mou_eco_a := tr_trap*
 ECO_PATHS_mou_eco_b := u_control.is_stall*/D
+ECO_PATHS_mou_eco_a_metal := $(ECO_PATHS_mou_eco_a)
 
 .PHONY: $(addprefix eco-final-,$(ECO_REVISIONS))
 
@@ -56,8 +65,8 @@ define eco_stage_rule
 build/$(1)/synth/mou.v: build/$(1)/src/rtl/files.f FORCE
 	@$$(MAKE) --no-print-directory MOU_BUILD=build/$(1) MOU_FILE_LIST=build/$(1)/src/rtl/files.f synth
 
-build/$(1)/stamps/eco.sha: build/$(1)/synth/mou.v $(ECO_START_$(1))/final/mou.def flow/eco_patch.py flow/eco.tcl \
-		flow/settings.tcl flow/corners.tcl flow/check_final.tcl $(MOU_SDC) FORCE
+build/$(1)/stamps/eco.sha: build/$(1)/synth/mou.v $(ECO_START_$(1))/final/mou.def flow/eco_patch.py $(ECO_SCRIPT_$(1)) \
+		flow/spare_query.tcl flow/settings.tcl flow/corners.tcl flow/check_final.tcl $(MOU_SDC) FORCE
 	$$(update_stamp)
 
 build/$(1)/final/mou.def: build/$(1)/stamps/eco.sha
@@ -66,7 +75,7 @@ build/$(1)/final/mou.def: build/$(1)/stamps/eco.sha
 		--liberty $(ECO_LIBERTY) --prefix $(subst mou_,,$(1)) --out build/$(1)/eco/patch.tcl \
 		2>&1 | tee build/$(1)/logs/eco_patch.log
 	time RESULTS_DIR=build/$(1) START_DIR=$(ECO_START_$(1)) PATCH=build/$(1)/eco/patch.tcl SDC=$(MOU_SDC) \
-		ECO_PATHS='$(ECO_PATHS_$(1))' $(PNR) flow/eco.tcl 2>&1 | tee build/$(1)/logs/eco.log
+		ECO_PATHS='$(ECO_PATHS_$(1))' $(PNR) $(ECO_SCRIPT_$(1)) 2>&1 | tee build/$(1)/logs/eco.log
 
 build/$(1)/stamps/stream.sha: build/$(1)/final/mou.def flow/stream_gds.py FORCE
 	$$(update_stamp)
@@ -92,9 +101,19 @@ define eco_checks_rule
 eco-checks-$(1): eco-final-$(1)
 	python3 flow/check_frozen.py --start $(ECO_START_$(1))/final/mou.def --final build/$(1)/final/mou.def \
 		2>&1 | tee build/$(1)/logs/check_frozen.log
-	$(call REVISION_MAKE,$(1)) report-clock scan-shift reset-x equiv-final
+	$(call REVISION_MAKE,$(1)) report-clock report-vt-final scan-shift reset-x equiv-final
 endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_checks_rule,$(revision))))
+
+# The metal-only revision must differ from its start on the routing metals and vias alone, in its GDS
+METAL_ECO_MASKS := V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
+
+eco-checks-mou_eco_a_metal: gds-layers-mou_eco_a_metal
+
+.PHONY: gds-layers-mou_eco_a_metal
+gds-layers-mou_eco_a_metal: eco-final-mou_eco_a_metal
+	$(MAKE) --no-print-directory gds-layers REVISED_GDS=build/mou_eco_a_metal/final/mou.gds ALLOW=$(METAL_ECO_MASKS) \
+		REPORT=build/mou_eco_a_metal/reports/gds_layers.rpt
 
 eco-final: $(addprefix eco-final-,$(ECO_REVISIONS))
 eco-checks: $(addprefix eco-checks-,$(ECO_REVISIONS))

@@ -31,7 +31,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place place-picture report-vt report-spares report-spares-test check-floorplan check-floorplan-test check-place-test \
+.PHONY: FORCE synth floorplan place place-picture report-vt report-vt-final report-spares report-spares-test check-floorplan check-floorplan-test check-place-test \
 	cts route route-global final final-picture report-clock report-clock-test check-final-test
 
 $(MOU_STAMPS)/synth.sha: $(MOU_FILE_LIST) $(MOU_RTL) $(SYNTH_SCRIPT) $(MOU_SDC) FORCE
@@ -137,6 +137,10 @@ report-clock-test: $(MOU_FINAL)/mou.def
 
 report-vt: $(MOU_BUILD)/place.odb
 	REPORT_DB=$< $(PNR) flow/report_vt.tcl 2>&1 | tee $(MOU_LOGS)/report_vt.log
+
+# The same shares on the final netlist, with the tree, the repairs and the spares
+report-vt-final: $(MOU_FINAL)/mou.def
+	REPORT_DB=$(MOU_FINAL)/mou.odb $(PNR) flow/report_vt.tcl 2>&1 | tee $(MOU_LOGS)/report_vt_final.log
 
 check-floorplan: $(MOU_BUILD)/place.odb
 	CHECK_DB=$< NETLIST=$(MOU_BUILD)/synth/mou.v $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(MOU_LOGS)/check_floorplan.log
