@@ -374,7 +374,9 @@ Two change orders follow the freeze. Each is delivered as a revision of its own
 beside the base: ``mou_eco_a`` carries change order A, and ``mou_eco_b``
 carries A and B. Each starts from the routed database of the revision before
 it, keeps the macros, pins, outline, clock tree and power grid, and adds,
-resizes or moves at most 300 instances. The RTL change of each is a patch under
+resizes or moves at most 300 instances. A third revision, ``mou_eco_a_metal``,
+carries change order A on metal alone, through the base's spare cells (see
+Spare cells). The RTL change of each is a patch under
 ``eco/``, applied to a copy of the frozen RTL.
 
 ======== ======================= ============================================
@@ -383,6 +385,7 @@ Revision Start                   Change
 base     RTL at the freeze       none
 A        routed base             load-load overlaps no longer trap
 B        routed revision A       ``DRAIN_THRESHOLD`` register for the drain
+A metal  routed base             change order A in spare cells and metal
 ======== ======================= ============================================
 
 Each revision is built as a stage of its own on the routed database of its
@@ -480,3 +483,80 @@ decode and read mux of the new register, a 6-bit comparator and a few gates at
 the stall. A review of this plan found the faults listed as B1 to B5 in the
 design review, and the plan above includes their fixes. The new flip-flops are clocked from existing leaves of their
 clock's tree and join existing scan chains of their clock domain.
+
+Spare cells
+-----------
+
+A change that comes after the base's front-end masks are released can only
+rewire cells that are already there. The base therefore carries spare cells,
+placed before the clock tree and routing, with their inputs tied low through
+tie cells of their own and their outputs open. Synthesis never sees them, and
+they are held against timing repair.
+
+Kinds and count. The kinds are the gates that the two change orders used,
+matched by function: A used AOI21 and NOR2, B used 27 kinds of gate and 16
+flip-flops. Inverters and buffers serve repair and hold, and a scan flip-flop
+serves a change that adds state. The count is set by the spacing below, and it
+holds every kind at least as often as B used it, the most-used kinds twice
+over.
+
+============== ===================================================== ======
+Island         Cells                                                 Count
+============== ===================================================== ======
+full           3 INVx1, 2 BUFx2, BUFx4, NAND2x1, NOR2x2, AND3x1,     14
+               AND4x1, AND5x1, OR2x2, OR4x1, OR5x1, AOI21x1,
+               OAI21x1, OAI22x1, AO21x1, AO32x1, AO221x1, AO331x1,
+               AO332x1, OA21x2, OA22x2, OA211x2, OA331x1, OA332x1,
+               SDFHx1; gates in SLVT
+common         2 INVx1, BUFx2, NAND2x1, NOR2x2, AOI21x1, OAI21x1,     16
+               OAI22x1, AO21x1, AO32x1, AO221x1, SDFHx1, and three
+               of the 13 rare kinds in turn; gates in RVT
+============== ===================================================== ======
+
+That is 632 spares (74 inverters, 58 buffers, 30 flip-flops, 30 of each
+common gate and 17 or 18 of each rare one) and 111 tie cells, together 1.71% of the
+base's 43,559 cells and 1.31% of its cell area. The gates of the full islands
+are SLVT because the logic beside them holds the block's tightest paths. Their
+leakage is a few microwatts in all.
+
+Placement. Islands are added after global placement and the scan stitch. The
+units that late changes touch are found by query: the alias compare-to-trap
+logic is the fan-in cone of the alias group and pair registers and of the
+``tr_trap`` port drivers, and the bank arbitration is the fan-in cone of the
+arbiter's registers and of the data macros' ``ce_in`` and ``we_in`` pins. Ten
+full islands cover the first and four the second, each at the point of those
+cells farthest from any island, then moved to the middle of the cells nearest
+to it. Sixteen common islands cover the rest of the rows the same way.
+
+========================================================= ========= ========
+Distance to the nearest spare of each kind                Limit     Base
+========================================================= ========= ========
+from a cell of the alias compare-to-trap logic            30 um     27.4 um
+from a cell of the bank arbitration                       30 um     20.4 um
+from any point of the rows, common kinds                  35 um     28.9 um
+from any point of the rows, rare kinds                    80 um     78.4 um
+========================================================= ========= ========
+
+``make report-spares`` measures these on the final layout and fails over a
+limit, for a missing kind, or for a free spare whose inputs have left its tie
+net. The base figures come from its sign-off layout.
+
+Spare flip-flops. They stay off the clock tree and the scan chains, clock, data,
+scan input and enable tied low. On a leaf, 30 flip-flops would load the tree
+and switch their clock pins every cycle for nothing. Change order B showed
+that a new register finds a leaf with room and a chain within a few microns,
+so a later use costs two more wires on metal. The scan trace allows them off
+the chains by name (``spare_*``), and only while their clock is tied.
+
+Metal-only revision. ``mou_eco_a_metal`` applies change order A's patch to the
+routed base without adding, removing, moving or resizing any cell, fill
+included. Each gate that the patch wants takes the nearest free spare of the
+same function. Gates that A no longer needs stay placed and connected, and
+drive nets that nothing reads, so that no input is left floating. The nets
+whose pins change are routed again whole, so the revision changes the masks
+of every layer that they use, V1 to V6 and M2 to M7, and keeps the base
+layers and V7, V8, M8 and M9. The drawn M1 is unchanged as well, but each new
+V1 via brings its own M1 landing inside a pin, so the sign-off configuration
+does not hold M1. ``make gds-layers`` compares the two GDS files and fails if
+any layer outside V1 to V6 and M2 to M7 differs.
+

@@ -16,6 +16,7 @@ proc inst_centre {inst} {
 # Count the spares by kind, and the ones that a change has taken
 set spares [dict create]
 set used 0
+set ties 0
 set spare_area 0
 set cell_count 0
 set cell_area 0
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
     incr cell_area $area
     if {![string match spare_* [$inst getName]]} continue
     incr spare_area $area
-    if {[string match spare_*_tie_* [$inst getName]]} continue
+    if {[string match spare_*_tie_* [$inst getName]]} { incr ties; continue }
     set taken 0
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set taken 1 }
@@ -46,8 +47,8 @@ foreach inst [$block getInsts] {
     dict lappend spares [spare_kind [$master getName]] [inst_centre $inst]
 }
 set spare_cells [expr {[dict size $spares] ? [tcl::mathop::+ {*}[lmap {kind places} $spares { llength $places }]] : 0}]
-puts [format "spares: %d free spares of %d kinds, %d taken by changes; spares and ties are %.2f%% of %d cells and %.2f%% of the cell area" \
-    $spare_cells [dict size $spares] $used [expr {100.0 * ($spare_cells + $used) / $cell_count}] $cell_count \
+puts [format "spares: %d free spares of %d kinds, %d taken by changes, %d tie cells; spares and ties are %.2f%% of %d cells and %.2f%% of the cell area" \
+    $spare_cells [dict size $spares] $used $ties [expr {100.0 * ($spare_cells + $used + $ties) / $cell_count}] $cell_count \
     [expr {100.0 * $spare_area / $cell_area}]]
 
 # Every kind of the plan must be there

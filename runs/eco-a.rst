@@ -107,3 +107,43 @@ equal the base's (22 macros, 39,795 VDD and 40,328 VSS grid shapes), the clock
 report passes in both modes, the scan shift runs through all eight chains, no
 control output is unknown after reset, and the equivalence checker proves the
 final netlist equal to the revision's RTL (EQUIVALENT in 68 s).
+
+On the release 1.1 base
+-----------------------
+
+The stage ran again, unchanged but for the patch script's loop fix, on the
+base with spare cells (``runs/base-1.1.rst``), with the scripts of commit
+af754c1. ``signoff run signoff/mou_eco_a.toml -j 8 --record`` gave SIGNOFF
+PASS, 29 checks passed.
+
+On the new base the first replacement of the commit's cancel term read the
+net that it replaced, and the patch script stopped on a loop of 148 gates. In
+a second try that kept the replacement off that net's fan-out, it rebuilt the
+term from new gates (6 added, 29 start cells resized by repair, the trap path
++56.6 ps). The script now leaves the gates that build a replacement on the
+old net, which gave the three gates of release 1.0 again::
+
+    eco_patch:   net6175 of the start takes the new logic of tr_trap[0], which mends 1 endpoints
+    eco_patch:   net6176 of the start takes the new logic of tr_trap[1], which mends 1 endpoints
+    eco_patch:   _07911_ of the start takes the new logic of _20590_, which mends 84 endpoints
+    eco_patch: 3 gates and 0 registers added, 2 gates removed, 6 pins of kept cells connected anew
+
+=================================== ============== ==============
+Figure                              release 1.0    release 1.1
+=================================== ============== ==============
+cells added / removed               3 / 5          4 / 2
+cells resized / moved               0 / 0          1 / 0
+eco_instances (sign-off)            3              5
+nets routed again (sign-off)        15             15
+trap path, router's timing, start   +73.7 ps       +78.6 ps
+trap path, router's timing, final   +94.2 ps       +93.1 ps
+setup slack, func SS (sign-off)     +49.2 ps       +51.1 ps
+hold slack, FF (sign-off)           +9.1 ps        +10.7 ps
+static IR drop, VDD / VSS           1.87 / 1.93%   1.87 / 1.96%
+mutants, all / control              100 / 90%      100 / 90%
+=================================== ============== ==============
+
+The patch removed two gates where it had removed five, and repair after global
+routing added one buffer and resized one cell. The final netlist's shares are 79.5% RVT, 5.0% LVT and
+15.5% SLVT (``make report-vt-final``). The own checks passed as before, and
+the final netlist was proved equal to the revision's RTL.

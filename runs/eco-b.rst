@@ -134,3 +134,42 @@ Own checks: the macros and the power grid equal revision A's, the clock report
 passes in both modes, the scan shift runs through all eight chains on B's
 netlist, no control output is unknown after reset, and the equivalence checker
 proves the final netlist equal to the revision's RTL (EQUIVALENT in 7 s).
+
+On the release 1.1 base
+-----------------------
+
+The stage ran again on revision A of the spare base (``runs/eco-a.rst``), with
+the scripts of commit af754c1. ``signoff run signoff/mou_eco_b.toml -j 8
+--record`` gave SIGNOFF PASS, 29 checks passed. The patch is the one of
+release 1.0 in size: 91 gates and 16 registers added, 25 gates removed, and a
+proof of the edited netlist against the new one before layout. The 16
+registers again found clock leaves with room (nine on one ``pclk`` leaf, six
+``clk`` leaves for the others) and chains 4 and 7 again grew to 927 and 63.
+
+=================================== ============== ==============
+Figure                              release 1.0    release 1.1
+=================================== ============== ==============
+cells added / removed               114 / 25       118 / 25
+cells resized / moved (sign-off)    2 / 0          10 / 2
+eco_instances (sign-off)            116            130
+nets routed again (sign-off)        295            320
+into ``is_stall``, router, start    +102.5 ps      +85.1 ps
+into ``is_stall``, router, final    +88.1 ps       +64.0 ps
+setup slack, func SS (sign-off)     +48.7 ps       +50.4 ps
+hold slack, FF (sign-off)           +9.2 ps        +10.7 ps
+shift setup slack                   +897.7 ps      +902.4 ps
+static IR drop, VDD / VSS           1.87 / 1.93%   1.87 / 1.96%
+mutants, all / control              100 / 90%      100 / 90%
+=================================== ============== ==============
+
+Repair after global routing resized ten start cells this time, among them two
+hold buffers and one port buffer, where it resized two before.
+Two of them, ``_37038_`` (AND5x1 to AND5x2) and ``rebuffer9352`` (BUFx3 to
+BUFx4f), were also moved by a row when the new cells were legalized,
+which sign-off counts as moved. The count stays far inside the limit of 300.
+The path into ``is_stall`` keeps +64.0 ps, less than in release 1.0; it is
+not the block's worst path, and why it lost 24 ps more than before was not
+traced. The final
+netlist's shares are 79.4% RVT, 5.0% LVT and 15.6% SLVT. The own checks
+(frozen macros and grid, clock report, scan shift, reset X, equivalence of the
+final netlist with the revision's RTL) passed.

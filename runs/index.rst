@@ -177,3 +177,43 @@ what failed, why, and what followed.
      - 0
      - 3 and 116 changed by A and B
      - release-1.0.rst
+   * - base with spare cells, issue compare to LVT, smaller store-data clock buffers
+     - 3307931
+     - sign-off
+     - +51.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 43,559 placed / 6,141
+     - base-1.1.rst
+   * - change order A on the 1.1 base
+     - af754c1
+     - sign-off
+     - +51.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 4 added, 1 resized, 2 removed
+     - eco-a.rst
+   * - change order B on the 1.1 revision A
+     - af754c1
+     - sign-off
+     - +50.4
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 118 added, 10 resized, 2 moved, 25 removed
+     - eco-b.rst
+   * - change order A on metal alone
+     - af754c1
+     - sign-off
+     - +51.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 0 changed, 13 nets routed again
+     - eco-a-metal.rst
