@@ -3,10 +3,10 @@ Memory-ordering unit integration notes
 
 The memory-ordering unit (``mou``) is a flat hard block of 275.13 um by
 138.78 um, and the chip carries eight copies of it, one beside each core's
-issue unit, tag block, commit unit and L2 interface. It is delivered in three
-revisions: the base, revision A and revision B. They share the outline, the
+issue unit, tag block, commit unit and L2 interface. It is delivered in four
+revisions: the base, revision A, revision B and revision A on metal alone. They share the outline, the
 pins, the clock tree and the power grid, so one floorplan of the chip serves
-all three. Every figure below names the run that produced it.
+all four. Every figure below names the run that produced it.
 
 Views
 -----
@@ -409,3 +409,38 @@ The commit unit sees fewer traps from revision A on, and the issue unit sees
 short stalls in revision B in place of the long stalls of a full buffer. Use
 each revision's own models and constraints, since the new logic moves the
 timing at ``tr_trap`` (A) and at ``fl_ready`` and the APB inputs (B).
+
+Spare cells and late changes
+----------------------------
+
+From release 1.1 the base carries 632 spare cells in 30 islands, and a fourth
+revision, ``mou_eco_a_metal``, carries change order A on metal alone. The
+figures in the sections above come from the release 1.0 layouts, and the views
+were not yet rebuilt on the spare base. The outline, pins, pin order, clock
+tree and power grid are unchanged by the spares, so your floorplan stands.
+
+Where the spares are. Fourteen full islands (every kind, gates in SLVT) sit in
+the cells of the alias compare-to-trap logic and the bank arbitration, and
+sixteen common islands (the common kinds and three rare ones, gates in RVT)
+cover the rest of the rows. ``build/mou/reports/spares.csv`` gives each
+island's middle, and the specification's Spare cells section the kinds and
+counts. Instances are named ``spare_NN_KIND_N`` (for example
+``spare_05_AOI21_1``), their tie cells ``spare_NN_tie_N`` and the tie nets
+``spare_NN_low_N``. A later metal change finds a free spare as one whose
+output is open and whose inputs are all on a ``spare_*_low_*`` net; ``make
+report-spares`` lists the free ones by kind. The 30 spare flip-flops
+(``spare_NN_SDFH_1``) are off the clock tree and the scan chains, clock tied
+low; using one means wiring its clock to a nearby leaf with fewer than 20
+sinks and putting it into a chain, both on metal.
+
+Masks of the metal-only revision. Against the base it changes V1 to V6 and M2
+to M7. Every front-end layer, every cell and the fill, M1's drawn shapes, and
+V7, V8, M8 and M9 stay (``runs/eco-a-metal.rst``).
+
+Which revision to take. A and A on metal do the same thing at the ports and
+registers, and pass the same bench. If change order A is approved before the
+base's front-end masks are released, take revision A: its gates stand where
+the logic is, and its trap path keeps +93.4 ps against +65.7 ps. If the
+approval comes after that, take ``mou_eco_a_metal`` with the base's front-end
+masks and its own V1 to M7. Revision B builds on revision A, not on the
+metal-only revision.
