@@ -560,3 +560,19 @@ read ``rst_n`` 203.4 ps (SS) and 132.4 ps (FF) better through the model and
 put the ungrouped data and scan ports into nine more groups, and they agreed
 within 0.7 ps at both corners in the base and revision B. The TT model is
 still not compared, and the models are of the functional mode alone.
+
+Revision A on metal alone
+-------------------------
+
+``make views views-check REVISION=mou_eco_a_metal`` ran on the revision's
+final layout of the 1.1 base (stage scripts of commit af754c1), with the nine
+port groups, and passed at SS and FF. The worst differences between the model
+and flat timing are those of the hit-way inputs, as in the other revisions::
+
+    model check:   hit way in         setup       72.0      63.6       -8.4  hw1_way[0] / hw1_way[0]
+    model check:   trap out           setup       54.2      53.6       -0.7  tr_trap[1] / tr_trap[1]
+    model check: SS pass, every pair within 10.0 ps
+
+At FF the hit-way setup pair differs by -6.1 ps and every other pair by
+0.3 ps or less. The views of the base, A and B were not built again on the
+1.1 layouts.
