@@ -230,11 +230,23 @@ dict for {domain counts} $lengths {
     set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
     if {$spread > 2} { miss "$domain chains differ by $spread flops" }
 }
+# Spare flip-flops stay off the chains, by name and only while their clock is tied (specification, Spare cells)
+proc spare_flop {inst} {
+    if {![string match spare_* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set plain {}
 set off_chain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && ![dict exists $on_chain [$inst getName]]} { lappend off_chain [$inst getName] }
+    if {[string match SDFH* $master] && ![dict exists $on_chain [$inst getName]] && ![spare_flop $inst]} {
+        lappend off_chain [$inst getName]
+    }
     if {[string match DFF* $master]} { lappend plain [$inst getName] }
 }
 if {[llength $off_chain]} { miss "[llength $off_chain] scan flops on no chain, such as [lrange $off_chain 0 4]" }
