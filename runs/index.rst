@@ -217,3 +217,13 @@ what failed, why, and what followed.
      - 0
      - 0 changed, 13 nets routed again
      - eco-a-metal.rst
+   * - fresh-clone rebuild of the four 1.1 layouts
+     - 9464734
+     - final, four revisions
+     - 
+     - 
+     - 
+     - 
+     - 
+     - DEFs equal the working copy's
+     - rebuild-1.1.rst
