@@ -123,3 +123,12 @@ Not checked
 DRC ran on 79 of the 392 windows, as in every run. IR drop, power and the
 macro paths rest on typical-only SRAM views. The spare flip-flops were never
 clocked in any simulation, since nothing reads them.
+
+Excerpt of the sign-off run's summary (``signoff run signoff/mou.toml --record``)::
+
+    PASS  slack        36 of 36 items passed, 270 s
+    PASS  drc          3 of 3 items passed, 1049 s
+    PASS  mutants      2 of 2 items passed, 1073 s
+    PASS  ir           2 of 2 items passed, 1122 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS mou: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

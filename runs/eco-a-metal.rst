@@ -117,3 +117,13 @@ Not done
 The wire-preserving edit named above. The spare flip-flops were not used, so
 the stage's path for a change that adds state (a spare flop wired onto a leaf
 and into a chain on metal) exists only as an error message.
+
+Excerpt of the sign-off run's summary (``signoff run signoff/mou_eco_a_metal.toml --record``)::
+
+    PASS  slack        36 of 36 items passed, 156 s
+    PASS  frozen       10 of 10 items passed, 162 s
+    PASS  ir           2 of 2 items passed, 771 s
+    PASS  drc          3 of 3 items passed, 827 s
+    PASS  mutants      2 of 2 items passed, 859 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS mou_eco_a_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -147,3 +147,13 @@ The patch removed two gates where it had removed five, and repair after global
 routing added one buffer and resized one cell. The final netlist's shares are 79.5% RVT, 5.0% LVT and
 15.5% SLVT (``make report-vt-final``). The own checks passed as before, and
 the final netlist was proved equal to the revision's RTL.
+
+Excerpt of the sign-off run's summary (``signoff run signoff/mou_eco_a.toml --record``)::
+
+    PASS  slack        36 of 36 items passed, 201 s
+    PASS  frozen       5 of 5 items passed, 208 s
+    PASS  ir           2 of 2 items passed, 849 s
+    PASS  drc          3 of 3 items passed, 1025 s
+    PASS  mutants      2 of 2 items passed, 1042 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS mou_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -173,3 +173,13 @@ traced. The final
 netlist's shares are 79.4% RVT, 5.0% LVT and 15.6% SLVT. The own checks
 (frozen macros and grid, clock report, scan shift, reset X, equivalence of the
 final netlist with the revision's RTL) passed.
+
+Excerpt of the sign-off run's summary (``signoff run signoff/mou_eco_b.toml --record``)::
+
+    PASS  slack        36 of 36 items passed, 232 s
+    PASS  frozen       6 of 6 items passed, 289 s
+    PASS  ir           2 of 2 items passed, 858 s
+    PASS  drc          3 of 3 items passed, 980 s
+    PASS  mutants      2 of 2 items passed, 1010 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS mou_eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
