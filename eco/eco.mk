@@ -12,6 +12,8 @@ ECO_START_mou_eco_b := build/mou_eco_a
 ECO_PATCHES_mou_eco_a_metal := $(ECO_PATCHES_mou_eco_a)
 ECO_START_mou_eco_a_metal := build/mou
 ECO_SCRIPT_mou_eco_a_metal := flow/eco_metal.tcl
+# The computed patch is still made and proved; the stage takes this mapping onto spare cells instead
+ECO_MAPPED_PATCH_mou_eco_a_metal := eco/a_metal/patch.tcl
 
 ECO_SOURCES := $(wildcard rtl/*.sv rtl/files.f tb/*.sv tb/*.f tb/models/*.v model/*.sv)
 
@@ -66,7 +68,8 @@ build/$(1)/synth/mou.v: build/$(1)/src/rtl/files.f FORCE
 	@$$(MAKE) --no-print-directory MOU_BUILD=build/$(1) MOU_FILE_LIST=build/$(1)/src/rtl/files.f synth
 
 build/$(1)/stamps/eco.sha: build/$(1)/synth/mou.v $(ECO_START_$(1))/final/mou.def flow/eco_patch.py $(ECO_SCRIPT_$(1)) \
-		flow/spare_query.tcl flow/settings.tcl flow/corners.tcl flow/check_final.tcl $(MOU_SDC) FORCE
+		flow/spare_query.tcl flow/wire_edit.tcl flow/settings.tcl flow/corners.tcl flow/check_final.tcl $(MOU_SDC) \
+		$(ECO_MAPPED_PATCH_$(1)) $(PNR_HOOKS) FORCE
 	$$(update_stamp)
 
 build/$(1)/final/mou.def: build/$(1)/stamps/eco.sha
@@ -74,7 +77,8 @@ build/$(1)/final/mou.def: build/$(1)/stamps/eco.sha
 	python3 flow/eco_patch.py --start $(ECO_START_$(1))/final/mou.v --new build/$(1)/synth/mou.v \
 		--liberty $(ECO_LIBERTY) --prefix $(subst mou_,,$(1)) --out build/$(1)/eco/patch.tcl \
 		2>&1 | tee build/$(1)/logs/eco_patch.log
-	time RESULTS_DIR=build/$(1) START_DIR=$(ECO_START_$(1)) PATCH=build/$(1)/eco/patch.tcl SDC=$(MOU_SDC) \
+	time RESULTS_DIR=build/$(1) START_DIR=$(ECO_START_$(1)) PATCH=$(or $(ECO_MAPPED_PATCH_$(1)),build/$(1)/eco/patch.tcl) SDC=$(MOU_SDC) \
+		ROUTER_HOOKS=$(PNR_HOOKS) \
 		ECO_PATHS='$(ECO_PATHS_$(1))' $(PNR) $(ECO_SCRIPT_$(1)) 2>&1 | tee build/$(1)/logs/eco.log
 
 build/$(1)/stamps/stream.sha: build/$(1)/final/mou.def flow/stream_gds.py FORCE
@@ -105,8 +109,8 @@ eco-checks-$(1): eco-final-$(1)
 endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_checks_rule,$(revision))))
 
-# The metal-only revision must differ from its start on the routing metals and vias alone, in its GDS
-METAL_ECO_MASKS := V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
+# The metal-only revision must differ from its start on the metals and vias that its stage routes on alone, in its GDS
+METAL_ECO_MASKS := V1,M2,V2,M3,V3,M4
 
 eco-checks-mou_eco_a_metal: gds-layers-mou_eco_a_metal
 

@@ -3,9 +3,17 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/spare_query.tcl
+source $flow_dir/wire_edit.tcl
+source $::env(ROUTER_HOOKS)
 set results $::env(RESULTS_DIR)
 set start $::env(START_DIR)
 set reports $results/reports
+
+# Layers on which the change routes: nets that stay within them are held to them, and the new pins of a
+# net whose wire reaches higher join it there, so that the layers above keep their masks
+set eco_layers M2-M4
+# Reach within which a via of an anchor's wire stands beside the net's own on the same pin, in database units
+set anchor_via_reach 100
 set final $results/final
 file mkdir $reports $final
 
@@ -68,25 +76,38 @@ proc find_net {name} {
     if {![dict exists $::net_by_name $name]} { error "eco: no net $name in the start layout" }
     return [dict get $::net_by_name $name]
 }
+# The start of each net that the change touches: its pins, its wire and the highest level it reaches
+set start_pins [dict create]
+set start_wires [dict create]
+set start_levels [dict create]
+set added_pins [dict create]
 proc touch {net} {
-    if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
+    if {$net eq "NULL"} return
+    set name [$net getName]
+    if {![dict exists $::start_wires $name]} {
+        dict set ::start_pins $name [$net getITerms]
+        dict set ::start_wires $name [save_wire $net]
+        dict set ::start_levels $name [wire_top_level $net]
+    }
+    dict set ::touched $name 1
 }
 
 # Held nets and held spares are released for the pins that join or leave them
 proc detach {iterm} {
     set net [$iterm getNet]
     set held [$net isDoNotTouch]
+    touch $net
     if {$held} { $net setDoNotTouch 0 }
     $iterm disconnect
     if {$held} { $net setDoNotTouch 1 }
-    touch $net
 }
 proc attach {iterm net} {
     set held [$net isDoNotTouch]
+    touch $net
     if {$held} { $net setDoNotTouch 0 }
     $iterm connect $net
     if {$held} { $net setDoNotTouch 1 }
-    touch $net
+    dict lappend ::added_pins [$net getName] $iterm
 }
 
 # Edits that the patch file calls. New cells are only recorded here and given spares afterwards; gates
@@ -203,28 +224,100 @@ foreach connection $connections {
     if {[$iterm getNet] ne "NULL"} { detach $iterm }
     attach $iterm [find_net $net_name]
 }
+
+# A net whose start wire reaches above the change's layers would take its new pins from there, and
+# holding it to the layers would route it whole again. Its new pins go on an anchor net with the start
+# pin nearest to them, and join it again after routing, where the start wire is rebuilt whole.
+set tech [$db getTech]
+set eco_top_level [[$tech findLayer [lindex [split $eco_layers -] 1]] getRoutingLevel]
+set anchors [dict create]
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict get $start_levels $name] <= $eco_top_level || ![dict exists $added_pins $name]} continue
+    set new_pins {}
+    foreach iterm [lsort -unique [dict get $added_pins $name]] {
+        if {[$iterm getNet] eq $net && [lsearch -exact [dict get $start_pins $name] $iterm] < 0} { lappend new_pins $iterm }
+    }
+    if {![llength $new_pins]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $new_pins {
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$sum_x / [llength $new_pins]}]
+    set y [expr {$sum_y / [llength $new_pins]}]
+    set best ""
+    foreach iterm [$net getITerms] {
+        if {[lsearch -exact $new_pins $iterm] >= 0 || [lsearch -exact [dict get $start_pins $name] $iterm] < 0} continue
+        set box [$iterm getBBox]
+        set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2 - $x, ([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < $best_distance} { set best $iterm; set best_distance $distance }
+    }
+    if {$best eq ""} { error "eco: $name keeps no start pin to anchor its new pins" }
+    set anchor_net [odb::dbNet_create $block "eco_anchor_[dict size $anchors]"]
+    foreach iterm [concat $new_pins [list $best]] {
+        detach $iterm
+        attach $iterm $anchor_net
+    }
+    dict set anchors [$anchor_net getName] [list $name $best]
+    puts [format "eco: %s reaches level %d; its %d new pins are routed first with %s/%s (%.1f um away) on %s" \
+        $name [dict get $start_levels $name] [llength $new_pins] [[$best getInst] getName] [[$best getMTerm] getName] \
+        [expr {$best_distance / double($dbu)}] [$anchor_net getName]]
+}
+
+# All other touched nets, the new ones and the anchors stay on the change's layers
+set held 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $start_levels $name] && [dict get $start_levels $name] > $eco_top_level} continue
+    keep_nets_on_layers [string map {\\ ""} $name] $eco_layers
+    incr held
+}
+puts "eco: $held nets held to $eco_layers, [dict size $anchors] anchor nets"
+
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 estimate_parasitics -global_routing
 report_changed "global route"
 
-# Route in detail the nets whose pins changed. Each is routed whole again, so the masks of every layer
-# that such a net used change too.
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
+# Route in detail what the incremental global route left of the touched nets' wires
+proc route_eco {label} {
+    set report $::reports/eco_route_drc_$label.rpt
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $::top_signal_layer \
+        -droute_end_iter 64 -verbose 1
+    set channel [open $report]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    puts "eco: $label: $violations router violations"
+    if {$violations} { error "eco: the router left $violations violations in the $label route" }
 }
-puts "eco: $rerouted nets routed again"
-detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-    -droute_end_iter 64 -verbose 1
-set channel [open $reports/eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-puts "eco: $violations router violations"
-if {$violations} { error "eco: the router left $violations violations" }
+route_eco first
+
+# Each anchored net takes its start wire back whole, with the anchor's wire less the vias that stand
+# beside its own on the anchor pin, and its pins; the router then mends the anchor pin's joint
+foreach anchor_name [dict keys $anchors] {
+    lassign [dict get $anchors $anchor_name] name best
+    set anchor_net [$block findNet $anchor_name]
+    set net [$block findNet $name]
+    lassign [drop_near_vias [save_wire $anchor_net] [dict get $start_wires $name] $anchor_via_reach] anchor_ops dropped
+    set wire [$anchor_net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    build_wire $net [concat [dict get $start_wires $name] $anchor_ops]
+    foreach iterm [$anchor_net getITerms] {
+        detach $iterm
+        attach $iterm $net
+    }
+    dict unset touched [$anchor_net getName]
+    odb::dbNet_destroy $anchor_net
+    puts "eco: $anchor_name joins $name, whose start wire is whole again; $dropped vias of the anchor's wire dropped"
+}
+if {[dict size $anchors]} { route_eco joined }
+set faults [count_wiring_faults]
+puts "eco: $faults wiring faults"
+if {$faults} { error "eco: the wiring has $faults opens, dead ends or loose joints" }
 
 # No cell may have been added, removed, moved, turned or resized
 set changed 0
