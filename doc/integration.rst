@@ -433,14 +433,14 @@ report-spares`` lists the free ones by kind. The 30 spare flip-flops
 low; using one means wiring its clock to a nearby leaf with fewer than 20
 sinks and putting it into a chain, both on metal.
 
-Masks of the metal-only revision. Against the base it changes V1 to V6 and M2
-to M7. Every front-end layer, every cell and the fill, M1's drawn shapes, and
-V7, V8, M8 and M9 stay (``runs/eco-a-metal.rst``).
+Masks of the metal-only revision. Against the base it changes six masks: V1,
+M2, V2, M3, V3 and M4. Every front-end layer, every cell and the fill, M1's
+drawn shapes, V4 to V8 and M5 to M9 stay (``runs/eco-a-metal.rst``).
 
 Which revision to take. A and A on metal do the same thing at the ports and
 registers, and pass the same bench. If change order A is approved before the
 base's front-end masks are released, take revision A: its gates stand where
-the logic is, and its trap path keeps +93.4 ps against +65.7 ps. If the
-approval comes after that, take ``mou_eco_a_metal`` with the base's front-end
-masks and its own V1 to M7. Revision B builds on revision A, not on the
+the logic is, and its trap path keeps +93.4 ps against +50.3 ps (router's
+timing). If the approval comes after that, take ``mou_eco_a_metal`` with the
+base's masks and its own V1 to M4. Revision B builds on revision A, not on the
 metal-only revision.

@@ -548,15 +548,19 @@ that a new register finds a leaf with room and a chain within a few microns,
 so a later use costs two more wires on metal. The scan trace allows them off
 the chains by name (``spare_*``), and only while their clock is tied.
 
-Metal-only revision. ``mou_eco_a_metal`` applies change order A's patch to the
+Metal-only revision. ``mou_eco_a_metal`` carries change order A on the
 routed base without adding, removing, moving or resizing any cell, fill
-included. Each gate that the patch wants takes the nearest free spare of the
-same function. Gates that A no longer needs stay placed and connected, and
-drive nets that nothing reads, so that no input is left floating. The nets
-whose pins change are routed again whole, so the revision changes the masks
-of every layer that they use, V1 to V6 and M2 to M7, and keeps the base
-layers and V7, V8, M8 and M9. The drawn M1 is unchanged as well, but each new
-V1 via brings its own M1 landing inside a pin, so the sign-off configuration
-does not hold M1. ``make gds-layers`` compares the two GDS files and fails if
-any layer outside V1 to V6 and M2 to M7 differs.
+included. Its gates are spares of the same function as those of a mapping
+onto spares written for the change: the trap inverters stay, with a spare
+AO21 at each input, and the cancel term is a spare AND3, so that the trap
+nets keep their wires. Each gate takes the nearest free spare of its kind.
+The change routes on M2 to M4: nets that stay within them are held to them,
+and the new pins of a net whose wire reaches higher are first routed on an
+anchor net with that net's nearest pin, after which the net's base wire is
+rebuilt whole and the anchor's wire joins it. The revision changes the masks
+of V1, M2, V2, M3, V3 and M4, and keeps the base layers, V4 to V8 and M5 to
+M9. The drawn M1 is unchanged as well, but each new V1 via brings its own M1
+landing inside a pin, so the sign-off configuration does not hold M1. ``make
+gds-layers`` compares the two GDS files and fails if any layer outside V1 to
+V3 and M2 to M4 differs.
 

@@ -207,7 +207,7 @@ what failed, why, and what followed.
      - 0
      - 118 added, 10 resized, 2 moved, 25 removed
      - eco-b.rst
-   * - change order A on metal alone
+   * - change order A on metal alone, first build (12 masks)
      - af754c1
      - sign-off
      - +51.1
@@ -227,3 +227,13 @@ what failed, why, and what followed.
      - 
      - DEFs equal the working copy's
      - rebuild-1.1.rst
+   * - change order A on metal alone, spare mapping and anchors (6 masks)
+     - 2f1766b
+     - sign-off
+     - +53.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 0 changed, 14 nets routed again
+     - eco-a-metal.rst

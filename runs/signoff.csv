@@ -54,10 +54,10 @@ mou_eco_a_metal,hold_slack_ns,0.010409
 mou_eco_a_metal,max_delays_ns,11.176
 mou_eco_a_metal,period_ns,1.176
 mou_eco_a_metal,power_mw,121.898
-mou_eco_a_metal,setup_slack_ns,0.051144
+mou_eco_a_metal,setup_slack_ns,0.053643
 mou_eco_a_metal,synth_cells,35313
 mou_eco_a_metal,timed_endpoints,29772
-mou_eco_a_metal,wire_length_um,518372
+mou_eco_a_metal,wire_length_um,518396
 mou_eco_b,bench_accesses_per_cycle,1.905
 mou_eco_b,bench_cycles,4824
 mou_eco_b,bench_store_every_bundle_accesses_per_cycle,1.283
