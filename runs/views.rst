@@ -564,15 +564,25 @@ still not compared, and the models are of the functional mode alone.
 Revision A on metal alone
 -------------------------
 
-``make views views-check REVISION=mou_eco_a_metal`` ran on the revision's
-final layout of the 1.1 base (stage scripts of commit af754c1), with the nine
-port groups, and passed at SS and FF. The worst differences between the model
-and flat timing are those of the hit-way inputs, as in the other revisions::
+``make views REVISION=mou_eco_a_metal`` and ``make views-check
+REVISION=mou_eco_a_metal`` ran on the revision's final layout with six masks
+(stage scripts of commit 2f1766b, final DEF SHA-256 ``984314e9``), with the
+nine port groups, and passed at SS and FF. The hand-off check agreed with the
+source constraints on all 713 ports in both modes (0.000 ps). The worst
+differences between the model and flat timing are those of the hit-way
+inputs, as in the other revisions::
 
-    model check:   hit way in         setup       72.0      63.6       -8.4  hw1_way[0] / hw1_way[0]
-    model check:   trap out           setup       54.2      53.6       -0.7  tr_trap[1] / tr_trap[1]
+    model check:   hit way in         setup       72.0      63.5       -8.4  hw1_way[0] / hw1_way[0]
+    model check:   trap out           setup       38.9      38.5       -0.4  tr_trap[1] / tr_trap[1]
+    model check:   trap out           hold       216.6     216.5       -0.1  tr_trap[0] / tr_trap[0]
     model check: SS pass, every pair within 10.0 ps
 
 At FF the hit-way setup pair differs by -6.1 ps and every other pair by
-0.3 ps or less. The views of the base, A and B were not built again on the
-1.1 layouts.
+0.3 ps or less; the trap pairs read +236.2 / +235.8 ps setup and +99.4 /
++99.6 ps hold. The trap output's setup slack in the model check's flat timing
+is 38.9 ps, against 54.2 ps for the first build with 12 masks; that build's
+model check also passed. The trap output is the worst setup port of the
+revision's flat timing in this check (the block's other paths: 49.4 ps).
+
+The views of all four revisions on the 1.1 layouts were built and checked in
+the release runs (``runs/release-1.1.rst``).
