@@ -196,6 +196,9 @@ Not done
 * The anchor joint relies on the router's second route staying local; on M2 to
   M3 it did not. A change with other nets may need the layers or the reach
   looked at again.
+* The AND3 doubles the input from ``spare_10_AO21_1``, the farther AO21, which
+  sits on the worst trap path; doubling the nearer one's input instead would
+  take that load off it. It was not tried.
 * The spare flip-flops were not used, so the stage's path for a change that
   adds state (a spare flop wired onto a leaf and into a chain on metal) exists
   only as an error message.
