@@ -58,7 +58,7 @@ REVISIONS := mou mou_eco_a mou_eco_b mou_eco_a_metal
 define signoff_each
 	@failed=""; for revision in $(REVISIONS); do \
 		echo "signoff: $$revision"; \
-		signoff run signoff/$$revision.toml -j $(TOOL_THREADS) $(1) --out $(SIGNOFF_OUT)/$$revision$(2) \
+		signoff run signoff/$$revision.toml -j $(TOOL_THREADS) $(1) --out $(SIGNOFF_OUT)/$${revision}$(2) \
 			|| failed="$$failed $$revision"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
