@@ -415,8 +415,10 @@ Spare cells and late changes
 
 From release 1.1 the base carries 632 spare cells in 30 islands, and a fourth
 revision, ``mou_eco_a_metal``, carries change order A on metal alone. The
-figures in the sections above come from the release 1.0 layouts, and the views
-were not yet rebuilt on the spare base. The outline, pins, pin order, clock
+figures in the sections above come from the release 1.0 layouts; the views of
+all four revisions on the spare base were built and checked in the release 1.1
+run (``runs/release-1.1.rst``), and the sections above were not measured again
+on them. The outline, pins, pin order, clock
 tree and power grid are unchanged by the spares, so your floorplan stands.
 
 Where the spares are. Fourteen full islands (every kind, gates in SLVT) sit in

@@ -237,3 +237,13 @@ what failed, why, and what followed.
      - 0
      - 0 changed, 14 nets routed again
      - eco-a-metal.rst
+   * - release 1.1, fresh clone, four revisions
+     - 4c1489d
+     - sign-off
+     - +50.4 (B) to +53.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - DEFs equal the working copy's
+     - release-1.1.rst

@@ -1,7 +1,7 @@
 Fresh-clone rebuild of the 1.1 layouts
 ======================================
 
-This is not the release 1.1 record. A fresh clone of commit 9464734 was made,
+This is not the release 1.1 record (``runs/release-1.1.rst``). A fresh clone of commit 9464734 was made,
 with an empty build folder and an empty ``HOME``. In it, ``make layouts``
 rebuilt the base, revision A, revision B and revision A on metal alone from
 the RTL to GDS. It took 12 minutes, with CI's run of the same commit going
