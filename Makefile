@@ -88,3 +88,10 @@ signoff: layouts views-all own-checks eco-checks check-frozen-test gds-layers-te
 # The release bars of each configuration, on layouts that have passed
 signoff-release: layouts views-all own-checks eco-checks check-frozen-test gds-layers-test
 	$(call signoff_each,--release,_release)
+
+# The 950 MHz speed grade (specification, Speed grade): the same flow and scripts in a build folder of its own,
+# with its constraints and its settings read after the base's. 'make grade-TARGET' runs TARGET for it.
+GRADE_950 := MOU_BUILD=build/mou_950 MOU_SDC=constraints/func_950.sdc MOU_SETTINGS=flow/settings_950.tcl
+
+grade-%:
+	$(MAKE) --no-print-directory $* $(GRADE_950)

@@ -2,6 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A speed grade's settings follow the base's (specification, Speed grade)
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 read_db $::env(CHECK_DB)
 
 set db [ord::get_db]

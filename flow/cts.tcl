@@ -2,6 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A speed grade's settings follow the base's (specification, Speed grade)
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
@@ -71,8 +73,11 @@ set macro_clock_buffer BUFx12_ASAP7_75t_SL
 set regfile_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_parent_buffer BUFx12f_ASAP7_75t_SL
 set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+# A speed grade's settings may give other tree options
+set tree_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 30 -max_slew 60}
+if {[info exists grade_tree_options]} { set tree_options $grade_tree_options }
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_buffer BUFx4f_ASAP7_75t_SL \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 30 -max_slew 60 -apply_ndr none
+    {*}$tree_options -apply_ndr none
 
 # Give a clock that the tree builder left without a tree a buffer at its port
 foreach clock [all_clocks] {
@@ -210,6 +215,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
 }
+
+# A speed grade's step here, where its settings give one
+if {[llength [info procs ::grade_cts_before_repair]]} { ::grade_cts_before_repair }
 
 # Repair slew and load, scan_en's tree too, then setup at SS and hold at both corners
 repair_design -case_ports

@@ -2,6 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A speed grade's settings follow the base's (specification, Speed grade)
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 set results $::env(RESULTS_DIR)
 
 # Read the netlist
@@ -137,6 +139,8 @@ dict for {copy halves} $regfiles {
         $inst setPlacementStatus FIRM
     }
 }
+# A speed grade's step here, where its settings give one
+if {[llength [info procs ::grade_after_macros]]} { ::grade_after_macros }
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -202,15 +206,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M8
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $mesh_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset 0.513
+# Strap widths and the upper pitches are the base's unless a speed grade's settings give its own
+foreach {name value} [list m5_strap_width 0.12 m6_strap_width 0.288 m7_strap_width 0.544 \
+        m7_pitch [expr {$strap_pitch / 2}] m8_pitch [expr {$pin_strap_pitch / 2}] \
+        regfile_strap_width 0.216 regfile_strap_pitch [expr {$mesh_pitch / 5}]] {
+    if {![info exists $name]} { set $name $value }
+}
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $mesh_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $mesh_pitch -offset 0.513
 
 # Use half the M7 and M8 pitches of the settings. The store-data macros in the central channel draw about
 # 30 mW together in the power analysis, and the drop there was 3.1% with the settings' pitches and 2.4%
 # with only the M8 pitch halved, against the limit of 2%, with the M8 pins fed every 43.2 um.
-set m7_pitch [expr {$strap_pitch / 2}]
-set m8_pitch [expr {$pin_strap_pitch / 2}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] \
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$m7_pitch / 2 - $m7_strap_width}] \
     -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$m8_pitch / 2 - 1.6}] \
     -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
@@ -223,8 +231,6 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $upper_cut_pitch $up
 # The power analysis gives each store-data macro about 5 mW (its Liberty clock power and the 0.4 mW budget),
 # which the one M5 pair of the mesh over its 6 um width carried with a 5% drop. Give them wide M5 stripes
 # at a fifth of the mesh pitch.
-set regfile_strap_width 0.216
-set regfile_strap_pitch [expr {$mesh_pitch / 5}]
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo $macro_halo
 add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -spacing 0.072 -pitch $regfile_strap_pitch -offset 0.3
 # Use single-row pairs of the plain via over the store-data pins. The generated power via filled
@@ -235,6 +241,8 @@ add_pdn_connect -grid regfiles -layers {M5 M6}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
+# A speed grade's step here, where its settings give one
+if {[llength [info procs ::grade_after_grid]]} { ::grade_after_grid }
 
 # Scan flops in place of the plain ones
 source $flow_dir/scan_swap.tcl

@@ -10,7 +10,10 @@ SHELL := /bin/bash
 
 MOU_BUILD ?= build/mou
 MOU_FILE_LIST ?= rtl/files.f
-MOU_SDC := constraints/func.sdc
+MOU_SDC ?= constraints/func.sdc
+# A speed grade's settings, read by the layout stages after the base's (specification, Speed grade)
+MOU_SETTINGS ?=
+export FLOW_SETTINGS := $(MOU_SETTINGS)
 MOU_LOGS := $(MOU_BUILD)/logs
 MOU_STAMPS := $(MOU_BUILD)/stamps
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_init -no_splash -exit
@@ -18,7 +21,7 @@ VIEWER := QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_init -
 # Sources named in the file list, with paths from the root or from the list's folder
 MOU_RTL := $(foreach source,$(shell sed -e 's|//.*||' -e 's|#.*||' $(MOU_FILE_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]'),\
 	$(firstword $(wildcard $(source) $(dir $(MOU_FILE_LIST))$(source)) $(source)))
-MOU_FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(MOU_SDC)
+MOU_FLOW_COMMON := flow/settings.tcl $(MOU_SETTINGS) flow/libraries.tcl $(MOU_SDC)
 MOU_FINAL := $(MOU_BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -75,7 +78,7 @@ $(MOU_BUILD)/route.odb: $(MOU_STAMPS)/route.sha
 	time SDC=$(MOU_SDC) RESULTS_DIR=$(MOU_BUILD) ROUTER_HOOKS=$(PNR_HOOKS) \
 		$(PNR) flow/route.tcl 2>&1 | tee $(MOU_LOGS)/route.log
 
-$(MOU_STAMPS)/finish.sha: $(MOU_BUILD)/route.odb flow/finish.tcl flow/check_final.tcl flow/settings.tcl FORCE
+$(MOU_STAMPS)/finish.sha: $(MOU_BUILD)/route.odb flow/finish.tcl flow/check_final.tcl flow/settings.tcl $(MOU_SETTINGS) FORCE
 	$(update_stamp)
 
 $(MOU_FINAL)/mou.def: $(MOU_STAMPS)/finish.sha
@@ -118,7 +121,8 @@ route-global: $(MOU_BUILD)/cts.odb
 # Insertion delay, port-register spread and clock slew of the final layout, in both modes at both corners
 report-clock: $(MOU_FINAL)/mou.def
 	@failed=0; for mode in func shift; do for corner in slow fast; do \
-		MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc REPORT_DB=$(MOU_FINAL)/mou.odb \
+		MODE=$$mode CORNER=$$corner SDC=$$(if [ $$mode = func ]; then echo $(MOU_SDC); else echo constraints/shift.sdc; fi) \
+		REPORT_DB=$(MOU_FINAL)/mou.odb \
 		REPORT_SPEF=$(MOU_FINAL)/mou.spef $(PNR) flow/report_clock.tcl 2>&1 | tee $(MOU_LOGS)/report_clock_$${mode}_$$corner.log \
 		| grep '^clock:' || failed=1; done; done; \
 	if [ $$failed = 1 ]; then echo "report-clock: FAIL"; exit 1; else echo "report-clock: PASS"; fi

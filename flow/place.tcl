@@ -2,6 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A speed grade's settings follow the base's (specification, Speed grade)
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
@@ -17,6 +19,9 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# A speed grade's step here, where its settings give one
+if {[llength [info procs ::grade_before_placement]]} { ::grade_before_placement }
+
 # Global placement
 global_placement -timing_driven -density $place_density
 
@@ -25,6 +30,9 @@ source $flow_dir/scan_stitch.tcl
 
 # Spare cells, after the chains so that no spare flop joins one
 source $flow_dir/spares.tcl
+
+# A speed grade's step here, where its settings give one
+if {[llength [info procs ::grade_place_before_repair]]} { ::grade_place_before_repair }
 
 # Repair and legalize
 estimate_parasitics -placement

@@ -56,21 +56,51 @@ set apb_clock [matched apb "clock pclk" [get_clocks -quiet pclk]]
 matched into-macros "macro data pins" $macro_inputs
 matched out-of-macros "macro outputs" $macro_outputs
 matched commit-to-flags "flip-flops" $flops
+set hit_ports [matched hit-to-gates "hw0_* hw1_* cm_*" [get_ports -quiet {hw0_* hw1_* cm_*}]]
+set gate_enables {}
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[string match */ENA [get_full_name $pin]]} { lappend gate_enables $pin }
+    }
+}
+matched hit-to-gates "clock-gate enables" $gate_enables
+set hit_names {}
+foreach cell $hit_flops { dict set hit_names [get_full_name $cell] 1 }
+set other_flops {}
+foreach cell $flops {
+    if {![dict exists $hit_names [get_full_name $cell]]} { lappend other_flops $cell }
+}
+set hitway_ports [matched hit-to-flags "hw0_* hw1_*" [get_ports -quiet {hw0_* hw1_*}]]
 
 # List the groups by name, the selections whose worst path counts, and whether none may be timed
 set groups [list \
     issue-to-hit    [list [list -from $issue_ports -to $hit_flops]] 0 \
+    issue-to-buffer [list [list -from $issue_ports -to $other_flops]] 0 \
     hit-to-trap     [list [list -from $hit_flops -to $trap_ports]] 0 \
     commit-to-flags [list [list -from $commit_ports -to $flops]] 0 \
+    hit-to-flags    [list [list -from $hitway_ports -to $flops]] 0 \
+    hit-to-gates    [list [list -from $hit_ports -to $gate_enables]] 0 \
     into-macros     [list [list -to $macro_inputs]] 0 \
     out-of-macros   [list [list -through $macro_outputs]] 0 \
     load-data-out   [list [list -to $load_ports]] 0 \
     apb             [list [list -from $apb_clock -to $apb_clock]] 0 \
-    crossings       [list [list -from $core_clock -to $apb_clock] [list -from $apb_clock -to $core_clock]] 1]
+    crossings       [list [list -from $core_clock -to $apb_clock] [list -from $apb_clock -to $core_clock]] 1 \
+    all             [list {}] 0]
+
+# Endpoints of a selection whose slack is negative, each counted once
+proc failing_endpoints {path_delay selection} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max 0 {*}$selection] {
+        dict set ends [get_full_name [$path endpoint]] 1
+    }
+    return [dict size $ends]
+}
 
 # Find the worst path of each group and cut its excerpt
 set path_delay [dict get {setup max hold min} $check]
 set results {}
+set counts {}
 set excerpts {}
 foreach {group selections may_be_untimed} $groups {
     set worst ""
@@ -85,7 +115,8 @@ foreach {group selections may_be_untimed} $groups {
         if {$may_be_untimed} {
             puts "groups: $mode $check $group untimed, the constraints time no such path"
             dict set results $group untimed
-            append excerpts "== $mode $check $corner $group\nNo path of the group is timed.\n\n"
+            dict set counts $group 0
+            append excerpts "== $mode $check $corner $group ($::env(SDC))\nNo path of the group is timed.\n\n"
             continue
         }
         puts "groups: FAIL $mode $check $group matches no timed path"
@@ -94,8 +125,11 @@ foreach {group selections may_be_untimed} $groups {
     set slack [sta::time_sta_ui [$worst slack]]
     set start [$worst startpoint]
     set end [$worst endpoint]
+    set failing 0
+    foreach selection $selections { incr failing [failing_endpoints $path_delay $selection] }
     dict set results $group [format %.1f $slack]
-    puts [format "groups: %s %s %s %+.1f ps, %s to %s" $mode $check $group $slack \
+    dict set counts $group $failing
+    puts [format "groups: %s %s %s %+.1f ps, %d failing endpoints, %s to %s" $mode $check $group $slack $failing \
         [get_full_name $start] [get_full_name $end]]
 
     # Report the same path between its two ends, and keep the stages, the clock terms and the slack.
@@ -117,7 +151,7 @@ foreach {group selections may_be_untimed} $groups {
         puts "groups: FAIL $mode $check $group, the report between the path's ends differs from the group's worst"
         exit 1
     }
-    append excerpts "== $mode $check $corner $group\n[join $lines \n]\n\n"
+    append excerpts "== $mode $check $corner $group ($::env(SDC))\n[join $lines \n]\n\n"
 }
 
 # Write this session's part
@@ -127,6 +161,9 @@ puts -nonewline $channel $excerpts
 close $channel
 set channel [open $part.dict w]
 puts $channel $results
+close $channel
+set channel [open $part.count w]
+puts $channel $counts
 close $channel
 
 # Print the mode's summary once both corners are in
@@ -145,29 +182,32 @@ if {$check eq "hold"} {
     }
 }
 
-# Gather the parts present into the layout's report, below a table of the slacks
-set table [format "%-24s %10s %10s\n" group "setup ps" "hold ps"]
+# Gather the parts present into the layout's report, below a table of the slacks and failing endpoints
+proc read_part {name} {
+    set channel [open $name]
+    set value [read $channel]
+    close $channel
+    return $value
+}
+set table [format "%-24s %10s %8s %10s %8s\n" group "setup ps" failing "hold ps" failing]
 set body ""
 foreach part_mode {func shift} {
     foreach part_corner {slow fast} {
         set name $reports/groups_${part_mode}_$part_corner
         if {![file exists $name.rpt]} continue
-        set channel [open $name.rpt]
-        append body [read $channel]
-        close $channel
+        append body [read_part $name.rpt]
     }
-    set setup_part $reports/groups_${part_mode}_slow.dict
-    set hold_part $reports/groups_${part_mode}_fast.dict
-    if {![file exists $setup_part] || ![file exists $hold_part]} continue
-    set channel [open $setup_part]
-    set setup_results [read $channel]
-    close $channel
-    set channel [open $hold_part]
-    set hold_results [read $channel]
-    close $channel
+    set setup_part $reports/groups_${part_mode}_slow
+    set hold_part $reports/groups_${part_mode}_fast
+    if {![file exists $setup_part.dict] || ![file exists $hold_part.dict]} continue
+    set setup_results [read_part $setup_part.dict]
+    set hold_results [read_part $hold_part.dict]
+    set setup_counts [read_part $setup_part.count]
+    set hold_counts [read_part $hold_part.count]
     foreach group [dict keys $setup_results] {
-        append table [format "%-24s %10s %10s\n" $part_mode/$group \
-            [dict get $setup_results $group] [dict get $hold_results $group]]
+        append table [format "%-24s %10s %8s %10s %8s\n" $part_mode/$group \
+            [dict get $setup_results $group] [dict get $setup_counts $group] \
+            [dict get $hold_results $group] [dict get $hold_counts $group]]
     }
 }
 set channel [open $reports/groups.rpt w]

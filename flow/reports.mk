@@ -10,7 +10,9 @@ SHELL := /bin/bash
 
 GROUPS_BUILD ?= build/mou
 GROUPS_FINAL = $(GROUPS_BUILD)/final
-GROUPS_REPORTS = $(GROUPS_BUILD)/reports
+GROUPS_REPORTS ?= $(GROUPS_BUILD)/reports
+GROUPS_SDC_func ?= constraints/func.sdc
+GROUPS_SDC_shift ?= constraints/shift.sdc
 GROUPS_LOGS = $(GROUPS_BUILD)/logs
 GROUPS_INPUTS = REPORT_DB=$(GROUPS_FINAL)/mou.odb REPORT_SPEF=$(GROUPS_FINAL)/mou.spef
 
@@ -21,8 +23,9 @@ GROUPS_INPUTS = REPORT_DB=$(GROUPS_FINAL)/mou.odb REPORT_SPEF=$(GROUPS_FINAL)/mo
 report-groups: $(GROUPS_FINAL)/mou.odb $(GROUPS_FINAL)/mou.spef
 	@mkdir -p $(GROUPS_REPORTS) $(GROUPS_LOGS)
 	rm -f $(GROUPS_REPORTS)/groups.rpt $(GROUPS_REPORTS)/groups_*
-	for mode in func shift; do for corner in slow fast; do \
-		MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc GROUPS_DIR=$(GROUPS_REPORTS) $(GROUPS_INPUTS) \
+	for pair in func:$(GROUPS_SDC_func) shift:$(GROUPS_SDC_shift); do mode=$${pair%%:*}; sdc=$${pair#*:}; \
+		for corner in slow fast; do \
+		MODE=$$mode CORNER=$$corner SDC=$$sdc GROUPS_DIR=$(GROUPS_REPORTS) $(GROUPS_INPUTS) \
 		$(PNR) flow/report_groups.tcl 2>&1 | tee $(GROUPS_LOGS)/report_groups_$${mode}_$$corner.log \
 		| grep '^groups:' || exit 1; done; done
 	@echo "report-groups: PASS, written $(GROUPS_REPORTS)/groups.rpt"

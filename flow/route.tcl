@@ -2,6 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A speed grade's settings follow the base's (specification, Speed grade)
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
@@ -34,6 +36,9 @@ source $::env(ROUTER_HOOKS)
 keep_nets_on_layers $trunk_nets M6-M7
 puts "route: [llength $trunk_nets] trunk nets kept on M6-M7"
 
+# A speed grade's step here, where its settings give one
+if {[llength [info procs ::grade_before_global_route]]} { ::grade_before_global_route }
+
 # Global route, and stop on overflow before any detailed routing
 if {[catch {global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100} message]} {
     puts "route: FAIL global route overflows, see $reports/congestion.rpt: $message"
@@ -45,6 +50,8 @@ puts [format "route: global route, worst setup %.1f ps, worst hold %.1f ps" \
 
 # Repair on the global routes with the constraints in force
 global_route -start_incremental
+# A speed grade's step here, where its settings give one
+if {[llength [info procs ::grade_route_before_repair]]} { ::grade_route_before_repair }
 repair_design -case_ports
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
@@ -108,6 +115,8 @@ repair_timing -hold -hold_margin 4
 
 # Speed the issue compare, the tightest group, with the LVT step that the path-group run record proposes
 source $flow_dir/issue_compare.tcl
+# A speed grade's step here, where its settings give one
+if {[llength [info procs ::grade_routed_repair]]} { ::grade_routed_repair }
 detailed_placement
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
