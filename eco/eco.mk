@@ -69,14 +69,14 @@ build/$(1)/synth/mou.v: build/$(1)/src/rtl/files.f FORCE
 
 build/$(1)/stamps/eco.sha: build/$(1)/synth/mou.v $(ECO_START_$(1))/final/mou.def flow/eco_patch.py $(ECO_SCRIPT_$(1)) \
 		flow/spare_query.tcl flow/wire_edit.tcl flow/settings.tcl flow/corners.tcl flow/check_final.tcl $(MOU_SDC) \
-		$(ECO_MAPPED_PATCH_$(1)) $(PNR_HOOKS) FORCE
+		$(ECO_MAPPED_PATCH_$(1)) $(PNR_HOOKS) $(firstword $(PATCH_PROVER)) FORCE
 	$$(update_stamp)
 
 build/$(1)/final/mou.def: build/$(1)/stamps/eco.sha
 	@mkdir -p build/$(1)/eco build/$(1)/logs
 	python3 flow/eco_patch.py --start $(ECO_START_$(1))/final/mou.v --new build/$(1)/synth/mou.v \
 		--liberty $(ECO_LIBERTY) --prefix $(subst mou_,,$(1)) --out build/$(1)/eco/patch.tcl \
-		2>&1 | tee build/$(1)/logs/eco_patch.log
+		--prover '$(PATCH_PROVER)' 2>&1 | tee build/$(1)/logs/eco_patch.log
 	time RESULTS_DIR=build/$(1) START_DIR=$(ECO_START_$(1)) PATCH=$(or $(ECO_MAPPED_PATCH_$(1)),build/$(1)/eco/patch.tcl) SDC=$(MOU_SDC) \
 		ROUTER_HOOKS=$(PNR_HOOKS) \
 		ECO_PATHS='$(ECO_PATHS_$(1))' $(PNR) $(ECO_SCRIPT_$(1)) 2>&1 | tee build/$(1)/logs/eco.log
@@ -132,3 +132,12 @@ check-frozen-test: eco-final-mou_eco_a
 	grep -q "frozen: FAIL macro .* was" build/mou_eco_a/logs/check_frozen_test.log
 	grep -q "frozen: FAIL VDD lost" build/mou_eco_a/logs/check_frozen_test.log
 	@echo "check-frozen-test: PASS, the moved macro and the dropped via were refused"
+
+.PHONY: eco-proof-test
+
+# The patch proof must pass revision A's pair and refuse it with one gate changed
+eco-proof-test: eco-final-mou_eco_a
+	@mkdir -p build/mou_eco_a/tests build/mou_eco_a/logs
+	python3 tests/eco_proof_test.py --prover '$(PATCH_PROVER)' --new build/mou_eco_a/eco/new.v \
+		--edited build/mou_eco_a/eco/edited.v --liberty $(ECO_LIBERTY) --work build/mou_eco_a/tests/proof \
+		2>&1 | tee build/mou_eco_a/logs/eco_proof_test.log

@@ -6,7 +6,9 @@ RTL, and writes the smallest edit that it finds to make the first behave as the 
 new gates, new registers, pins connected anew and gates that no longer serve. Nets of
 both netlists are matched by their values over random cycles; every endpoint (register
 data, clock-gate enable, macro input, output port) of the edited netlist is then held to
-the new netlist's value over a second, independent set of cycles.
+the new netlist's value over a second, independent set of cycles. Last, the equivalence
+checker proves the edited netlist equal to the new one, with registers and macros cut into
+inputs and outputs.
 """
 
 import argparse
@@ -14,6 +16,7 @@ import fnmatch
 import gzip
 import hashlib
 import re
+import shlex
 import subprocess
 import sys
 from collections import defaultdict
@@ -766,7 +769,9 @@ def main():
     parser.add_argument("--buffer", default="BUFx2_ASAP7_75t_R")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     parser.add_argument("--rounds", type=int, default=30)
-    parser.add_argument("--abc", default="yosys-abc", help="logic optimizer whose cec proves the edit")
+    parser.add_argument("--prover", required=True,
+                        help="equivalence checker command, called with WORK_DIR GOLDEN.v CANDIDATE.v TOP LIBERTY...")
+    parser.add_argument("--proof-timeout", type=int, default=3600, help="seconds before the proof is given up")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
                         help="output ports that layout drives and the sources tie, left out of the comparison")
     args = parser.parse_args()
@@ -823,14 +828,9 @@ def main():
     if unread:
         print(f"eco_patch: {len(unread)} unread registers of the start left out of the proof, first {sorted(unread)[0]}")
     folder = Path(args.out).parent
-    write_blif(new, folder / "new.blif", args.inserted)
-    write_blif(start, folder / "edited.blif", args.inserted, unread)
-    proof = subprocess.run([args.abc, "-c", f"cec {folder / 'new.blif'} {folder / 'edited.blif'}"],
-                           capture_output=True, text=True, timeout=3600)
-    (folder / "proof.log").write_text(proof.stdout + proof.stderr)
-    if "Networks are equivalent" not in proof.stdout:
-        print(proof.stdout[-2000:])
-        sys.exit("eco_patch: FAIL the edited netlist is not proved equal to the new one, see proof.log")
+    write_verilog(new, folder / "new.v", args.inserted)
+    write_verilog(start, folder / "edited.v", args.inserted, unread)
+    prove(args.prover, folder / "proof", folder / "new.v", folder / "edited.v", args.liberty, args.proof_timeout)
     print("eco_patch: the edited netlist is proved equal to the new one, registers paired by name")
 
     rewired = sorted({(instance, pin) for instance, pin, _ in patch.connections if instance in start.instances
@@ -880,94 +880,124 @@ def write_tcl(path, patch, rewired):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-# Proof of the edit: both netlists as combinational BLIF, registers cut into inputs and outputs,
-# compared by the open logic optimizer
+# Proof of the edit: both netlists as combinational Verilog of library cells, registers and macros
+# cut into inputs and outputs, proved by the equivalence checker
 
-def blif_name(prefix, key):
+VERDICT = re.compile(r"verdict (equivalent|not-equivalent|undecided|refused|failed)(?: (.*))?")
+
+
+def port_name(prefix, key):
     return prefix + hashlib.sha1(repr(key).encode()).hexdigest()[:16]
 
 
-def truth_rows(cell, pin, inputs):
-    rows = []
-    code = cell.functions[pin]
-    for number in range(1 << len(inputs)):
-        scope = {"MASK": 1}
-        for index, name in enumerate(inputs):
-            scope[name] = (number >> index) & 1
-        if eval(code, scope) & 1:
-            rows.append("".join(str((number >> index) & 1) for index in range(len(inputs))) + " 1")
-    return rows
-
-
-def write_blif(netlist, path, inserted, unread=frozenset()):
-    lines = [".model mou"]
+def write_verilog(netlist, path, inserted, unread=frozenset()):
     inputs, outputs, body = [], [], []
     names = {}
+    ports = {}
 
     def wire(net):
         if net not in names:
             names[net] = f"w{len(names)}"
         return names[net]
 
+    def constant(net, value):
+        body.append(f"  assign {wire(net)} = 1'b{value};")
+
+    # Cut the start points into inputs
     for name in netlist.inputs:
         if name in HELD:
-            body.append(f".names {wire(name)}" + ("\n1" if HELD[name] else ""))
+            constant(name, HELD[name])
         else:
-            pin = blif_name("i", name)
-            inputs.append(pin)
-            body.append(f".names {pin} {wire(name)}\n1 1")
-    body.append(f".names {wire('CONST0')}")
-    body.append(f".names {wire('CONST1')}\n1")
+            port = port_name("i", name)
+            ports[port] = f"input {name}"
+            inputs.append(port)
+            body.append(f"  assign {wire(name)} = {port};")
+    constant("CONST0", 0)
+    constant("CONST1", 1)
     for name, (master, pins) in netlist.instances.items():
         cell = netlist.cells[master]
         if name in unread:
             continue
         if cell.kind == "ff":
-            state = blif_name("r", name)
+            state = port_name("r", name)
+            ports[state] = f"register {name}"
             inputs.append(state)
-            flip = (not flop_polarity(cell)) != False
             for pin, second in cell.state_output.items():
                 if pin in pins:
                     inverted = (not flop_polarity(cell)) != second
-                    body.append(f".names {state} {wire(pins[pin])}\n{'0' if inverted else '1'} 1")
+                    body.append(f"  assign {wire(pins[pin])} = {'~' if inverted else ''}{state};")
         elif cell.kind == "macro":
             for pin, net in pins.items():
                 if pin.split("[")[0] in cell.outputs:
-                    port = blif_name("m", (name, pin))
+                    port = port_name("m", (name, pin))
+                    ports[port] = f"macro {name} {pin}"
                     inputs.append(port)
-                    body.append(f".names {port} {wire(net)}\n1 1")
+                    body.append(f"  assign {wire(net)} = {port};")
         elif cell.kind == "icg":
             for pin in cell.outputs:
                 if pin in pins:
-                    body.append(f".names {wire(pins[pin])}")
+                    constant(pins[pin], 0)
         elif cell.kind == "tie":
             for pin, function in cell.text.items():
                 if pin in pins:
-                    body.append(f".names {wire(pins[pin])}" + ("\n1" if function.strip() == "1" else ""))
-        elif cell.kind == "comb":
-            used = [pin for pin in cell.inputs]
-            for pin in cell.functions:
-                if pin not in pins:
-                    continue
-                rows = truth_rows(cell, pin, used)
-                connected = " ".join(wire(pins.get(input_pin, "CONST0")) for input_pin in used)
-                body.append(f".names {connected} {wire(pins[pin])}" + ("\n" + "\n".join(rows) if rows else ""))
-    ends = {}
+                    constant(pins[pin], function.strip())
+
+    # Keep the gates as cells of the library, under their own names
+    for name, (master, pins) in netlist.instances.items():
+        cell = netlist.cells[master]
+        if cell.kind != "comb" or name in unread:
+            continue
+        connections = [f".{pin}({wire(pins.get(pin, 'CONST0'))})" for pin in cell.inputs]
+        connections += [f".{pin}({wire(pins[pin])})" for pin in cell.outputs if pin in pins]
+        body.append(f"  {master} \\{name} ({', '.join(connections)});")
+
+    # Cut the endpoints into outputs
     for key, net in netlist.endpoints().items():
         if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in inserted):
             continue
         if key[0] == "D" and key[1] in unread:
             continue
-        port = blif_name("e", key)
-        ends[port] = key
+        port = port_name("e", key)
+        ports[port] = "endpoint " + " ".join(key)
         outputs.append(port)
-        body.append(f".names {wire(net)} {port}\n1 1")
-    lines.append(".inputs " + " ".join(sorted(inputs)))
-    lines.append(".outputs " + " ".join(sorted(outputs)))
-    lines.extend(body)
-    lines.append(".end")
+        body.append(f"  assign {port} = {wire(net)};")
+
+    inputs.sort()
+    outputs.sort()
+    lines = [f"module mou ({', '.join(inputs + outputs)});"]
+    lines += [f"  input {port};" for port in inputs]
+    lines += [f"  output {port};" for port in outputs]
+    lines += [f"  wire {name};" for name in names.values()]
+    lines += body
+    lines.append("endmodule")
     Path(path).write_text("\n".join(lines) + "\n")
-    return ends
+    Path(path).with_suffix(".ports").write_text("".join(f"{port} {what}\n" for port, what in sorted(ports.items())))
+
+
+def prove(prover, folder, golden, candidate, liberty, timeout):
+    """Run the checker and accept only its own word that the netlists are equivalent."""
+    command = shlex.split(prover) + [str(folder), str(golden), str(candidate), "mou"] + list(liberty)
+    print(f"eco_patch: proving {candidate.name} against {golden.name} in {folder}", flush=True)
+    try:
+        proof = subprocess.run(command, stdout=subprocess.PIPE, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        sys.exit(f"eco_patch: FAIL the equivalence checker gave no answer in {timeout} s")
+    except OSError as error:
+        sys.exit(f"eco_patch: FAIL the equivalence checker could not run: {error}")
+
+    lines = proof.stdout.splitlines()
+    verdicts = [VERDICT.fullmatch(line) for line in lines]
+    if len(lines) != 1 or not verdicts[0]:
+        for line, verdict in zip(lines, verdicts):
+            if not verdict:
+                print(f"eco_patch:   unparsed line from the equivalence checker: {line[:200]}")
+        sys.exit(f"eco_patch: FAIL the equivalence checker gave {len(lines)} lines, not one verdict")
+    word, detail = verdicts[0].group(1), verdicts[0].group(2) or ""
+    print(f"eco_patch: equivalence checker verdict {word} (exit {proof.returncode}) {detail}".rstrip())
+    if word != "equivalent" or proof.returncode != 0:
+        sys.exit(f"eco_patch: FAIL the equivalence checker says {word} (exit {proof.returncode}), so the edited netlist "
+                 f"is not proved equal to the new one. The log is in {folder}, and {golden.with_suffix('.ports').name} "
+                 f"and {candidate.with_suffix('.ports').name} name the cut points.")
 
 
 if __name__ == "__main__":

@@ -157,3 +157,21 @@ Excerpt of the sign-off run's summary (``signoff run signoff/mou_eco_a.toml --re
     PASS  mutants      2 of 2 items passed, 1042 s
     PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF PASS mou_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Proof of the patch
+------------------
+
+The equivalence checker now proves each patch before layout, in place of the
+open logic optimizer's ``cec``. The patch script writes the new netlist and
+the edited start netlist as combinational Verilog of library cells, with
+registers and macros cut into inputs and outputs (``eco/new.v`` and
+``eco/edited.v`` in the revision's build folder), and hands them to the
+command that ``PATCH_PROVER`` names in ``tools/tools.mk``. The stage fails
+unless the checker answers with one verdict line that says equivalent. In a
+rerun of ``make eco-final`` the checker proved the 8,717 cut outputs of
+revision A equal in 3.4 s (revision B, 8,733 outputs in 3.4 s), where ``cec``
+had taken 34 s, and the patches and final DEFs of both revisions kept their
+sha256 sums. ``make eco-proof-test`` changes the AND2 ``_37660_`` of the
+edited netlist of revision A into an OR2 and passes only if the checker
+refuses it, which it did (NOT-EQUIVALENT in 2.6 s, log
+``build/mou_eco_a/logs/eco_proof_test.log``).
