@@ -11,10 +11,12 @@ all four. Every figure below names the run that produced it.
 Views
 -----
 
-``make views`` gathers the base's views into
-``build/mou/views``, and ``REVISION=mou_eco_a`` or ``mou_eco_b`` gathers a
+``make views`` gathers the base's views into ``build/mou/views``, and
+``REVISION=mou_eco_a``, ``mou_eco_b`` or ``mou_eco_a_metal`` gathers a
 revision's into its own build folder. The views are read from the revision's
-final layout and never rebuild it.
+final layout. Make runs the layout stages again first when their sources are
+newer, so give ``-o`` for the final DEF and GDS to read a released layout as it
+stands.
 
 =================== ==========================================================
 File                Content
@@ -48,20 +50,28 @@ budget takes the late arrival, and its early budget the early one. An
 output's late budget takes off the early arrival, and its early budget the
 late one.
 
-======== ====== ================== ================== ==========================
-Revision Corner clk, early, late   pclk, early, late  Run
-======== ====== ================== ================== ==========================
-base     SS     208.7, 247.9       57.4, 67.3         views check of the base
-base     FF     133.2, 156.0       34.0, 39.3         views check of the base
-A        SS     208.7, 247.9       57.4, 67.3         views check of revision A
-A        FF     133.2, 156.0       34.0, 39.3         views check of revision A
-B        SS     208.7, 248.0       58.8, 69.3         views check of revision B
-B        FF     133.2, 156.1       35.0, 40.6         views check of revision B
-======== ====== ================== ================== ==========================
+========== ====== ================== ================== ============================
+Revision   Corner clk, early, late   pclk, early, late  Run
+========== ====== ================== ================== ============================
+base       SS     212.4, 254.5       56.8, 66.5         views check of the base, 1.1
+base       FF     137.3, 162.0       33.6, 38.9         views check of the base, 1.1
+A          SS     212.4, 254.5       56.8, 66.5         views check of A, 1.1
+A          FF     137.3, 162.0       33.6, 38.9         views check of A, 1.1
+B          SS     215.5, 251.2       58.1, 68.4         views check of B, 1.1
+B          FF     139.0, 160.7       34.6, 40.2         views check of B, 1.1
+A on metal SS     212.4, 254.5       56.8, 66.5         views check of A on metal, 1.1
+A on metal FF     137.3, 162.0       33.6, 38.9         views check of A on metal, 1.1
+========== ====== ================== ================== ============================
 
-Revision A's constraint files are the base's, byte for byte. In revision B the
-APB budgets count from one of the new ``DRAIN_THRESHOLD`` registers
-(``u_apb.threshold_apb[0]``), which the clock reaches 1.0 to 2.0 ps later than
+The arrivals are the ``budgets:`` lines that ``make views-check`` writes to
+``logs/model_SS.log`` and ``logs/model_FF.log`` in the views folder, on the
+release 1.1 layouts. The constraint files of revisions A and A on metal are
+the base's, byte for byte, and count from ``u_alias.g_entry[35].dword_q[15]``
+and ``u_apb.prdata[2]``. In revision B the ``clk`` budgets count from
+``u_drain.merge_claim_q[2]``, which the clock reaches 3.1 ps later (early) and
+3.3 ps earlier (late) than the base's reference at SS. The ``pclk`` budgets
+count from one of the new ``DRAIN_THRESHOLD`` registers
+(``u_apb.threshold_apb[0]``), which the clock reaches 1.0 to 1.9 ps later than
 the base's reference.
 
 ``make views-check`` times the routed block flat and its model under those
@@ -84,28 +94,33 @@ APB in           ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``   pclk
 APB out          ``prdata``, ``pready``, ``pslverr``                        pclk
 ================ ========================================================== =====
 
-Every pair agreed within 0.6 ps on the base and within 0.7 ps on revisions A
-and B, except at the hit-way inputs (see Timing at the ports). The comparison
-is in the run record of the hand-off views.
+On the release 1.1 layouts every pair agreed within 0.6 ps in the base and
+revisions A and A on metal, and within 0.7 ps in revision B, except at the
+hit-way inputs (see Timing at the ports). The comparison is in the run record
+of the hand-off views, section Release 1.1.
 
 The other ports are not compared. The model cannot represent the bound on the
 resets (``rst_n``, ``presetn``), a maximum delay from the pin that ignores
 clock latency and has no hold check. It turns that bound into a setup arc
 against the clock pin, which takes off the insertion delay of the
-synchronizer's first register. In the base at SS, ``rst_n`` then reads
+synchronizer's first register. In the base at SS, ``rst_n`` then read
 203.4 ps and ``presetn`` 45.8 ps more slack through the model than in the
 block. Take that much off the reset pins' slack in your top's timing, or
 time them flat with the netlist and SPEF. ``scan_en`` and ``scan_mode`` are
 held at 0 in the functional mode and have no timed path. The remaining data
 and scan ports are in no group, and a trial that grouped them agreed within
-0.7 ps.
+0.7 ps. Both the reset figures and that trial come from the release 1.0
+layouts (run record of the hand-off views, section Stall, fill-ready and APB
+ports) and were not repeated on release 1.1, because the check's groups hold
+neither.
 
 Outline and pins
 ----------------
 
 The outline is 275.13 um by 138.78 um (38,183 um2). The abstract blocks M1 to
-M8 over all of it, so your routes cross the block on M9 alone. Signal pins
-sit on the edges that face the block's neighbours:
+M8 over all of it, so your routes cross the block on M9 alone. The abstract of
+release 1.1 is the same file in all four revisions, and the positions below are
+read from it. Signal pins sit on the edges that face the block's neighbours:
 
 ====== ===== ========================================================== ================
 Edge   Layer Ports                                                      Span (um)
@@ -116,57 +131,70 @@ north  M5    ``fl_*``, ``ev_*``                                         x 160.2 
 east   M4    ``cm_*``, ``tr_*``, APB, ``pclk``, resets, scan            y 61.3 to 81.2
 ====== ===== ========================================================== ================
 
-On the east edge, ``pwdata[31:2]`` are not read by the base and revision A,
-and their pins are spread along the edge (y 2.0 to 135.9 um). Revision B reads
-``pwdata[4:2]`` into ``DRAIN_THRESHOLD`` through these same pins, which sit
-near the north-east corner (y 135.1 to 135.5 um), about 53 um above the
-registers that take them. ``scan_in`` sits at the north-east corner (y 136.0 to 136.7 um).
+On the east edge, ``pwdata[31:2]`` are not read by the base and revisions A
+and A on metal, and their pins are spread along the edge (y 2.0 to 135.9 um).
+Revision B reads ``pwdata[4:2]`` into ``DRAIN_THRESHOLD`` through these same
+pins, which sit near the north-east corner (y 135.1 to 135.5 um), 53 to 57 um
+above the registers that take them (``u_apb.threshold_value``, y 78.6 to 82.1
+um in the final DEF). ``scan_in`` sits at the north-east corner (y 136.0 to
+136.7 um).
 
-In the SS model every pin presents at most 6 fF, except these:
+In the SS models of release 1.1 every pin presents at most 5.9 fF, except
+these:
 
-=============== ============== ==============
-Pin             Base and A     B
-=============== ============== ==============
-``hw0_way[0]``  28.7 fF        28.7 fF
-``hw0_way[1]``  26.6 fF        26.6 fF
-``hw1_way[0]``  25.7 fF        25.7 fF
-``hw1_way[1]``  29.2 fF        29.2 fF
-``scan_mode``   10.6 fF        10.8 fF
-=============== ============== ==============
+=================== ====================== ==============
+Pin                 Base, A and A on metal B
+=================== ====================== ==============
+``hw0_way[0]``      25.4 fF                25.4 fF
+``hw0_way[1]``      26.3 fF                26.3 fF
+``hw1_way[0]``      24.7 fF                24.7 fF
+``hw1_way[1]``      22.6 fF                22.6 fF
+``scan_mode``       11.3 fF                11.7 fF
+``ev_req_index[5]`` 6.2 fF                 6.2 fF
+=================== ====================== ==============
 
-Each ``hw*_way`` input drives about 140 um of wire inside the block.
+Each ``hw*_way`` input drives 137 to 161 um of wire inside the block, to a
+buffer near x = 122 um (final DEF of release 1.1).
 
 Clock
 -----
 
 ``clk`` enters on M5 at the south edge, at x = 140.03 um, in the middle of the
 10 um pin channel between the two southern macros of bank 1 (x 135.0 to
-145.0 um). ``pclk`` enters on M4 at the east edge, at y = 72.20 um. The ``clk`` pin presents 3.7 fF at SS and
-4.2 fF at FF.
+145.0 um). ``pclk`` enters on M4 at the east edge, at y = 72.20 um. In the
+release 1.1 models the ``clk`` pin presents 5.4 fF at SS and 5.9 fF at FF,
+and the ``pclk`` pin 3.2 fF and 3.7 fF.
 
 The spine sees the block's insertion delay from the ``clk`` pin to its
 registers and macros. The port budgets count from the mean arrival at the
 registers on port paths, so balance the neighbours' clocks to that mean.
 
-======== ====== =================== ===================== =============== ==================
-Revision Corner clk insertion (ps)  port registers, mean  pclk insertion  Run
-======== ====== =================== ===================== =============== ==================
-base     SS     183.1 to 267.8      229.6                 57.1 to 67.8    views clock report
-base     FF     122.0 to 181.3      145.1                 33.7 to 39.8    views clock report
-A        SS     183.1 to 267.8      229.6                 57.1 to 67.8    views clock report
-A        FF     122.0 to 181.3      145.1                 33.7 to 39.8    views clock report
-B        SS     183.2 to 267.8      229.7                 57.3 to 73.7    views clock report
-B        FF     122.0 to 181.3      145.2                 33.8 to 43.3    views clock report
-======== ====== =================== ===================== =============== ==================
+========== ====== =================== ===================== =============== ======================
+Revision   Corner clk insertion (ps)  port registers, mean  pclk insertion  Run
+========== ====== =================== ===================== =============== ======================
+base       SS     185.8 to 270.9      235.4                 56.3 to 67.1    views clock report, 1.1
+base       FF     122.0 to 182.5      150.6                 33.3 to 39.4    views clock report, 1.1
+A          SS     185.8 to 270.9      235.4                 56.3 to 67.1    views clock report, 1.1
+A          FF     122.0 to 182.5      150.6                 33.3 to 39.4    views clock report, 1.1
+B          SS     185.8 to 270.9      235.4                 56.4 to 73.4    views clock report, 1.1
+B          FF     122.0 to 182.5      150.6                 33.4 to 43.2    views clock report, 1.1
+A on metal SS     185.8 to 270.9      235.4                 56.3 to 67.1    views clock report, 1.1
+A on metal FF     122.0 to 182.5      150.6                 33.3 to 39.4    views clock report, 1.1
+========== ====== =================== ===================== =============== ======================
+
+The figures are the ``clock:`` lines of ``make views-clock`` on the release
+1.1 layouts (``logs/clock_func_slow.log`` and ``logs/clock_func_fast.log`` in
+the views folder). The shift mode reads the same.
 
 The specification holds the insertion to at most 350 ps at SS, to match the
 other blocks on the same spine. The revisions keep the base's tree, and
-revision A reads the base's figures. Revision B hangs its new flip-flops on
-existing leaves. The six on ``clk`` move its figures by at most 0.1 ps. The
-ten on ``pclk`` raise its latest arrival to 73.7 ps at SS (at
-``u_apb.threshold_value[4]``) and the mean arrival at the APB port registers
-from 62.3 to 64.3 ps. The full sign-off run of the rebuilt base read a mean
-arrival of 227.9 ps at SS and a skew of 48.0 ps.
+revisions A and A on metal read the base's figures. Revision B hangs its new
+flip-flops on existing leaves. The six on ``clk`` leave its figures unchanged
+at a resolution of 0.1 ps. The ten on ``pclk`` raise its latest arrival to
+73.4 ps at SS (at ``u_apb.threshold_value[3]``) and the mean arrival at the
+APB port registers from 61.6 to 63.5 ps. The release-bar sign-off run of the
+base (Release 1.1, section Release bars) read a mean arrival of 234.9 ps at SS
+and a skew of 45.4 ps.
 
 Timing at the ports
 -------------------
@@ -198,76 +226,96 @@ In the shift mode every port has 4000 ps against its own clock, at a period of
 10 ns.
 
 The block keeps this slack at its ports under the hand-off constraints, each
-figure the worst of SS and FF, in the views run of the base:
+figure the worst of SS and FF. The figures come from ``make views`` on the
+release 1.1 base, which writes the slack of every port to
+``check/source_func.slacks`` in the views folder:
 
-====================== ============= ================== ============ ==================
-Ports                  Setup (ps)    at                 Hold (ps)    at
-====================== ============= ================== ============ ==================
-issue in               41.0          ``is0_addr[36]``   9.3          ``is1_addr[35]``
-hit way and hit in     83.5          ``hw0_hit``        23.8         ``hw1_way[0]``
-commit in              67.9          ``cm_rollback``    26.0         ``cm_rollback``
-store data in          436.3         ``sd_data[22]``    13.9         ``sd_data[25]``
-fill and eviction in   232.2         ``fl_valid``       15.2         ``fl_data[67]``
-``is_stall`` out       131.7         ``is_stall``       129.9        ``is_stall``
-load out               160.6         ``ld1_data[14]``   36.9         ``ld0_data[50]``
-fill and eviction out  76.2          ``fl_ready``       59.5         ``ev_data[93]``
-trap out               73.7          ``tr_trap[1]``     85.6         ``tr_conflict``
-APB in                 5386.8        ``paddr[11]``      14.8         ``paddr[2]``
-====================== ============= ================== ============ ==================
+====================== ============= ==================== ============ ======================
+Ports                  Setup (ps)    at                   Hold (ps)    at
+====================== ============= ==================== ============ ======================
+issue in               49.9          ``is0_addr[36]``     14.1         ``is0_addr[26]``
+hit way and hit in     49.4          ``hw1_hit``          31.7         ``hw0_way[0]``
+commit in              55.4          ``cm_rollback``      33.1         ``cm_rollback``
+store data in          419.0         ``sd_data[40]``      14.8         ``sd_data[9]``
+fill and eviction in   208.9         ``fl_valid``         16.8         ``ev_req_index[2]``
+``is_stall`` out       113.7         ``is_stall``         133.7        ``is_stall``
+load out               170.6         ``ld1_data[10]``     36.2         ``ld0_data[23]``
+fill and eviction out  125.3         ``fl_ready``         51.4         ``ev_data[74]``
+trap out               78.6          ``tr_trap[1]``       81.4         ``tr_conflict``
+APB in                 5389.0        ``paddr[11]``        15.0         ``pwdata[1]``
+APB out                5783.0        ``prdata[23]``       49.1         ``pslverr``
+====================== ============= ==================== ============ ======================
 
-Revision A reads the same slacks except at the trap outputs, whose path lost
-a gate. In revision B the other rows move by less than 1 ps, and these differ
-from the base:
+Revisions A and A on metal read the same slacks except at the trap outputs.
+In revision B the budgets count from other reference registers (see Views),
+which gives most ports 1.3 to 3.4 ps more slack, and its own logic and repairs
+move the stall, fill and eviction out, trap and APB rows further. These differ
+from the base, in the views runs of each revision:
 
-====================== ======== ========== ================== ========= ==================
-Ports                  Revision Setup (ps) at                 Hold (ps) at
-====================== ======== ========== ================== ========= ==================
-trap out               A        94.2       ``tr_trap[0]``     85.6      ``tr_conflict``
-trap out               B        93.4       ``tr_trap[0]``     89.1      ``tr_conflict``
-fill and eviction out  B        62.7       ``fl_ready``       59.8      ``ev_data[93]``
-APB in                 B        5377.1     ``paddr[11]``      13.7      ``pwdata[2]``
-====================== ======== ========== ================== ========= ==================
+====================== ========== ========== ==================== ========= ======================
+Ports                  Revision   Setup (ps) at                   Hold (ps) at
+====================== ========== ========== ==================== ========= ======================
+trap out               A          93.1       ``tr_trap[1]``       81.4      ``tr_conflict``
+trap out               A on metal 50.1       ``tr_trap[1]``       81.4      ``tr_conflict``
+issue in               B          53.2       ``is0_addr[36]``     15.8      ``is0_addr[26]``
+hit way and hit in     B          52.8       ``hw0_hit``          33.4      ``hw0_way[0]``
+commit in              B          58.4       ``cm_rollback``      34.8      ``cm_rollback``
+store data in          B          422.3      ``sd_data[40]``      16.5      ``sd_data[9]``
+fill and eviction in   B          212.3      ``fl_valid``         18.5      ``ev_req_index[2]``
+``is_stall`` out       B          126.3      ``is_stall``         142.0     ``is_stall``
+load out               B          173.7      ``ld1_data[10]``     37.5      ``ld0_data[23]``
+fill and eviction out  B          124.3      ``fl_ready``         59.6      ``ev_data[74]``
+trap out               B          93.7       ``tr_trap[1]``       93.7      ``tr_conflict``
+APB in                 B          5378.9     ``paddr[11]``        14.3      ``pwdata[2]``
+APB out                B          5784.8     ``prdata[23]``       48.7      ``prdata[16]``
+====================== ========== ========== ==================== ========= ======================
 
 Hold is the margin to watch. The constraints already take 8 ps of hold
 uncertainty. The flow repairs hold with 10 ps of extra margin after the clock
 tree, 8 ps on the global routes and 4 ps after detailed routing, so that what
-routing and extraction change later does not undo the repair. Both revisions
+routing and extraction change later does not undo the repair. The revisions
 keep the base's margin, and revision B's new paths were repaired up to it. The
-worst hold slack left in the block lies at FF on an issue address input in
-every revision:
+worst hold slack left in the block lies at FF between two of its own
+registers in every revision:
 
-======== ================ ================ ===================================
-Revision Router's timing  Sign-off         Runs
-======== ================ ================ ===================================
-base     +9.3 ps          +9.1 ps          views run of the base, sign-off pass
-                                           of the base layout, full sign-off
-                                           run of the rebuilt base
-A        +9.3 ps          +9.1 ps          views run and sign-off run of
-                                           revision A
-B        +9.4 ps          not run          views run of revision B
-======== ================ ================ ===================================
+========== ================ ================ =====================================
+Revision   Router's timing  Sign-off         Runs
+========== ================ ================ =====================================
+base       +10.6 ps         +10.4 ps         views run and release sign-off of 1.1
+A          +11.4 ps         +10.7 ps         views run and release sign-off of 1.1
+B          +11.4 ps         +10.7 ps         views run and release sign-off of 1.1
+A on metal +10.6 ps         +10.4 ps         views run and release sign-off of 1.1
+========== ================ ================ =====================================
 
-In the router's timing the worst port is ``is1_addr[35]`` in all three.
-Because the early budgets are 0 ps, the hold slack at a port is what your skew
-between the launching neighbour and the block may use, beyond that 8 ps. The
-tables above give it for each group of ports. For the APB it is 14.8 ps in the
-base and revision A, and 13.7 ps in revision B, at ``pwdata[2]`` into
-``u_apb.threshold_value[2]``, one of the registers that keep the written
-``DRAIN_THRESHOLD``.
+The router's timing is the worst hold that ``make views`` reports for the
+source constraints (``logs/sdc_func.log``), and the sign-off figures are those
+of the Release 1.1 record. The hold reports of the release-bar sign-off runs
+find the path from ``u_core_regs.hit_load_store_q[1]`` to
+``hit_load_store_q[0]`` in the base and revision A on metal, and from
+``u_drain.next_data_q[42]`` to ``u_store_buffer.g_entry[3].dword_q[35]`` in
+revisions A and B.
 
-In every revision the four ``hw*_way`` inputs read 5.5 ps (FF) to 6.7 ps (SS)
-more hold slack through the model than the block has, and up to 8.9 ps less
-setup slack. Their long wires inside the block are lumped into the pin load.
-Keep 7 ps of hold slack at these pins in your top's timing, or time them flat
-with the netlist and SPEF.
+At the ports the worst hold lies at FF on ``is0_addr[26]``, 14.1 ps in the
+base and revisions A and A on metal and 15.8 ps in revision B. Because the
+early budgets are 0 ps, the hold slack at a port is what your skew between the
+launching neighbour and the block may use, beyond that 8 ps. The tables above
+give it for each group of ports. For the APB it is 15.0 ps at ``pwdata[1]`` in
+the base and revisions A and A on metal, and 14.3 ps at ``pwdata[2]``, a bit
+that only revision B reads.
+
+In every revision the four ``hw*_way`` inputs read 4.9 ps (FF) to 5.8 ps (SS)
+more hold slack through the model than the block has, and up to 8.4 ps less
+setup slack (``make views-check`` on the release 1.1 layouts). Their long wires
+inside the block are lumped into the pin load. Keep 6 ps of hold slack at these
+pins in your top's timing, or time them flat with the netlist and SPEF.
 
 Power
 -----
 
-The supply pins are horizontal M8 straps, 1.6 um wide, from x = 1.08 um to
-274.05 um. The 12 VDD straps are centred at y = 9.18 um and every 10.8 um up
-to 127.98 um. The 13 VSS straps are centred at y = 3.78 um and every 10.8 um
-up to 133.38 um.
+The supply pins are horizontal M8 straps of the release 1.1 abstract, 1.6 um
+wide, from x = 1.08 um to 274.05 um. The 12 VDD straps are centred at
+y = 9.18 um and every 10.8 um up to 127.98 um. The 13 VSS straps are centred
+at y = 3.78 um and every 10.8 um up to 133.38 um.
 
 The static IR analysis fed each rail at the points where your grid's M9 straps
 are expected to cross these pins, every 43.2 um along each pin, with VSS
@@ -285,14 +333,16 @@ over each VSS one. With fewer crossings, or at other places, the block's own
 drop grows and must be analysed again.
 
 The drop limit is 2% of the supply per rail (14 mV at 0.7 V) for the block
-and the chip grid together. The sign-off pass of the base layout read 1.871%
-(13.1 mV, at a store-data macro) on VDD and 1.933% (13.5 mV) on VSS inside
-the block. That leaves the chip grid 0.129% (0.9 mV) on VDD and 0.067%
-(0.5 mV) on VSS from the bumps to the feed points. These figures are
-estimates, because the SRAM macros have typical views only and their power is
-the specification's budget of 2.5 mW for each 256x64 and 0.4 mW for each
-32x46 macro. Revisions A and B keep the base's grid and macros (no grid shape
-lost or added), but their own drop is not among the runs quoted here.
+and the chip grid together. The release 1.1 sign-off of the base read 1.871%
+(13.1 mV, at a store-data macro) on VDD and 1.959% (13.7 mV, at a clock buffer
+of the store-data macros) on VSS inside the block (Release 1.1, and Base with
+spare cells, section Static IR drop). That leaves the chip grid
+0.129% (0.9 mV) on VDD and 0.041% (0.3 mV) on VSS from the bumps to the feed
+points. These figures are estimates, because the SRAM macros have typical
+views only and their power is the specification's budget of 2.5 mW for each
+256x64 and 0.4 mW for each 32x46 macro. The revisions keep the base's grid and
+macros (no grid shape lost or added). The release-bar sign-off runs read the
+base's drop in revisions A and A on metal, and 1.871% and 1.956% in revision B.
 
 Resets
 ------
@@ -321,22 +371,24 @@ the core reset ends, and a counter read while the core is in reset ends with
 Scan
 ----
 
-Every flip-flop except the first stage of each reset synchronizer is on one of
-eight chains. The chain trace of the final netlists found 6,502 flip-flops in
-the base and revision A and 6,518 in revision B:
+Every flip-flop except the first stage of each reset synchronizer and the 30
+spare flip-flops is on one of eight chains. The chain trace of the release 1.1
+final netlists (``tests/trace_chains.py`` with the spares left unchained)
+found 6,502 flip-flops on the chains in the base and revisions A and A on
+metal, and 6,518 in revision B:
 
-===== ======== ================ ============ ============
-Chain Clock    Base and A       B            ``scan_out``
-===== ======== ================ ============ ============
-0     ``clk``  921              921          inverted
-1     ``clk``  922              922          true
-2     ``clk``  921              921          inverted
-3     ``clk``  921              921          inverted
-4     ``clk``  921              927          inverted
-5     ``clk``  922              922          true
-6     ``clk``  921              921          inverted
-7     ``pclk`` 53               63           inverted
-===== ======== ================ ============ ============
+===== ======== ====================== ============ ============
+Chain Clock    Base, A and A on metal B            ``scan_out``
+===== ======== ====================== ============ ============
+0     ``clk``  921                    921          inverted
+1     ``clk``  922                    922          true
+2     ``clk``  921                    921          inverted
+3     ``clk``  921                    921          inverted
+4     ``clk``  921                    927          inverted
+5     ``clk``  922                    922          true
+6     ``clk``  921                    921          inverted
+7     ``pclk`` 53                     63           inverted
+===== ======== ====================== ============ ============
 
 Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``. The last
 column tells whether a bit arrives at ``scan_out[i]`` as it was shifted in or
@@ -344,13 +396,12 @@ inverted, and it is the same in every revision. Revision B puts its six new
 ``clk`` flip-flops on chain 4 and its ten new ``pclk`` flip-flops on chain 7,
 so build the patterns of each revision from its own netlist.
 
-The base's lengths agree with the place stage's stitching of the same layout,
-and a shift through every chain of each revision's final netlist passed in
-the simulator. Shift with ``scan_mode`` and ``scan_en`` high and both clocks
-at 10 ns (100 MHz). With ``scan_mode`` high the reset synchronizers are
-bypassed, so both resets act at once. The shift-mode constraints give every
-port 4 ns against its clock, which the tester must meet. Hold both scan
-controls low in functional operation.
+A shift through every chain of each revision's final netlist passed in the
+simulator in the release 1.1 run (Release 1.1 record). Shift with
+``scan_mode`` and ``scan_en`` high and both clocks at 10 ns (100 MHz). With
+``scan_mode`` high the reset synchronizers are bypassed, so both resets act at
+once. The shift-mode constraints give every port 4 ns against its clock, which
+the tester must meet. Hold both scan controls low in functional operation.
 
 Registers
 ---------
@@ -392,34 +443,37 @@ Changes between revisions
 -------------------------
 
 The revisions keep the outline, every pin, the clock tree and the power grid,
-so the abstract (the same file in all three revisions) and the chip's wiring
+so the abstract (the same file in all four revisions) and the chip's wiring
 stay valid. The behaviour at the ports changes as follows:
 
-======== =================================================================
-Revision Change at the ports
-======== =================================================================
-A        A load whose only overlaps are with entries set by loads no longer
-         raises ``tr_trap``, and ``TRAP_LOAD_LOAD`` still counts it.
-B        As A. The drain is ranked first while the buffer holds more entries
-         than ``DRAIN_THRESHOLD`` (0x008, reset 24). ``is_stall`` can then
-         rise for a cycle when a drain found its macro taken by a load.
-======== =================================================================
+========== =================================================================
+Revision   Change at the ports
+========== =================================================================
+A          A load whose only overlaps are with entries set by loads no longer
+           raises ``tr_trap``, and ``TRAP_LOAD_LOAD`` still counts it.
+B          As A. The drain is ranked first while the buffer holds more entries
+           than ``DRAIN_THRESHOLD`` (0x008, reset 24). ``is_stall`` can then
+           rise for a cycle when a drain found its macro taken by a load.
+A on metal As A, on metal alone.
+========== =================================================================
 
 The commit unit sees fewer traps from revision A on, and the issue unit sees
 short stalls in revision B in place of the long stalls of a full buffer. Use
 each revision's own models and constraints, since the new logic moves the
-timing at ``tr_trap`` (A) and at ``fl_ready`` and the APB inputs (B).
+timing at ``tr_trap`` (A and A on metal) and at ``is_stall``, ``fl_ready`` and
+the APB ports (B), and revision B's budgets count from other reference
+registers.
 
 Spare cells and late changes
 ----------------------------
 
 From release 1.1 the base carries 632 spare cells in 30 islands, and a fourth
 revision, ``mou_eco_a_metal``, carries change order A on metal alone. The
-figures in the sections above come from the release 1.0 layouts; the views of
-all four revisions on the spare base were built and checked in the release 1.1
-run (``runs/release-1.1.rst``), and the sections above were not measured again
-on them. The outline, pins, pin order, clock
-tree and power grid are unchanged by the spares, so your floorplan stands.
+figures in the sections above come from the release 1.1 layouts (final DEF
+SHA-256 ``4158bec2`` for the base, ``b1d869ab`` for A, ``81865513`` for B and
+``984314e9`` for A on metal), except where a figure names a release 1.0 run.
+The outline, pins, pin order, clock tree and power grid are unchanged by the
+spares, so your floorplan stands.
 
 Where the spares are. Fourteen full islands (every kind, gates in SLVT) sit in
 the cells of the alias compare-to-trap logic and the bank arbitration, and
@@ -437,12 +491,14 @@ sinks and putting it into a chain, both on metal.
 
 Masks of the metal-only revision. Against the base it changes six masks: V1,
 M2, V2, M3, V3 and M4. Every front-end layer, every cell and the fill, M1's
-drawn shapes, V4 to V8 and M5 to M9 stay (``runs/eco-a-metal.rst``).
+drawn shapes, V4 to V8 and M5 to M9 stay (record of change order A on metal
+alone, section Masks).
 
 Which revision to take. A and A on metal do the same thing at the ports and
 registers, and pass the same bench. If change order A is approved before the
 base's front-end masks are released, take revision A: its gates stand where
 the logic is, and its trap path keeps +93.4 ps against +50.3 ps (router's
-timing). If the approval comes after that, take ``mou_eco_a_metal`` with the
-base's masks and its own V1 to M4. Revision B builds on revision A, not on the
+timing, record of change order A on metal alone, section Timing). If the
+approval comes after that, take ``mou_eco_a_metal`` with the base's masks and
+its own V1 to M4. Revision B builds on revision A, not on the
 metal-only revision.

@@ -585,4 +585,119 @@ model check also passed. The trap output is the worst setup port of the
 revision's flat timing in this check (the block's other paths: 49.4 ps).
 
 The views of all four revisions on the 1.1 layouts were built and checked in
-the release runs (``runs/release-1.1.rst``).
+the release runs (Release 1.1 record) and again in the next section.
+
+Release 1.1
+-----------
+
+The views of the four release 1.1 layouts were gathered and checked once more,
+so that the integration notes could quote them. The final DEFs had the
+release's SHA-256 before and after the runs (base ``4158bec2``, A
+``b1d869ab``, B ``81865513``, A on metal ``984314e9``). The checkout is newer
+than these layouts, since the flow scripts changed after the release, and make
+would have run every layout stage again from the floorplan. Each run was
+therefore given ``-o`` for the final DEF and GDS, one revision after the
+other, with the pinned 8 threads::
+
+    make -o build/mou/final/mou.def -o build/mou/final/mou.gds \
+        views views-check views-clock views-test
+    make -o build/mou_eco_a/final/mou.def -o build/mou_eco_a/final/mou.gds \
+        views views-check views-clock views-test REVISION=mou_eco_a
+
+and the same for ``mou_eco_b`` and ``mou_eco_a_metal``. Each took 83 to 97 s
+and ended with exit 0. The logs are in ``logs/`` of each views folder.
+
+Results
+~~~~~~~
+
+The views repeated exactly. Every revision's ``MANIFEST`` equals the one that
+the working copy held from the release runs, and ``sha256sum -c MANIFEST``
+passed on the nine files. The abstract is one file in all four revisions, and
+revisions A and A on metal have the base's constraint files.
+
+=========== ============ ============ ============ ==================================
+Revision    func setup   func hold    shift setup  hand-off check, both modes
+=========== ============ ============ ============ ==================================
+base        49.4 ps      10.6 ps      857.8 ps     pass, 713 ports, within 0.000 ps
+A           49.4 ps      11.4 ps      857.8 ps     pass, 713 ports, within 0.000 ps
+B           52.8 ps      11.4 ps      897.1 ps     pass, 713 ports, within 0.000 ps
+A on metal  49.4 ps      10.6 ps      857.8 ps     pass, 713 ports, within 0.000 ps
+=========== ============ ============ ============ ==================================
+
+The model check passed at SS and FF in every revision, with all 18 pairs
+compared. Outside the hit-way inputs every pair agreed within 0.6 ps (0.7 ps
+in revision B). The hit-way pairs read the same in every revision::
+
+    model check:   hit way in         setup       72.0      63.5       -8.4  hw1_way[0] / hw1_way[0]
+    model check:   hit way in         hold        62.4      68.2       +5.8  hw0_way[0] / hw0_way[0]
+    model check: SS pass, every pair within 10.0 ps
+    model check:   hit way in         setup      251.5     245.4       -6.1  hw1_way[0] / hw1_way[0]
+    model check:   hit way in         hold        31.7      36.5       +4.9  hw0_way[0] / hw0_way[0]
+    model check: FF pass, every pair within 10.0 ps
+    views-check: PASS mou
+
+These are the base's lines. Revision B reads 3.1 to 3.3 ps more slack at SS
+and 1.3 to 1.7 ps more at FF on both sides of each pair, with the same
+differences. ``make views-test`` refused its four bad inputs in every
+revision. On revision A on metal it ran for the first time, and so did
+``make views-clock``.
+
+Against the release 1.0 views of the base:
+
+==================================== ===================== =====================
+Figure (base)                        release 1.0           release 1.1
+==================================== ===================== =====================
+worst setup, hand-off constraints    41.0 ps               49.4 ps
+worst hold, hand-off constraints     9.3 ps                10.6 ps
+worst hold at a port                 9.3 ps, is1_addr[35]  14.1 ps, is0_addr[26]
+``clk`` reference, SS early / late   208.7 / 247.9 ps      212.4 / 254.5 ps
+``clk`` insertion, SS                183.1 to 267.8 ps     185.8 to 270.9 ps
+``clk`` port registers, SS mean      229.6 ps              235.4 ps
+``clk`` pin load, SS                 3.7 fF                5.4 fF
+``hw*_way`` pin loads, SS            25.7 to 29.2 fF       22.6 to 26.3 fF
+hit way, SS, model minus flat        -8.9 / +6.7 ps        -8.4 / +5.8 ps
+==================================== ===================== =====================
+
+The issue-compare step of release 1.1 (Base with spare cells) gave the block
+8 ps more setup slack. The tree reaches the registers about 3 ps later than
+in release 1.0, and the ``clk`` pin load rose by 1.7 fF. Neither was traced
+further. The repair buffers behind the ``hw*_way`` pins (``rebuffer557`` to
+``rebuffer560``) now stand near x = 122 um, with 137 to 161 um of wire from
+the pins.
+
+The worst hold is no longer at a port. The block's worst hold in the router's
+timing (10.6 ps) lies between registers, and the worst port, ``is0_addr[26]``
+at FF, keeps 14.1 ps. In revision B the budget procs now chose
+``u_drain.merge_claim_q[2]$_DFFE_PP_/CLK`` as the ``clk`` reference (a register
+of the alias file in release 1.0) and kept ``u_apb.threshold_apb[0]`` for
+``pclk``. B's constraint files therefore differ from the base's more than
+before, and its port slacks lie 1.3 to 3.4 ps above the base's on the groups
+that its logic does not touch::
+
+    budgets: SS reference u_drain.merge_claim_q[2]$_DFFE_PP_/CLK, arrival 215.5 ps early, 251.2 ps late
+    budgets: SS reference u_apb.threshold_apb[0]$_DFFE_PP_/CLK, arrival 58.1 ps early, 68.4 ps late
+
+Other figures of the notes were read from these views and layouts. Pin
+positions and the supply straps come from the abstract, pin loads from the SS
+and FF models, and the slack of each port from ``check/source_func.slacks``
+(the worst of SS and FF). The clock figures are the ``clock:`` lines of
+``make views-clock``, which the shift mode repeats. The chain lengths come
+from ``python3 tests/trace_chains.py build/<revision>/final/mou.v
+--unchained 'spare_*'``, which found the table of release 1.0 again with the
+30 spare flip-flops off the chains. The sign-off figures (IR drop per rail,
+the mean ``clk`` arrival of 234.9 ps at SS, the skew of 45.4 ps and the worst
+hold paths) come from the reports of the release-bar runs (Release 1.1,
+section Release bars)::
+
+    drop/VDD  1.8711 % (at most 2), 13.1 mV at u_store_data.g_copy[0].u_high.u_macro (83.888, 79.968)
+    drop/VSS  1.9591 % (at most 2), 13.7 mV at macro_clock_buffer_21 (106.056, 66.42)
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+The wire lengths of the ``hw*_way`` nets were summed from the routes of the
+final DEF by a short script that is not in the repository. The resets and the
+ungrouped data and scan ports are still not compared, so the notes keep the
+release 1.0 figures of that trial (section Stall, fill-ready and APB ports)
+and say so. The TT models were written but not compared, and the models are
+of the functional mode alone.
