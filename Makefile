@@ -12,10 +12,11 @@ include eco/eco.mk
 include flow/reports.mk
 include flow/views.mk
 
-SIGNOFF := signoff run signoff/mou.toml -j $(TOOL_THREADS)
+SIGNOFF_CONFIG ?= signoff/mou.toml
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: check signoff signoff-layout bench-signoff early own-checks
+.PHONY: check signoff signoff-layout bench-signoff early own-checks grade-checks
 
 # Bench, mutants and the locked files, as sign-off judges them
 bench-signoff:
@@ -27,11 +28,11 @@ bench-signoff-%: eco-sources-%
 
 # Constraints and taps on the placed design
 early: $(MOU_BUILD)/place.odb
-	$(SIGNOFF) --early $(MOU_BUILD)/place.def --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) --early $(MOU_BUILD)/place.def --out $(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_CONFIG))).early
 
 # Continuous integration: every step runs, and the summary line counts them
 CHECK_STEPS := bench-signoff bench-signoff-mou_eco_a bench-signoff-mou_eco_b bench-signoff-mou_eco_a_metal place check-floorplan check-floorplan-test check-place-test \
-	report-vt equiv equiv-test early
+	report-vt equiv equiv-test early grade-place grade-check-floorplan grade-report-vt grade-early
 
 check:
 	@passed=0; failed=0; failures=""; \
@@ -47,12 +48,16 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The project's own checks on the final layout
-own-checks: report-clock report-clock-test report-vt report-vt-final report-spares report-spares-test check-floorplan \
-	scan-shift scan-shift-test reset-x reset-x-test
+# The project's own checks on the final layout, and those of the speed grade on its own
+own-checks: report-clock report-clock-test report-vt report-vt-final report-vt-test report-spares report-spares-test check-floorplan \
+	scan-shift scan-shift-test reset-x reset-x-test grade-checks
 
-# Sign-off configuration of each revision
-REVISIONS := mou mou_eco_a mou_eco_b mou_eco_a_metal
+grade-checks: $(MOU_FINAL)/mou.def
+	$(MAKE) --no-print-directory report-clock report-vt report-vt-final report-spares check-floorplan scan-shift reset-x \
+		equiv-final $(GRADE_950)
+
+# Sign-off configuration of each revision and of the speed grade
+REVISIONS := mou mou_eco_a mou_eco_b mou_eco_a_metal mou_950
 
 # Run the command on every revision, and fail at the end if any failed
 define signoff_each
@@ -71,27 +76,35 @@ doc-picture: final
 	IMAGE_DEF=$(MOU_FINAL)/mou.def IMAGE_PNG=doc/images/mou_layout.png IMAGE_WIDTH=900 \
 		$(VIEWER) flow/image.tcl 2>&1 | tee $(MOU_LOGS)/doc_picture.log
 
-# Every revision to GDS: the base through the flow, then A, B and A on metal alone as scripted stages on it
-layouts: final eco-final
+# Every revision to GDS: the base through the flow, then A, B and A on metal alone as scripted stages on it,
+# and the speed grade through the flow
+layouts: final eco-final grade-final
 
 views-all: layouts
 	$(MAKE) --no-print-directory views views-check
 	$(MAKE) --no-print-directory views views-check REVISION=mou_eco_a
 	$(MAKE) --no-print-directory views views-check REVISION=mou_eco_b
 	$(MAKE) --no-print-directory views views-check REVISION=mou_eco_a_metal
+	$(MAKE) --no-print-directory views views-check REVISION=mou_950 VIEWS_SDC_func=constraints/func_950.sdc \
+		VIEWS_SDC_shift=constraints/shift_950.sdc
 
 # Full sign-off from a clean checkout: every revision to GDS with its views, the own checks of
 # each, then the command on each configuration
-signoff: layouts views-all own-checks eco-checks check-frozen-test gds-layers-test
+signoff: layouts views-all own-checks eco-checks eco-proof-test check-frozen-test gds-layers-test
 	$(call signoff_each,,)
 
 # The release bars of each configuration, on layouts that have passed
-signoff-release: layouts views-all own-checks eco-checks check-frozen-test gds-layers-test
+signoff-release: layouts views-all own-checks eco-checks eco-proof-test check-frozen-test gds-layers-test
 	$(call signoff_each,--release,_release)
 
 # The 950 MHz speed grade (specification, Speed grade): the same flow and scripts in a build folder of its own,
-# with its constraints and its settings read after the base's. 'make grade-TARGET' runs TARGET for it.
-GRADE_950 := MOU_BUILD=build/mou_950 MOU_SDC=constraints/func_950.sdc MOU_SETTINGS=flow/settings_950.tcl
+# with its constraints and its settings read after the base's, and the base's pins. 'make grade-TARGET' runs
+# TARGET for it.
+GRADE_950 := MOU_BUILD=build/mou_950 MOU_SDC=constraints/func_950.sdc MOU_SETTINGS=flow/settings_950.tcl \
+	MOU_FLOORPLAN_INPUTS=build/mou/final/mou.def NETLIST_SIM_DIR=build/mou_950/netlist_sim \
+	SIGNOFF_CONFIG=signoff/mou_950.toml GROUPS_BUILD=build/mou_950 GROUPS_SDC_func=constraints/func_950.sdc \
+	MOU_SDC_SHIFT=constraints/shift_950.sdc GROUPS_SDC_shift=constraints/shift_950.sdc
 
-grade-%:
+# The grade's floorplan takes the base's pins, so the base's layout comes first
+grade-%: $(MOU_FINAL)/mou.def
 	$(MAKE) --no-print-directory $* $(GRADE_950)

@@ -166,3 +166,84 @@ or run that covers it. Run names are those of the test plan.
        already stalls issue, so revision B at 31 behaves as the base.
      - revision B run ``test=store_every_bundle`` at threshold 31 against the
        base figures
+
+Speed grade plan
+----------------
+
+The plan of the 950 MHz speed grade (specification, Speed grade) was read
+against its limits before the layout attempts that followed its first run. The
+reader had the requirements, the limits, the constraints, the specification,
+the grade's settings and the flow scripts, and the reports of the runs made so
+far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - M6 straps of 0.864 um break the kit deck's M6.W.2 (640 nm at most),
+       52 markers in the sign-off's DRC, and the drop of 1.63% counted on them.
+     - M6 straps of 0.576 um at a 3.6 um pitch, the same metal per micron.
+     - the grade's sign-off run, checks drc and ir
+   * - P2
+     - medium
+     - The denser M6 blocks about 35% of the M6 tracks, against 11% in the
+       base, and M6 is the only horizontal signal layer over the data macros.
+     - Kept over the whole die. The grade's route ends with no violations and
+       no overflow. A denser M6 over the central channel alone was not tried.
+     - the grade's route log; sign-off check routing
+   * - P3
+     - high
+     - The spare spacing check fails on the grade: repair and hold buffers of
+       the arbitration and trap paths stand 31 to 40 um from the nearest
+       island of some kinds, against 30 um.
+     - The ports are buffered before the islands are placed, and the islands
+       also cover the units' ports and macro pins (grade run record, Spare
+       cells).
+     - ``make grade-report-spares``
+   * - P4
+     - medium
+     - On a clean checkout ``make grade-place`` stops: the grade's floorplan
+       reads the base's final layout, which nothing in the grade's targets
+       builds.
+     - Every grade target first makes the base's layout.
+     - CI from a fresh clone
+   * - P5
+     - low
+     - The plan described trees from the ports with region buffers, but the
+       step splits the nets of each input's buffer cone as synthesis and the
+       placer left them, and adds leaf buffers only.
+     - The plan now says what the step does. The run record gives the buffer
+       count.
+     - the grade's place log
+   * - P6
+     - low
+     - The plan said that the SLVT clock gate lets the tree clock it later, but
+       the registers behind the alias gates capture issue ports and must stay
+       in the port window.
+     - Struck. The SLVT gate is kept for its shorter setup alone.
+     - sign-off check clocks on the grade
+   * - P7
+     - low
+     - The SLVT limit of 28% was printed but never compared.
+     - The Vt report fails over 28%; ``make report-vt-test`` shows it failing
+       at a limit of 10%.
+     - ``make report-vt-final``, ``make report-vt-test``
+   * - P8
+     - low
+     - The grade had no row in the sign-off record.
+     - A recorded sign-off run of the grade.
+     - sign-off check record
+   * - P9
+     - low
+     - The shift-mode bound of the crossings is the functional one, 1176 ps in
+       the base's shift constraints, and the grade's functional bound is
+       1052 ps.
+     - The grade's own shift constraints, with 1052 ps.
+     - sign-off checks sdc and constrained on the grade

@@ -564,3 +564,122 @@ landing inside a pin, so the sign-off configuration does not hold M1. ``make
 gds-layers`` compares the two GDS files and fails if any layer outside V1 to
 V3 and M2 to M4 differs.
 
+
+Speed grade
+-----------
+
+The 950 MHz speed grade, level ``mou_950``, is the same unit closed at a
+shorter core period. It drops into the base's place on the spine, so it keeps
+the base's outline, pins, pin order and edges, and its macros, grid,
+placement and clock tree are its own. The 850 MHz base and its revisions stay
+as released.
+
+Function. The grade carries the base's function, the only one approved for
+every part: it traps on any overlap, and APB address 0x008 is unmapped.
+Change order A still waits for approval and B is built on A. Both can later go
+onto the grade's routed database through the change-order stages.
+
+=========================================== ====================================
+Target                                      Grade
+=========================================== ====================================
+``clk`` in mode ``func``                    950 MHz (1.052 ns)
+``pclk``; scan shift in mode ``shift``      100 MHz asynchronous; 100 MHz
+Setup; hold                                 SS 0.63 V 100 C, 5% OCV; FF
+Clock uncertainty, setup and hold           35 ps, 8 ps
+Static IR drop per rail                     2%, with 2.80 mW per active 256x64
+                                            and 0.45 mW per 32x46 macro
+Clock insertion delay                       at most 350 ps
+SLVT cells in the final netlist             at most 28%
+Outline                                     275.13 x 138.78 um, as the base
+Signal routing                              M2 to M7; M8 supply pins as the base
+Scan, clock gating, spare cells             as the base
+Workload on the bank-spread stream          at least 1.8 accesses per cycle
+=========================================== ====================================
+
+Port budgets keep their share of the period. Every func-mode budget on
+``clk`` scales by 1.052/1.176, rounded up to the next picosecond. The APB
+ports and the ``pclk`` scan chain keep 4 ns, and every shift-mode budget stays
+at 4 ns.
+
+=================================================== ========== ==========
+Port                                                850 MHz    950 MHz
+=================================================== ========== ==========
+inputs ``is0_*``, ``is1_*``                         530 ps     475 ps
+inputs ``hw0_*``, ``hw1_*``, ``cm_*``               650 ps     582 ps
+inputs ``sd_*``                                     470 ps     421 ps
+inputs ``fl_*``, ``ev_*``                           410 ps     367 ps
+outputs ``ld0_*``, ``ld1_*``                        590 ps     528 ps
+outputs ``tr_*``; ``is_stall``                      650 ps     582 ps
+outputs ``fl_*``, ``ev_*``                          410 ps     367 ps
+``clk`` scan ports, func mode                       400 ps     358 ps
+=================================================== ========== ==========
+
+Clock skew. Useful skew is allowed on internal registers and the macros,
+within the insertion bound and with hold closed at FF. Registers on port paths,
+the alias class group flip-flops among them, stay within sign-off's clock window
+around the mean arrival and take no offsets. The group flip-flops capture the
+issue compare and launch the trap outputs, so skew there only moves slack
+between the two.
+
+Starting point. The base's routed layout, timed under the grade's
+constraints, misses setup by 18.6 ps on 74 endpoints and meets hold. Sign-off's
+timing of the same layout gives -13.2 ps on 42 endpoints, and its drop at the
+grade's powers is 2.09% on VDD and 2.19% on VSS.
+
+========================= ========== ========= ========================================
+Path group                Setup      Failing   Worst path
+========================= ========== ========= ========================================
+issue-to-hit              -18.6 ps   39        ``is0_addr[36]`` to a store group flop
+issue-to-buffer           -5.1 ps    5         ``is1_addr[4]`` to a store-buffer hit flop
+hit-to-flags              -6.1 ps    4         ``hw1_hit`` to a committed flag
+hit-to-gates              -4.8 ps    24        ``hw0_hit`` to an alias clock-gate enable
+into-macros               -6.5 ps    2         store-buffer tail to a store-data read address
+commit-to-flags           +7.4 ps    0
+hit-to-trap               +36.8 ps   0
+load-data-out             +108.8 ps  0
+========================= ========== ========= ========================================
+
+Plan. The misses are all on paths from input ports, plus two macro addresses.
+
+* Issue compare into the group flip-flops and the store-buffer hit flops. Each
+  issue address bit drives about 325 gates of the alias and store-buffer
+  compares, spread over 170 um of the west band and the central channel. The
+  repair's buffering took about 230 ps of the 520 ps that the compare has, and
+  nine levels of compare and OR logic take the rest. The fix splits each net of
+  an issue input's buffer cone that drives 32 gates or more into groups of at
+  most 24 loads by location, each behind one SLVT buffer at its centre, before
+  the spare cells and the placement's repair. A net whose groups outnumber six
+  gets region buffers over them.
+* Hit ports into the alias clock-gate enables. A gate is clocked about 100 ps
+  before its registers, since two tree levels stand behind it, and the RVT
+  gate asks 57 to 70 ps of setup at SS. The fix is the SLVT gate (34 to 49 ps).
+  The registers behind the gates capture the issue ports, so they stay in the
+  port window and the gate's clock cannot move later.
+* Hit and commit ports into the store-buffer flags. Logic depth after the hit
+  port. The repair at the grade's period closes it once the trees above free
+  the rows around it.
+* Paths into the macros. The 40-load address nets cross the macro rows, and
+  the macro setup is the typical view's with a 10% derate. Synthesis and
+  repair at the grade's period are the fix, with the macros' clock arrival in
+  reserve as useful skew.
+* Hit to trap. The partial ORs to ``tr_trap`` and the 582 ps output budget.
+  No fix beyond the repair, and the group flip-flops stay at the mean so that
+  the issue compare's fix does not take from it.
+* Grid. The drop peaks in the central channel, where the six store-data macros
+  (about 5 mW each in the analysis) stand between two feed points of each
+  rail. The M6 straps widen from 0.288 um to 0.576 um, the widest under the
+  kit's 640 nm limit, at a pitch of 3.6 um in place of 5.4, which spreads that
+  current along M6 to the feed points. A model of the grid on the base's
+  placement gave 0.45 points less drop on VSS and 0.47 on VDD. M6 then carries
+  35% supply metal in place of 11%.
+* Pins. The floorplan places every signal pin where the base's final layout
+  has it, read from that layout.
+* Spare cells. The plan is the base's: the same islands and kinds, and the
+  same spacing limits. The ports are buffered before the islands are placed,
+  and the islands also cover the unit's ports and macro pins, since the
+  repairs that follow put the buffers of the longest alias and arbitration
+  paths near them.
+
+The settings of the grade are read after the base's (``make grade-TARGET``),
+so the base rebuilds unchanged. Its run record gives each attempt and its
+result.

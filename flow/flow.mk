@@ -11,6 +11,7 @@ SHELL := /bin/bash
 MOU_BUILD ?= build/mou
 MOU_FILE_LIST ?= rtl/files.f
 MOU_SDC ?= constraints/func.sdc
+MOU_SDC_SHIFT ?= constraints/shift.sdc
 # A speed grade's settings, read by the layout stages after the base's (specification, Speed grade)
 MOU_SETTINGS ?=
 export FLOW_SETTINGS := $(MOU_SETTINGS)
@@ -34,7 +35,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place place-picture report-vt report-vt-final report-spares report-spares-test check-floorplan check-floorplan-test check-place-test \
+.PHONY: FORCE synth floorplan place place-picture report-vt report-vt-final report-vt-test report-spares report-spares-test check-floorplan check-floorplan-test check-place-test \
 	cts route route-global final final-picture report-clock report-clock-test check-final-test
 
 $(MOU_STAMPS)/synth.sha: $(MOU_FILE_LIST) $(MOU_RTL) $(SYNTH_SCRIPT) $(MOU_SDC) FORCE
@@ -44,7 +45,10 @@ $(MOU_BUILD)/synth/mou.v: $(MOU_STAMPS)/synth.sha
 	@mkdir -p $(MOU_LOGS) $(@D)
 	time $(SYNTH) $(SYNTH_SCRIPT) $(@D) $(MOU_FILE_LIST) $(MOU_SDC) $(TOOL_THREADS) 2>&1 | tee $(MOU_LOGS)/synth.log
 
-$(MOU_STAMPS)/floorplan.sha: $(MOU_BUILD)/synth/mou.v flow/floorplan.tcl flow/scan_swap.tcl $(MOU_FLOW_COMMON) FORCE
+# A level's own further inputs of its floorplan, such as a layout whose pins it takes
+MOU_FLOORPLAN_INPUTS ?=
+
+$(MOU_STAMPS)/floorplan.sha: $(MOU_BUILD)/synth/mou.v flow/floorplan.tcl flow/scan_swap.tcl $(MOU_FLOORPLAN_INPUTS) $(MOU_FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(MOU_BUILD)/floorplan.odb: $(MOU_STAMPS)/floorplan.sha
@@ -121,7 +125,7 @@ route-global: $(MOU_BUILD)/cts.odb
 # Insertion delay, port-register spread and clock slew of the final layout, in both modes at both corners
 report-clock: $(MOU_FINAL)/mou.def
 	@failed=0; for mode in func shift; do for corner in slow fast; do \
-		MODE=$$mode CORNER=$$corner SDC=$$(if [ $$mode = func ]; then echo $(MOU_SDC); else echo constraints/shift.sdc; fi) \
+		MODE=$$mode CORNER=$$corner SDC=$$(if [ $$mode = func ]; then echo $(MOU_SDC); else echo $(MOU_SDC_SHIFT); fi) \
 		REPORT_DB=$(MOU_FINAL)/mou.odb \
 		REPORT_SPEF=$(MOU_FINAL)/mou.spef $(PNR) flow/report_clock.tcl 2>&1 | tee $(MOU_LOGS)/report_clock_$${mode}_$$corner.log \
 		| grep '^clock:' || failed=1; done; done; \
@@ -145,6 +149,13 @@ report-vt: $(MOU_BUILD)/place.odb
 # The same shares on the final netlist, with the tree, the repairs and the spares
 report-vt-final: $(MOU_FINAL)/mou.def
 	REPORT_DB=$(MOU_FINAL)/mou.odb $(PNR) flow/report_vt.tcl 2>&1 | tee $(MOU_LOGS)/report_vt_final.log
+
+# The report must refuse a share over its limit: the final netlist against a limit of 10%
+report-vt-test: $(MOU_FINAL)/mou.def
+	if VT_SLVT_LIMIT=10 REPORT_DB=$(MOU_FINAL)/mou.odb $(PNR) flow/report_vt.tcl 2>&1 | tee $(MOU_LOGS)/report_vt_test.log; then \
+		echo "report-vt-test: FAIL, the limit of 10% passed"; exit 1; fi
+	grep -q "vt: FAIL SLVT .* is over the limit of 10.0%" $(MOU_LOGS)/report_vt_test.log
+	@echo "report-vt-test: PASS, the report refused an SLVT limit of 10%"
 
 check-floorplan: $(MOU_BUILD)/place.odb
 	CHECK_DB=$< NETLIST=$(MOU_BUILD)/synth/mou.v $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(MOU_LOGS)/check_floorplan.log

@@ -28,15 +28,15 @@ global_placement -timing_driven -density $place_density
 # Scan chains by location
 source $flow_dir/scan_stitch.tcl
 
-# Spare cells, after the chains so that no spare flop joins one
-source $flow_dir/spares.tcl
-
 # A speed grade's step here, where its settings give one
-if {[llength [info procs ::grade_place_before_repair]]} { ::grade_place_before_repair }
+if {[llength [info procs ::grade_after_global_placement]]} { ::grade_after_global_placement }
 
-# Repair and legalize
+# Spare cells, after the chains so that no spare flop joins one. A speed grade may place them later.
+if {![info exists spares_after_repair] || !$spares_after_repair} { source $flow_dir/spares.tcl }
+
+# Repair and legalize. A speed grade's step may have buffered the ports already.
 estimate_parasitics -placement
-buffer_ports
+if {![info exists ports_buffered]} { buffer_ports }
 repair_design -case_ports
 detailed_placement
 

@@ -41,3 +41,12 @@ puts [format "vt: cells %d, RVT %d (%.1f%%), LVT %d (%.1f%%), SLVT %d (%.1f%%)" 
 puts [format "utilization: %.1f%% (cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2)" \
     [expr {100.0 * ($logic_area + $physical_area + $macro_area) / $core_area}] \
     $logic_area $physical_area $macro_area $core_area]
+
+# SLVT share against the requirements' 28% of cells; VT_SLVT_LIMIT sets another limit for the report's own test
+set slvt_limit [expr {[info exists ::env(VT_SLVT_LIMIT)] ? $::env(VT_SLVT_LIMIT) : 28.0}]
+set slvt_share [expr {100.0 * [dict get $counts SL] / $cells}]
+if {$slvt_share > $slvt_limit} {
+    puts [format "vt: FAIL SLVT %.1f%% of cells is over the limit of %.1f%%" $slvt_share $slvt_limit]
+    exit 1
+}
+puts [format "vt: PASS SLVT %.1f%% of cells, limit %.1f%%" $slvt_share $slvt_limit]

@@ -8,7 +8,8 @@ endif
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# The revision's build folder: the base's when REVISION is empty, else mou_eco_a or mou_eco_b
+# The revision's build folder: the base's when REVISION is empty, else a revision's or the speed grade's
+# (mou_950, with VIEWS_SDC_func set to the grade's constraints)
 REVISION ?=
 VIEWS_REVISION := $(or $(REVISION),mou)
 VIEWS_BUILD := build/$(VIEWS_REVISION)
@@ -19,7 +20,9 @@ VIEWS_CHECK := $(VIEWS_DIR)/check
 VIEWS_CORNERS := SS TT FF
 VIEWS_CHECK_CORNERS := SS FF
 VIEWS_MODES := func shift
-VIEWS_MODEL_SDC := constraints/func.sdc
+VIEWS_SDC_func ?= constraints/func.sdc
+VIEWS_SDC_shift ?= constraints/shift.sdc
+VIEWS_MODEL_SDC := $(VIEWS_SDC_func)
 VIEWS_FILES := mou.gds mou.lef $(foreach corner,$(VIEWS_CORNERS),mou_$(corner).lib) mou.v mou.spef \
 	$(foreach mode,$(VIEWS_MODES),mou_$(mode).sdc)
 
@@ -45,10 +48,11 @@ $(VIEWS_DIR)/mou_%.lib: $(VIEWS_FINAL)/mou.odb $(VIEWS_FINAL)/mou.spef flow/view
 
 # A mode's constraints are written from the routed layout, read back without the sign-off budget procs, and
 # handed off only when every port slack agrees with the source constraints
-$(VIEWS_DIR)/mou_%.sdc: $(VIEWS_FINAL)/mou.odb $(VIEWS_FINAL)/mou.spef constraints/%.sdc flow/handoff_sdc.tcl \
+.SECONDEXPANSION:
+$(VIEWS_DIR)/mou_%.sdc: $(VIEWS_FINAL)/mou.odb $(VIEWS_FINAL)/mou.spef $$(VIEWS_SDC_$$*) flow/handoff_sdc.tcl \
 		flow/check_handoff_sdc.tcl flow/corners.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS_LOGS) $(VIEWS_CHECK)
-	MODE=$* SDC=constraints/$*.sdc FINAL_DIR=$(VIEWS_FINAL) HANDOFF=$(VIEWS_CHECK)/mou_$*.sdc \
+	MODE=$* SDC=$(VIEWS_SDC_$*) FINAL_DIR=$(VIEWS_FINAL) HANDOFF=$(VIEWS_CHECK)/mou_$*.sdc \
 		SLACKS=$(VIEWS_CHECK)/source_$*.slacks $(PNR) flow/handoff_sdc.tcl 2>&1 | tee $(VIEWS_LOGS)/sdc_$*.log
 	MODE=$* FINAL_DIR=$(VIEWS_FINAL) HANDOFF=$(VIEWS_CHECK)/mou_$*.sdc SLACKS=$(VIEWS_CHECK)/source_$*.slacks \
 		$(PNR) flow/check_handoff_sdc.tcl 2>&1 | tee $(VIEWS_LOGS)/sdc_check_$*.log
@@ -112,7 +116,7 @@ views-test: $(VIEWS_CHECK_INPUTS)
 views-clock: $(VIEWS_FINAL)/mou.odb $(VIEWS_FINAL)/mou.spef
 	@mkdir -p $(VIEWS_LOGS)
 	@failed=0; for mode in $(VIEWS_MODES); do for corner in slow fast; do \
-		MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc REPORT_DB=$(VIEWS_FINAL)/mou.odb \
-		REPORT_SPEF=$(VIEWS_FINAL)/mou.spef $(PNR) flow/report_clock.tcl 2>&1 \
+		MODE=$$mode CORNER=$$corner SDC=$$(if [ $$mode = func ]; then echo $(VIEWS_SDC_func); else echo $(VIEWS_SDC_shift); fi) \
+		REPORT_DB=$(VIEWS_FINAL)/mou.odb REPORT_SPEF=$(VIEWS_FINAL)/mou.spef $(PNR) flow/report_clock.tcl 2>&1 \
 		| tee $(VIEWS_LOGS)/clock_$${mode}_$$corner.log | grep '^clock:' || failed=1; done; done; \
 	if [ $$failed = 1 ]; then echo "views-clock: FAIL $(VIEWS_REVISION)"; exit 1; else echo "views-clock: PASS $(VIEWS_REVISION)"; fi

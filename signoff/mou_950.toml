@@ -12,7 +12,7 @@ sdc = ["constraints/func_950.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_950.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
