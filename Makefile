@@ -49,7 +49,7 @@ check:
 	[ $$failed -eq 0 ]
 
 # The project's own checks on the final layout, and those of the speed grade on its own
-own-checks: report-clock report-clock-test report-vt report-vt-final report-vt-test report-spares report-spares-test check-floorplan \
+own-checks: report-clock report-clock-test report-vt report-vt-final report-vt-test report-spares report-spares-test report-ir-test check-floorplan \
 	scan-shift scan-shift-test reset-x reset-x-test grade-checks
 
 grade-checks: $(MOU_FINAL)/mou.def
@@ -69,12 +69,17 @@ define signoff_each
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 endef
 
-.PHONY: layouts views-all signoff-release doc-picture
+.PHONY: layouts views-all signoff-release doc-picture doc-picture-950
 
 # The README's picture of the base layout, drawn from its final DEF
 doc-picture: final
 	IMAGE_DEF=$(MOU_FINAL)/mou.def IMAGE_PNG=doc/images/mou_layout.png IMAGE_WIDTH=900 \
 		$(VIEWER) flow/image.tcl 2>&1 | tee $(MOU_LOGS)/doc_picture.log
+
+# The picture of the speed grade's layout, drawn from its final DEF
+doc-picture-950: grade-final
+	IMAGE_DEF=build/mou_950/final/mou.def IMAGE_PNG=doc/images/mou_950_layout.png IMAGE_WIDTH=900 \
+		$(VIEWER) flow/image.tcl 2>&1 | tee build/mou_950/logs/doc_picture.log
 
 # Every revision to GDS: the base through the flow, then A, B and A on metal alone as scripted stages on it,
 # and the speed grade through the flow

@@ -6,7 +6,8 @@ The memory-ordering unit (``mou``) is a flat hard block of 275.13 um by
 issue unit, tag block, commit unit and L2 interface. It is delivered in four
 revisions: the base, revision A, revision B and revision A on metal alone. They share the outline, the
 pins, the clock tree and the power grid, so one floorplan of the chip serves
-all four. Every figure below names the run that produced it.
+all four. A 950 MHz speed grade with the same outline and pins has a section of
+its own at the end. Every figure below names the run that produced it.
 
 Views
 -----
@@ -502,3 +503,71 @@ timing, record of change order A on metal alone, section Timing). If the
 approval comes after that, take ``mou_eco_a_metal`` with the base's masks and
 its own V1 to M4. Revision B builds on revision A, not on the
 metal-only revision.
+
+950 MHz speed grade
+-------------------
+
+The speed grade ``mou_950`` is the same unit closed at a 1.052 ns core period
+(specification, Speed grade), for the cores that run at 950 MHz. It drops into
+the base's place on the spine: its outline, pins, pin order and edges are the
+base's, which the sign-off's frozen check holds against the base's final
+layout. Its macros, grid, placement and clock tree are its own, so use its own
+views, in ``build/mou_950/views`` (``make grade-final``, then ``make views
+views-check REVISION=mou_950 VIEWS_SDC_func=constraints/func_950.sdc
+VIEWS_SDC_shift=constraints/shift_950.sdc``).
+
+The grade carries the base's function, the only one approved for every part.
+It traps on any overlap, and APB address 0x008 is unmapped, as in the base.
+Change orders A and B are not in it. They can later go onto the grade's routed
+database through the change-order stages, as they went onto the base's. The
+grade has the base's spare cells (632 in 30 islands, with the same spacing
+limits), so it can also take a change on metal alone.
+
+Timing. The port budgets keep their share of the period (specification, Speed
+grade): issue inputs 475 ps, hit-way and commit inputs 582 ps, store data
+421 ps, fill and eviction 367 ps each way, load data out 528 ps, traps and
+``is_stall`` 582 ps. The APB ports and the ``pclk`` scan chain keep 4 ns.
+``mou_func.sdc`` of the grade's views writes them against its own reference
+registers:
+
+====== ============================================ ================== ==================
+Corner Reference register                           clk, early, late   pclk, early, late
+====== ============================================ ================== ==================
+SS     ``u_store_buffer.g_entry[7].dword_q[7]``     200.9, 234.3       56.4, 66.2
+FF     ``u_store_buffer.g_entry[7].dword_q[7]``     128.3, 148.7       33.6, 38.9
+====== ============================================ ================== ==================
+
+The models agree with flat timing of the routed grade within 1.6 ps at SS and
+FF at every port group (``make views-check``, ``build/mou_950/views/logs``).
+The slack left at the ports, by the grade's SS and FF model checks:
+
+=================== ============= ============= ===============================
+Port group          Setup, SS     Hold, FF      Worst port (setup)
+=================== ============= ============= ===============================
+issue address in    +19.9 ps      +20.2 ps      ``is0_addr[22]``
+hit way in          +23.7 ps      +31.9 ps      ``hw0_way[0]``
+load data out       +136.0 ps     +35.1 ps      ``ld1_data[39]``
+trap out            +45.3 ps      +49.3 ps      ``tr_trap[0]``
+fill in             +166.7 ps     +22.9 ps      ``fl_valid``
+``is_stall`` out    +66.0 ps      +112.2 ps     ``is_stall``
+APB in              +5383.9 ps    +16.9 ps      ``paddr[11]``
+=================== ============= ============= ===============================
+
+The issue and hit-way inputs are the grade's tightest paths, so give their
+wires from the issue unit the same care as for the base, with about 20 ps
+less in hand. Pin loads differ from the base's. In the grade's SS model, the
+pins over 10 fF are ``scan_mode`` 27.3 fF, ``hw0_way[1]`` 14.9 fF,
+``is0_alias_check`` 12.2 fF, ``scan_en`` 11.7 fF, ``clk`` 10.8 fF,
+``ev_data[71]`` 10.4 fF and ``fl_data[48]`` 10.1 fF.
+
+Clock. Insertion at SS is 186.2 to 264.7 ps, under the spine's 350 ps, and
+the registers on port paths lie within 15.5 ps of their mean arrival at SS
+and 12.0 ps at FF (``make grade-checks``). Balance the grade's clock to the
+mean arrival that its own views give, not to the base's.
+
+Power. The grade's grid has M6 straps of 0.576 um at a 3.6 um pitch (the
+base's are 0.288 um at 5.4 um); the M7 and M8 straps, the M8 supply pins and
+their feed points are the base's. Fed at the same points, with 2.80 mW on each
+256x64 macro and 0.45 mW on each 32x46, the static drop is 1.41% on VDD and
+1.73% on VSS, both at the store-data macros (grade's sign-off run, run record
+of the speed grade, section Result).

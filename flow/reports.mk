@@ -77,3 +77,27 @@ gds-layers-test: $(LAYERS_BUILD)/final/mou.gds
 	$(GDS_LAYERS) --base $< --revised $< --allow $(LAYERS_METAL) 2>&1 | tee $(LAYERS_BUILD)/logs/gds_layers_self.log
 	grep -q "layers: PASS, no layer differs" $(LAYERS_BUILD)/logs/gds_layers_self.log
 	@echo "gds-layers-test: PASS, the extra gate shape and the moved cell were refused, and the base matches itself"
+
+# Worst points and a coarse map of a sign-off run's static drop
+IR_DIR ?= build/signoff/mou_950/ir
+IR_SUPPLY_V ?= 0.7
+
+.PHONY: report-ir report-ir-test
+
+report-ir:
+	python3 flow/report_ir.py $(IR_DIR) $(IR_SUPPLY_V)
+
+# The report must refuse a voltage file with a line that does not parse, and one that is missing
+report-ir-test:
+	@mkdir -p build/tests/ir_bad
+	printf 'Instance,Terminal,Layer,X location,Y location,Voltage\nFILL_1,VDD,M1,1.0,2.0,0.69\nFILL_2,VDD,M1,1.0,x,0.69\n' \
+		> build/tests/ir_bad/VDD.voltage.csv
+	rm -f build/tests/ir_bad/VSS.voltage.csv
+	if python3 flow/report_ir.py build/tests/ir_bad 0.7 2>&1 | tee build/tests/ir_bad/report.log; then \
+		echo "report-ir-test: FAIL, the broken voltage file passed"; exit 1; fi
+	grep -q "ir: FAIL .*VDD.voltage.csv:3: does not parse" build/tests/ir_bad/report.log
+	sed -i '$$d' build/tests/ir_bad/VDD.voltage.csv
+	if python3 flow/report_ir.py build/tests/ir_bad 0.7 2>&1 | tee build/tests/ir_bad/report.log; then \
+		echo "report-ir-test: FAIL, the missing VSS file passed"; exit 1; fi
+	grep -q "ir: FAIL .*VSS.voltage.csv" build/tests/ir_bad/report.log
+	@echo "report-ir-test: PASS, the report refused a line that does not parse and a missing file"

@@ -247,3 +247,43 @@ what failed, why, and what followed.
      - 0
      - DEFs equal the working copy's
      - release-1.1.rst
+   * - 950 MHz grade: base 1.1 layout under the grade's constraints
+     - 5cb235b
+     - sign-off timing
+     - -13.2 (router -18.6)
+     - -179.3
+     - +10.4
+     - 
+     - 
+     - IR 2.09 / 2.19%
+     - grade-950.rst
+   * - 950 MHz grade, attempt 1: base flow at 1.052 ns
+     - 5cb235b with uncommitted settings
+     - sign-off timing
+     - -33.4 (router -31.7)
+     - -2603
+     - +10.5
+     - 0
+     - 
+     - 35,296 synthesized
+     - grade-950.rst
+   * - 950 MHz grade, attempt 2: fan-out trees, SLVT gates, base pins
+     - between 5cb235b and cfe227b, uncommitted
+     - sign-off
+     - +33.1
+     - 0
+     - +10.7
+     - 0
+     - 52 (M6.W.2)
+     - 44,300 / 6,222
+     - grade-950.rst
+   * - 950 MHz grade, attempt 3: legal M6, hold margin, late spares
+     - cfe227b
+     - sign-off
+     - +22.6
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 45,199 / 6,285
+     - grade-950.rst

@@ -18,6 +18,25 @@ mou,setup_slack_ns,0.051144
 mou,synth_cells,35323
 mou,timed_endpoints,29772
 mou,wire_length_um,518243
+mou_950,bench_accesses_per_cycle,1.9115
+mou_950,bench_cycles,4842
+mou_950,bench_store_every_bundle_accesses_per_cycle,1.295
+mou_950,bench_store_every_bundle_stall_cycles,1410
+mou_950,bench_workload_end_ns,4839.7
+mou_950,bench_workload_start_ns,631.7
+mou_950,cell_area_um2,6284.75
+mou_950,core_area_um2,37293.2
+mou_950,die_area_um2,38182.5
+mou_950,excepted_endpoints,1212
+mou_950,exceptions,18
+mou_950,hold_slack_ns,0.01366
+mou_950,max_delays_ns,11.052
+mou_950,period_ns,1.052
+mou_950,power_mw,136.709
+mou_950,setup_slack_ns,0.022601
+mou_950,synth_cells,35274
+mou_950,timed_endpoints,29772
+mou_950,wire_length_um,542165
 mou_eco_a,bench_accesses_per_cycle,1.9115
 mou_eco_a,bench_cycles,4824
 mou_eco_a,bench_store_every_bundle_accesses_per_cycle,1.295
