@@ -203,9 +203,9 @@ far.
      - The spare spacing check fails on the grade: repair and hold buffers of
        the arbitration and trap paths stand 31 to 40 um from the nearest
        island of some kinds, against 30 um.
-     - The ports are buffered before the islands are placed, and the islands
-       also cover the units' ports and macro pins (grade run record, Spare
-       cells).
+     - The islands of the base's plan are placed after the routed repair, on
+       the cones as they end, and the full route that follows wires them. Ten
+       other placements were tried (run record of the speed grade, Attempt 3).
      - ``make grade-report-spares``
    * - P4
      - medium

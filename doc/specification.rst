@@ -674,11 +674,14 @@ Plan. The misses are all on paths from input ports, plus two macro addresses.
   35% supply metal in place of 11%.
 * Pins. The floorplan places every signal pin where the base's final layout
   has it, read from that layout.
-* Spare cells. The plan is the base's: the same islands and kinds, and the
-  same spacing limits. The ports are buffered before the islands are placed,
-  and the islands also cover the unit's ports and macro pins, since the
-  repairs that follow put the buffers of the longest alias and arbitration
-  paths near them.
+* Spare cells. The plan is the base's: the same 30 islands, kinds and counts,
+  and the same spacing limits. The islands are placed after the routed
+  repair, and the full route that follows wires them. Placed after global
+  placement, as in the base, they missed the limits in every trial, because
+  the routed repair adds about 1,200 hold buffers and moves cells along late
+  paths after that, some of them in the alias and arbitration cones.
+* Hold. The full route after the routed repair moved the worst hold by up to
+  10 ps, so the grade's routed repair keeps 12 ps of hold in place of 4.
 
 The settings of the grade are read after the base's (``make grade-TARGET``),
 so the base rebuilds unchanged. Its run record gives each attempt and its
