@@ -287,3 +287,13 @@ what failed, why, and what followed.
      - 0
      - 45,199 / 6,285
      - grade-950.rst
+   * - release 1.2, fresh clone, four revisions and the 950 MHz grade
+     - aaf0f49
+     - sign-off
+     - +22.6 (grade) to +53.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - DEFs equal the working copy's and release 1.1's
+     - release-1.2.rst
