@@ -251,3 +251,126 @@ No. Stimulus                                                     Expected outcom
 16  Bundle cancelled by a miss, with an alias check that         no ``tr_trap``
     overlaps.
 === ============================================================ ==================================================
+
+Timing models of the hand-off views
+-----------------------------------
+
+The hand-off views of each level hold a timing model of the block at SS, TT
+and FF (``mou_SS.lib``, ``mou_TT.lib`` and ``mou_FF.lib``), each written from
+the routed layout with its corner alone loaded. At TT the cells are the kit's
+typical NLDM libraries of the RVT, LVT and SLVT cells. The SRAM macros have a
+typical view only, which is read at every corner under the constraints'
+derate of 0.90 and 1.10, as the layout stages read it.
+
+``make views-check`` holds each model to flat timing of the routed block. The
+port budgets of the functional constraints are first moved to the clock port,
+by adding the arrival at the reference register of each budget. The block
+(netlist and SPEF) and the model in a wrapper of the same ports are then timed
+under the same budgets and derates, one corner at a time. For each group of
+ports the check takes the worst setup and the worst hold slack on both sides,
+and it fails when they differ by more than 10 ps. The tolerance is the same
+at every corner. It covers the hit-way inputs, whose 140 um nets the model
+lumps into a pin load on the port's driver, which moves that driver's delay
+by up to 9 ps.
+
+================ ========================================================== =====
+Group            Ports                                                      Clock
+================ ========================================================== =====
+issue address in ``is0_addr``, ``is1_addr``                                 clk
+hit way in       ``hw0_way``, ``hw1_way``                                   clk
+load data out    ``ld0_data``, ``ld1_data``                                 clk
+trap out         ``tr_trap``                                                clk
+fill in          ``fl_valid``, ``fl_index``, ``fl_way``, ``fl_beat``,       clk
+                 ``fl_data``
+stall out        ``is_stall``                                               clk
+fill ready out   ``fl_ready``                                               clk
+APB in           ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``   pclk
+APB out          ``prdata``, ``pready``, ``pslverr``                        pclk
+core reset in    ``rst_n``                                                  clk
+APB reset in     ``presetn``                                                pclk
+================ ========================================================== =====
+
+Resets
+~~~~~~
+
+Each reset enters a two-stage synchronizer in its own domain. The constraints
+bound it by a maximum delay of one period of that clock which ignores clock
+latency, and they have no hold check on it. The model cannot carry such a
+bound. It holds a setup arc from the reset pin to the clock pin, which takes
+off the clock insertion at the synchronizer's first register, and under the
+bound it reads that much more slack than the block. The check therefore drops
+the two bounds from the budgets that both timings read, and times each reset
+as a setup path to its clock. A reset's hold pair passes when neither side
+times a hold path, and fails when one side does.
+
+The reset slacks of the check are therefore not the sign-off figures. In the
+base at SS, ``rst_n`` keeps 820.8 ps under the bound and 998.8 ps in the
+check, the difference being the first register's clock arrival (213.0 ps)
+less the clock uncertainty (35 ps). If your top bounds the reset pins as the
+block's constraints do, the model reads 198.2 ps (``rst_n``) and 45.7 ps
+(``presetn``) more slack than the block at SS, and 130.3 ps and 28.6 ps at
+FF. Time the reset pins against their clocks, as the check does, or take
+those figures off.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+Run the check for each level on its released layout, with ``-o`` for the
+final DEF and GDS so that make reads the layout as it stands::
+
+    make -o build/mou/final/mou.def -o build/mou/final/mou.gds views views-check TOOL_THREADS=4
+    make -o build/mou_eco_a/final/mou.def -o build/mou_eco_a/final/mou.gds \
+        views views-check TOOL_THREADS=4 REVISION=mou_eco_a
+
+Revisions B and A on metal take ``REVISION=mou_eco_b`` and
+``REVISION=mou_eco_a_metal``. The 950 MHz grade takes ``REVISION=mou_950
+VIEWS_SDC_func=constraints/func_950.sdc VIEWS_SDC_shift=constraints/shift_950.sdc``.
+The logs are ``logs/model_SS.log``, ``logs/model_TT.log`` and
+``logs/model_FF.log`` in the level's views folder.
+
+Results
+~~~~~~~
+
+These figures come from the commands above on the release 1.2 layouts. Every
+level passed at every corner, with all 22 pairs compared. The table gives the
+worst difference of model and flat slack over all pairs, with its group, and
+the difference on the setup pair of each reset, in ps. The hold pairs of both
+resets were untimed on both sides at every corner.
+
+============== ====== ======================== ============ ========= =========
+Level          Corner Worst pair               Model - flat ``rst_n`` ``presetn``
+============== ====== ======================== ============ ========= =========
+base           SS     hit way in, setup        -8.4         -0.0      -0.0
+base           TT     hit way in, setup        -7.4         +0.1      -0.0
+base           FF     hit way in, setup        -6.1         +0.1      +0.0
+A              SS     hit way in, setup        -8.4         -0.0      -0.0
+A              TT     hit way in, setup        -7.4         +0.1      -0.0
+A              FF     hit way in, setup        -6.1         +0.1      +0.0
+B              SS     hit way in, setup        -8.4         -0.0      -0.0
+B              TT     hit way in, setup        -7.4         +0.1      -0.0
+B              FF     hit way in, setup        -6.1         +0.1      +0.0
+A on metal     SS     hit way in, setup        -8.4         -0.0      -0.0
+A on metal     TT     hit way in, setup        -7.4         +0.1      -0.0
+A on metal     FF     hit way in, setup        -6.1         +0.1      +0.0
+950 MHz grade  SS     fill ready out, setup    -1.6         +0.6      -0.0
+950 MHz grade  TT     load data out, setup     -1.2         +0.6      -0.0
+950 MHz grade  FF     fill ready out, setup    -1.4         +0.8      +0.0
+============== ====== ======================== ============ ========= =========
+
+In the four 850 MHz levels every pair outside the hit-way inputs agrees within
+0.7 ps. Their hit-way hold pair reads +5.8 ps at SS, +5.6 ps at TT and
++4.9 ps at FF, so the model gives the hit-way ports less setup and more hold
+than the block at every corner. The grade's hit-way pins load its SS model
+with 0.7 to 14.9 fF, against 22.6 to 26.3 fF in the other levels, and all its
+pairs agree within 1.6 ps.
+
+``make views-test`` gives the check bad inputs, among them the SS model timed
+at TT and a TT model whose reset setup arcs are 20 ps slower. The first failed
+18 of 22 pairs and the second failed exactly the two reset setup pairs. The
+reset pairs alone hardly tell the corners apart (the SS model at TT moved them
+by +10.3 ps and -4.9 ps), so the other groups catch a model of the wrong
+corner.
+
+The scan, eviction, store-data and remaining issue and commit ports are in no
+group, and the clock pins' tree arcs are not compared. The models are of the
+functional mode alone.

@@ -17,7 +17,12 @@ set port_groups {
     "fill ready out" {fl_ready}
     "APB in" {psel penable pwrite paddr* pwdata*}
     "APB out" {prdata* pready pslverr}
+    "core reset in" {rst_n}
+    "APB reset in" {presetn}
 }
+
+# Hold from the resets is false in the constraints, so these pairs may be untimed on both sides
+set untimed_hold {"core reset in" "APB reset in"}
 
 # Worst setup and hold slack over the ports of each group, with the port that sets each
 proc group_slacks {groups} {
@@ -103,6 +108,10 @@ foreach {label patterns} $port_groups {
         set flat_slack [lindex [dict get $flat $label] $side]
         set model_slack [lindex [dict get $model $label] $side]
         set ports "[lindex [dict get $flat $label] $side+1] / [lindex [dict get $model $label] $side+1]"
+        if {$check eq "hold" && $label in $untimed_hold && $flat_slack eq "" && $model_slack eq ""} {
+            puts [format "model check:   %-18s %-6s %9s %9s %10s  untimed in both, as constrained" $label $check - - -]
+            continue
+        }
         if {$flat_slack eq "" || $model_slack eq ""} {
             puts [format "model check:   %-18s %-6s %9s %9s %10s  %s  FAIL, no timed path" $label $check $flat_slack \
                 $model_slack - $ports]

@@ -13,18 +13,31 @@ read_spef $final/mou.spef
 read_sdc $::env(HANDOFF)
 sta::worst_slack_cmd max
 
+# Drop the latency-free bounds on the resets, so that both timings check them as setup paths to their
+# clock. The model turns such a bound into a setup arc against the clock pin, with the insertion delay
+# of the synchronizer's first register taken off, and would read that much more slack than the block.
+set reset_ports {rst_n presetn}
+set reset_pattern {^set_max_delay -ignore_clock_latency -from \[get_ports \{(\w+)\}\] (\S+)$}
+set dropped {}
+
 # Fold the reference pin's arrival into each port delay, so that the budgets stand against the
 # clock port alone, as a top sees them through the model. An input counts from the reference pin's
 # late arrival for setup and its early one for hold, and an output the other way round.
 set channel [open $::env(HANDOFF)]
-set lines [split [read $channel] "\n"]
+set text [read $channel]
 close $channel
+regsub -all {\\\n\s*} $text " " text
+set lines [split $text "\n"]
 set pattern {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
 set written {}
 set folded 0
 set arrivals {}
 foreach line $lines {
     if {[regexp {^current_design\s} $line]} continue
+    if {[regexp $reset_pattern [string trim $line] -> port bound] && $port in $reset_ports} {
+        dict set dropped $port $bound
+        continue
+    }
     if {![regexp $pattern $line -> command direction delay options name ports]} {
         lappend written $line
         continue
@@ -46,6 +59,12 @@ foreach line $lines {
         incr folded
     }
 }
+foreach port $reset_ports {
+    if {![dict exists $dropped $port]} {
+        puts "budgets: FAIL $corner no latency-free bound from $port in $::env(HANDOFF)"
+        exit 1
+    }
+}
 set channel [open $::env(BUDGETS) w]
 puts $channel "# mou port budgets at the clock port, $corner"
 puts $channel [join $written "\n"]
@@ -53,5 +72,8 @@ close $channel
 
 dict for {name times} $arrivals {
     puts [format "budgets: %s reference %s, arrival %.1f ps early, %.1f ps late" $corner $name {*}$times]
+}
+dict for {port bound} $dropped {
+    puts [format "budgets: %s %s timed to its clock, its bound of %.1f ps dropped" $corner $port $bound]
 }
 puts "budgets: written $::env(BUDGETS), $folded port delays against the clock port"

@@ -18,7 +18,7 @@ VIEWS_DIR ?= $(VIEWS_BUILD)/views
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_CHECK := $(VIEWS_DIR)/check
 VIEWS_CORNERS := SS TT FF
-VIEWS_CHECK_CORNERS := SS FF
+VIEWS_CHECK_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_SDC_func ?= constraints/func.sdc
 VIEWS_SDC_shift ?= constraints/shift.sdc
@@ -78,7 +78,7 @@ endef
 VIEWS_CHECK_INPUTS := $(VIEWS_DIR)/mou_func.sdc $(VIEWS_DIR)/mou.lef $(VIEWS_FINAL)/mou.v \
 	$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_DIR)/mou_$(corner).lib) flow/model_budgets.tcl flow/check_model.tcl
 
-# Setup and hold of the models at the port paths against flat timing of the routed block
+# Setup and hold of the models at the port paths and the resets, at each corner, against flat timing of the routed block
 views-check: $(VIEWS_CHECK_INPUTS)
 	@failed=0; for corner in $(VIEWS_CHECK_CORNERS); do \
 		$(call model_check,$$corner,$(VIEWS_DIR)/mou_$$corner.lib,$(VIEWS_LOGS)/model_$$corner.log) || failed=1; \
@@ -86,8 +86,8 @@ views-check: $(VIEWS_CHECK_INPUTS)
 	for corner in $(VIEWS_CHECK_CORNERS); do grep '^model check:' $(VIEWS_LOGS)/model_$$corner.log; done; \
 	if [ $$failed = 1 ]; then echo "views-check: FAIL $(VIEWS_REVISION)"; exit 1; else echo "views-check: PASS $(VIEWS_REVISION)"; fi
 
-# The checks must refuse constraints that source the budget procs or move a budget, a model of the wrong corner
-# and a model whose APB outputs are 20 ps slow
+# The checks must refuse constraints that source the budget procs or move a budget, models of the wrong corner,
+# a model whose APB outputs are 20 ps slow and one whose reset setup arcs are 20 ps slow
 views-test: $(VIEWS_CHECK_INPUTS)
 	if MODE=func FINAL_DIR=$(VIEWS_FINAL) HANDOFF=$(VIEWS_DIR)/mou_func.sdc BROKEN=$(VIEWS_CHECK)/broken_sourced.sdc \
 		SLACKS=$(VIEWS_CHECK)/source_func.slacks $(PNR) tests/cases/handoff_sdc_sourced.tcl 2>&1 \
@@ -109,8 +109,17 @@ views-test: $(VIEWS_CHECK_INPUTS)
 	grep -q "model check:   APB out .* setup .*  FAIL$$" $(VIEWS_LOGS)/test_model_apb.log
 	grep -q "model check:   APB out .* hold .*  FAIL$$" $(VIEWS_LOGS)/test_model_apb.log
 	grep -q "model check: FAIL SS, 2 of [0-9]* pairs" $(VIEWS_LOGS)/test_model_apb.log
-	@echo "views-test: PASS, the checks refused the sourced budget procs, the moved budget, the FF model at SS" \
-		"and the model with slow APB outputs"
+	if $(call model_check,TT,$(VIEWS_DIR)/mou_SS.lib,$(VIEWS_LOGS)/test_model_tt_corner.log); then \
+		echo "views-test: FAIL, the SS model passed against the TT layout"; exit 1; fi
+	grep -q "model check: FAIL TT" $(VIEWS_LOGS)/test_model_tt_corner.log
+	python3 tests/cases/model_slow_reset.py $(VIEWS_DIR)/mou_TT.lib $(VIEWS_CHECK)/broken_reset_TT.lib
+	if $(call model_check,TT,$(VIEWS_CHECK)/broken_reset_TT.lib,$(VIEWS_LOGS)/test_model_reset.log); then \
+		echo "views-test: FAIL, the model with slow reset arcs passed"; exit 1; fi
+	grep -q "model check:   core reset in .* setup .*  FAIL$$" $(VIEWS_LOGS)/test_model_reset.log
+	grep -q "model check:   APB reset in .* setup .*  FAIL$$" $(VIEWS_LOGS)/test_model_reset.log
+	grep -q "model check: FAIL TT, 2 of [0-9]* pairs" $(VIEWS_LOGS)/test_model_reset.log
+	@echo "views-test: PASS, the checks refused the sourced budget procs, the moved budget, the FF model at SS," \
+		"the model with slow APB outputs, the SS model at TT and the TT model with slow reset arcs"
 
 # Insertion delay and clock slew of the revision's layout, in both modes at both corners
 views-clock: $(VIEWS_FINAL)/mou.odb $(VIEWS_FINAL)/mou.spef

@@ -701,3 +701,137 @@ ungrouped data and scan ports are still not compared, so the notes keep the
 release 1.0 figures of that trial (section Stall, fill-ready and APB ports)
 and say so. The TT models were written but not compared, and the models are
 of the functional mode alone.
+
+TT models and the resets
+------------------------
+
+The model check compared the models at SS and FF only, although the views
+carry a TT model too, and it left out ``rst_n`` and ``presetn``. The
+constraints bound each reset by a maximum delay that ignores clock latency,
+while the model holds a setup arc from the reset pin to the clock pin, with
+the synchronizer's clock insertion already taken off. Under the bound the
+model therefore read far more slack than the block (section Stall, fill-ready
+and APB ports).
+
+The check now times SS, TT and FF, and it has two more groups, ``core reset
+in`` (``rst_n``, clk) and ``APB reset in`` (``presetn``, pclk). The budgets
+that both timings read leave out the two latency-free bounds, so each reset is
+timed as a setup path to its own clock in the block and in the model alike.
+The hold of both resets is false in the constraints. Such a pair passes when
+neither side times it, and it would fail if one side did. The TT corner loads
+the kit's TT cell libraries and the macros' typical views through the same
+corner loader as SS and FF, and the tolerance stays at 10 ps.
+
+Runs
+~~~~
+
+Each level ran on its release 1.2 layout (final DEF SHA-256 ``4158bec2`` for
+the base, ``b1d869ab`` for A, ``81865513`` for B, ``984314e9`` for A on metal
+and ``7b237a78`` for the grade), one after the other, with four threads::
+
+    make -o build/mou/final/mou.def -o build/mou/final/mou.gds views views-check TOOL_THREADS=4
+    make -o build/mou/final/mou.def -o build/mou/final/mou.gds views-check views-test TOOL_THREADS=4
+    make -o build/mou_eco_a/final/mou.def -o build/mou_eco_a/final/mou.gds \
+        views views-check TOOL_THREADS=4 REVISION=mou_eco_a
+    make -o build/mou_950/final/mou.def -o build/mou_950/final/mou.gds views views-check TOOL_THREADS=4 \
+        REVISION=mou_950 VIEWS_SDC_func=constraints/func_950.sdc VIEWS_SDC_shift=constraints/shift_950.sdc
+
+and the same for ``mou_eco_b`` and ``mou_eco_a_metal``. The checkout is newer
+than the views, so make wrote the abstract, the three models and the two
+constraint files again. Each level took 62 to 67 s, and the base's check and
+test together 23 s. Every run ended with exit 0, and make ran no layout stage.
+Every ``MANIFEST`` equals the one from before the runs, ``sha256sum -c
+MANIFEST`` passed on the nine files of each level, and the final DEF, ODB,
+SPEF, netlist and GDS of each level kept their sums.
+
+Results
+~~~~~~~
+
+The base at TT::
+
+    budgets: TT reference u_alias.g_entry[35].dword_q[15]$_DFF_P_/CLK, arrival 162.9 ps early, 193.4 ps late
+    budgets: TT rst_n timed to its clock, its bound of 1176.0 ps dropped
+    model check:   hit way in         setup      190.5     183.1       -7.4  hw1_way[0] / hw1_way[0]
+    model check:   hit way in         hold        45.8      51.3       +5.6  hw0_way[0] / hw0_way[0]
+    model check:   core reset in      setup     1047.1    1047.2       +0.1  rst_n / rst_n
+    model check:   core reset in      hold           -         -          -  untimed in both, as constrained
+    model check:   APB reset in       setup     9921.8    9921.8       -0.0  presetn / presetn
+    model check: TT pass, every pair within 10.0 ps
+    views-check: PASS mou
+
+All five levels passed at all three corners, on 22 pairs each. The worst
+difference of model and flat slack, with its pair, and the difference on
+each reset's setup pair, in ps:
+
+=================== ====== ===================== ============ ========= ===========
+Level               Corner Worst pair            Model - flat ``rst_n`` ``presetn``
+=================== ====== ===================== ============ ========= ===========
+base, A, A on metal SS     hit way in, setup     -8.4         -0.0      -0.0
+base, A, A on metal TT     hit way in, setup     -7.4         +0.1      -0.0
+base, A, A on metal FF     hit way in, setup     -6.1         +0.1      +0.0
+B                   SS     hit way in, setup     -8.4         -0.0      -0.0
+B                   TT     hit way in, setup     -7.4         +0.1      -0.0
+B                   FF     hit way in, setup     -6.1         +0.1      +0.0
+950 MHz grade       SS     fill ready out, setup -1.6         +0.6      -0.0
+950 MHz grade       TT     load data out, setup  -1.2         +0.6      -0.0
+950 MHz grade       FF     fill ready out, setup -1.4         +0.8      +0.0
+=================== ====== ===================== ============ ========= ===========
+
+The 18 pairs that the check compared before read, at SS and FF, the figures
+of the previous runs' logs in every level. Outside the hit-way inputs the
+850 MHz levels agree within 0.7 ps at every corner. In the grade the dropped
+core bound is 1052 ps, and ``rst_n`` keeps 771.2 ps at SS in the check.
+
+Before and after, on the base. The first column is the reset groups timed
+under the constraints' bounds, from budgets written by the former script, in
+a trial run by hand (logs in ``build/mou/views_trial``). The second is the
+check as it stands:
+
+======================= ==================== ==================
+Pair, model - flat      under the bounds     timed to the clock
+======================= ==================== ==================
+``rst_n`` setup, SS     +198.2 ps, FAIL      -0.0 ps
+``presetn`` setup, SS   +45.7 ps, FAIL       -0.0 ps
+``rst_n`` setup, FF     +130.3 ps, FAIL      +0.1 ps
+``presetn`` setup, FF   +28.6 ps, FAIL       +0.0 ps
+corners compared        SS, FF               SS, TT, FF
+pairs per corner        18                   22
+======================= ==================== ==================
+
+Under the bound the block keeps 820.8 ps on ``rst_n`` at SS and the check now
+reads 998.8 ps. The difference is the clock arrival at
+``u_core_reset.stage1_q`` (213.0 ps, early) less the clock uncertainty of
+35 ps, as ``report_checks -from rst_n`` showed on the check's budgets in a
+session of its own.
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make views-test`` on the base now also times the SS model at TT and a copy
+of the TT model whose four reset setup tables are raised by 20 ps::
+
+    model check:   core reset in      setup     1047.1    1057.4      +10.3  rst_n / rst_n  FAIL
+    model check:   APB reset in       setup     9921.8    9916.9       -4.9  presetn / presetn
+    model check: FAIL TT, 18 of 22 pairs outside 10.0 ps
+    broken model: build/mou/views/check/broken_reset_TT.lib, 4 setup tables of presetn, rst_n raised by 20 ps
+    model check:   core reset in      setup     1047.1    1027.2      -19.9  rst_n / rst_n  FAIL
+    model check:   APB reset in       setup     9921.8    9901.8      -20.0  presetn / presetn  FAIL
+    model check: FAIL TT, 2 of 22 pairs outside 10.0 ps
+    views-test: PASS, the checks refused the sourced budget procs, the moved budget, the FF model at SS, the model with slow APB outputs, the SS model at TT and the TT model with slow reset arcs
+
+The reset pairs hardly tell the corners apart, since the data path and the
+synchronizer's insertion scale together. The FF model at SS moved them by
+-16.6 ps and +9.3 ps. A model of the wrong corner is caught by the other
+groups.
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+No input was seen to fail the hold pairs of the resets, because the
+constraints false-path them and no model carries a hold arc there. The
+``views-test`` cases ran on the base alone. The flat figures are the
+router's timing, not sign-off's, and the TT corner has no sign-off run to
+compare with. The scan, eviction, store-data and remaining issue and commit
+ports are still in no group, and the models are of the functional mode
+alone. The integration notes (section Views) and the README's list of known
+limits still say that the TT models and the resets are not compared.
