@@ -247,3 +247,114 @@ far.
        1052 ps.
      - The grade's own shift constraints, with 1052 ps.
      - sign-off checks sdc and constrained on the grade
+
+Compact derivative's limits
+---------------------------
+
+The compact derivative's limits were read against the requirements before
+they were locked. Their findings and fixes stand in the limits, and each is
+covered by a run of the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - A goal on the die's area alone passed a 300 x 104 um die, a 2:1 die
+       1.4 um wider than the slot, and any pin order.
+     - The limits bound the core's area, its width against twice its height,
+       and the die's width, height and area, and keep the ports and the pin
+       order of the base's final layout.
+     - sign-off checks goals and frozen on the derivative
+   * - C2
+     - medium
+     - A 2:1 ratio held on the die fails every die with the four-row margin.
+     - The ratio is held on the core, the die bounded by its sides.
+     - sign-off check goals on the derivative
+   * - C3
+     - medium
+     - The budgets of ``is_stall``, the APB ports, the ``pclk`` chain and the
+       ``clk`` scan ports were left to the configuration.
+     - The limits hold them. The port driver and load stay in the
+       configuration.
+     - sign-off checks sdc and constrained on the derivative
+   * - C4
+     - medium
+     - A miss of the derivative, such as a drop of 2.05%, could have gone out
+       as pending in a release.
+     - Any miss after three floorplans is listed with its best figure and the
+       smallest outline that closes, and no release is cut.
+     - the derivative's sign-off record
+   * - C5
+     - low
+     - The spare target allowed late islands and kept its limits in flow
+       settings only.
+     - The limits are figures in the specification, the islands go in before
+       the clock tree, and the report's failing case runs on the derivative.
+     - ``make compact-report-spares``, ``make compact-report-spares-test``
+
+Compact derivative's floorplan plan
+-----------------------------------
+
+The floorplan plan (specification, Compact derivative) was read against the
+derivative's limits before its first placement. The reader had the
+requirements, the limits, the plan, the base's scripts, run records and
+picture, the base's area table and the macro views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - Store-data stacks at the channel's west end leave 2.9 um of channel on
+       each side. On the base's routed layout about 780 wires cross the
+       channel at a store-data copy, against about 650 tracks that such a cut
+       would offer on M2, M4 and M6.
+     - The stacks stand in the west band's corners beside the macro rows, two
+       south and one north, against the array's halo, pins west, each behind
+       its own pin channel. The central channel keeps its full height.
+     - ``make compact-check-floorplan``; the derivative's global route
+   * - F2
+     - high
+     - VSS loses 23% of its feed points (78 to 60), VDD 8% (72 to 66), for the
+       same power. Scaled from the base's 1.96%, VSS comes near 2%. The plan
+       counted 78 points on each rail in the base.
+     - The grid is judged by sign-off's own drop analysis on the placed
+       layout before detailed routing, and the derivative's own 126 feed
+       points stand in its configuration, written from its floorplan. The
+       counts are corrected.
+     - sign-off check ir on the derivative
+   * - F3
+     - medium
+     - The base's 2,870 um2 of channel cells on about 5,075 um2 of channel
+       rows is 57%, not the 46% that the plan gave with the pin channels.
+     - With F1 the channel keeps about 6,150 um2 of rows (47%), and the west
+       band about 44%. The densities are measured after placement.
+     - the derivative's area table
+   * - F4
+     - low
+     - A netlist 0.35% larger gives 458 rows, a core of 30,584 um2 and a die
+       over 249.2 x 125.8 um, and the project's own check still passes.
+     - The floorplan stops when the netlist needs more core than the slot's
+       30,480 um2.
+     - ``make compact-floorplan-slot-test``
+   * - F5
+     - low
+     - Pins at the minimum pitch in the base cannot scale closer, so runs drift
+       up to 1.5 um from their scaled places, and two end pins come within
+       2 um of the corners.
+     - Each crowded run is centred on its scaled places and held 2 um from the
+       corners. The floorplan log gives the largest drift of each edge.
+     - the derivative's floorplan log; sign-off check frozen

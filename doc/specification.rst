@@ -686,3 +686,122 @@ Plan. The misses are all on paths from input ports, plus two macro addresses.
 The settings of the grade are read after the base's (``make grade-TARGET``),
 so the base rebuilds unchanged. Its run record gives each attempt and its
 result.
+
+Compact derivative
+------------------
+
+The compact derivative, level ``mou_compact``, is the same unit on a smaller
+slot of the spine: a core twice as wide as tall at 55% starting utilization
+of the frozen netlist. It carries the base's function, clocks, modes, port
+budgets, grid limit, macro powers and spare plan, and keeps the base's ports
+and their order along each edge. Its outline, macro places, grid, placement
+and clock tree are its own. The released levels stay as they are.
+
+=========================================== ====================================
+Target                                      Compact derivative
+=========================================== ====================================
+``clk`` in mode ``func``                    850 MHz (1.176 ns)
+``pclk``; scan shift in mode ``shift``      100 MHz asynchronous; 100 MHz
+Setup; hold                                 SS 0.63 V 100 C, 5% OCV; FF
+Clock uncertainty, setup and hold           35 ps, 8 ps
+Port budgets                                the base's (Timing budgets)
+Static IR drop per rail                     2%, with 2.5 mW per 256x64
+                                            and 0.4 mW per 32x46 macro
+Clock insertion delay                       at most 350 ps
+SLVT cells in the final netlist             at most 28%
+Core                                        at most 30,480 um2, width within
+                                            0.6 um of twice the height
+Die                                         at most 249.2 x 125.8 um and
+                                            31,350 um2
+Signal routing                              M2 to M7; M8 supply pins
+Scan, clock gating, spare cells             as the base, islands placed before
+                                            the clock tree
+Workload on the bank-spread stream          at least 1.8 accesses per cycle
+=========================================== ====================================
+
+Outline. The floorplan derives the core from the netlist, and stops if that
+core would exceed the slot's 30,480 um2. The frozen netlist's cells and
+macros take 16,762 um2, so 55% gives at most 30,476 um2. Twice as
+wide as tall, that is a core height of 123.44 um, which rounds down to 457
+rows of 0.27 um: a core of 246.78 x 123.39 um (30,450 um2, 55.05%). The base's
+margin of four rows on every side gives a die of 248.94 x 125.55 um.
+
+Where the base's cells stand. The table counts the base's final layout
+(release 1.2, ``flow/area_table.py`` on its final DEF and its routed
+database's guides) by region. Density is cell area over the region's row
+area; usage is global-route guide length over the track length of the
+region, with the supply metal not taken off.
+
+==================== ======== ======== ======= ====== ====== ====== ====== ======
+Region               Rows     Cells    Density GR M3  GR M4  GR M5  GR M6  GR M7
+==================== ======== ======== ======= ====== ====== ====== ====== ======
+west band, 69.8 um   9,373    2,729    29.1%   38.5%  29.8%  16.1%  15.9%  8.3%
+central channel      7,764    2,870    37.0%   48.6%  43.8%  24.0%  30.7%  13.9%
+pin channels 0 to 3  500-546  43-159   9-29%   17-64% 15-34% 15-52% 12-28% 7-32%
+column gaps          none     none     --      2-7%   3-10%  3-13%  21-37% 3-5%
+east band, 17.4 um   2,173    176      8.1%    7.8%   5.1%   1.6%   1.3%   0.6%
+over the macros      none     none     --      0      0.3%   6.3%   26.1%  5.8%
+==================== ======== ======== ======= ====== ====== ====== ====== ======
+
+All cells take 6,141 um2: 5,363 of logic, 388 of repair buffers, 118 of
+hold buffers, 135 of clock tree, 81 of spares and 56 of port buffers. The
+hold buffers in a pin channel take at most 11 um2, about 126 BUFx2 for the
+296 macro inputs that the channel serves, so hold does not size the pin
+channels. Their routing does: channel 2 uses 64% of M3 and 52% of M5.
+
+Which regions cannot keep the base's arrangement. The two macro rows take 84
+um of the 123.39 um core height, which leaves 39.39 um for the central
+channel, against 52.56 um in the base. The base stacks the store-data macros
+in two rows with a halo between and around them, 41.6 um in all, which no
+longer fits. The base's macro array is 185.76 um wide, with 4 um gaps between
+bank columns, and would leave 61 um for both bands, against 87 um now.
+
+Floorplan. Each choice and the figure behind it:
+
+* Data macros. Two rows flush with the south and north core edges, four bank
+  columns, each a facing pair around a 10 um pin channel, as in the base.
+  The columns now stand back to back with no gap. The base's gaps held no
+  rows, and their only busy layer was M6 (21% to 37%), which runs over the
+  macros as well. The array is then 173.76 um wide, 12 um less.
+* Pin channels stay 10 um wide. At the base's usage, 8 um would put M3 of
+  channel 2 near 80% and M5 near 65% before any detour.
+* Store-data macros. The low and high macro of each copy stand on top of
+  each other with no gap (33.6 um), pins facing west toward the store
+  buffer, each copy behind its own 10 um pin channel. Two copies stand in the
+  west band's south-west corner and one in its north-west corner, beside the
+  macro rows and against the array's halo, where the base's west band held
+  no cells. In the central channel the stacks would leave 2.9 um of channel
+  on each side, against about 780 wires that cross the base's channel at a
+  store-data copy.
+* East band 12 um. The base's east band held 176 um2 at 8%. With its halo,
+  10 um of rows hold that at 14%.
+* West band 61.03 um, the rest. Beside the stacks, the base's west band
+  cells (2,729 um2) stand at about 44% of the band's rows.
+* Central channel. 35.4 um of rows between the halos over the array's
+  173.76 um, about 6,150 um2. The base's 2,870 um2 of channel cells stand at
+  47% of that.
+* Placement density 0.60 and soft blockages at the mouths of every pin
+  channel, as in the base.
+* Pins. Every signal pin keeps its edge and its order along it. Its place is
+  the base's, scaled along the edge by the ratio of the die's sides (0.9048
+  along the south and north edges, 0.9047 along the west and east edges) and
+  snapped to the track of its layer, two tracks apart at least. Pins that the
+  base has at that spacing cannot close up, so each such run is centred on
+  its scaled places, and every pin stays 2 um from the die's corners.
+* Grid. The base's rails, M5, M7 and M8, with the speed grade's M6 straps
+  (0.576 um at a 3.6 um pitch). The block's M8 pins are fed where the core
+  grid's straps cross them, every 43.2 um along each pin as in the base: 66
+  points on VDD and 60 on VSS, against 72 and 78 in the base, for the same
+  macro power, about 30% more current a point on VSS. The base's grid gave
+  1.96% on VSS with 78 points, and the grade's M6 took about 0.4 points off
+  that on a grid model. The drop is judged by sign-off's own analysis on the
+  first routed layout, and the grid is changed only from what its map
+  shows.
+* Spare cells. The base's 30 islands, kinds and counts, and its limits (30 um
+  from every alias-trap and bank-arbitration cell to an island of every kind,
+  35 um from any row point to the common kinds and 80 um to the rare kinds),
+  placed after global placement and before the clock tree.
+
+The derivative's settings are read after the base's, and its floorplan
+script is its own (``make compact-TARGET``), so the released levels rebuild
+unchanged. Its run record gives each floorplan tried and what it gained.
