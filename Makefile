@@ -16,7 +16,7 @@ SIGNOFF_CONFIG ?= signoff/mou.toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: check signoff signoff-layout bench-signoff early own-checks grade-checks
+.PHONY: check signoff signoff-layout bench-signoff early own-checks grade-checks compact-checks floorplan-slot-test
 
 # Bench, mutants and the locked files, as sign-off judges them
 bench-signoff:
@@ -32,7 +32,8 @@ early: $(MOU_BUILD)/place.odb
 
 # Continuous integration: every step runs, and the summary line counts them
 CHECK_STEPS := bench-signoff bench-signoff-mou_eco_a bench-signoff-mou_eco_b bench-signoff-mou_eco_a_metal place check-floorplan check-floorplan-test check-place-test \
-	report-vt equiv equiv-test early grade-place grade-check-floorplan grade-report-vt grade-early
+	report-vt equiv equiv-test early grade-place grade-check-floorplan grade-report-vt grade-early \
+	compact-place compact-check-floorplan compact-report-vt compact-early
 
 check:
 	@passed=0; failed=0; failures=""; \
@@ -50,14 +51,29 @@ check:
 
 # The project's own checks on the final layout, and those of the speed grade on its own
 own-checks: report-clock report-clock-test report-vt report-vt-final report-vt-test report-spares report-spares-test report-ir-test check-floorplan \
-	scan-shift scan-shift-test reset-x reset-x-test grade-checks
+	scan-shift scan-shift-test reset-x reset-x-test grade-checks compact-checks
 
 grade-checks: $(MOU_FINAL)/mou.def
 	$(MAKE) --no-print-directory report-clock report-vt report-vt-final report-spares check-floorplan scan-shift reset-x \
 		equiv-final $(GRADE_950)
 
+# The derivative's own checks on its own final layout, the spare report's failing case among them
+compact-checks: $(MOU_FINAL)/mou.def
+	$(MAKE) --no-print-directory report-clock report-vt report-vt-final report-spares report-spares-test check-floorplan \
+		floorplan-slot-test scan-shift reset-x equiv-final $(COMPACT)
+
+# The derivative's floorplan must refuse a slot smaller than its netlist needs at its starting utilization
+# ('make compact-floorplan-slot-test')
+floorplan-slot-test: $(MOU_BUILD)/synth/mou.v
+	@mkdir -p $(MOU_BUILD)/tests $(MOU_LOGS)
+	if NETLIST=$< SDC=$(MOU_SDC) RESULTS_DIR=$(MOU_BUILD)/tests FLOW_SETTINGS=tests/cases/compact_small_slot.tcl \
+		$(PNR) flow/floorplan_compact.tcl 2>&1 | tee $(MOU_LOGS)/floorplan_slot_test.log; then \
+		echo "floorplan-slot-test: FAIL, the small slot passed"; exit 1; fi
+	grep -q "floorplan: the netlist needs a core of 30450 um2 at 55%, the slot allows 30000 um2" $(MOU_LOGS)/floorplan_slot_test.log
+	@echo "floorplan-slot-test: PASS, the floorplan refused a slot of 30,000 um2"
+
 # Sign-off configuration of each revision and of the speed grade
-REVISIONS := mou mou_eco_a mou_eco_b mou_eco_a_metal mou_950
+REVISIONS := mou mou_eco_a mou_eco_b mou_eco_a_metal mou_950 mou_compact
 
 # Run the command on every revision, and fail at the end if any failed
 define signoff_each
@@ -69,7 +85,7 @@ define signoff_each
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 endef
 
-.PHONY: layouts views-all signoff-release doc-picture doc-picture-950
+.PHONY: layouts views-all signoff-release doc-picture doc-picture-950 doc-picture-compact
 
 # The README's picture of the base layout, drawn from its final DEF
 doc-picture: final
@@ -81,9 +97,14 @@ doc-picture-950: grade-final
 	IMAGE_DEF=build/mou_950/final/mou.def IMAGE_PNG=doc/images/mou_950_layout.png IMAGE_WIDTH=900 \
 		$(VIEWER) flow/image.tcl 2>&1 | tee build/mou_950/logs/doc_picture.log
 
+# The picture of the compact derivative's layout, drawn from its final DEF
+doc-picture-compact: compact-final
+	IMAGE_DEF=build/mou_compact/final/mou.def IMAGE_PNG=doc/images/mou_compact_layout.png IMAGE_WIDTH=900 \
+		$(VIEWER) flow/image.tcl 2>&1 | tee build/mou_compact/logs/doc_picture.log
+
 # Every revision to GDS: the base through the flow, then A, B and A on metal alone as scripted stages on it,
-# and the speed grade through the flow
-layouts: final eco-final grade-final
+# and the speed grade and the compact derivative through the flow
+layouts: final eco-final grade-final compact-final
 
 views-all: layouts
 	$(MAKE) --no-print-directory views views-check
@@ -92,6 +113,7 @@ views-all: layouts
 	$(MAKE) --no-print-directory views views-check REVISION=mou_eco_a_metal
 	$(MAKE) --no-print-directory views views-check REVISION=mou_950 VIEWS_SDC_func=constraints/func_950.sdc \
 		VIEWS_SDC_shift=constraints/shift_950.sdc
+	$(MAKE) --no-print-directory views views-check REVISION=mou_compact
 
 # Full sign-off from a clean checkout: every revision to GDS with its views, the own checks of
 # each, then the command on each configuration
@@ -113,3 +135,14 @@ GRADE_950 := MOU_BUILD=build/mou_950 MOU_SDC=constraints/func_950.sdc MOU_SETTIN
 # The grade's floorplan takes the base's pins, so the base's layout comes first
 grade-%: $(MOU_FINAL)/mou.def
 	$(MAKE) --no-print-directory $* $(GRADE_950)
+
+# The compact derivative (specification, Compact derivative): its own outline, floorplan script and settings,
+# read after the base's, in a build folder of its own, with the base's constraints and the base's pins.
+# 'make compact-TARGET' runs TARGET for it.
+COMPACT := MOU_BUILD=build/mou_compact MOU_SETTINGS=flow/settings_compact.tcl \
+	MOU_FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl MOU_FLOORPLAN_INPUTS=build/mou/final/mou.def \
+	NETLIST_SIM_DIR=build/mou_compact/netlist_sim SIGNOFF_CONFIG=signoff/mou_compact.toml GROUPS_BUILD=build/mou_compact
+
+# The derivative's floorplan takes the base's pins, so the base's layout comes first
+compact-%: $(MOU_FINAL)/mou.def
+	$(MAKE) --no-print-directory $* $(COMPACT)

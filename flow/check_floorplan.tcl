@@ -27,9 +27,17 @@ while {[gets $channel line] >= 0} {
 close $channel
 set utilization [expr {$netlist_area / $core_area}]
 puts [format "check: start utilization %.2f%%, core %.2f x %.2f um" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
-# The outline is the one fixed at RTL freeze
 set die [$block getDieArea]
-if {abs([um [$die dx]] - $die_width) > 0.0005 || abs([um [$die dy]] - $die_height) > 0.0005} {
+if {[info exists start_utilization]} {
+    # A derivative's outline follows from the netlist: the starting utilization, and a core twice as wide as tall
+    set ratio_miss [expr {[um [$core dx]] - $core_aspect * [um [$core dy]]}]
+    puts [format "check: width less %.1f times height %.3f um, die %.2f x %.2f um" $core_aspect $ratio_miss [um [$die dx]] [um [$die dy]]]
+    if {$utilization < $start_utilization || $utilization > $start_utilization + 0.005} {
+        miss [format "start utilization %.2f%% is not within half a point above %.1f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+    }
+    if {abs($ratio_miss) > 0.6} { miss [format "core width is %.3f um from %.1f times its height" $ratio_miss $core_aspect] }
+} elseif {abs([um [$die dx]] - $die_width) > 0.0005 || abs([um [$die dy]] - $die_height) > 0.0005} {
+    # The outline is the one fixed at RTL freeze
     miss [format "die is %.3f x %.3f um, not the fixed %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
 }
 
@@ -73,7 +81,10 @@ dict for {copy halves} $regfiles {
     dict for {half inst} $halves {
         set box [$inst getBBox]
         if {[$inst getOrient] ne "R0"} { miss "store data $copy $half is [$inst getOrient]" }
-        if {[$box yMin] < $south_top || [$box yMax] > $north_bottom} { miss "store data $copy $half is outside the central channel" }
+        if {[info exists store_data_band]} {
+            # A derivative's store data stands in the west band, west of the array's halo
+            if {[$box xMax] > [[[dict get $rams 0 0] getBBox] xMin] - $macro_halo * $dbu} { miss "store data $copy $half is not in the west band" }
+        } elseif {[$box yMin] < $south_top || [$box yMax] > $north_bottom} { miss "store data $copy $half is outside the central channel" }
     }
 }
 

@@ -45,16 +45,18 @@ $(MOU_BUILD)/synth/mou.v: $(MOU_STAMPS)/synth.sha
 	@mkdir -p $(MOU_LOGS) $(@D)
 	time $(SYNTH) $(SYNTH_SCRIPT) $(@D) $(MOU_FILE_LIST) $(MOU_SDC) $(TOOL_THREADS) 2>&1 | tee $(MOU_LOGS)/synth.log
 
-# A level's own further inputs of its floorplan, such as a layout whose pins it takes
+# A level's own further inputs of its floorplan, such as a layout whose pins it takes, and its own
+# floorplan script where its outline is not the base's
 MOU_FLOORPLAN_INPUTS ?=
+MOU_FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 
-$(MOU_STAMPS)/floorplan.sha: $(MOU_BUILD)/synth/mou.v flow/floorplan.tcl flow/scan_swap.tcl $(MOU_FLOORPLAN_INPUTS) $(MOU_FLOW_COMMON) FORCE
+$(MOU_STAMPS)/floorplan.sha: $(MOU_BUILD)/synth/mou.v $(MOU_FLOORPLAN_SCRIPT) flow/scan_swap.tcl $(MOU_FLOORPLAN_INPUTS) $(MOU_FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(MOU_BUILD)/floorplan.odb: $(MOU_STAMPS)/floorplan.sha
 	@mkdir -p $(MOU_LOGS)
 	time NETLIST=$(MOU_BUILD)/synth/mou.v SDC=$(MOU_SDC) RESULTS_DIR=$(MOU_BUILD) \
-		$(PNR) flow/floorplan.tcl 2>&1 | tee $(MOU_LOGS)/floorplan.log
+		$(PNR) $(MOU_FLOORPLAN_SCRIPT) 2>&1 | tee $(MOU_LOGS)/floorplan.log
 
 $(MOU_STAMPS)/place.sha: $(MOU_BUILD)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_query.tcl flow/report_paths.tcl \
 		$(MOU_FLOW_COMMON) FORCE
