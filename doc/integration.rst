@@ -76,7 +76,7 @@ count from one of the new ``DRAIN_THRESHOLD`` registers
 the base's reference.
 
 ``make views-check`` times the routed block flat and its model under those
-budgets, at SS and FF. For each group of ports below it takes the worst setup
+budgets, at SS, TT and FF. For each group of ports below it takes the worst setup
 and the worst hold slack, and it fails when the model's differs from the
 block's by more than 10 ps.
 
@@ -93,6 +93,8 @@ stall out        ``is_stall``                                               clk
 fill ready out   ``fl_ready``                                               clk
 APB in           ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``   pclk
 APB out          ``prdata``, ``pready``, ``pslverr``                        pclk
+core reset in    ``rst_n``                                                  clk
+APB reset in     ``presetn``                                                pclk
 ================ ========================================================== =====
 
 On the release 1.1 layouts every pair agreed within 0.6 ps in the base and
@@ -100,20 +102,21 @@ revisions A and A on metal, and within 0.7 ps in revision B, except at the
 hit-way inputs (see Timing at the ports). The comparison is in the run record
 of the hand-off views, section Release 1.1.
 
-The other ports are not compared. The model cannot represent the bound on the
-resets (``rst_n``, ``presetn``), a maximum delay from the pin that ignores
-clock latency and has no hold check. It turns that bound into a setup arc
+The resets are compared against their clock, not against the sign-off's
+bound on them. That bound is a maximum delay from the pin that ignores clock
+latency and has no hold check, and the model turns it into a setup arc
 against the clock pin, which takes off the insertion delay of the
-synchronizer's first register. In the base at SS, ``rst_n`` then read
-203.4 ps and ``presetn`` 45.8 ps more slack through the model than in the
-block. Take that much off the reset pins' slack in your top's timing, or
-time them flat with the netlist and SPEF. ``scan_en`` and ``scan_mode`` are
-held at 0 in the functional mode and have no timed path. The remaining data
-and scan ports are in no group, and a trial that grouped them agreed within
-0.7 ps. Both the reset figures and that trial come from the release 1.0
-layouts (run record of the hand-off views, section Stall, fill-ready and APB
-ports) and were not repeated on release 1.1, because the check's groups hold
-neither.
+synchronizer's first register. The check therefore drops the bound on both
+sides and times each reset to its clock. In the base at SS, ``rst_n`` reads
+998.8 ps that way, against 820.8 ps under the sign-off's bound. Under that
+bound the model read 198.2 ps (``rst_n``) and 45.7 ps (``presetn``) more
+slack than the block, so take that much off the reset pins' slack if your
+top times the bound through the model, or time them flat with the netlist
+and SPEF (run record of the hand-off views, section TT models and the
+resets). ``scan_en`` and ``scan_mode`` are held at 0 in the functional mode
+and have no timed path. The remaining data and scan ports are in no group,
+and a trial on the release 1.0 layouts that grouped them agreed within
+0.7 ps.
 
 Outline and pins
 ----------------
@@ -571,3 +574,89 @@ their feed points are the base's. Fed at the same points, with 2.80 mW on each
 256x64 macro and 0.45 mW on each 32x46, the static drop is 1.41% on VDD and
 1.73% on VSS, both at the store-data macros (grade's sign-off run, run record
 of the speed grade, section Result).
+
+Compact derivative
+------------------
+
+The compact derivative ``mou_compact`` is the same unit on a smaller slot of
+the spine (specification, Compact derivative), for the derivative chip whose
+cores give the memory-ordering unit 18% less die. Its function, clocks, port
+budgets and spare cells are the base's. Its outline, macros, grid, placement
+and clock tree are its own, so use its own views, in
+``build/mou_compact/views`` (``make compact-final``, then ``make views
+views-check REVISION=mou_compact``).
+
+Outline. The die is 248.94 x 125.55 um (31,254 um2) and the core 246.78 x
+123.39 um, 1.08 um inside every edge. The LEF obstructs M1 to M8 over the
+whole outline, so route nothing of the top over the block below M9.
+
+Pins. Each interface keeps its edge, and every pin keeps its place in the
+order of the base's pins along that edge. The places are the base's, scaled
+by 0.9048 along the south and north edges and 0.9047 along the west and east
+edges, on the same tracks and at least two tracks apart. Where the base's
+pins already stood two tracks apart they keep that spacing, so a run of them
+drifts up to 0.97 um (north edge) from its scaled place. Take the places
+from the derivative's LEF, not from the base's.
+
+====== ====== ===== ===================================== ===================================== ==========================
+Edge   Layer  Pins  First pin (um along the edge)         Last pin (um along the edge)          Interfaces
+====== ====== ===== ===================================== ===================================== ==========================
+west   M4     125   42.300, ``is1_addr[16]``              87.468, ``is0_addr[19]``              issue, hit way, stall
+south  M5     197   96.924, ``sd_data[0]``                167.820, ``ld0_valid``                load data, store data,
+                                                                                                ``clk`` at 126.540
+north  M5     284   144.972, ``fl_index[1]``              186.444, ``fl_data[125]``             fill, eviction
+east   M4     107   2.028, ``pwdata[10]``                 123.516, ``scan_in[7]``               commit, trap, APB, scan,
+                                                                                                resets
+====== ====== ===== ===================================== ===================================== ==========================
+
+Power. The supply pins are horizontal M8 straps, 1.6 um wide, from
+x = 1.08 um to 247.86 um: 11 VDD straps centred at y = 9.18 um and every
+10.8 um up to 117.18 um, and 12 VSS straps centred at y = 3.78 um and every
+10.8 um up to 122.58 um. The sign-off's drop analysis fed them every 43.2 um
+along each pin, as for the base:
+
+==== ================================================ ========================
+Rail x of the feed points (um)                        Points
+==== ================================================ ========================
+VDD  21.6, 64.8, 108.0, 151.2, 194.4, 237.6            66, on each of 11 straps
+VSS  43.2, 86.4, 129.6, 172.8, 216.0                   60, on each of 12 straps
+==== ================================================ ========================
+
+Put a VDD strap of the chip grid over each VDD feed column and a VSS strap
+over each VSS one. The block has no VSS column east of x = 216 um, so bank 3
+and the east band are fed from there. The block's grid has the speed grade's
+M6 straps (0.576 um at a 3.6 um pitch).
+
+Timing. The port budgets are the base's. ``mou_func.sdc`` of the derivative's
+views writes them against its own reference registers, whose arrivals are:
+
+====== =============================================== ================== ==================
+Corner Reference registers                             clk, early, late   pclk, early, late
+====== =============================================== ================== ==================
+SS     ``u_alias.g_entry[57].dword_q[11]``,            202.3, 242.8       56.0, 65.4
+       ``u_apb.prdata[3]``
+TT     same                                            156.8, 186.1       41.0, 47.7
+FF     same                                            133.3, 157.2       33.4, 38.5
+====== =============================================== ================== ==================
+
+The models agree with flat timing of the routed derivative within 4.4 ps at
+SS, TT and FF at every port group, the resets included (``make views-check
+REVISION=mou_compact``, ``build/mou_compact/views/logs``). The slack left at
+the ports:
+
+=================== ============= ============= ===============================
+Port group          Setup, SS     Hold, FF      Worst port (setup)
+=================== ============= ============= ===============================
+issue address in    +47.5 ps      +13.2 ps      ``is1_addr[37]``
+hit way in          +63.8 ps      +30.8 ps      ``hw0_way[0]``
+load data out       +175.4 ps     +70.6 ps      ``ld1_data[28]``
+trap out            +46.7 ps      +74.7 ps      ``tr_trap[1]``
+fill in             +270.8 ps     +10.9 ps      ``fl_valid``
+``is_stall`` out    +97.5 ps      +133.8 ps     ``is_stall``
+APB in              +5362.8 ps    +16.5 ps      ``paddr[11]``
+=================== ============= ============= ===============================
+
+Clock. Insertion at SS is 186.3 to 269.3 ps, under the spine's 350 ps, and
+the registers on port paths lie within 21.3 ps of their mean arrival at SS
+and 9.0 ps at FF (``make compact-checks``). Balance the derivative's clock to
+the mean arrival that its own views give.

@@ -297,3 +297,13 @@ what failed, why, and what followed.
      - 0
      - DEFs equal the working copy's and release 1.1's
      - release-1.2.rst
+   * - compact derivative, floorplan 2 (stacks in the west band)
+     - 6a97d89
+     - sign-off
+     - +54.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 44,598 / 6,264
+     - compact.rst

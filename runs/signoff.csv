@@ -37,6 +37,26 @@ mou_950,setup_slack_ns,0.022601
 mou_950,synth_cells,35274
 mou_950,timed_endpoints,29772
 mou_950,wire_length_um,542165
+mou_compact,bench_accesses_per_cycle,1.9115
+mou_compact,bench_cycles,4824
+mou_compact,bench_store_every_bundle_accesses_per_cycle,1.295
+mou_compact,bench_store_every_bundle_stall_cycles,1410
+mou_compact,bench_workload_end_ns,5410.2
+mou_compact,bench_workload_start_ns,706.2
+mou_compact,cell_area_um2,6264.12
+mou_compact,core_area_um2,30450.2
+mou_compact,core_width_less_twice_height_um,0
+mou_compact,die_area_um2,31254.4
+mou_compact,excepted_endpoints,1212
+mou_compact,exceptions,18
+mou_compact,hold_slack_ns,0.008157
+mou_compact,max_delays_ns,11.176
+mou_compact,period_ns,1.176
+mou_compact,power_mw,122.336
+mou_compact,setup_slack_ns,0.054713
+mou_compact,synth_cells,35323
+mou_compact,timed_endpoints,29772
+mou_compact,wire_length_um,525416
 mou_eco_a,bench_accesses_per_cycle,1.9115
 mou_eco_a,bench_cycles,4824
 mou_eco_a,bench_store_every_bundle_accesses_per_cycle,1.295

@@ -833,5 +833,4 @@ constraints false-path them and no model carries a hold arc there. The
 router's timing, not sign-off's, and the TT corner has no sign-off run to
 compare with. The scan, eviction, store-data and remaining issue and commit
 ports are still in no group, and the models are of the functional mode
-alone. The integration notes (section Views) and the README's list of known
-limits still say that the TT models and the resets are not compared.
+alone.
