@@ -307,3 +307,13 @@ what failed, why, and what followed.
      - 0
      - 44,598 / 6,264
      - compact.rst
+   * - release 1.3, fresh clone, five released levels and the compact derivative
+     - a705d77
+     - sign-off
+     - +22.6 (grade) to +54.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - DEFs equal the working copy's and release 1.2's
+     - release-1.3.rst
