@@ -358,3 +358,153 @@ picture, the base's area table and the macro views.
      - Each crowded run is centred on its scaled places and held 2 um from the
        corners. The floorplan log gives the largest drift of each edge.
      - the derivative's floorplan log; sign-off check frozen
+
+64 KB derivative's limits
+-------------------------
+
+The 64 KB derivative's limits and scope were read against the requirements,
+the released limits, the testbench's stream, the bank cycle model and the
+flow's routing settings before they were locked. The outline's caps were then
+taken out of the first lock, to join it from the derivative's own netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - Core and die caps fixed before the RTL, from 5,600 um2 of cells. The
+       datapath that widens (the drain's other half, write data, load and
+       eviction selection over 128-bit words) is about 650 um2. At 15% growth
+       a correct netlist needs 63,856 um2 of core at 45% against a 63,800 cap.
+     - Only the 2:1 core is locked now. The caps join the limits from the
+       derivative's netlist at its freeze. The planned size is 80,000 cells.
+     - the derivative's floorplan check; sign-off check goals once the caps
+       are locked
+   * - D2
+     - high
+     - Bank bits left free. With the bank on ``addr[5:4]`` and the half on
+       ``addr[3]``, the stream (banks spread on ``addr[4:3]``) falls to 1.84
+       accesses per cycle in the bank cycle model, about 1.75 on the RTL.
+     - The bank stays ``addr[4:3]`` and the stream stays as it is.
+     - the derivative's workload run and its goal
+   * - D3
+     - medium
+     - Detailed routing gated on no edge over the router's 25% adjusted
+       capacity would have stopped the base (81 edges) and the compact (267).
+     - Routing needs no overflow against the real capacity, with the 25%
+       adjustment kept. Edges over the adjusted capacity are mapped for each
+       floorplan and fixed at their cause.
+     - the derivative's run record, for each floorplan
+   * - D4
+     - low
+     - The CI time was quoted at 814 s where the release recorded 952 s, and
+       which check may leave CI past 20 minutes was left open.
+     - Both figures are given. The derivative's placed-netlist equivalence,
+       then its placement, may move to the full run, with its early sign-off
+       on the synthesized netlist. The testbench with mutants stays in CI.
+     - the CI log of the landing
+   * - D5
+     - low
+     - Feed points written every 21.6 um would meet the drop limit with no
+       change to the block.
+     - The M8 pins are fed only where the chip grid's straps cross them, every
+       43.2 um, and the integration notes give that pitch.
+     - the derivative's sign-off configuration and drop record
+
+64 KB derivative's specification
+--------------------------------
+
+The derivative's sections of the specification and the interface document
+were read against the requirements, the locked limits and the base's RTL before
+the derivative's RTL was written. Every finding was fixed in those sections
+before the RTL started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The change-order revisions are built by patching the live sources, and
+       the patches anchor on lines that the derivative widens (the reference
+       model's held fill index, the arbiter's ports). A hunk would fail or
+       apply with fuzz, unreported.
+     - The patches apply without fuzz, and the build applies them with no
+       fuzz allowed. Every released netlist is compared with release 1.3's.
+     - ``make eco-sources-mou_eco_a`` and ``-mou_eco_b``; the netlist
+       comparison in the derivative's run record
+   * - S2
+     - medium
+     - A generate ``if`` around the base's macros or logic renames every
+       instance under it, so every released netlist and layout changes. The
+       base's macro derate names only its own macros.
+     - The base keeps every name and scope. The derivative's logic stands in
+       scopes of its own, its wrapper behind a generate loop whose count is
+       zero in the base, and its derate in its own constraints.
+     - the netlist comparison
+   * - S3
+     - medium
+     - A run that loses ``MOU_ARRAY_KB`` builds the 32 KB array, and the
+       derivative's checks would pass on it.
+     - The define comes from the derivative's file list and design
+       description. Its synthesis stops without the 256x128 macros, and its
+       top-index-bit runs fail on a 32 KB array.
+     - the derivative's testbench run on the base's RTL, which must fail
+   * - S4
+     - medium
+     - A combinational other-half compare ahead of the drain's read request
+       adds four or five levels to the grant logic that ends at ``fl_ready``,
+       which had 125 ps of slack on the base.
+     - The wait is computed from the next cycle's entries in flight and
+       registered, and the fill's phase is a register.
+     - the derivative's placed timing of ``fl_ready``
+   * - S5
+     - medium
+     - The interface stated the new cases by macro row without defining the
+       row for the derivative.
+     - The interface defines it: row ``addr[13:6]``, doubleword ``addr[5]``.
+     - the testbench's row cases
+   * - S6
+     - low
+     - The fill's rate was given as three cycles a beat; with the registered
+       store check a beat takes four (16 a line, against 8).
+     - Both documents give four cycles a beat.
+     - the derivative's fill run
+   * - S7
+     - low
+     - The interface's hazard table named committed stores as dropped, and
+       gave an internal order in place of an outcome at the ports.
+     - Buffered stores; outcomes as loads see them.
+     - the derivative's row run
+   * - S8
+     - low
+     - The targets left out the edges, the scan and shift budgets as numbers,
+       and the planned size.
+     - Added to the targets table.
+     - sign-off checks sdc, constrained and the floorplan check
+   * - S9
+     - low
+     - The other-half wait's cost on the workload was not stated. A quick
+       cycle model showed none on the bank-spread stream, and a cost on
+       streams whose stores fall on one line.
+     - The section states the cost and its reason.
+     - ``make perf`` for the derivative beside the base's
+   * - S10
+     - low
+     - No place for the model's findings, what it leaves out, or the
+       derivative's runs; the same-half argument rests on a tag-block rule
+       left unstated.
+     - A verification paragraph and the model's findings in the section, and
+       the rule stated.
+     - ``make model``; the derivative's run list

@@ -18,7 +18,8 @@ which uses ``pclk``). "Asserted" means high. ``N`` is the parameter
 
 An address is a 40-bit byte address. The doubleword of an address is
 ``addr[39:3]``, its bank ``addr[4:3]``, its line index ``addr[12:6]`` and its
-macro row ``{addr[12:6], addr[5]}``. Lines are 64 bytes. Memory is little
+macro row ``{addr[12:6], addr[5]}`` (the 64 KB derivative differs, see its
+section). Lines are 64 bytes. Memory is little
 endian.
 
 Ports
@@ -615,3 +616,43 @@ directly. With ``scan_en`` high every flip-flop shifts. Chains 0 to 6 are
 clocked by ``clk`` and chain 7 by ``pclk``; each chain enters at ``scan_in[i]``
 and leaves at ``scan_out[i]``, and inverts an odd or even number of times as the
 scan description lists.
+
+64 KB derivative
+----------------
+
+The derivative (level ``mou_64k``) has the ports, widths, edges, registers
+and rules above, with these differences. Its line index is ``addr[13:6]``
+(256 sets of 64-byte lines per way), and ``fl_index`` and ``ev_req_index``
+have 8 bits. A doubleword's bank is still ``addr[4:3]``. The address bits that
+the alias registers and store buffer compare are unchanged. A macro row holds
+the two doublewords of one bank in one line: row ``addr[13:6]``, with
+``addr[5]`` choosing the doubleword.
+
+Each fill beat reads the rows that it changes before it writes them. Its
+read comes once no buffered store targets its line, no sooner than the second
+cycle after the beat is taken, and its write at least two cycles after the
+read. ``fl_ready`` keeps its definition, so a line takes at least four cycles
+a beat, 16 a line, against two and 8 in the base. Eviction beats keep their order and their best rate of one every three
+cycles.
+
+Accesses that share a macro row but not a doubleword never change each
+other's data. Their order at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two stores on the two doublewords of one row, committed together
+     - once both have drained, a load of either doubleword returns its own
+       store's bytes, and neither store changes the other doubleword
+   * - a buffered store and a fill beat of the same line
+     - the beat waits until the store has drained or is dropped
+   * - a buffered store and an eviction request of its line
+     - the eviction waits until the store has drained or is dropped, and its
+       beats carry the store
+   * - a load of one doubleword while a store of the other drains
+     - the load sees its own doubleword's youngest data; the other store does
+       not change it
+   * - two beats of one line on the same banks (0 and 2, or 1 and 3)
+     - each beat's data reaches the array whatever their order

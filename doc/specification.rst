@@ -704,7 +704,16 @@ Target                                      Compact derivative
 ``pclk``; scan shift in mode ``shift``      100 MHz asynchronous; 100 MHz
 Setup; hold                                 SS 0.63 V 100 C, 5% OCV; FF
 Clock uncertainty, setup and hold           35 ps, 8 ps
-Port budgets                                the base's (Timing budgets)
+Edges                                       issue and hit way west; load and
+                                            store data south; fill and evict
+                                            north; commit, trap, APB and scan
+                                            east
+Port budgets                                the base's: ``is_stall`` 650 ps,
+                                            the ``clk`` scan ports 400 ps, the
+                                            APB ports and the ``pclk`` chain
+                                            4 ns in ``func``, every port 4 ns
+                                            in ``shift``, the rest as Timing
+                                            budgets
 Static IR drop per rail                     2%, with 2.5 mW per 256x64
                                             and 0.4 mW per 32x46 macro
 Clock insertion delay                       at most 350 ps
@@ -805,3 +814,187 @@ Floorplan. Each choice and the figure behind it:
 The derivative's settings are read after the base's, and its floorplan
 script is its own (``make compact-TARGET``), so the released levels rebuild
 unchanged. Its run record gives each floorplan tried and what it gained.
+
+64 KB derivative
+----------------
+
+The 64 KB derivative, level ``mou_64k``, gives each core of the chip's server
+part a 64 KB L1 data array: four ways of 16 KB, in sixteen single-port
+``fakeram_256x128`` macros (16.72 x 84 um, 128-bit words, no write mask). It
+carries the base's function, register map, latencies, alias file, store
+buffer, store-data copies, APB, scan and clock gating. Its outline, floorplan,
+grid, placement and clock tree are its own. The released levels stay as they
+are, and their layouts rebuild unchanged.
+
+Configuration. The top takes the parameter ``ARRAY_KB``. Its default is the
+macro ``MOU_ARRAY_KB`` where that is defined, and 32 otherwise, so every
+released level builds as before. The define comes from one place for each
+consumer: the derivative's file list (synthesis, the equivalence reference and
+the project's own netlist simulations) and its design description (the
+testbench, coverage and mutants). The testbench reads the same macro to size
+its line-state model, and overrides no parameter. Its runs of the top index
+bit fail on a 32 KB array, so a run that loses the define fails.
+
+Every instance, register and net of the base keeps its name and scope, so
+the released netlists stay byte for byte those of release 1.3. Widths follow
+derived parameters, the derivative's logic sits only in scopes of its own, and
+its data wrapper is chosen by a generate loop whose count is zero in the base,
+which adds no scope around the base's macros. The patches of change orders A
+and B apply to the parameterized sources without fuzz, and the derivative's
+macro derate stands in its own constraints.
+
+================================ ================== ==================
+Figure                           Base (32)          Derivative (64)
+================================ ================== ==================
+sets of 64-byte lines per way    128                256
+line index                       ``addr[12:6]``     ``addr[13:6]``
+``fl_index``, ``ev_req_index``   7 bits             8 bits
+data macro                       ``fakeram_256x64`` ``fakeram_256x128``
+macro row                        ``{index, addr[5]}`` ``index``
+doublewords in a row             1                  2, half ``addr[5]``
+================================ ================== ==================
+
+Row layout. Bank b and way w stay in macro 4b + w, and the bank is still
+``addr[4:3]``, because the interface gives each access's bank as those bits
+and the issue side spreads bundles by them. A line holds two doublewords of
+each bank, at ``addr[5]`` 0 and 1, and a row holds exactly these two: half 0
+(bits 63:0) takes the doubleword with ``addr[5]`` low, half 1 (bits 127:64)
+the other. Both halves of a row then belong to one line, so the rules that
+work on lines (a buffered store holds the fill and eviction of its line, and
+the tag block's miss rule) cover whole rows. Taking the half from an index bit
+instead would put two lines in a row, and a fill of one would then have to be
+ordered against the stores, drains and loads of the other, which no line rule
+covers. The choice costs loads nothing, since a load reads one row either way.
+
+Load path. A load reads the four macros of its bank at row ``index`` in t+1,
+as in the base. In t+2 each macro's 128-bit output is cut to the half that the
+load's registered ``addr[5]`` selects, and the registered hit way then selects
+one of the four. The half select is a 2:1 multiplexer in front of the way
+select, driven from a register, and the load still answers in t+5, forwarding
+included.
+
+Drain. Every write of less than a row is a read-modify-write of the whole row,
+since the macro has no write mask. The drain reads the row of its entry's
+macro, merges the entry's forward-masked bytes over the half that ``addr[5]``
+selects, keeps the other half as read, and writes the 128-bit row back at
+least two cycles after the read, in buffer order, with up to four entries in
+flight as in the base. An entry costs two macro cycles, as in the base. The
+read of an entry waits while an entry in flight (read and not yet written)
+holds the same macro and row and the other half, because the younger write
+would otherwise put back the half that the older one changed. The wait is
+computed from the next cycle's entries in flight and registered into the read
+request, as the drain's other conditions are, so it adds nothing to the grant
+logic that ends at ``fl_ready``. Two entries on
+the same half are the same doubleword, and the base's rule already covers
+them: the younger store-data row holds the older one's bytes, and both read
+the same other half. That rests on the tag block's rule that a line is
+evicted, and its stores drained, before its way is filled again.
+
+Fill. A beat carries doublewords ``2*beat`` and ``2*beat+1`` of its line:
+banks ``{beat[0], 0}`` and ``{beat[0], 1}``, half ``beat[1]``, one way. The
+block still holds one beat at a time. The beat first reads the rows of its two
+macros in one request, then writes both rows at least two cycles after the
+read, with its own half replaced and the other half as read: two macro cycles
+a macro, 16 a line, against 8 in the base. The read or write phase of the
+held beat is a register, so the fill's request stays a register output. Before its read, the beat waits
+while a buffered store targets its line, as the base's write did. Once the
+read is granted, stores no longer hold it, because the tag block's rules make
+every access to that line miss until its fill has ended, so no store on it can
+be committed and drained in between. ``fl_ready`` keeps its meaning, so the
+next beat is taken in the cycle in which the held one is written. As in the
+base, a beat first waits one cycle for its registered store check. A beat
+taken in c then reads in c+2 at the earliest and writes in c+4, so the best
+rate is one beat every four cycles and a line every 16, against two and 8 in
+the base. Gathering beat pairs into whole rows was
+rejected: the interface fixes neither the order of a line's beats nor that one
+fill ends before the next starts, so it would need a line buffer for every open
+fill and still a read-modify-write for a lone beat.
+
+Eviction. Each beat reads its two macros at row ``index`` and keeps half
+``beat[1]`` in the 128-bit output register. A line costs 8 macro reads, as in
+the base, and the best rate stays one beat every three cycles. Reading each
+row once would halve the reads, for 256 more bits of beat storage.
+
+Cost on the workload. The other-half wait costs the bank-spread stream
+nothing, since its stores spread over 16 lines and two entries in flight
+seldom share a row. It costs streams whose stores fall on few rows, where a
+younger store often meets an older one on the other half of its row. The stream has no fills, so the fill's doubled macro cycles do not show in
+the figure.
+
+Arbitration. The order is the base's. The fill's read and its write are both
+the fill in that order, and each request counts its own wait toward the
+urgency bound.
+
+Row hazards. Two accesses that share a row but not a doubleword are ordered
+as follows. Only the drain's other-half wait is new; the rest follows from the
+line rules.
+
+=============================================== ==================================================
+Pair on one row                                 Outcome
+=============================================== ==================================================
+drain and a drain of the other half in flight   the younger read waits for the older write
+drain and a fill beat of the other half          the beat waits before its read until the store has
+                                                drained; later stores to the line miss
+drain and an eviction of the line                the eviction waits before its first read, as in
+                                                the base
+drain and a load of the other half               the load reads a half that the drain keeps as read
+fill beat and the next beat of the same row      the next beat is taken as the held one is written
+                                                and reads after that write
+fill or eviction and a load                      the load misses by the tag block's rules
+=============================================== ==================================================
+
+Power. The static drop takes 5.0 mW for every 256x128 macro (the 256x64's
+2.5 mW scaled by the word width, an estimate until the macro has power views)
+and 0.4 mW for every 32x46: 82.4 mW of macros against the base's 42.4. The
+block's M8 supply pins are fed where the core grid's straps cross them, every
+43.2 um along each pin, as in the base.
+
+=========================================== ====================================
+Target                                      64 KB derivative
+=========================================== ====================================
+``clk`` in mode ``func``                    850 MHz (1.176 ns)
+``pclk``; scan shift in mode ``shift``      100 MHz asynchronous; 100 MHz
+Setup; hold                                 SS 0.63 V 100 C, 5% OCV; also FF
+Clock uncertainty, setup and hold           35 ps, 8 ps
+Edges                                       issue and hit way west; load and
+                                            store data south; fill and evict
+                                            north; commit, trap, APB and scan
+                                            east
+Port budgets                                the base's: ``is_stall`` 650 ps,
+                                            the ``clk`` scan ports 400 ps, the
+                                            APB ports and the ``pclk`` chain
+                                            4 ns in ``func``, every port 4 ns
+                                            in ``shift``, the rest as Timing
+                                            budgets
+Static IR drop per rail                     2%, with the powers above
+Clock insertion delay                       at most 350 ps
+SLVT cells in the final netlist             at most 28%
+Core                                        twice as wide as tall, within
+                                            0.6 um, at 45% starting utilization
+                                            of the derivative's netlist
+Signal routing                              M1 to M7, no router or DRC marker
+Scan, clock gating                          as the base
+Spare cells                                 the base's kinds and limits (30 um
+                                            from every alias-trap and
+                                            bank-arbitration cell to an island
+                                            of every kind, 35 um from any row
+                                            point to the common kinds, 80 um to
+                                            the rare kinds), islands placed
+                                            after global placement and before
+                                            the clock tree, counted for the
+                                            derivative's rows
+Workload on the bank-spread stream          at least 1.8 accesses per cycle
+Planned size                                80,000 cells, twice an estimate of
+                                            about 40,000
+=========================================== ====================================
+
+The caps on the core's and the die's area follow from the derivative's netlist
+at its freeze, as the base's outline did.
+
+Verification. The derivative's testbench is the base's, sized by the define,
+with one more run (``+test=rows``) in its design description. That run covers
+stores and loads on both halves of rows in the top sets (index bit 7 high),
+fills and evictions of those sets, a drain's read-modify-write while the other
+half of its row is filled, evicted, drained or loaded, and the pipeline
+model's counterexamples replayed at the ports. The other runs draw their
+indexes over all 256 sets.
