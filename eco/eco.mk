@@ -32,7 +32,7 @@ build/$(1)/src/rtl/files.f: build/$(1)/stamps/sources.sha
 	for patch in $(ECO_PATCHES_$(1)); do \
 		if [ ! -f $$$$patch ]; then echo "eco: FAIL $$$$patch is missing"; exit 1; fi; \
 		if [ ! -s $$$$patch ]; then echo "eco: $$$$patch is empty"; continue; fi; \
-		echo "eco: applying $$$$patch"; patch -d build/$(1)/src -p1 --no-backup-if-mismatch < $$$$patch || exit 1; \
+		echo "eco: applying $$$$patch"; patch -d build/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch < $$$$patch || exit 1; \
 	done
 	sed -i -E 's#^(-f +)?(rtl|tb|model)/#\1build/$(1)/src/\2/#' build/$(1)/src/rtl/files.f build/$(1)/src/tb/files.f
 
