@@ -12,12 +12,13 @@ EQUIV_BUDGET_S := 1200
 EQUIV_BUDGET_GB := 16
 EQUIV_DIR := $(MOU_BUILD)/equiv
 
-# Libraries at SS, every Vt, and the macros, which are compared at their pins
+# Libraries at SS, every Vt, and the macros of both array sizes, which are compared at their pins.
+# The reference reads the array size from the file list's define, as synthesis does.
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,\
 	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
-	$(EQUIV_LIB_DIR)/fakeram_256x64.lib $(EQUIV_LIB_DIR)/fakeregfile_32x46.lib
+	$(EQUIV_LIB_DIR)/fakeram_256x64.lib $(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)/fakeregfile_32x46.lib
 
 # The chains drive scan_out in the placed netlist, where the RTL ties it low. Tap cells have
 # neither pins nor a Liberty model, and the copy for the checker leaves them out.

@@ -20,11 +20,13 @@ foreach vt {RVT LVT SLVT} {
     }
 }
 read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_32x46.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
 
 # Keep flops to those with a scan twin, and leave clock gates, latches and scan flops out of mapping.
@@ -36,9 +38,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the sources named in the file list
+# Read the sources and defines named in the file list
 set sources {}
 set includes {}
+set defines {}
 set list_dir [file dirname $file_list]
 set channel [open $file_list]
 foreach line [split [read $channel] \n] {
@@ -46,12 +49,22 @@ foreach line [split [read $channel] \n] {
     if {$line eq "" || [string match "//*" $line] || [string match "#*" $line]} continue
     if {[regexp {^\+incdir\+(.*?)\+?$} $line -> dir]} { lappend includes -include $dir; continue }
     if {[regexp {^-I\s*(.*)$} $line -> dir]} { lappend includes -include $dir; continue }
+    if {[regexp {^\+define\+(.*?)\+?$} $line -> items]} {
+        foreach item [split $items +] { lappend defines -define $item }
+        continue
+    }
     if {![file exists $line] && [file exists [file join $list_dir $line]]} { set line [file join $list_dir $line] }
     lappend sources $line
 }
 close $channel
-read_rtl -top mou {*}$includes {*}$sources
+read_rtl -top mou {*}$includes {*}$defines {*}$sources
 link_design mou
+
+# The array size picks the data macro: sixteen of 256x64 for 32 KB, of 256x128 for 64 KB
+set array_kb 32
+foreach {flag item} $defines { regexp {^MOU_ARRAY_KB=(\d+)$} $item -> array_kb }
+set data_macro [dict get {32 fakeram_256x64 64 fakeram_256x128} $array_kb]
+puts "synth: $array_kb KB array of $data_macro"
 
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $sdc
@@ -65,8 +78,14 @@ set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "synth: [llength $gates] clock gates held"
 if {[llength $gates]} { set_dont_touch $gates }
 
-# Build and write
+# Build, and stop before writing if the array is not the one the file list asks for
 synthesize -stages $out_dir/stages
+set data_macros [llength [get_cells -hierarchical -filter "ref_name == $data_macro"]]
+if {$data_macros != 16} {
+    puts stderr "synth: FAIL, the netlist holds $data_macros $data_macro macros, not 16"
+    exit 1
+}
+puts "synth: $data_macros $data_macro macros"
 write_netlist $out_dir/mou.v
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
