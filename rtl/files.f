@@ -2,6 +2,7 @@ rtl/mou_sync.sv
 rtl/mou_reset_sync.sv
 rtl/mou_clock_gate.sv
 rtl/mou_sram_256x64.sv
+rtl/mou_sram_256x128.sv
 rtl/mou_regfile_32x46.sv
 rtl/mou_alias.sv
 rtl/mou_core_regs.sv

@@ -1,7 +1,14 @@
 // Memory-ordering unit
 
+`ifndef MOU_ARRAY_KB
+`define MOU_ARRAY_KB 32
+`endif
+
 module mou #(
-  parameter int ALIAS_ENTRIES = 64
+  parameter  int          ALIAS_ENTRIES = 64,
+  parameter  int unsigned ARRAY_KB      = `MOU_ARRAY_KB,
+  localparam int unsigned INDEX_BITS    = $clog2(ARRAY_KB * 4),
+  localparam int unsigned WORD_BITS     = 2 * ARRAY_KB
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -36,13 +43,13 @@ module mou #(
   output logic [63:0]  ld1_data,
   input  logic [63:0]  sd_data,
   input  logic         fl_valid,
-  input  logic [6:0]   fl_index,
+  input  logic [INDEX_BITS-1:0] fl_index,
   input  logic [1:0]   fl_way,
   input  logic [1:0]   fl_beat,
   input  logic [127:0] fl_data,
   output logic         fl_ready,
   input  logic         ev_req_valid,
-  input  logic [6:0]   ev_req_index,
+  input  logic [INDEX_BITS-1:0] ev_req_index,
   input  logic [1:0]   ev_req_way,
   output logic         ev_req_ready,
   output logic         ev_valid,
@@ -68,6 +75,11 @@ module mou #(
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
 );
+
+  // Refuse an array size that has no macro
+  if (ARRAY_KB != 32 && ARRAY_KB != 64) begin : g_array_size
+    $error("mou: ARRAY_KB is %0d, not 32 or 64", ARRAY_KB);
+  end
 
   // Synchronize both resets
   logic core_rst_n;
@@ -134,10 +146,13 @@ module mou #(
   logic [2:0] stage_offset1;
   logic [1:0] stage_bank0;
   logic [1:0] stage_bank1;
+  logic [1:0] stage_half;
   logic       buffer_full_next;
   logic       urgent_next;
 
-  mou_control u_control (
+  mou_control #(
+    .ARRAY_KB (ARRAY_KB)
+  ) u_control (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .slot_valid       ({is1_valid, is0_valid}),
@@ -145,8 +160,8 @@ module mou #(
     .slot0_size       (is0_size),
     .slot1_size       (is1_size),
     .slot_signed      ({is1_signed, is0_signed}),
-    .slot0_addr       (is0_addr[12:0]),
-    .slot1_addr       (is1_addr[12:0]),
+    .slot0_addr       (is0_addr[INDEX_BITS+5:0]),
+    .slot1_addr       (is1_addr[INDEX_BITS+5:0]),
     .hw_hit           ({hw1_hit, hw0_hit}),
     .cm_commit        (cm_commit),
     .cm_rollback      (cm_rollback),
@@ -176,7 +191,8 @@ module mou #(
     .stage_offset0    (stage_offset0),
     .stage_offset1    (stage_offset1),
     .stage_bank0      (stage_bank0),
-    .stage_bank1      (stage_bank1)
+    .stage_bank1      (stage_bank1),
+    .stage_half       (stage_half)
   );
 
   // Alias registers
@@ -271,29 +287,32 @@ module mou #(
   );
 
   // Store buffer
-  logic [1:0] match_found;
-  logic [4:0] match_entry0;
-  logic [4:0] match_entry1;
-  logic       store_written;
-  logic [4:0] store_entry;
-  logic       handoff_ready;
-  logic       handoff_valid;
-  logic [4:0] handoff_entry;
-  logic [1:0] handoff_bank;
-  logic [7:0] handoff_row;
-  logic [1:0] handoff_way;
-  logic       drain_free;
-  logic [6:0] fill_index;
-  logic [1:0] fill_way;
-  logic       fill_waiting;
-  logic       fill_match;
-  logic [6:0] evict_index;
-  logic [1:0] evict_way;
-  logic       evict_waiting;
-  logic       evict_match;
-  logic [5:0] occupancy;
+  logic [1:0]            match_found;
+  logic [4:0]            match_entry0;
+  logic [4:0]            match_entry1;
+  logic                  store_written;
+  logic [4:0]            store_entry;
+  logic                  handoff_ready;
+  logic                  handoff_valid;
+  logic [4:0]            handoff_entry;
+  logic [1:0]            handoff_bank;
+  logic [7:0]            handoff_row;
+  logic                  handoff_half;
+  logic [1:0]            handoff_way;
+  logic                  drain_free;
+  logic [INDEX_BITS-1:0] fill_index;
+  logic [1:0]            fill_way;
+  logic                  fill_waiting;
+  logic                  fill_match;
+  logic [INDEX_BITS-1:0] evict_index;
+  logic [1:0]            evict_way;
+  logic                  evict_waiting;
+  logic                  evict_match;
+  logic [5:0]            occupancy;
 
-  mou_store_buffer u_store_buffer (
+  mou_store_buffer #(
+    .ARRAY_KB (ARRAY_KB)
+  ) u_store_buffer (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -318,6 +337,7 @@ module mou #(
     .handoff_entry    (handoff_entry),
     .handoff_bank     (handoff_bank),
     .handoff_row      (handoff_row),
+    .handoff_half     (handoff_half),
     .handoff_way      (handoff_way),
     .drain_free       (drain_free),
     .fill_index       (fill_index),
@@ -365,24 +385,27 @@ module mou #(
   );
 
   // Drain
-  logic              drain_read_request;
-  logic [15:0]       drain_read_claim;
-  logic [7:0]        drain_read_row;
-  logic              drain_read_grant;
-  logic              drain_write_request;
-  logic [15:0]       drain_write_claim;
-  logic [7:0]        drain_write_row;
-  logic [63:0]       drain_write_data;
-  logic              drain_write_grant;
-  logic [15:0][63:0] array_data;
+  logic                       drain_read_request;
+  logic [15:0]                drain_read_claim;
+  logic [7:0]                 drain_read_row;
+  logic                       drain_read_grant;
+  logic                       drain_write_request;
+  logic [15:0]                drain_write_claim;
+  logic [7:0]                 drain_write_row;
+  logic [WORD_BITS-1:0]       drain_write_data;
+  logic                       drain_write_grant;
+  logic [15:0][WORD_BITS-1:0] array_data;
 
-  mou_drain u_drain (
+  mou_drain #(
+    .ARRAY_KB (ARRAY_KB)
+  ) u_drain (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .handoff_ready       (handoff_ready),
     .handoff_valid       (handoff_valid),
     .handoff_bank        (handoff_bank),
     .handoff_row         (handoff_row),
+    .handoff_half        (handoff_half),
     .handoff_way         (handoff_way),
     .row_data            (drain_row_data),
     .row_mask            (drain_row_mask),
@@ -400,17 +423,20 @@ module mou #(
   );
 
   // Line fill and eviction
-  logic         fill_request;
-  logic [15:0]  fill_claim;
-  logic [7:0]   fill_row;
-  logic [127:0] fill_data;
-  logic         fill_grant;
-  logic         evict_request;
-  logic [15:0]  evict_claim;
-  logic [7:0]   evict_row;
-  logic         evict_grant;
+  logic                   fill_request;
+  logic                   fill_write;
+  logic [15:0]            fill_claim;
+  logic [7:0]             fill_row;
+  logic [2*WORD_BITS-1:0] fill_data;
+  logic                   fill_grant;
+  logic                   evict_request;
+  logic [15:0]            evict_claim;
+  logic [7:0]             evict_row;
+  logic                   evict_grant;
 
-  mou_fill u_fill (
+  mou_fill #(
+    .ARRAY_KB (ARRAY_KB)
+  ) u_fill (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .fl_valid     (fl_valid),
@@ -420,17 +446,21 @@ module mou #(
     .fl_data      (fl_data),
     .fl_ready     (fl_ready),
     .fill_request (fill_request),
+    .fill_write   (fill_write),
     .fill_claim   (fill_claim),
     .fill_way     (fill_way),
     .fill_row     (fill_row),
     .fill_data    (fill_data),
     .fill_grant   (fill_grant),
+    .array_data   (array_data),
     .fill_index   (fill_index),
     .fill_waiting (fill_waiting),
     .fill_match   (fill_match)
   );
 
-  mou_evict u_evict (
+  mou_evict #(
+    .ARRAY_KB (ARRAY_KB)
+  ) u_evict (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .ev_req_valid  (ev_req_valid),
@@ -453,12 +483,14 @@ module mou #(
   );
 
   // Bank arbitration and data array
-  logic [15:0]       macro_enable;
-  logic [15:0]       macro_write;
-  logic [15:0][7:0]  macro_address;
-  logic [15:0][63:0] macro_write_data;
+  logic [15:0]                macro_enable;
+  logic [15:0]                macro_write;
+  logic [15:0][7:0]           macro_address;
+  logic [15:0][WORD_BITS-1:0] macro_write_data;
 
-  mou_bank_arbiter u_arbiter (
+  mou_bank_arbiter #(
+    .ARRAY_KB (ARRAY_KB)
+  ) u_arbiter (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .read_load           (read_load),
@@ -479,6 +511,7 @@ module mou #(
     .fill_request        (fill_request),
     .fill_claim          (fill_claim),
     .fill_row            (fill_row),
+    .fill_write          (fill_write),
     .fill_data           (fill_data),
     .evict_request       (evict_request),
     .evict_claim         (evict_claim),
@@ -495,7 +528,9 @@ module mou #(
     .macro_write_data    (macro_write_data)
   );
 
-  mou_data_array u_array (
+  mou_data_array #(
+    .ARRAY_KB (ARRAY_KB)
+  ) u_array (
     .clk        (clk),
     .enable     (macro_enable),
     .write      (macro_write),
@@ -505,7 +540,9 @@ module mou #(
   );
 
   // Load pipeline
-  mou_load_pipe u_load_pipe (
+  mou_load_pipe #(
+    .ARRAY_KB (ARRAY_KB)
+  ) u_load_pipe (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .stage_load    (stage_load),
@@ -517,6 +554,7 @@ module mou #(
     .stage_offset1 (stage_offset1),
     .stage_bank0   (stage_bank0),
     .stage_bank1   (stage_bank1),
+    .stage_half    (stage_half),
     .bundle_missed (bundle_missed),
     .hw0_way       (hw0_way),
     .hw1_way       (hw1_way),

@@ -1,6 +1,9 @@
 // Bank arbitration
 
-module mou_bank_arbiter (
+module mou_bank_arbiter #(
+  parameter  int unsigned ARRAY_KB  = 32,
+  localparam int unsigned WORD_BITS = 2 * ARRAY_KB
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic [1:0]        read_load,
@@ -14,14 +17,15 @@ module mou_bank_arbiter (
   input  logic              drain_write_request,
   input  logic [15:0]       drain_write_claim,
   input  logic [7:0]        drain_write_row,
-  input  logic [63:0]       drain_write_data,
+  input  logic [WORD_BITS-1:0] drain_write_data,
   input  logic              drain_read_request,
   input  logic [15:0]       drain_read_claim,
   input  logic [7:0]        drain_read_row,
   input  logic              fill_request,
   input  logic [15:0]       fill_claim,
   input  logic [7:0]        fill_row,
-  input  logic [127:0]      fill_data,
+  input  logic              fill_write,
+  input  logic [2*WORD_BITS-1:0] fill_data,
   input  logic              evict_request,
   input  logic [15:0]       evict_claim,
   input  logic [7:0]        evict_row,
@@ -34,7 +38,7 @@ module mou_bank_arbiter (
   output logic [15:0]       macro_enable,
   output logic [15:0]       macro_write,
   output logic [15:0][7:0]  macro_address,
-  output logic [15:0][63:0] macro_write_data
+  output logic [15:0][WORD_BITS-1:0] macro_write_data
 );
 
   localparam int REQUESTERS = 4;
@@ -177,7 +181,7 @@ module mou_bank_arbiter (
     assign by_evict       = grant[EVICT] & claim[EVICT][m];
 
     assign macro_enable[m]  = by_load | by_drain_write | by_drain_read | by_fill | by_evict;
-    assign macro_write[m]   = by_drain_write | by_fill;
+    assign macro_write[m]   = by_drain_write | (by_fill & fill_write);
     assign macro_address[m] = ({8{by_load}} & load_row[m/4])
                             | ({8{by_drain_write}} & drain_write_row)
                             | ({8{by_drain_read}} & drain_read_row)
@@ -192,10 +196,10 @@ module mou_bank_arbiter (
 
     assign drain_data = claim[DRAIN_WRITE][m] & ~(first_urgent[FILL] & urgent_grant & claim[FILL][m]);
 
-    // Odd banks hold the upper doubleword of a fill beat
+    // Odd banks take the upper half of the fill data
     assign macro_write_data[m] = drain_data           ? drain_write_data
-                               : ((m / 4) % 2 == 1) ? fill_data[127:64]
-                               :                      fill_data[63:0];
+                               : ((m / 4) % 2 == 1) ? fill_data[WORD_BITS +: WORD_BITS]
+                               :                      fill_data[0 +: WORD_BITS];
   end
 
 endmodule

@@ -1,6 +1,9 @@
 // Bundle control
 
-module mou_control (
+module mou_control #(
+  parameter  int unsigned ARRAY_KB   = 32,
+  localparam int unsigned INDEX_BITS = $clog2(ARRAY_KB * 4)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [1:0]  slot_valid,
@@ -8,8 +11,8 @@ module mou_control (
   input  logic [1:0]  slot0_size,
   input  logic [1:0]  slot1_size,
   input  logic [1:0]  slot_signed,
-  input  logic [12:0] slot0_addr,
-  input  logic [12:0] slot1_addr,
+  input  logic [INDEX_BITS+5:0] slot0_addr,
+  input  logic [INDEX_BITS+5:0] slot1_addr,
   input  logic [1:0]  hw_hit,
   input  logic        cm_commit,
   input  logic        cm_rollback,
@@ -39,7 +42,8 @@ module mou_control (
   output logic [2:0]  stage_offset0,
   output logic [2:0]  stage_offset1,
   output logic [1:0]  stage_bank0,
-  output logic [1:0]  stage_bank1
+  output logic [1:0]  stage_bank1,
+  output logic [1:0]  stage_half
 );
 
   // Take the bundle
@@ -80,8 +84,21 @@ module mou_control (
     stage_offset1 <= slot1_addr[2:0];
     stage_bank0   <= slot0_addr[4:3];
     stage_bank1   <= slot1_addr[4:3];
-    read_row0     <= slot0_addr[12:5];
-    read_row1     <= slot1_addr[12:5];
+    read_row0     <= slot0_addr[INDEX_BITS+5 -: 8];
+    read_row1     <= slot1_addr[INDEX_BITS+5 -: 8];
+  end
+
+  // Register the half of each load's row, where a row holds two doublewords
+  if (ARRAY_KB == 64) begin : g_wide
+    logic [1:0] half_q;
+
+    always_ff @(posedge clk) begin
+      half_q <= {slot1_addr[5], slot0_addr[5]};
+    end
+
+    assign stage_half = half_q;
+  end else begin : g_narrow
+    assign stage_half = '0;
   end
 
   // Give the trap path a live flag of its own, away from the loads of the miss logic

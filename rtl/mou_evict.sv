@@ -1,25 +1,29 @@
 // Line eviction
 
-module mou_evict (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              ev_req_valid,
-  input  logic [6:0]        ev_req_index,
-  input  logic [1:0]        ev_req_way,
-  output logic              ev_req_ready,
-  output logic              ev_valid,
-  output logic [1:0]        ev_beat,
-  output logic [127:0]      ev_data,
-  input  logic              ev_ready,
-  output logic              evict_request,
-  output logic [15:0]       evict_claim,
-  output logic [7:0]        evict_row,
-  input  logic              evict_grant,
-  input  logic [15:0][63:0] array_data,
-  output logic [6:0]        evict_index,
-  output logic [1:0]        evict_way,
-  output logic              evict_waiting,
-  input  logic              evict_match
+module mou_evict #(
+  parameter  int unsigned ARRAY_KB   = 32,
+  localparam int unsigned INDEX_BITS = $clog2(ARRAY_KB * 4),
+  localparam int unsigned WORD_BITS  = 2 * ARRAY_KB
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       ev_req_valid,
+  input  logic [INDEX_BITS-1:0]      ev_req_index,
+  input  logic [1:0]                 ev_req_way,
+  output logic                       ev_req_ready,
+  output logic                       ev_valid,
+  output logic [1:0]                 ev_beat,
+  output logic [127:0]               ev_data,
+  input  logic                       ev_ready,
+  output logic                       evict_request,
+  output logic [15:0]                evict_claim,
+  output logic [7:0]                 evict_row,
+  input  logic                       evict_grant,
+  input  logic [15:0][WORD_BITS-1:0] array_data,
+  output logic [INDEX_BITS-1:0]      evict_index,
+  output logic [1:0]                 evict_way,
+  output logic                       evict_waiting,
+  input  logic                       evict_match
 );
 
   // Open the port once out of reset
@@ -113,13 +117,29 @@ module mou_evict (
     end
   end
 
-  assign evict_row = {evict_index, next_beat_q[1]};
+  // Take the beat's doublewords from the rows read
+  // A 128-bit row holds both doublewords of its bank in the line, so every
+  // beat reads the row of the index and keeps half beat[1].
+  logic [WORD_BITS-1:0] even_word;
+  logic [WORD_BITS-1:0] odd_word;
+  logic [127:0]         beat_data;
+
+  assign even_word = array_data[{read_beat_q[0], 1'b0, evict_way}];
+  assign odd_word  = array_data[{read_beat_q[0], 1'b1, evict_way}];
+
+  if (ARRAY_KB == 64) begin : g_wide
+    assign evict_row = evict_index;
+    assign beat_data = read_beat_q[1] ? {odd_word[127:64], even_word[127:64]} : {odd_word[63:0], even_word[63:0]};
+  end else begin : g_narrow
+    assign evict_row = {evict_index, next_beat_q[1]};
+    assign beat_data = {odd_word, even_word};
+  end
 
   // Capture the beat and hold it until taken
   always_ff @(posedge clk) begin
     if (in_flight_q) begin
       ev_beat <= read_beat_q;
-      ev_data <= {array_data[{read_beat_q[0], 1'b1, evict_way}], array_data[{read_beat_q[0], 1'b0, evict_way}]};
+      ev_data <= beat_data;
     end
   end
 

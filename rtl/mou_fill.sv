@@ -1,23 +1,31 @@
 // Line fill beats
 
-module mou_fill (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         fl_valid,
-  input  logic [6:0]   fl_index,
-  input  logic [1:0]   fl_way,
-  input  logic [1:0]   fl_beat,
-  input  logic [127:0] fl_data,
-  output logic         fl_ready,
-  output logic         fill_request,
-  output logic [15:0]  fill_claim,
-  output logic [1:0]   fill_way,
-  output logic [7:0]   fill_row,
-  output logic [127:0] fill_data,
-  input  logic         fill_grant,
-  output logic [6:0]   fill_index,
-  output logic         fill_waiting,
-  input  logic         fill_match
+module mou_fill #(
+  parameter  int unsigned ARRAY_KB   = 32,
+  localparam int unsigned INDEX_BITS = $clog2(ARRAY_KB * 4),
+  localparam int unsigned WORD_BITS  = 2 * ARRAY_KB
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       fl_valid,
+  input  logic [INDEX_BITS-1:0]      fl_index,
+  input  logic [1:0]                 fl_way,
+  input  logic [1:0]                 fl_beat,
+  input  logic [127:0]               fl_data,
+  output logic                       fl_ready,
+  output logic                       fill_request,
+  output logic                       fill_write,
+  output logic [15:0]                fill_claim,
+  output logic [1:0]                 fill_way,
+  output logic [7:0]                 fill_row,
+  output logic [2*WORD_BITS-1:0]     fill_data,
+  input  logic                       fill_grant,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [15:0][WORD_BITS-1:0] array_data,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [INDEX_BITS-1:0]      fill_index,
+  output logic                       fill_waiting,
+  input  logic                       fill_match
 );
 
   // Open the port once out of reset
@@ -36,8 +44,10 @@ module mou_fill (
   logic       blocked_q;
   logic [1:0] beat_q;
   logic       accept;
+  logic       written;
 
-  assign fl_ready = running_q & (~held_q | fill_grant);
+  assign written  = fill_grant & fill_write;
+  assign fl_ready = running_q & (~held_q | written);
   assign accept   = fl_valid & fl_ready;
 
   // A new beat counts as blocked until its first check has been registered
@@ -46,7 +56,7 @@ module mou_fill (
       held_q    <= 1'b0;
       blocked_q <= 1'b1;
     end else begin
-      held_q    <= accept | (held_q & ~fill_grant);
+      held_q    <= accept | (held_q & ~written);
       blocked_q <= accept | fill_match;
     end
   end
@@ -56,14 +66,67 @@ module mou_fill (
       fill_index <= fl_index;
       fill_way   <= fl_way;
       beat_q     <= fl_beat;
-      fill_data  <= fl_data;
       fill_claim <= (16'(1) << {fl_beat[0], 1'b0, fl_way}) | (16'(1) << {fl_beat[0], 1'b1, fl_way});
     end
   end
 
-  // Write one way of a bank pair
-  assign fill_request = held_q & ~blocked_q;
-  assign fill_row     = {fill_index, beat_q[1]};
-  assign fill_waiting = held_q & ~fill_grant;
+  if (ARRAY_KB == 64) begin : g_wide
+    // Read both rows of the beat, then write them back two cycles later
+    // Stores hold the beat only before its read. Once the line's fill has
+    // begun, every access to the line misses, so no store can reach it.
+    logic read_q;
+    logic merge_q;
+    logic write_request_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_q          <= 1'b0;
+        merge_q         <= 1'b0;
+        write_request_q <= 1'b0;
+      end else begin
+        read_q          <= ~written & (read_q | fill_grant);
+        merge_q         <= fill_grant & ~read_q;
+        write_request_q <= merge_q | (write_request_q & ~fill_grant);
+      end
+    end
+
+    assign fill_request = write_request_q | (held_q & ~read_q & ~blocked_q);
+    assign fill_write   = read_q;
+    assign fill_row     = fill_index;
+    assign fill_waiting = held_q & ~read_q & ~fill_grant;
+
+    // Put the beat into both halves of its rows, then the other half as read
+    logic [127:0] even_word;
+    logic [127:0] odd_word;
+
+    assign even_word = array_data[{beat_q[0], 1'b0, fill_way}];
+    assign odd_word  = array_data[{beat_q[0], 1'b1, fill_way}];
+
+    always_ff @(posedge clk) begin
+      if (accept) begin
+        fill_data <= {{2{fl_data[127:64]}}, {2{fl_data[63:0]}}};
+      end else if (merge_q) begin
+        if (beat_q[1]) begin
+          fill_data[63:0]    <= even_word[63:0];
+          fill_data[191:128] <= odd_word[63:0];
+        end else begin
+          fill_data[127:64]  <= even_word[127:64];
+          fill_data[255:192] <= odd_word[127:64];
+        end
+      end
+    end
+  end else begin : g_narrow
+    // Write one way of a bank pair
+    assign fill_request = held_q & ~blocked_q;
+    assign fill_write   = 1'b1;
+    assign fill_row     = {fill_index, beat_q[1]};
+    assign fill_waiting = held_q & ~fill_grant;
+
+    always_ff @(posedge clk) begin
+      if (accept) begin
+        fill_data <= fl_data;
+      end
+    end
+  end
 
 endmodule

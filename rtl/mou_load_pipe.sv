@@ -1,6 +1,9 @@
 // Load pipeline
 
-module mou_load_pipe (
+module mou_load_pipe #(
+  parameter  int unsigned ARRAY_KB  = 32,
+  localparam int unsigned WORD_BITS = 2 * ARRAY_KB
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic [1:0]        stage_load,
@@ -12,6 +15,9 @@ module mou_load_pipe (
   input  logic [2:0]        stage_offset1,
   input  logic [1:0]        stage_bank0,
   input  logic [1:0]        stage_bank1,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]        stage_half,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic              bundle_missed,
   input  logic [1:0]        hw0_way,
   input  logic [1:0]        hw1_way,
@@ -19,7 +25,7 @@ module mou_load_pipe (
   input  logic [7:0]        slot0_mask,
   input  logic [63:0]       slot1_data,
   input  logic [7:0]        slot1_mask,
-  input  logic [15:0][63:0] array_data,
+  input  logic [15:0][WORD_BITS-1:0] array_data,
   output logic              ld0_valid,
   output logic              ld0_miss,
   output logic [63:0]       ld0_data,
@@ -146,9 +152,39 @@ module mou_load_pipe (
       assign offset     = offset3_q;
     end
 
+    // Cut each row to the doubleword of the load, ahead of the way select
+    logic [15:0][63:0] array_dword;
+
+    if (ARRAY_KB == 64) begin : g_wide
+      logic half2_q;
+      logic half;
+
+      always_ff @(posedge clk) begin
+        half2_q <= stage_half[s];
+      end
+
+      if (s == 1) begin : g_delayed
+        logic half3_q;
+
+        always_ff @(posedge clk) begin
+          half3_q <= half2_q;
+        end
+
+        assign half = delayed3_q ? half3_q : half2_q;
+      end else begin : g_direct
+        assign half = half2_q;
+      end
+
+      for (genvar m = 0; m < 16; m++) begin : g_macro
+        assign array_dword[m] = half ? array_data[m][127:64] : array_data[m][63:0];
+      end
+    end else begin : g_narrow
+      assign array_dword = array_data;
+    end
+
     always_ff @(posedge clk) begin
       if (array_load) begin
-        array_q <= array_data[macro];
+        array_q <= array_dword[macro];
       end
       if (valid2_q[s]) begin
         forward_data_q <= forward_data[s];

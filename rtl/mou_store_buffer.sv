@@ -1,6 +1,9 @@
 // Store buffer entries and pointers
 
-module mou_store_buffer (
+module mou_store_buffer #(
+  parameter  int unsigned ARRAY_KB   = 32,
+  localparam int unsigned INDEX_BITS = $clog2(ARRAY_KB * 4)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -25,13 +28,14 @@ module mou_store_buffer (
   output logic [4:0]  handoff_entry,
   output logic [1:0]  handoff_bank,
   output logic [7:0]  handoff_row,
+  output logic        handoff_half,
   output logic [1:0]  handoff_way,
   input  logic        drain_free,
-  input  logic [6:0]  fill_index,
+  input  logic [INDEX_BITS-1:0] fill_index,
   input  logic [1:0]  fill_way,
   input  logic        fill_waiting,
   output logic        fill_match,
-  input  logic [6:0]  evict_index,
+  input  logic [INDEX_BITS-1:0] evict_index,
   input  logic [1:0]  evict_way,
   input  logic        evict_waiting,
   output logic        evict_match,
@@ -175,7 +179,8 @@ module mou_store_buffer (
   // Hand the next committed entry to the drain
   assign handoff_entry = drain_pointer_q[4:0];
   assign handoff_bank  = entry_dword[handoff_entry][1:0];
-  assign handoff_row   = entry_dword[handoff_entry][9:2];
+  assign handoff_row   = entry_dword[handoff_entry][INDEX_BITS+2 -: 8];
+  assign handoff_half  = entry_dword[handoff_entry][2];
   assign handoff_way   = entry_way_q[handoff_entry];
 
   // Count the entries for the next cycle
@@ -268,8 +273,8 @@ module mou_store_buffer (
     logic fill_index_equal;
     logic evict_index_equal;
 
-    assign fill_index_equal        = entry_valid_q[i] & (entry_dword[i][9:3] == fill_index);
-    assign evict_index_equal       = entry_valid_q[i] & (entry_dword[i][9:3] == evict_index);
+    assign fill_index_equal        = entry_valid_q[i] & (entry_dword[i][INDEX_BITS+2:3] == fill_index);
+    assign evict_index_equal       = entry_valid_q[i] & (entry_dword[i][INDEX_BITS+2:3] == evict_index);
     assign fill_hit[i]             = fill_index_equal & ~arriving[i] & (entry_way_q[i] == fill_way);
     assign evict_hit[i]            = evict_index_equal & ~arriving[i] & (entry_way_q[i] == evict_way);
     assign fill_index_arriving[i]  = fill_index_equal & arriving[i];
