@@ -146,3 +146,18 @@ COMPACT := MOU_BUILD=build/mou_compact MOU_SETTINGS=flow/settings_compact.tcl \
 # The derivative's floorplan takes the base's pins, so the base's layout comes first
 compact-%: $(MOU_FINAL)/mou.def
 	$(MAKE) --no-print-directory $* $(COMPACT)
+
+# The 64 KB derivative (specification, 64 KB derivative): its own RTL configuration, macros, outline,
+# floorplan script and settings, read after the base's, in a build folder of its own, with the base's
+# constraints on its own macros and the base's pin order. 'make k64-TARGET' runs TARGET for it.
+K64 := MOU_BUILD=build/mou_64k MOU_FILE_LIST=rtl/files_64k.f MOU_SDC=constraints/func_64k.sdc \
+	MOU_SDC_SHIFT=constraints/shift_64k.sdc MOU_SETTINGS=flow/settings_64k.tcl \
+	MOU_FLOORPLAN_SCRIPT=flow/floorplan_64k.tcl MOU_FLOORPLAN_INPUTS=build/mou/final/mou.def \
+	MOU_MACROS="fakeram_256x128 fakeregfile_32x46" \
+	NETLIST_SIM_DIR=build/mou_64k/netlist_sim NETLIST_SIM_MACROS="tb/models/fakeram_256x128.v tb/models/fakeregfile_32x46.v" \
+	SIGNOFF_CONFIG=signoff/mou_64k.toml GROUPS_BUILD=build/mou_64k GROUPS_SDC_func=constraints/func_64k.sdc \
+	GROUPS_SDC_shift=constraints/shift_64k.sdc
+
+# The derivative's floorplan takes the base's pin order, so the base's layout comes first
+k64-%: $(MOU_FINAL)/mou.def
+	$(MAKE) --no-print-directory $* $(K64)

@@ -12,10 +12,16 @@ taken off the tracks).
 With --guides, the global route's guides (one line a guide: net, layer, box in um) count the same way,
 each guide by its extent along the layer's preferred direction.
 
-Usage: area_table.py --def FINAL.def --lef LEF... [--guides GUIDES.txt] [--csv OUT.csv]
+With --functions, the table is by function instead, from any placed or final DEF: each cell counts
+for the unit whose name it carries, and an unnamed cell for the unit of the nearest registers that it
+feeds (scan inputs aside), or failing that of the nearest registers that feed it. Beside the area it
+gives each function's centroid and the span in x of the middle 80% of its area.
+
+Usage: area_table.py --def FINAL.def --lef LEF... [--guides GUIDES.txt] [--csv OUT.csv] [--functions]
 """
 
 import argparse
+import csv
 import re
 import sys
 from collections import defaultdict
@@ -98,6 +104,151 @@ def read_def(path, sizes):
     return comps, segments, rows
 
 
+# Functions by instance name, first match
+FUNCTIONS = [("load pipe", ("u_load_pipe.",)),
+             ("drain, fill and eviction", ("u_drain.", "u_fill.", "u_evict.")),
+             ("store buffer and store data", ("u_store_buffer.", "u_store_data.")),
+             ("alias file", ("u_alias.",)),
+             ("arbitration, control and array", ("u_arbiter.", "u_control.", "u_array.")),
+             ("spares", ("spare_",))]
+REST = "the rest"
+# Pins that end no data cone: scan, clock and enables of the test logic
+UNTRACED_PINS = {"SI", "SE", "CLK"}
+
+
+def read_pin_directions(paths):
+    directions = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", macro.group(2), re.M | re.S):
+                found = re.search(r"DIRECTION (\w+)", pin.group(2))
+                if found:
+                    name = re.sub(r"\[\d+\]$", "", pin.group(1))
+                    directions[(macro.group(1), name)] = found.group(1)
+    return directions
+
+
+def function_of_name(name):
+    for function, prefixes in FUNCTIONS:
+        if name.startswith(prefixes):
+            return function
+    return None
+
+
+def function_table(path, sizes, directions):
+    """Cell area by function, with the centroid and the middle span in x"""
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    cells = {}
+    comp_text = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for found in re.finditer(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                             comp_text, re.M):
+        name, master, x, y, orient = found.groups()
+        if master.startswith(("FILLER", "TAPCELL", "DECAP", "fake")):
+            continue
+        if master not in sizes:
+            raise SystemExit(f"area_table: no LEF size for {master}")
+        width, height = sizes[master]
+        cells[name.replace("\\", "")] = (master, int(x) / units + width / 2, int(y) / units + height / 2, width * height)
+
+    # Connections: each net's driver and its loads, among the standard cells
+    driver_of = {}
+    inputs_of = {name: [] for name in cells}
+    outputs_of = {name: [] for name in cells}
+    loads_of = {}
+    net_text = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for entry in net_text.split(";"):
+        found = re.match(r"\s*-\s+(\S+)", entry)
+        if not found:
+            continue
+        net = found.group(1)
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0]):
+            inst = inst.replace("\\", "")
+            if inst == "PIN" or inst not in cells:
+                continue
+            master = cells[inst][0]
+            base_pin = re.sub(r"\[\d+\]$", "", pin)
+            direction = directions.get((master, base_pin))
+            if direction is None:
+                raise SystemExit(f"area_table: no direction of {master}/{pin}")
+            if direction == "OUTPUT":
+                driver_of[net] = inst
+                outputs_of[inst].append(net)
+            elif pin not in UNTRACED_PINS:
+                inputs_of[inst].append(net)
+                loads_of.setdefault(net, []).append(inst)
+
+    # Named cells first; unnamed ones take the most common function of the nearest named registers
+    # that they feed, level by level backwards
+    function = {name: function_of_name(name) for name in cells}
+    sequential = {name for name, (master, *_rest) in cells.items() if re.match(r"(SDF|DFF|ICG|DHL|DLL)", master)}
+    frontier = [name for name in cells if function[name] and name in sequential]
+    while frontier:
+        votes = {}
+        for name in frontier:
+            for net in inputs_of[name]:
+                driver = driver_of.get(net)
+                if driver and function[driver] is None and driver not in sequential:
+                    votes.setdefault(driver, {}).setdefault(function[name], 0)
+                    votes[driver][function[name]] += 1
+        for name, counts in votes.items():
+            function[name] = max(sorted(counts), key=counts.get)
+        frontier = list(votes)
+
+    # Cones that end at macros or ports only: the function of the nearest registers that feed them
+    frontier = [name for name in cells if function[name] and name in sequential]
+    while frontier:
+        votes = {}
+        for name in frontier:
+            for net in outputs_of[name]:
+                for load in loads_of.get(net, []):
+                    if function[load] is None:
+                        votes.setdefault(load, {}).setdefault(function[name], 0)
+                        votes[load][function[name]] += 1
+        for name, counts in votes.items():
+            function[name] = max(sorted(counts), key=counts.get)
+        frontier = list(votes)
+
+    table = {}
+    for name, (master, x, y, area) in cells.items():
+        table.setdefault(function[name] or REST, []).append((x, y, area))
+    return table
+
+
+def print_function_table(table, csv_path):
+    heading = ["function", "cells", "area um2", "share %", "centroid x um", "centroid y um", "x span um"]
+    total = sum(area for members in table.values() for _, _, area in members)
+    lines = [heading]
+    for function in [f for f, _ in FUNCTIONS] + [REST]:
+        members = table.get(function, [])
+        if not members:
+            continue
+        area = sum(a for _, _, a in members)
+        x = sum(px * a for px, _, a in members) / area
+        y = sum(py * a for _, py, a in members) / area
+        ordered = sorted(members)
+        running = 0.0
+        low = high = None
+        for px, _, a in ordered:
+            running += a
+            if low is None and running >= 0.1 * area:
+                low = px
+            if high is None and running >= 0.9 * area:
+                high = px
+        lines.append([function, str(len(members)), f"{area:.0f}", f"{100 * area / total:.1f}", f"{x:.1f}", f"{y:.1f}",
+                      f"{low:.0f}-{high:.0f}"])
+    lines.append(["all", str(sum(len(m) for m in table.values())), f"{total:.0f}", "100.0", "", "", ""])
+    widths = [max(len(line[i]) for line in lines) for i in range(len(heading))]
+    for line in lines:
+        print("  ".join(value.rjust(width) for value, width in zip(line, widths)))
+    if csv_path:
+        with open(csv_path, "w", newline="") as handle:
+            csv.writer(handle).writerows(lines)
+
+
 def regions_of(comps, core):
     """Regions as lists of boxes (x0, y0, x1, y1) in um, from the data macros' places"""
     rams = [c for c in comps if c[1] == "fakeram_256x64"]
@@ -138,8 +289,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--guides")
     parser.add_argument("--csv")
+    parser.add_argument("--functions", action="store_true")
     args = parser.parse_args()
     sizes = read_lef_sizes(args.lef)
+    if args.functions:
+        print_function_table(function_table(args.def_path, sizes, read_pin_directions(args.lef)), args.csv)
+        return 0
     comps, segments, rows = read_def(args.def_path, sizes)
     row_height = 0.27
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height)

@@ -13,6 +13,5 @@ foreach {corner process} $timing_corners {
     }
 
     # The macros have a typical view only, used at both corners under the SDC's derate.
-    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
-    read_liberty -corner $corner $lib_dir/fakeregfile_32x46.lib
+    foreach macro $macro_masters { read_liberty -corner $corner $lib_dir/$macro.lib }
 }

@@ -90,7 +90,10 @@ $(MOU_STAMPS)/finish.sha: $(MOU_BUILD)/route.odb flow/finish.tcl flow/check_fina
 $(MOU_FINAL)/mou.def: $(MOU_STAMPS)/finish.sha
 	time RESULTS_DIR=$(MOU_BUILD) $(PNR) flow/finish.tcl 2>&1 | tee $(MOU_LOGS)/finish.log
 
-# The macros have no layout in the platform and stay black boxes in the GDS
+# The macros have no layout in the platform and stay black boxes in the GDS. A level with other macros
+# names them, data array first.
+MOU_MACROS ?= fakeram_256x64 fakeregfile_32x46
+
 $(MOU_STAMPS)/stream.sha: $(MOU_FINAL)/mou.def flow/stream_gds.py FORCE
 	$(update_stamp)
 
@@ -98,7 +101,7 @@ $(MOU_STAMPS)/stream.sha: $(MOU_FINAL)/mou.def flow/stream_gds.py FORCE
 stream_gds = $(KLAYOUT_PYTHON) flow/stream_gds.py --def $(1) --top mou --out $(2) \
 	--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --black-box 'fake(ram|regfile)_.*' \
 	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+	$(foreach macro,$(MOU_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
 	--gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) 2>&1 | tee $(3)
 
 $(MOU_FINAL)/mou.gds: $(MOU_STAMPS)/stream.sha

@@ -2,11 +2,12 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A level's own settings may name other macros
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeregfile_32x46.lef
+foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
 read_def $::env(IMAGE_DEF)
 
 # Draw cells, macros and pins without the supply grid, and make sure that the picture came out

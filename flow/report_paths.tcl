@@ -1,6 +1,6 @@
 # Worst setup paths by group
 
-set macro_cells [get_cells -filter "ref_name == fakeram_256x64 || ref_name == fakeregfile_32x46" *]
+set macro_cells [get_cells -filter [join [lmap macro $macro_masters { format "ref_name == %s" $macro }] " || "] *]
 set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
 set macro_outputs [get_pins -of_objects $macro_cells -filter "direction == output"]
 set path_groups [list \

@@ -5,6 +5,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# Memory macros, data array first, whose views the stages read in this order
+set macro_masters {fakeram_256x64 fakeregfile_32x46}
 
 # Floorplan
 # Outline fixed at RTL freeze, in um (specification, RTL freeze)
