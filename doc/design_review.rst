@@ -508,3 +508,87 @@ before the RTL started.
      - A verification paragraph and the model's findings in the section, and
        the rule stated.
      - ``make model``; the derivative's run list
+
+64 KB derivative's floorplan plan
+---------------------------------
+
+The floorplan plan (specification, Floorplan of the 64 KB derivative) was read
+against the requirements, the limits and the flow scripts after the first
+trial placement and before any other layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The clock tree script hangs every macro clock pin on a buffer beside
+       the nearest register leaf, with fixed cells, so the planned buffers at
+       the macros' own pins could not be built, and the store-data pins would
+       get BUFx6f (71.5 ps of slew at SS in the plan's model).
+     - The macro buffering becomes a setting whose default is the base's, and
+       the base's layout is rebuilt unchanged.
+     - the derivative's tree, with the macro clock-pin slew at SS, TT and FF;
+       the base's final DEF compared
+   * - P2
+     - medium
+     - A BUFx12 at the store-data macros took the base's drop to 2.07%.
+     - BUFx12f stays only if the first drop map shows the stacks under 2%.
+     - sign-off check ir on the derivative
+   * - P3
+     - high
+     - Each pin channel serves 534 pins through one mouth with about 506
+       tracks after the router's reserve, the fill and eviction pins share
+       the tracks over pairs 4 and 5, and no trial was routed.
+     - Every floorplan is globally routed before the tree, with its map of
+       edges over the adjusted capacity, and hot spots are fixed at their
+       cause.
+     - the derivative's run record
+   * - P4
+     - high
+     - Fill and eviction inputs cross 84 um of macro where no buffer can
+       stand, and ``fl_valid`` to the fill data missed by 86.2 ps.
+     - The fill data register loads whenever the block can take a beat.
+     - the derivative's fill group after the tree
+   * - P5
+     - medium
+     - The plan left the macros' clock arrival open, with +83.0 ps into the
+       macros and +68.8 ps out of them, and hold buffers crowding the
+       channels.
+     - The macro branches are held near the mean register arrival, and hold
+       buffers are counted per channel.
+     - the derivative's tree and its hold repair
+   * - P6
+     - medium
+     - Hit to trap missed by 20.4 ps across about 278 um.
+     - Placement moves the trap reduction east if repair does not close it.
+     - the derivative's hit-to-trap group after the tree
+   * - P7
+     - medium
+     - The floorplan check, the group report, the frozen check and the area
+       table knew only the 256x64 macro, and a bare derivative target
+       rebuilt the whole base.
+     - They take the level's macro list, with the base's as the default.
+     - ``make k64-check-floorplan`` and its failing case
+   * - P8
+     - medium
+     - The settings held 28 row islands (35.5 um to the common kinds) and no
+       1 um grid halo at the store-data stacks.
+     - 32 row islands and the halo, as the plan states.
+     - ``make k64-report-spares``; the floorplan log
+   * - P9
+     - low
+     - The end macros of the row stand 25 to 42 um from the nearest feed
+       column of one rail.
+     - The drop map is read at both ends of the row as well as at the stacks.
+     - sign-off check ir on the derivative
+   * - P10
+     - low
+     - The density rested on one placement a value.
+     - 0.60 and 0.75 are compared again at global route.
+     - the derivative's run record

@@ -998,3 +998,247 @@ fills and evictions of those sets, a drain's read-modify-write while the other
 half of its row is filled, evicted, drained or loaded, and the pipeline
 model's counterexamples replayed at the ports. The other runs draw their
 indexes over all 256 sets.
+
+Floorplan of the 64 KB derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sixteen data macros stand in one row against the north core edge, in
+eight facing pairs back to back, and every standard cell stands in the band
+south of the row or in the pin channels between the pairs. The derivative's
+first netlist has 41,352 cells, with 5,780.5 um2 of cells and 23,084.5 um2 of
+macros. At 45% starting utilization the floorplan derives a core of
+358.02 x 179.01 um (663 rows, 45.04%, width less twice height 0.000 um), and
+the base's margin of four rows gives a die of 360.18 x 181.17 um (65,254
+um2). These figures follow the netlist until its freeze.
+
+The choices below were judged at placement, with ideal clocks and the
+placement's parasitic estimate, setup at SS and hold at FF. The study ran on a
+stand-in netlist (the base's netlist with the 256x128 macros and its 4,913.7
+um2 of cells, core 352.62 x 176.31 um), and the chosen floorplan then ran on
+the derivative's netlist. The trials, with the worst slack, the total negative
+slack and the failing endpoints over all paths:
+
+===== ============================================= ========== =========== ======= ===================
+Trial Floorplan                                     Worst      Total       Failing Worst group
+===== ============================================= ========== =========== ======= ===================
+1     row north, read data toward the band,         -66.6 ps   -948.7 ps   57      into the macros
+      store data against the row, density 0.60
+2     as 1, address and clock toward the band       -37.7 ps   -233.3 ps   24      issue to hit
+3     as 2, store data against the row at 40%       refused                        grid (PSM-0069)
+4     as 2, store data against the south edge       -25.7 ps   -63.5 ps    6       commit to flags
+5     as 4, density 0.45                            -157.0 ps  -895.7 ps   34      eviction data select
+6     as 4, density 0.75                            -5.5 ps    -6.9 ps     2       commit to flags
+7     as 4, soft aprons 10 um deep at the mouths    -64.5 ps   -995.1 ps   41      into the macros
+8     as 4, row south and band north                -89.0 ps   -958.0 ps   37      load way select
+9     as 4, density 0.85                            -31.8 ps   -223.5 ps   21      eviction data select
+10    as 6, row across the middle, two bands        -41.4 ps   -118.8 ps   6       commit to flags
+11    as 6, no rows in the pin channels             -128.0 ps  -4,148.0 ps 129     counters
+12    as 6, channels held to 15% density            refused                        placement (DPL-0033)
+===== ============================================= ========== =========== ======= ===================
+
+Each choice and the figure behind it:
+
+* Arrangement. Two rows of eight, as in the base, take 168 um of the
+  179.01 um core height and leave 11 um between the rows, 7 um of rows inside
+  the halos. That gap would be the only mouth of every pin channel, and the
+  bank datapath and store-data macros that the base keeps in its central
+  channel would have no room, so it was not placed. One row of sixteen takes
+  267.52 um of macros and gives the rest of the core width to eight pin
+  channels. Against the north edge (trial 6) the load-data and store-data
+  pins stay on the band, and the worst slack was -5.5 ps. Against the
+  south edge (trial 8) the load pipe's select of the row's read data missed
+  by 89.0 ps, and across the middle (trial 10) the cells split into two bands
+  of about 42 um and commit to flags missed by 41.4 ps.
+* Orientation. Each macro's address, controls and clock face the band (R180
+  for the left macro of a pair, MX for the right). With the read data facing
+  the band instead (trial 1), the paths into the macros missed by 66.6 ps.
+  Turned (trial 2), they met with 17.9 ps, while the slack out of the macros
+  fell from 401.5 to 231.9 ps. The macro clock pins then sit at the channel
+  mouths.
+* Pin channels of 11.29 um, which is all the width that the row leaves (10.58
+  um on the stand-in). Each channel serves the 534 signal pins of two macros
+  through one mouth, where the base's busiest channel served 556 pins of four
+  macros through two half-channels. Across the mouth the channel has about 675
+  vertical tracks on M3, M5 and M7 after the supply straps, and about 506 after
+  the router's 25% reserve. The rest leave over the macros on M5 and M7, which
+  the macros do not block (about 400 tracks a macro after the reserve). The
+  derivative's placed channels hold 8 to 166 um2 of cells (1% to 27% of their
+  rows), against 43 to 159 um2 in the base's final layout. The mouths of
+  channels 3 to 5, and the tracks over pairs 4 and 5 that the fill and
+  eviction pins share, are the first thing to judge at global route, with a
+  map of the edges over the router's adjusted capacity for every floorplan.
+* Channel blockages. Soft blockages 10 um deep at both ends of every channel,
+  as in the base. Aprons 10 um deep in front of the mouths cost 39 ps of worst
+  slack (trial 7 against 4). Without rows in the channels, their cells moved
+  into the band and the worst slack fell by 122.5 ps (trial 11 against 6). A
+  15% density cap in the channels failed the placement check (trial 12).
+* Store data. Three stacks against the south core edge from x = 154.28 um,
+  each copy's low and high macros stacked without a gap (33.6 um) with a 10 um
+  pin channel to the west, pins facing the store buffer (x 122 to 163 um). The
+  store-data pins start at 140.27 um on the same edge. Against the row (trial
+  3), the stacks stood in front of the mouth of channel 3 and cut its first row
+  off the grid, so the floorplan refuses stacks that face a mouth. Against
+  the edge the worst slack went from -37.7 to -25.7 ps and the total from
+  -233.3 to -63.5 ps (trial 4 against 2).
+* Placement density 0.75 for the first trial. At 0.45, 0.60, 0.75 and 0.85
+  (trials 5, 4, 6 and 9) the worst slack was -157.0, -25.7, -5.5 and -31.8
+  ps. At 0.45 and at 0.85 the worst path was the eviction's select of the
+  row's read data. One run a value swings as much as these differences, and
+  the denser placement packs cells at the channel mouths, so 0.60 and 0.75
+  are compared again at global route before the density is fixed.
+* Pins. Every signal pin keeps its edge and its place in the base's order
+  along it. Its place is the base's, scaled by 1.3091 along the south and north
+  edges and by 1.3054 along the west and east, on its layer's tracks and at
+  least two tracks apart. On the west and east edges the runs stay beside the
+  band (y at most 94.04 um), and the east run, which the scale would spread
+  over 176 um, is closed up to fit. The new bits ``fl_index[7]`` and
+  ``ev_req_index[7]`` stand next to bit 6 of their buses on the north edge.
+
+  ====== ====== ===== ================================ ==================================
+  Edge   Layer  Pins  First pin (um along the edge)    Last pin (um along the edge)
+  ====== ====== ===== ================================ ==================================
+  west   M4     125   28.860, ``is1_addr[16]``         94.044, ``is0_addr[19]``
+  south  M5     197   140.268, ``sd_data[0]``          242.844, ``ld0_valid``
+  north  M5     286   209.772, ``fl_index[1]``         269.724, ``fl_data[125]``
+  east   M4     107   2.028, ``pwdata[10]``            94.044, ``scan_in[7]``
+  ====== ====== ===== ================================ ==================================
+
+  ``clk`` enters the south edge at 183.32 um, near the die's centre.
+
+Where the cells go. Placed cell area by function, each unnamed cell counted
+for the unit of the nearest registers that it feeds (``flow/area_table.py
+--functions``), with the centroid and the span in x of the middle 80% of the
+area:
+
+================================ ============== ============== ========================= =========================
+Function                         Base, placed   Derivative,    Base centroid, x span     Derivative centroid,
+                                                placed                                   x span
+================================ ============== ============== ========================= =========================
+load pipe                        519 um2        698 um2        164, 51 um; 139 to 189    191, 58 um; 161 to 218
+drain, fill and eviction         1,085 um2      1,967 um2      181, 77 um; 141 to 205    187, 92 um; 118 to 248
+store buffer and store data      1,238 um2      1,231 um2      133, 73 um; 94 to 165     141, 50 um; 122 to 163
+alias file                       2,622 um2      2,632 um2      37, 70 um; 10 to 64       82, 55 um; 55 to 109
+arbitration, control, array      198 um2        211 um2        236, 71 um; 166 to 272    291, 55 um; 150 to 357
+spares                           81 um2         145 um2
+the rest                         113 um2        173 um2        172, 78 um; 59 to 271     209, 93 um; 111 to 354
+all                              5,858 um2      7,057 um2
+================================ ============== ============== ========================= =========================
+
+The derivative's cells take 7,057 um2, 20% more than the base's at the same
+stage. Drain, fill and eviction grow by 81% and the load pipe by 34%, while
+the store buffer and the alias file stay within 1%. The band holds 32,292 um2
+of rows and the channels 4,861 um2, so the cells fill 19% of the rows (the
+base 27% at the same stage). Utilization after placement is 47.7%. The alias
+file stands at the west end of the cell area beside the issue pins, the store
+buffer and the store-data stacks east of it, the load pipe and the drain,
+fill and eviction logic under the middle of the row and in channels 1 to 6,
+and the APB and the core registers with their counters at the east edge
+beside their pins.
+
+Grid. The base's rails, M5 mesh, M7 straps and M8 supply pins, with the speed
+grade's M6 straps (0.576 um at a 3.6 um pitch). A 256x128 macro draws 5.0 mW
+on 1,404.5 um2, the same density as a 256x64's 2.5 mW on 702.2 um2, so the
+array's straps need nothing more per unit area. The feed points are the chip
+grid's, every 43.2 um along each M8 pin: 128 on VDD and 136 on VSS, against 72
+and 78 in the base. Over the row, 56 VDD points (7 straps in 8 columns) carry
+the 80 mW of data macros, 1.43 mW a point, against 32 points and 1.25 mW in
+the base. The store-data stacks, where the base and the compact derivative
+read their worst drop, straddle the VSS column at x = 172.8 um between the VDD
+columns at 151.2 and 194.4 um, so each stack has a VDD column within 18 um and
+a VSS column within 14 um of its edge. Above each stack one row's VSS rail
+has no via up for two strap pitches (three rails in all). A store-data grid
+halo of 1 um in place of 2 um clears that on the stand-in, so the store-data
+grid takes that halo. The drop is judged by
+sign-off's analysis on the first routed layout, and the grid changes only from
+what its map shows.
+
+Clock tree. The register tree stays the base's. Its sinks lie within 228.7 um
+of the clock pin for 99% of them, against 225.5 um in the base, whose
+insertion at SS is 183.1 to 267.8 ps. The farthest are eviction and fill data
+registers in the channels near the north edge, 276.8 um away against 229.5 um
+in the base, which adds about 25 ps at the top of the range. The macros get a
+buffer at their own clock pins instead of beside the nearest register leaf,
+since the nearest register to the mouths of channels 0 and 7 stands 48 um
+away. A model on the derivative's placement, with a trunk of BUFx16f from the
+clock pin along the band's top edge and a repeater at each channel mouth,
+gives these figures:
+
+============================================== ================== ========= ========= =========
+Macro clock pins                               Arrival at SS      Slew, SS  Slew, TT  Slew, FF
+============================================== ================== ========= ========= =========
+data macros, a BUFx12 at each pin              153.4 to 232.2 ps  26.5 ps   20.2 ps   17.1 ps
+store-data macros, a BUFx6f at each macro      149.0 to 153.8 ps  71.5 ps   49.5 ps   37.6 ps
+store-data macros, a BUFx12f at each macro     134.7 to 141.1 ps  41.0 ps   29.7 ps   23.9 ps
+============================================== ================== ========= ========= =========
+
+The store-data macros take a BUFx12f each at their pins, which keeps their
+slew at 41.0 ps against the compact derivative's 116.7 ps. In the base a
+BUFx12 on a channel row took the drop to 2.07%, so the BUFx12f stays only if
+the first drop map shows the stacks under 2% on both rails, with BUFx6f as
+the fallback. The tree builder's macro buffering becomes a setting (buffer at
+the macro's own pin or beside the nearest leaf, its cell, a trunk), whose
+default is the base's. The model's macro
+arrivals lie below the base's register insertion. An early macro clock takes
+setup from the paths into the macros (+83.0 ps at placement) and gives it to
+the paths out of them (+68.8 ps), and costs hold on the read data, so the
+macro branches are held near the mean register arrival, and the hold buffers
+of each pin channel are counted on the first tree. The macro clock-pin slew is
+reported at SS, TT and FF on the first tree.
+
+Spare cells. The base's kinds and limits, islands placed after global
+placement and before the clock tree. The rows now include the pin channels,
+whose far ends lie up to 86 um from the band, so a turn of three rare kinds
+an island left a point of the rows 107 um from some rare kinds on the
+stand-in whatever the count. Every row island therefore carries all 13 rare
+kinds. Measured on the derivative's placement:
+
+======================== ========== ============ ============= ===========
+Islands (alias,          Alias      Arbitration  Common kinds  Rare kinds
+arbitration, rows)       (30 um)    (30 um)      (35 um)       (80 um)
+======================== ========== ============ ============= ===========
+11, 4, 28                27.1 um    20.0 um      35.5 um       35.4 um
+11, 4, 30                27.1 um    19.8 um      31.2 um       31.3 um
+11, 4, 32                27.1 um    19.8 um      30.7 um       30.5 um
+10, 4, 32                28.0 um    19.7 um      30.3 um       30.1 um
+======================== ========== ============ ============= ===========
+
+The plan is 11 alias, 4 arbitration and 32 row islands: 1,220 spares with
+about 230 tie cells, 2.8% of the cells, with at least 2.9 um left under each
+limit for the moves of the later repairs.
+
+Timing on the derivative's netlist at placement, against the base's at the
+same stage:
+
+================== ============== =========== =====================================================
+Group              Derivative     Base        Derivative's worst path
+================== ============== =========== =====================================================
+issue to hit       -5.5 ps        -19.9 ps    ``is0_addr[23]`` to an alias group flip-flop
+issue to buffer    -2.7 ps        -13.7 ps    ``is1_valid`` to ``u_store_buffer.occupancy[4]``
+hit to trap        -20.4 ps       +52.4 ps    an alias group flip-flop to ``tr_trap[0]``
+commit to flags    +9.4 ps        +17.2 ps    ``cm_rollback`` to ``u_store_buffer.occupancy[3]``
+hit to flags       +18.1 ps       -37.6 ps    ``hw1_hit`` to ``u_store_buffer.occupancy[3]``
+into the macros    +83.0 ps       +125.2 ps   ``u_control.bundle_live_q`` to a macro's ``wd_in``
+out of the macros  +68.8 ps       +453.4 ps   bank 3 way 3 ``rd_out[65]`` to a load slot's ``array_q``
+fill and eviction  -86.2 ps       +172.4 ps   ``fl_valid`` to ``u_fill.fill_data[141]``
+load data out      +349.7 ps      +214.1 ps
+all                -86.2 ps       -37.6 ps    total -714.1 ps, 31 endpoints (base -512.6 ps, 58)
+hold at FF         +4.9 ps        +8.6 ps
+================== ============== =========== =====================================================
+
+The base closed from -37.6 ps at this stage. Two paths are the derivative's
+own. ``fl_valid`` reaches the 256 fill data flip-flops (128 in the base),
+which stand from x = 139 to 289 um (the middle 80%), through eleven gates, one
+of them a repair buffer with a fanout of 11. The read data of bank 3 way 3, at
+the far end of the east channel, travel about 260 um to a load slot's
+``array_q`` through the half and way selects, which leaves 68.8 ps. Both are
+for the RTL to shorten while a change is cheap. Hit to trap runs from the
+alias file (centroid x = 82 um) to the trap pins at the east edge (x = 360
+um), 40 um farther than in the base.
+
+Paths across the die. Every fill and eviction port crosses 84 um of macro
+before the first buffer can stand, so those inputs arrive late in the band.
+The fill's data register therefore loads whenever the block can take a beat,
+not on the late ``fl_valid``. Hit to trap crosses about 278 um from the alias
+file to the east edge. If it still misses after the tree and repair, the trap
+reduction is placed toward the east edge by placement, and the RTL stays as
+it is.
