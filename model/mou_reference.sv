@@ -1,5 +1,9 @@
 // Memory-ordering unit reference model
 
+`ifndef MOU_ARRAY_KB
+`define MOU_ARRAY_KB 32
+`endif
+
 package mou_reference_pkg;
 
   timeunit 1ns;
@@ -16,6 +20,17 @@ package mou_reference_pkg;
   localparam int CLASS_STORE = 0;
   localparam int CLASS_LOAD_STORE = 1;
   localparam int CLASS_LOAD_LOAD = 2;
+
+  // Array size, from the macro that sizes the RTL
+  localparam int ARRAY_KB = `MOU_ARRAY_KB;
+  localparam int SETS = ARRAY_KB * 1024 / (4 * 64);
+  localparam int INDEX_BITS = $clog2(SETS);
+  localparam int TAG_BITS = 34 - INDEX_BITS;
+  localparam int KEY_BITS = INDEX_BITS + 5;
+
+  typedef bit [INDEX_BITS-1:0] index_t;
+  typedef bit [TAG_BITS-1:0]   tag_t;
+  typedef bit [KEY_BITS-1:0]   key_t;
 
   typedef struct packed {
     bit        valid;
@@ -48,13 +63,13 @@ package mou_reference_pkg;
     bit              tr_conflict;
     bit              fl_valid;
     bit              fl_ready;
-    bit [6:0]        fl_index;
+    index_t          fl_index;
     bit [1:0]        fl_way;
     bit [1:0]        fl_beat;
     bit [127:0]      fl_data;
     bit              ev_req_valid;
     bit              ev_req_ready;
-    bit [6:0]        ev_req_index;
+    index_t          ev_req_index;
     bit [1:0]        ev_req_way;
     bit              ev_valid;
     bit              ev_ready;
@@ -84,7 +99,7 @@ package mou_reference_pkg;
     bit [36:0] doubleword;
     bit [7:0]  mask;
     bit [63:0] data;
-    bit [6:0]  index;
+    index_t    index;
     bit [1:0]  way;
     bit        way_known;
     longint    taken_cycle;
@@ -92,7 +107,7 @@ package mou_reference_pkg;
   } store_t;
 
   typedef struct packed {
-    bit [11:0] key;
+    key_t      key;
     bit [7:0]  mask;
   } pending_t;
 
@@ -138,7 +153,7 @@ package mou_reference_pkg;
     return slot < 0 ? '0 : bundle.slot[slot].addr[39:3];
   endfunction
 
-  function automatic bit [11:0] array_key(bit [6:0] index, bit [1:0] way, bit [2:0] doubleword);
+  function automatic key_t array_key(index_t index, bit [1:0] way, bit [2:0] doubleword);
     return {index, way, doubleword};
   endfunction
 
@@ -196,8 +211,8 @@ package mou_reference_pkg;
     pending_t committed [$];
 
     // Data array by index, way and doubleword, with the bytes that are known
-    bit [63:0] array_data  [4096];
-    bit [7:0]  array_known [4096];
+    bit [63:0] array_data  [1 << KEY_BITS];
+    bit [7:0]  array_known [1 << KEY_BITS];
 
     // Bundle of the previous cycle
     bit                  prev_taken;
@@ -232,7 +247,7 @@ package mou_reference_pkg;
 
     // Fill beat held by the block
     bit         held_valid;
-    bit [6:0]   held_index;
+    index_t     held_index;
     bit [1:0]   held_way;
     bit [1:0]   held_beat;
     bit [127:0] held_data;
@@ -240,7 +255,7 @@ package mou_reference_pkg;
 
     // Open eviction request
     bit                  evict_open;
-    bit [6:0]            evict_index;
+    index_t              evict_index;
     bit [1:0]            evict_way;
     longint              evict_accept;
     int                  evict_beats;
@@ -255,7 +270,7 @@ package mou_reference_pkg;
     bit       event_commit_effective;
     bit       event_rollback;
     bit       event_fill_written;
-    bit [6:0] event_fill_index;
+    index_t   event_fill_index;
     bit [1:0] event_fill_way;
     bit [1:0] event_fill_beat;
 
@@ -267,7 +282,7 @@ package mou_reference_pkg;
     string errors [$];
 
     function new();
-      for (int key = 0; key < 4096; key++) begin
+      for (int key = 0; key < (1 << KEY_BITS); key++) begin
         array_data[key] = '0;
         array_known[key] = '0;
       end
@@ -335,7 +350,7 @@ package mou_reference_pkg;
       event_fill_written = 1'b0;
     endfunction
 
-    function void forget_bytes(bit [11:0] key, bit [7:0] mask);
+    function void forget_bytes(key_t key, bit [7:0] mask);
       array_known[key] &= ~mask;
     endfunction
 
@@ -461,18 +476,18 @@ package mou_reference_pkg;
     endfunction
 
     // The store to this line and every older one are in the array
-    function void drained_through(bit [6:0] index, bit [1:0] way);
+    function void drained_through(index_t index, bit [1:0] way);
       int last;
       last = -1;
       foreach (committed[position])
-        if (committed[position].key[11:3] == {index, way})
+        if (committed[position].key[KEY_BITS-1:3] == {index, way})
           last = position;
       for (int count = 0; count <= last; count++)
         void'(committed.pop_front());
     endfunction
 
     // A store buffered since before cycle limit that targets the line
-    function bit line_has_gated_store(bit [6:0] index, bit [1:0] way, longint taken_before);
+    function bit line_has_gated_store(index_t index, bit [1:0] way, longint taken_before);
       foreach (gated[position])
         if (gated[position].way_known && gated[position].index == index &&
             gated[position].way == way && gated[position].taken_cycle < taken_before)
@@ -482,8 +497,8 @@ package mou_reference_pkg;
 
     function void evict_expectation(output bit [3:0][127:0] data, output bit [3:0][127:0] care);
       for (int beat = 0; beat < 4; beat++) begin
-        bit [11:0] low_key;
-        bit [11:0] high_key;
+        key_t low_key;
+        key_t high_key;
         low_key = array_key(evict_index, evict_way, 3'(2 * beat));
         high_key = array_key(evict_index, evict_way, 3'(2 * beat + 1));
         data[beat] = {array_data[high_key], array_data[low_key]};
@@ -555,10 +570,10 @@ package mou_reference_pkg;
       if (sources > 0 && (mask & ~forwarded) != 0)
         note("load_from_store_and_array");
       for (int way = 0; way < 4; way++) begin
-        bit [11:0] key;
+        key_t      key;
         bit [63:0] raw;
         bit [63:0] raw_care;
-        key = array_key(load.addr[12:6], 2'(way), load.addr[5:3]);
+        key = array_key(load.addr[INDEX_BITS+5:6], 2'(way), load.addr[5:3]);
         raw = array_data[key];
         raw_care = '1;
         for (int lane = 0; lane < 8; lane++)
@@ -833,7 +848,7 @@ package mou_reference_pkg;
                 if (gated[position].doubleword == s.bundle.slot[slot].addr[39:3])
                   note("load_in_commit_cycle_over_committed_store");
         foreach (gated[position]) begin
-          bit [11:0] key;
+          key_t key;
           if (!gated[position].way_known) begin
             errors.push_back("model: committed store without a way");
             continue;
@@ -944,7 +959,7 @@ package mou_reference_pkg;
             store.doubleword = s.bundle.slot[slot].addr[39:3];
             store.mask = byte_mask(s.bundle.slot[slot].size, s.bundle.slot[slot].addr[2:0]);
             store.data = s.bundle.store_data << (8 * int'(s.bundle.slot[slot].addr[2:0]));
-            store.index = s.bundle.slot[slot].addr[12:6];
+            store.index = s.bundle.slot[slot].addr[INDEX_BITS+5:6];
             store.way = '0;
             store.way_known = 1'b0;
             store.taken_cycle = s.cycle;

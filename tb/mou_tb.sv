@@ -54,12 +54,12 @@ module mou_tb;
   bit            drive_commit = 1'b0;
   bit            drive_rollback = 1'b0;
   bit            drive_fl_valid = 1'b0;
-  bit [6:0]      drive_fl_index = '0;
+  index_t        drive_fl_index = '0;
   bit [1:0]      drive_fl_way = '0;
   bit [1:0]      drive_fl_beat = '0;
   bit [127:0]    drive_fl_data = '0;
   bit            drive_ev_req_valid = 1'b0;
-  bit [6:0]      drive_ev_req_index = '0;
+  index_t        drive_ev_req_index = '0;
   bit [1:0]      drive_ev_req_way = '0;
   bit            drive_ev_ready = 1'b0;
   logic          psel = 1'b0;
@@ -521,13 +521,13 @@ module mou_tb;
     // Fields of a channel without a transfer carry random values
     noise = random.wide();
     drive_fl_valid <= cache.fl_valid;
-    drive_fl_index <= cache.fl_valid ? 7'(cache.fill_line >> 2) : noise[6:0];
-    drive_fl_way <= cache.fl_valid ? 2'(cache.fill_line & 3) : noise[8:7];
-    drive_fl_beat <= cache.fl_valid ? cache.fl_beat : noise[10:9];
+    drive_fl_index <= cache.fl_valid ? index_t'(cache.fill_line >> 2) : noise[0 +: INDEX_BITS];
+    drive_fl_way <= cache.fl_valid ? 2'(cache.fill_line & 3) : noise[INDEX_BITS +: 2];
+    drive_fl_beat <= cache.fl_valid ? cache.fl_beat : noise[INDEX_BITS + 2 +: 2];
     drive_fl_data <= cache.fl_valid ? cache.fl_data : {noise[63:0], noise[127:64]};
     drive_ev_req_valid <= cache.ev_req_valid;
-    drive_ev_req_index <= cache.ev_req_valid ? 7'(cache.ev_req_line >> 2) : noise[17:11];
-    drive_ev_req_way <= cache.ev_req_valid ? 2'(cache.ev_req_line & 3) : noise[19:18];
+    drive_ev_req_index <= cache.ev_req_valid ? index_t'(cache.ev_req_line >> 2) : noise[INDEX_BITS + 4 +: INDEX_BITS];
+    drive_ev_req_way <= cache.ev_req_valid ? 2'(cache.ev_req_line & 3) : noise[2 * INDEX_BITS + 4 +: 2];
     drive_ev_ready <= cache.ev_ready;
   endfunction
 
@@ -1048,11 +1048,11 @@ module mou_tb;
     return step_of('0, '0, '0, 2'b00, commit_now, rollback_now);
   endfunction
 
-  // Lines on distinct indices, so that all stay resident
+  // Lines on distinct indices across the sets, so that all stay resident
   function automatic void spread_lines(int count, output bit [33:0] lines [$]);
     lines.delete();
     for (int position = 0; position < count; position++)
-      lines.push_back({27'(27'h0_2A5A + 27'h3C1 * position), 7'(8 * position + 3)});
+      lines.push_back({tag_t'('h2A5A + 'h3C1 * position), index_t'(SETS / 16 * position + 3)});
   endfunction
 
   // Lines that crowd a few indices, so that replacements happen
@@ -1060,7 +1060,7 @@ module mou_tb;
     lines.delete();
     for (int index = 0; index < indices; index++)
       for (int position = 0; position < per_index; position++)
-        lines.push_back({27'(27'h0_1357 + 27'h111 * position), 7'(17 * index + 5)});
+        lines.push_back({tag_t'('h1357 + 'h111 * position), index_t'(17 * index + 5)});
   endfunction
 
   task automatic require_case(string name);
@@ -1681,7 +1681,7 @@ module mou_tb;
     commit.active = 1'b1;
     for (int count = 0; count < 60; count++) begin
       cycles(50);
-      cache.request_line({27'(27'h0_5000 + count), 7'(96 + count % 8)});
+      cache.request_line({tag_t'('h5000 + count), index_t'(SETS - 32 + count % 8)});
     end
     wait_quiet();
     $display("fill and eviction: bank pressure done");
@@ -2228,6 +2228,9 @@ module mou_tb;
   // Run
 
   initial begin
+    // Refuse an array size that has no row layout
+    if (ARRAY_KB != 32 && ARRAY_KB != 64)
+      $fatal(1, "MOU_ARRAY_KB is %0d, and the bench knows only 32 and 64", ARRAY_KB);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));

@@ -72,13 +72,13 @@ package mou_tb_pkg;
 
     bench_random random;
 
-    line_state_e state      [512];
-    bit [26:0]   tag        [512];
-    bit [26:0]   new_tag    [512];
-    bit          dirty      [512];
-    bit [3:0]    beats_done [512];
-    bit          replacing  [512];
-    longint      filled_at  [512];
+    line_state_e state      [4 * SETS];
+    tag_t        tag        [4 * SETS];
+    tag_t        new_tag    [4 * SETS];
+    bit          dirty      [4 * SETS];
+    bit [3:0]    beats_done [4 * SETS];
+    bit          replacing  [4 * SETS];
+    longint      filled_at  [4 * SETS];
     longint      now;
 
     // Lines being fetched or replaced, by addr[39:6]
@@ -126,7 +126,7 @@ package mou_tb_pkg;
 
     function new(bench_random random);
       this.random = random;
-      for (int line = 0; line < 512; line++) begin
+      for (int line = 0; line < 4 * SETS; line++) begin
         state[line] = LINE_INVALID;
         tag[line] = '0;
         new_tag[line] = '0;
@@ -153,16 +153,16 @@ package mou_tb_pkg;
     endfunction
 
     function bit [33:0] old_line_address(int line);
-      return {tag[line], 7'(line >> 2)};
+      return {tag[line], index_t'(line >> 2)};
     endfunction
 
     function bit [33:0] new_line_address(int line);
-      return {new_tag[line], 7'(line >> 2)};
+      return {new_tag[line], index_t'(line >> 2)};
     endfunction
 
     // At a core reset transfers stop, a line being evicted stays and a line being filled is lost
     function void core_reset();
-      for (int line = 0; line < 512; line++)
+      for (int line = 0; line < 4 * SETS; line++)
         case (state[line])
           LINE_EVICT_QUEUED, LINE_EVICTING: state[line] = LINE_VALID;
           LINE_FILL_QUEUED, LINE_FILLING: begin
@@ -180,20 +180,20 @@ package mou_tb_pkg;
     endfunction
 
     function int resident(bit [33:0] line_addr);
-      bit [6:0] index;
-      index = line_addr[6:0];
+      index_t index;
+      index = line_addr[INDEX_BITS-1:0];
       for (int way = 0; way < 4; way++)
-        if (state[4*index + way] == LINE_VALID && tag[4*index + way] == line_addr[33:7])
+        if (state[4*index + way] == LINE_VALID && tag[4*index + way] == line_addr[33:INDEX_BITS])
           return 4*index + way;
       return -1;
     endfunction
 
     function bit is_victim(bit [33:0] line_addr);
-      bit [6:0] index;
-      index = line_addr[6:0];
+      index_t index;
+      index = line_addr[INDEX_BITS-1:0];
       for (int way = 0; way < 4; way++)
         if (state[4*index + way] inside {LINE_EVICT_QUEUED, LINE_EVICTING} &&
-            tag[4*index + way] == line_addr[33:7])
+            tag[4*index + way] == line_addr[33:INDEX_BITS])
           return 1'b1;
       return busy.exists(line_addr) && resident(line_addr) < 0;
     endfunction
@@ -211,7 +211,7 @@ package mou_tb_pkg;
     endfunction
 
     // Replace a valid line, by eviction or by dropping it
-    function void replace(int line, bit [26:0] incoming_tag, bit evict);
+    function void replace(int line, tag_t incoming_tag, bit evict);
       busy[old_line_address(line)] = 1'b1;
       replacing[line] = 1'b1;
       new_tag[line] = incoming_tag;
@@ -228,13 +228,13 @@ package mou_tb_pkg;
 
     // Give a resident line's way to a new line without an eviction, as for a clean line
     function bit [33:0] refill_clean(int line);
-      bit [26:0] incoming;
-      incoming = tag[line] ^ 27'h155;
-      while (busy.exists({incoming, 7'(line >> 2)}) || resident({incoming, 7'(line >> 2)}) >= 0)
-        incoming = incoming + 27'd4;
-      busy[{incoming, 7'(line >> 2)}] = 1'b1;
+      tag_t incoming;
+      incoming = tag[line] ^ tag_t'('h155);
+      while (busy.exists({incoming, index_t'(line >> 2)}) || resident({incoming, index_t'(line >> 2)}) >= 0)
+        incoming = incoming + tag_t'(4);
+      busy[{incoming, index_t'(line >> 2)}] = 1'b1;
       replace(line, incoming, 1'b0);
-      return {incoming, 7'(line >> 2)};
+      return {incoming, index_t'(line >> 2)};
     endfunction
 
     // Handshakes and writes of the cycle just ended
@@ -320,13 +320,13 @@ package mou_tb_pkg;
         take = random.chance(victim_after_store_percent);
         if (taken && live && hit[slot] && bundle.slot[slot].valid && bundle.slot[slot].store && take) begin
           int line;
-          line = 4 * int'(bundle.slot[slot].addr[12:6]) + int'(way[slot]);
+          line = 4 * int'(bundle.slot[slot].addr[INDEX_BITS+5:6]) + int'(way[slot]);
           if (state[line] == LINE_VALID) begin
-            bit [26:0] incoming;
-            incoming = tag[line] ^ 27'(1 + random.below(3));
-            while (busy.exists({incoming, 7'(line >> 2)}) || resident({incoming, 7'(line >> 2)}) >= 0)
-              incoming = incoming + 27'd4;
-            busy[{incoming, 7'(line >> 2)}] = 1'b1;
+            tag_t incoming;
+            incoming = tag[line] ^ tag_t'(1 + random.below(3));
+            while (busy.exists({incoming, index_t'(line >> 2)}) || resident({incoming, index_t'(line >> 2)}) >= 0)
+              incoming = incoming + tag_t'(4);
+            busy[{incoming, index_t'(line >> 2)}] = 1'b1;
             replace(line, incoming, random.chance(50));
             victim_after_store++;
           end
@@ -341,12 +341,12 @@ package mou_tb_pkg;
       // Place waiting requests
       for (int position = 0; position < requests.size(); position++) begin
         bit [33:0] line_addr;
-        bit [6:0]  index;
+        index_t    index;
         int        chosen;
         bit        drop;
         int        candidates [$];
         line_addr = requests[position];
-        index = line_addr[6:0];
+        index = line_addr[INDEX_BITS-1:0];
         chosen = -1;
         for (int way = 0; way < 4; way++)
           if (state[4*index + way] == LINE_INVALID) begin
@@ -354,7 +354,7 @@ package mou_tb_pkg;
             break;
           end
         if (chosen >= 0) begin
-          new_tag[chosen] = line_addr[33:7];
+          new_tag[chosen] = line_addr[33:INDEX_BITS];
           state[chosen] = LINE_FILL_QUEUED;
           fill_queue.push_back(chosen);
         end else begin
@@ -369,7 +369,7 @@ package mou_tb_pkg;
             continue;
           chosen = candidates[random.below(candidates.size())];
           drop = random.chance(drop_clean_percent);
-          replace(chosen, line_addr[33:7], dirty[chosen] || !drop);
+          replace(chosen, line_addr[33:INDEX_BITS], dirty[chosen] || !drop);
         end
         requests.delete(position);
         position--;

@@ -1,8 +1,8 @@
 diff --git a/model/mou_reference.sv b/model/mou_reference.sv
-index 87d98d3..ba5e5c7 100644
+index 777be16..61aee89 100644
 --- a/model/mou_reference.sv
 +++ b/model/mou_reference.sv
-@@ -9,6 +9,7 @@ package mou_reference_pkg;
+@@ -13,6 +13,7 @@ package mou_reference_pkg;
    localparam int BUFFER_ENTRIES = 32;
    localparam bit [31:0] ID_VALUE = 32'h4D4F_5501;
    localparam bit [1:0] MODE_RESET = 2'b11;
@@ -10,7 +10,7 @@ index 87d98d3..ba5e5c7 100644
  
    // The interface only says "a few cycles of each clock" for the MODE reload.
    localparam realtime MODE_SETTLE_NS = 100.0;
-@@ -230,6 +231,12 @@ package mou_reference_pkg;
+@@ -245,6 +246,12 @@ package mou_reference_pkg;
      bit       core_in_reset;
      bit       apb_in_reset;
  
@@ -22,8 +22,8 @@ index 87d98d3..ba5e5c7 100644
 +
      // Fill beat held by the block
      bit         held_valid;
-     bit [6:0]   held_index;
-@@ -273,6 +280,8 @@ package mou_reference_pkg;
+     index_t     held_index;
+@@ -288,6 +295,8 @@ package mou_reference_pkg;
        end
        apb_mode = MODE_RESET;
        core_mode_possible = 4'b1111;
@@ -32,7 +32,7 @@ index 87d98d3..ba5e5c7 100644
        mode_settling = 1'b1;
        mode_settle_time = 0.0;
        core_in_reset = 1'b1;
-@@ -379,6 +388,9 @@ package mou_reference_pkg;
+@@ -394,6 +403,9 @@ package mou_reference_pkg;
          core_mode_possible = 4'b0001 << apb_mode;
          if (mode_write_active)
            core_mode_possible |= 4'b0001 << mode_write_value;
@@ -42,7 +42,7 @@ index 87d98d3..ba5e5c7 100644
          mode_settling = 1'b0;
        end
      endfunction
-@@ -397,10 +409,25 @@ package mou_reference_pkg;
+@@ -412,10 +424,25 @@ package mou_reference_pkg;
          core_mode_possible = 4'b0001 << apb_mode;
      endfunction
  
@@ -68,7 +68,7 @@ index 87d98d3..ba5e5c7 100644
      endfunction
  
      function void core_reset_end(realtime now);
-@@ -416,6 +443,9 @@ package mou_reference_pkg;
+@@ -431,6 +458,9 @@ package mou_reference_pkg;
        mode_write_active = 1'b0;
        apb_mode = MODE_RESET;
        core_mode_possible |= 4'b0001 << MODE_RESET;
@@ -78,7 +78,7 @@ index 87d98d3..ba5e5c7 100644
      endfunction
  
      function void apb_reset_end(realtime now);
-@@ -439,6 +469,21 @@ package mou_reference_pkg;
+@@ -454,6 +484,21 @@ package mou_reference_pkg;
        return 1'b1;
      endfunction
  
@@ -101,7 +101,7 @@ index 87d98d3..ba5e5c7 100644
      function void counts_at(longint time_ps, output bit [31:0] counts [3]);
        counts[0] = '0;
 diff --git a/tb/mou_tb.sv b/tb/mou_tb.sv
-index ddc1a02..f602fd4 100644
+index 2098df7..60db64d 100644
 --- a/tb/mou_tb.sv
 +++ b/tb/mou_tb.sv
 @@ -17,6 +17,7 @@ module mou_tb;
