@@ -4,7 +4,7 @@ MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 MODEL_LIMIT := 300
-MODELS := mou_messages mou_pipeline
+MODELS := mou_messages mou_pipeline mou_rows
 
 .PHONY: model
 model:
@@ -33,3 +33,45 @@ model:
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "model: failed:$$failed" >&2; exit 1; fi
+
+# Row model with one rule switched off
+# Each variant must fail with the check named for it. A variant runs on one
+# thread and without data normalization, so that its trace is the shortest
+# one, the same on every run, and shows the values as written.
+MODEL_ROWS ?= $(MODEL_DIR)/mou_rows.m
+MODEL_FAULTS := DRAIN_OTHER_HALF_STALL FILL_WAITS_FOR_STORES FILL_WRITE_AFTER_READ \
+  FILL_READY_AT_WRITE EVICTION_WAITS_FOR_STORES CLEAN_VICTIM_MISSES
+MODEL_FAULT_ROW := row differs from the writes applied in order
+MODEL_EXPECT_DRAIN_OTHER_HALF_STALL := $(MODEL_FAULT_ROW)
+MODEL_EXPECT_FILL_WAITS_FOR_STORES := $(MODEL_FAULT_ROW)
+MODEL_EXPECT_FILL_WRITE_AFTER_READ := $(MODEL_FAULT_ROW)
+MODEL_EXPECT_FILL_READY_AT_WRITE := fl_ready high while a taken beat is not written
+MODEL_EXPECT_EVICTION_WAITS_FOR_STORES := eviction beat lacks a store buffered to the line
+MODEL_EXPECT_CLEAN_VICTIM_MISSES := $(MODEL_FAULT_ROW)
+
+.PHONY: model-faults
+model-faults:
+	@command -v rumur >/dev/null 2>&1 || { echo "model-faults: rumur is not installed (Debian package rumur)" >&2; exit 1; }
+	@command -v cc >/dev/null 2>&1 || { echo "model-faults: no C compiler (cc) found" >&2; exit 1; }
+	@mkdir -p $(MODEL_BUILD)/faults
+	@failed=""; \
+	variant() { \
+	  name=$$1; expect=$$2; base=$(MODEL_BUILD)/faults/mou_rows_$$name; \
+	  echo "model-faults: $$name: switched off"; \
+	  sed -e "s/^  $$name: true;/  $$name: false;/" -e "s/^  NORMALIZE: true;/  NORMALIZE: false;/" \
+	    $(MODEL_ROWS) > $$base.m || return 1; \
+	  grep -q "^  $$name: false;" $$base.m || { echo "model-faults: $$name: no such switch in $(MODEL_ROWS)"; return 1; }; \
+	  rumur --quiet --threads 1 --deadlock-detection stuck --output $$base.c $$base.m || return 1; \
+	  cc -std=c11 -O2 -mcx16 -o $$base $$base.c -lpthread || return 1; \
+	  timeout $(MODEL_LIMIT) $$base > $$base.log 2>&1; status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "model-faults: $$name: FAIL, ran past $(MODEL_LIMIT) s"; return 1; fi; \
+	  if grep -q "No error found" $$base.log; then echo "model-faults: $$name: FAIL, the model passes without the rule"; return 1; fi; \
+	  if [ $$status -eq 0 ] || ! grep -q "failed: .*$$expect" $$base.log; then \
+	    echo "model-faults: $$name: FAIL (exit $$status), expected \"$$expect\""; \
+	    grep -m 2 -E "failed|violated|undefined|error" $$base.log | sed 's/^/    /'; return 1; \
+	  fi; \
+	  echo "model-faults: $$name: fails as expected after $$(grep -c '^Rule "cycle"' $$base.log) cycles, trace in $$base.log"; \
+	}; \
+	$(foreach fault,$(MODEL_FAULTS),variant $(fault) "$(MODEL_EXPECT_$(fault))" || failed="$$failed $(fault)";) \
+	if [ -n "$$failed" ]; then echo "model-faults: failed:$$failed" >&2; exit 1; fi; \
+	echo "model-faults: every variant fails with its check"
