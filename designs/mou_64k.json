@@ -72,7 +72,8 @@
       "+test=apb_map",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=random"
+      "+test=random",
+      "+test=rows +array_kb=64"
     ]
   },
   "spec": "doc/specification.rst",

@@ -87,6 +87,7 @@ package mou_reference_pkg;
     bit [1:0]        trap_may;
     bit              stall_must;
     bit              fl_ready_must;
+    bit              fl_ready_early;
     bit              ev_open;
     bit              ev_blocked;
     bit [1:0]        ev_beat;
@@ -495,6 +496,14 @@ package mou_reference_pkg;
       return 1'b0;
     endfunction
 
+    // A gated store on the index, in any way, since a store whose way has not arrived targets them all
+    function bit index_has_gated_store(index_t index);
+      foreach (gated[position])
+        if (gated[position].index == index)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
     function void evict_expectation(output bit [3:0][127:0] data, output bit [3:0][127:0] care);
       for (int beat = 0; beat < 4; beat++) begin
         key_t low_key;
@@ -524,6 +533,8 @@ package mou_reference_pkg;
       result.trap_may = trap_may_next;
       result.stall_must = stall_must_next;
       result.fl_ready_must = !held_valid;
+      // A 64 KB beat reads its rows in c+2 at the earliest and writes them two cycles later
+      result.fl_ready_early = ARRAY_KB == 64 && held_valid && cycle - held_accept < 4;
       result.conflict_may = conflict_possible_recent != 0;
       result.ev_open = evict_open;
       if (evict_open) begin
@@ -688,8 +699,9 @@ package mou_reference_pkg;
         cause_certain = 1'b1;
       if (held_valid && !s.fl_ready && line_has_gated_store(held_index, held_way, held_accept))
         cause_certain = 1'b1;
-      cause_possible = gated_count > 0 &&
-                       (held_valid || evict_open || gated_count == BUFFER_ENTRIES);
+      cause_possible = gated_count == BUFFER_ENTRIES ||
+                       (held_valid && index_has_gated_store(held_index)) ||
+                       (evict_open && index_has_gated_store(evict_index));
       if (gated_count == BUFFER_ENTRIES)
         note("buffer_full_of_gated_stores");
       if (cause_certain && !s.cm_commit && !s.cm_rollback)

@@ -32,8 +32,28 @@ PERF_RUNS := $(or $(PERF_RUNS_$(REVISION)),$(PERF_RUNS))
 endif
 
 BENCH_FILES := $(BENCH_ROOT)/tb/files.f
+BENCH_RTL_FILES := $(BENCH_ROOT)/rtl/files.f
+
+BENCH_NAME := $(or $(REVISION),base)
+
+# ARRAY_KB=64 runs the 64 KB derivative: its file list sets MOU_ARRAY_KB for the RTL and the bench
+ARRAY_KB := 32
+ifeq ($(ARRAY_KB),64)
+ifneq ($(REVISION),)
+$(error the 64 KB derivative has no change-order revisions)
+endif
+BENCH_NAME := mou_64k
+BENCH_DIR := build/bench_64k/tb
+BENCH_FILES := tb/files_64k.f
+BENCH_RTL_FILES := rtl/files_64k.f
+RUNS := $(RUNS) rows
+PLUSARGS_rows := +test=rows +array_kb=64
+else ifneq ($(ARRAY_KB),32)
+$(error ARRAY_KB is $(ARRAY_KB), and the bench knows only 32 and 64)
+endif
+
 BENCH_SOURCES := $(wildcard $(addprefix $(BENCH_ROOT)/,rtl/*.sv tb/*.sv tb/models/*.v model/*.sv)) \
-  $(BENCH_ROOT)/rtl/files.f $(BENCH_FILES)
+  $(BENCH_RTL_FILES) $(BENCH_FILES)
 
 SIM_OUT := $(BENCH_DIR)/sim
 VERILATOR_OUT := $(BENCH_DIR)/verilator
@@ -62,7 +82,7 @@ endef
 test: $(BENCH_DEPENDS)
 	@mkdir -p $(SIM_OUT)
 	@rm -f $(SIM_OUT)/*.result
-	@echo "simulator: $(or $(REVISION),base), $(words $(RUNS)) runs, $(PARALLEL) at a time"
+	@echo "simulator: $(BENCH_NAME), $(words $(RUNS)) runs, $(PARALLEL) at a time"
 	@$(MAKE) -f tb/bench.mk --no-print-directory -j $(PARALLEL) sim-runs
 	$(call summary,$(SIM_OUT))
 
@@ -80,7 +100,7 @@ test-verilator: $(BENCH_DEPENDS)
 	@$(MAKE) -f tb/bench.mk --no-print-directory $(VERILATOR_BINARY)
 	@mkdir -p $(VERILATOR_OUT)/runs
 	@rm -f $(VERILATOR_OUT)/runs/*.result
-	@echo "verilator: $(or $(REVISION),base), $(words $(RUNS)) runs, $(PARALLEL) at a time"
+	@echo "verilator: $(BENCH_NAME), $(words $(RUNS)) runs, $(PARALLEL) at a time"
 	@$(MAKE) -f tb/bench.mk --no-print-directory -j $(PARALLEL) verilator-runs
 	$(call summary,$(VERILATOR_OUT)/runs)
 
@@ -105,7 +125,7 @@ $(VERILATOR_BINARY): $(BENCH_SOURCES)
 perf: $(BENCH_DEPENDS)
 	@mkdir -p $(PERF_OUT)
 	@rm -f $(PERF_OUT)/*.result
-	@echo "perf: $(or $(REVISION),base), $(words $(PERF_RUNS)) stream runs"
+	@echo "perf: $(BENCH_NAME), $(words $(PERF_RUNS)) stream runs"
 	@$(MAKE) -f tb/bench.mk --no-print-directory perf-runs
 	$(call summary,$(PERF_OUT))
 
@@ -121,3 +141,12 @@ $(PERF_OUT)/%.result: FORCE
 	grep '^PERF' $(PERF_OUT)/$*.log | sed 's/^PERF /  /'
 
 FORCE:
+
+# Run the 64 KB derivative's bench targets here, because the top-level k64- pattern
+# would first build the base's layout
+.PHONY: k64-test k64-test-verilator k64-perf
+
+k64-test k64-test-verilator k64-perf:
+	@$(MAKE) -f tb/bench.mk --no-print-directory $(@:k64-%=%) ARRAY_KB=64
+
+include tb/mutants_64k.mk

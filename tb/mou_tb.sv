@@ -158,6 +158,7 @@ module mou_tb;
 
   // Bench state
   string         test_name = "random";
+  int            expected_kb = 0;
   bit [63:0]     seed = 64'd1;
   bench_random   random;
   bench_random   apb_random;
@@ -188,6 +189,8 @@ module mou_tb;
   // Directed sequences
   script_entry_t script [$];
   bit [1:0]      offered_force_miss = '0;
+  bit            script_hold = 1'b0;
+  bit            script_driven = 1'b0;
 
   // Load responses owed, by slot, for the t+5 assertion
   bit [4:0]      load_pipe0 = '0;
@@ -326,6 +329,8 @@ module mou_tb;
       error("fl_ready unknown");
     else if (e.fl_ready_must && !fl_ready)
       error("fl_ready low while the block holds no fill beat");
+    else if (e.fl_ready_early && fl_ready)
+      error("fl_ready high within three cycles of taking a beat, before its read and write");
     if ($isunknown(ev_req_ready))
       error("ev_req_ready unknown");
     else if (ev_req_ready != !e.ev_open)
@@ -468,7 +473,8 @@ module mou_tb;
       conflict_wait++;
     if (conflict_wait == 4)
       error("tr_conflict low for 4 cycles while a request waits on a gated store or the buffer is full of them");
-    fill_wait = model.held_valid ? fill_wait + 1 : 0;
+    // A beat taken in the cycle the previous one is written starts its own count
+    fill_wait = !model.held_valid ? 0 : model.event_fill_written ? 1 : fill_wait + 1;
     if (fill_wait == 600)
       error($sformatf("fill beat of line %0d way %0d not written for 600 cycles, %0d gated stores",
                       model.held_index, model.held_way, model.gated_stores()));
@@ -488,9 +494,16 @@ module mou_tb;
     cache.decide();
     commit.step(model, tr_trap, tr_conflict === 1'b1, commit_next, rollback_next);
     next_force_miss = '0;
-    if (script.size() > 0) begin
+    if (script_hold && script_driven && s.offered && !model.event_taken) begin
+      // Offer a stalled directed bundle again, without its commit or rollback
+      next_bundle = s.bundle;
+      next_force_miss = offered_force_miss;
+      commit_next = 1'b0;
+      rollback_next = 1'b0;
+    end else if (script.size() > 0) begin
       script_entry_t entry;
       entry = script.pop_front();
+      script_driven = 1'b1;
       next_bundle = entry.bundle;
       next_force_miss = entry.force_miss;
       commit_next = entry.commit;
@@ -507,6 +520,7 @@ module mou_tb;
       if (!has_store(next_bundle))
         next_bundle.store_data = random.next();
     end else begin
+      script_driven = 1'b0;
       next_bundle = issue.step(model.event_taken, model.event_miss_effective, model.gated_stores());
     end
 
@@ -561,6 +575,7 @@ module mou_tb;
   function automatic void drive_idle();
     bundle_t idle;
     idle = issue == null ? bundle_t'('0) : issue.idle_bundle();
+    script_driven = 1'b0;
     drive_bundle <= idle;
     offered_force_miss <= '0;
     drive_hw_hit <= '0;
@@ -2225,6 +2240,527 @@ module mou_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Rows of the 64 KB array
+
+  // At 64 KB the two doublewords of one bank in a line share a macro row, half addr[5]
+  localparam int TOP_SETS = SETS / 2;
+
+  function automatic index_t top_set(int offset);
+    return index_t'(TOP_SETS + offset % TOP_SETS);
+  endfunction
+
+  function automatic bit [39:0] half_address(bit [33:0] line, int bank, int half, int offset = 0);
+    return {line, 1'(half), 2'(bank), 3'(offset)};
+  endfunction
+
+  // Beat k of a fill order sits in bits 2k+1:2k
+  function automatic bit [7:0] beat_order(int first, int second, int third, int fourth);
+    return {2'(fourth), 2'(third), 2'(second), 2'(first)};
+  endfunction
+
+  // Note which beat of each row-sharing pair came first
+  function automatic void note_beat_order(bit [7:0] order);
+    int position [4];
+    for (int k = 0; k < 4; k++)
+      position[order[2*k +: 2]] = k;
+    model.note(position[0] < position[2] ? "rows_beat_order_0_2" : "rows_beat_order_2_0");
+    model.note(position[1] < position[3] ? "rows_beat_order_1_3" : "rows_beat_order_3_1");
+  endfunction
+
+  // Beat of a line that carries the doubleword of a bank and half
+  function automatic int beat_of(int bank, int half);
+    return 2 * half + bank / 2;
+  endfunction
+
+  function automatic access_t store_within(bit [39:0] address, int size);
+    return store_of(address + 40'(random.below(8) & ~((1 << size) - 1)), 2'(size));
+  endfunction
+
+  function automatic void push(script_entry_t entry);
+    script.push_back(entry);
+  endfunction
+
+  function automatic void push_idle(int count);
+    for (int step = 0; step < count; step++)
+      push(idle_step());
+  endfunction
+
+  // Load every doubleword of a line, two banks a bundle
+  function automatic void push_line_loads(bit [33:0] line);
+    for (int pair = 0; pair < 4; pair++)
+      push(step_of(load_of({line, 3'(2 * pair), 3'd0}, 2'd3), load_of({line, 3'(2 * pair + 1), 3'd0}, 2'd3)));
+  endfunction
+
+  // Wait until every directed bundle has been taken
+  task automatic drain_script();
+    int guard;
+    guard = 0;
+    while ((script.size() > 0 || script_driven) && guard < 5000) begin
+      next_cycle();
+      guard++;
+    end
+    if (guard >= 5000)
+      error("directed bundles were not taken");
+  endtask
+
+  task automatic wait_resident(bit [33:0] line, string what);
+    int guard;
+    guard = 0;
+    while (cache.resident(line) < 0 && guard < 1500) begin
+      next_cycle();
+      guard++;
+    end
+    if (guard >= 1500)
+      error($sformatf("%s: line %h did not arrive", what, line));
+  endtask
+
+  // Stores and loads on both halves of every row of the lines, each store beside a load of the other half
+  task automatic rows_halves(bit [33:0] lines [$]);
+    foreach (lines[position]) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int size;
+        size = random.below(4);
+        push(step_of(store_within(half_address(lines[position], bank, 0), size),
+                     load_of(half_address(lines[position], bank, 1), 2'd3), random.next()));
+        size = random.below(4);
+        push(step_of(load_of(half_address(lines[position], bank, 0), 2'd3),
+                     store_within(half_address(lines[position], bank, 1), size), random.next()));
+      end
+
+      // Read back while the drain writes the rows, then from the array
+      push(idle_step(1'b1));
+      push_line_loads(lines[position]);
+      push_idle(24);
+      push_line_loads(lines[position]);
+      drain_script();
+      model.note("rows_halves");
+    end
+  endtask
+
+  // Two stores on the two halves of one row committed together, so that both are in flight at once
+  task automatic rows_pairs(bit [33:0] lines [$]);
+    for (int bank = 0; bank < 4; bank++)
+      for (int position = 0; position < lines.size(); position++)
+        for (int first = 0; first < 2; first++)
+          for (int gap = 0; gap < 3; gap++) begin
+            bit [33:0] line;
+            bit [33:0] other;
+            line = lines[position];
+            other = lines[(position + 1) % lines.size()];
+            push(single_step(gap % 2, store_within(half_address(line, bank, first), random.below(4)), random.next()));
+
+            // Stores to another macro between the two shift the second read against the first write
+            for (int count = 0; count < gap; count++)
+              push(single_step(count % 2, store_within(half_address(other, (bank + count) % 4, count % 2), 3),
+                               random.next()));
+            push(single_step(1 - gap % 2, store_within(half_address(line, bank, 1 - first), random.below(4)),
+                             random.next()));
+            push(idle_step(1'b1));
+            push_idle(random.below(3));
+            push(step_of(load_of(half_address(line, bank, 0), 2'd3), load_of(half_address(line, bank, 1), 2'd3)));
+            push_idle(20);
+            push(step_of(load_of(half_address(line, bank, 1), 2'd3), load_of(half_address(line, bank, 0), 2'd3)));
+            drain_script();
+            model.note("rows_pair_in_flight");
+          end
+
+    // A pair behind an older store on another bank, whose write loads hold off after its read.
+    // The older half is read and waits behind it, while the younger half is handed over, right
+    // after it or after a store to another way in between.
+    for (int bank = 0; bank < 4; bank++)
+      for (int first = 0; first < 2; first++)
+        for (int lead = 0; lead < 4; lead++)
+          for (int middle = 0; middle < 2; middle++) begin
+            bit [33:0] line;
+            int        held_bank;
+            line = lines[(bank + first) % lines.size()];
+            held_bank = (bank + 1 + lead) % 4;
+            if (held_bank == bank)
+              held_bank = (held_bank + 1) % 4;
+            push(single_step(0, store_within(half_address(lines[0], held_bank, first), 3), random.next()));
+            push(single_step(1, store_within(half_address(line, bank, first), random.below(4)), random.next()));
+            if (middle)
+              push(single_step(1, store_within(half_address(lines[(bank + first + 2) % lines.size()], bank, lead % 2), 3),
+                               random.next()));
+            push(single_step(0, store_within(half_address(line, bank, 1 - first), random.below(4)), random.next()));
+            push(idle_step(1'b1));
+            push_idle(lead);
+            for (int count = 0; count < 12; count++)
+              push(single_step(count % 2, load_of(half_address(lines[1], held_bank, count % 2), 2'd3)));
+            push_idle(24);
+            push(step_of(load_of(half_address(line, bank, 0), 2'd3), load_of(half_address(line, bank, 1), 2'd3)));
+            drain_script();
+            model.note("rows_pair_behind_held_write");
+          end
+
+    // Alternate halves four times in a row, which chains the waits
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int count = 0; count < 4; count++)
+        push(single_step(count % 2, store_within(half_address(lines[bank % lines.size()], bank, count % 2),
+                                                 random.below(4)), random.next()));
+      push(idle_step(1'b1));
+      push_idle(24);
+      push(step_of(load_of(half_address(lines[bank % lines.size()], bank, 0), 2'd3),
+                   load_of(half_address(lines[bank % lines.size()], bank, 1), 2'd3)));
+      drain_script();
+      model.note("rows_pair_chain");
+    end
+  endtask
+
+  // Loads of one half, every one to three cycles, while a store of the other half drains
+  task automatic rows_loads_beside_drain(bit [33:0] lines [$], bit [33:0] far);
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int period = 1; period <= 3; period++) begin
+          bit [33:0] line;
+          line = lines[bank % lines.size()];
+          push(single_step(0, store_within(half_address(line, bank, half), random.below(4)), random.next()));
+          push(idle_step(1'b1));
+          for (int count = 0; count < 18; count++)
+            if (count % period == 0)
+              push(step_of(load_of(half_address(line, bank, 1 - half), 2'(random.below(4))),
+                           load_of(half_address(far, (bank + 2) % 4, count % 2), 2'd3)));
+            else
+              push(idle_step());
+          push_idle(16);
+          push(step_of(load_of(half_address(line, bank, half), 2'd3), load_of(half_address(line, bank, 1 - half), 2'd3)));
+          drain_script();
+          model.note("rows_load_beside_drain");
+        end
+  endtask
+
+  // A gated store, then a clean refill of its way whose first beat is the other half of the
+  // store's row, or its own half. The beat must wait until the store has drained.
+  task automatic rows_fill_beside_drain(bit [33:0] start);
+    bit [33:0] line;
+    line = start;
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int own_first = 0; own_first < 2; own_first++)
+          for (int delay = 0; delay <= 6; delay += 3) begin
+            bit [33:0] incoming;
+            int        own;
+            int        other;
+            own = beat_of(bank, half);
+            other = beat_of(bank, 1 - half);
+            push(single_step(0, store_within(half_address(line, bank, half), random.below(4)), random.next()));
+            drain_script();
+            cache.fill_orders.push_back(own_first ? beat_order(own, other, own ^ 1, other ^ 1)
+                                                  : beat_order(other, own, other ^ 1, own ^ 1));
+            incoming = cache.refill_clean(cache.resident(line));
+            cycles(delay);
+            push(idle_step(1'b1));
+            drain_script();
+            wait_resident(incoming, "fill beside a drain");
+            push_line_loads(incoming);
+            drain_script();
+            line = incoming;
+            model.note("rows_fill_beside_drain");
+          end
+  endtask
+
+  // A store, then an eviction of its line requested before the commit or a few cycles after it.
+  // The beats must carry the store and the other half of its row as it was.
+  task automatic rows_eviction_beside_drain(bit [33:0] start);
+    bit [33:0] line;
+    bit [7:0]  orders [4];
+    int        round;
+
+    // Assign the orders one at a time, because Verilator fills only the first element of an
+    // assignment pattern made of function calls
+    orders[0] = beat_order(0, 2, 1, 3);
+    orders[1] = beat_order(2, 0, 3, 1);
+    orders[2] = beat_order(1, 3, 2, 0);
+    orders[3] = beat_order(3, 1, 0, 2);
+    line = start;
+    round = 0;
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int delay = -3; delay <= 5; delay += 2) begin
+          bit [33:0] incoming;
+          push(single_step(1, store_within(half_address(line, bank, half), random.below(4)), random.next()));
+          drain_script();
+          cache.fill_orders.push_back(orders[round % 4]);
+          if (delay < 0) begin
+            incoming = cache.refill(cache.resident(line), 1'b1);
+            cycles(-delay);
+            push(idle_step(1'b1));
+            drain_script();
+          end else begin
+            push(idle_step(1'b1));
+            drain_script();
+            cycles(delay);
+            incoming = cache.refill(cache.resident(line), 1'b1);
+          end
+          wait_resident(incoming, "eviction beside a drain");
+          push_line_loads(incoming);
+          drain_script();
+          note_beat_order(orders[round % 4]);
+          line = incoming;
+          round++;
+          model.note("rows_eviction_beside_drain");
+        end
+  endtask
+
+  // Contents whose every byte of doubleword k is first + k
+  function automatic bit [511:0] line_pattern(bit [7:0] first);
+    bit [511:0] contents;
+    for (int k = 0; k < 8; k++)
+      contents[64 * k +: 64] = {8{8'(first + k)}};
+    return contents;
+  endfunction
+
+  // Give way 0 back to the replay's own line, with its old contents
+  task automatic replay_restore(bit [33:0] current, bit [33:0] home);
+    bit [33:0] back;
+    cache.backing[home] = line_pattern(8'h10);
+    back = cache.refill_clean(cache.resident(current));
+    if (back != home)
+      error($sformatf("replay: way 0 went to line %h, not %h", back, home));
+    wait_resident(back, "replay");
+  endtask
+
+  // Load half 0 and half 1 of bank 0, one bundle after the other, as the replays do
+  function automatic void push_replay_loads(bit [33:0] line);
+    push(single_step(0, load_of({line, 6'h00}, 2'd3)));
+    push(single_step(0, load_of({line, 6'h20}, 2'd3)));
+  endfunction
+
+  // The row model's counterexamples at the ports, on line L in way 0: half 0 of bank 0 is its
+  // doubleword 0 and half 1 its doubleword 4. L holds the old contents O (bytes 0x10 + k), a refill
+  // brings N (bytes 0x80 + k), stores are bytes from slot 1 and loads doublewords from slot 0.
+  task automatic rows_replays(bit [33:0] home);
+    bit [33:0] incoming;
+    bit [33:0] lines [$];
+    int        way0;
+    cache.backing[home] = line_pattern(8'h10);
+    lines.push_back(home);
+    warm_up(lines);
+    way0 = 4 * int'(home[INDEX_BITS-1:0]);
+    if (cache.resident(home) != way0)
+      error($sformatf("replay: line %h is not in way 0", home));
+
+    // 1: stores to both halves committed one after the other, the second 0 to 3 cycles later
+    for (int gap = 0; gap < 4; gap++) begin
+      push(single_step(1, store_of({home, 6'h00}, 2'd0), 64'hA5));
+      for (int count = 0; count < gap; count++)
+        push(idle_step(count == 0));
+      push(step_of('0, store_of({home, 6'h20}, 2'd0), 64'h5A, 2'b00, gap == 0));
+      push(idle_step(1'b1));
+      push_idle(17 - gap);
+      push_replay_loads(home);
+      drain_script();
+      model.note("rows_replay_drain_other_half");
+    end
+
+    // 2: a gated store, its line dropped clean and refilled in order from cycle 1 or 2, the commit
+    // in cycles 4 to 10
+    for (int beat_cycle = 1; beat_cycle <= 2; beat_cycle++)
+      for (int delay = 0; delay <= 6; delay++) begin
+        incoming = cache.refill_target(way0);
+        cache.backing[incoming] = line_pattern(8'h80);
+        cache.fill_orders.push_back(beat_order(0, 1, 2, 3));
+        if (beat_cycle == 1)
+          cache.victim_after_next_store = 0;
+        push(single_step(1, store_of({home, 6'h00}, 2'd0), 64'hA5));
+        if (beat_cycle == 2) begin
+          cycles(2);
+          void'(cache.refill_clean(way0));
+          push_idle(2 + delay);
+        end else
+          push_idle(3 + delay);
+        push(idle_step(1'b1));
+        drain_script();
+        wait_resident(incoming, "replay 2");
+        push_replay_loads(incoming);
+        drain_script();
+        replay_restore(incoming, home);
+        model.note("rows_replay_fill_hold");
+      end
+
+    // 3 and 4: a clean refill whose second beat shares the first one's rows
+    for (int order = 0; order < 2; order++) begin
+      incoming = cache.refill_target(way0);
+      cache.backing[incoming] = line_pattern(8'h80);
+      cache.fill_orders.push_back(order == 0 ? beat_order(0, 2, 1, 3) : beat_order(2, 0, 3, 1));
+      void'(cache.refill_clean(way0));
+      wait_resident(incoming, "replay 3");
+      push_replay_loads(incoming);
+      drain_script();
+      replay_restore(incoming, home);
+      model.note("rows_replay_fill_write_after_read");
+    end
+
+    // 5: a gated store and an eviction of its line requested as its hit arrives, the commit in
+    // cycles 2 to 8
+    for (int commit_cycle = 2; commit_cycle <= 8; commit_cycle += 2) begin
+      incoming = cache.refill_target(way0);
+      cache.backing[incoming] = line_pattern(8'h80);
+      cache.fill_orders.push_back(beat_order(0, 1, 2, 3));
+      cache.victim_after_next_store = 1;
+      push(single_step(1, store_of({home, 6'h00}, 2'd0), 64'hA5));
+      push_idle(commit_cycle - 1);
+      push(idle_step(1'b1));
+      drain_script();
+      wait_resident(incoming, "replay 5");
+      push_replay_loads(incoming);
+      drain_script();
+      replay_restore(incoming, home);
+      model.note("rows_replay_eviction_hold");
+    end
+
+    // 6: a store to the line right after a clean refill begins, first with the old line still
+    // hitting, as the interface allows, then missing, as the tag block has it otherwise
+    incoming = cache.refill_target(way0);
+    cache.backing[incoming] = line_pattern(8'h80);
+    cache.fill_orders.push_back(beat_order(0, 1, 2, 3));
+    cache.hit_kept_line = home;
+    cache.hit_kept_slot = way0;
+    void'(cache.refill_clean(way0));
+    push(idle_step());
+    push(single_step(1, store_of({home, 6'h00}, 2'd0), 64'hA5));
+    push(idle_step(1'b1));
+    drain_script();
+    wait_resident(incoming, "replay 6");
+    cache.hit_kept_slot = -1;
+    push_replay_loads(incoming);
+    drain_script();
+    replay_restore(incoming, home);
+    model.note("rows_replay_clean_victim_hit");
+
+    incoming = cache.refill_target(way0);
+    cache.backing[incoming] = line_pattern(8'h80);
+    cache.fill_orders.push_back(beat_order(0, 1, 2, 3));
+    void'(cache.refill_clean(way0));
+    push(idle_step());
+    push(single_step(1, store_of({home, 6'h00}, 2'd0), 64'hA5));
+    push(idle_step(1'b1));
+    drain_script();
+    wait_resident(incoming, "replay 6");
+    push_replay_loads(incoming);
+    drain_script();
+    model.note("rows_replay_clean_victim");
+  endtask
+
+  // Stores and loads on both halves of rows in the top sets, fills and evictions there in both
+  // orders of the beats that share a row, and a drain's read-modify-write beside each of them
+  task automatic test_rows();
+    bit [33:0] lines [$];
+    bit [33:0] ways [$];
+    bit [33:0] partners [$];
+    bit [33:0] single;
+    bit [33:0] last;
+    bit [7:0]  orders [4];
+    if (ARRAY_KB == 64)
+      $display("rows: 64 KB array, top sets %0d to %0d", TOP_SETS, SETS - 1);
+    else
+      $display("rows: %0d KB array, top sets %0d to %0d, where a row holds one doubleword and no pair below shares a row",
+               ARRAY_KB, TOP_SETS, SETS - 1);
+    script_hold = 1'b1;
+    cache.fill_gap_percent = 0;
+    cache.ev_ready_percent = 60;
+
+    // Four ways of one top set, a set of its own and the last set, each filled in a row-sharing order
+    for (int way = 0; way < 4; way++)
+      ways.push_back({tag_t'('h3A00 + way), top_set(37)});
+    single = {tag_t'('h3B00), top_set(90)};
+    last = {tag_t'('h3C00), index_t'(SETS - 1)};
+    orders[0] = beat_order(0, 1, 2, 3);
+    orders[1] = beat_order(2, 3, 0, 1);
+    orders[2] = beat_order(0, 3, 2, 1);
+    orders[3] = beat_order(2, 1, 0, 3);
+    lines = ways;
+    lines.push_back(single);
+    lines.push_back(last);
+    foreach (lines[position])
+      cache.fill_orders.push_back(orders[position % 4]);
+    warm_up(lines);
+    foreach (lines[position])
+      push_line_loads(lines[position]);
+    drain_script();
+    foreach (orders[position])
+      note_beat_order(orders[position]);
+    $display("rows: fills in four orders done at cycle %0d", cycle);
+
+    // The same sets with the top index bit low hold lines of their own in way 0
+    partners.push_back({tag_t'('h3D00), index_t'(top_set(37) - TOP_SETS)});
+    partners.push_back({tag_t'('h3E00), index_t'(SETS - 1 - TOP_SETS)});
+    warm_up(partners);
+    rows_halves(lines);
+    rows_halves(partners);
+    foreach (lines[position])
+      push_line_loads(lines[position]);
+    foreach (partners[position])
+      push_line_loads(partners[position]);
+    drain_script();
+    model.note("rows_top_and_bottom_sets");
+    $display("rows: both halves of every row done at cycle %0d", cycle);
+
+    rows_pairs(ways);
+    $display("rows: pairs in flight done at cycle %0d", cycle);
+    rows_loads_beside_drain(ways, last);
+    $display("rows: loads beside a drain done at cycle %0d", cycle);
+    rows_fill_beside_drain(single);
+    $display("rows: fills beside a drain done at cycle %0d", cycle);
+    rows_eviction_beside_drain(last);
+    $display("rows: evictions beside a drain done at cycle %0d", cycle);
+
+    // The row model's counterexamples on its own line, then on the same line in a top set
+    cache.ev_ready_percent = 100;
+    rows_replays(34'h105);
+    rows_replays({tag_t'(1), top_set(5)});
+    cache.ev_ready_percent = 60;
+    $display("rows: replays of the row model's counterexamples done at cycle %0d", cycle);
+    script_hold = 1'b0;
+
+    // Random traffic on crowded top sets, with evictions, shuffled fills and stores right before them
+    lines.delete();
+    for (int index = 0; index < 2; index++)
+      for (int position = 0; position < 5; position++)
+        lines.push_back({tag_t'('h4400 + 'h111 * position), top_set(17 * index + 5)});
+    issue.lines = lines;
+    issue.doublewords = 8;
+    issue.store_percent = 50;
+    issue.pair_percent = 70;
+    issue.same_bank_percent = 20;
+    issue.alias_set_percent = 0;
+    issue.alias_check_percent = 0;
+    issue.replay_pause = 4;
+    cache.fill_gap_percent = 20;
+    cache.shuffle_percent = 60;
+    cache.drop_clean_percent = 40;
+    cache.victim_after_store_percent = 10;
+    commit.interval = 6;
+    commit.region_limit = 24;
+    issue.active = 1'b1;
+    commit.active = 1'b1;
+    cycles(3000);
+    wait_quiet();
+    $display("rows: random part done at cycle %0d", cycle);
+
+    require_case("rows_halves");
+    require_case("rows_top_and_bottom_sets");
+    require_case("rows_pair_in_flight");
+    require_case("rows_pair_chain");
+    require_case("rows_pair_behind_held_write");
+    require_case("rows_load_beside_drain");
+    require_case("rows_fill_beside_drain");
+    require_case("rows_eviction_beside_drain");
+    require_case("rows_beat_order_0_2");
+    require_case("rows_beat_order_2_0");
+    require_case("rows_beat_order_1_3");
+    require_case("rows_beat_order_3_1");
+    require_case("rows_replay_drain_other_half");
+    require_case("rows_replay_fill_hold");
+    require_case("rows_replay_fill_write_after_read");
+    require_case("rows_replay_eviction_hold");
+    require_case("rows_replay_clean_victim");
+    require_case("rows_replay_clean_victim_hit");
+    require_case("fill_held_by_gated_store");
+    require_case("eviction_behind_gated_store");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run
 
   initial begin
@@ -2232,6 +2768,10 @@ module mou_tb;
     if (ARRAY_KB != 32 && ARRAY_KB != 64)
       $fatal(1, "MOU_ARRAY_KB is %0d, and the bench knows only 32 and 64", ARRAY_KB);
     void'($value$plusargs("test=%s", test_name));
+
+    // A run list can name the size it expects, so that a build that lost the define fails
+    if ($value$plusargs("array_kb=%d", expected_kb) && expected_kb != ARRAY_KB)
+      $fatal(1, "the run expects a %0d KB array, and the bench was built for %0d KB", expected_kb, ARRAY_KB);
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -2267,6 +2807,7 @@ module mou_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "random": test_random();
+      "rows": test_rows();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -100,6 +100,7 @@ package mou_tb_pkg;
     int          fill_line;
     bit          filling;
     bit [1:0]    fill_order [4];
+    bit [7:0]    fill_orders [$];
     int          fill_sent;
     int          fill_gap;
     bit [511:0]  fill_contents;
@@ -116,6 +117,15 @@ package mou_tb_pkg;
     int shuffle_percent = 30;
     int victim_after_store_percent = 0;
     int cancelled_miss_percent = 50;
+
+    // A test can have the line of the next store that hits refilled at once, dropped clean (0)
+    // or evicted (1), in the cycle its hit is reported
+    int victim_after_next_store = -1;
+
+    // A test can keep a line that was dropped clean hitting in its old way until its fill ends,
+    // which the interface allows for a line without an eviction request
+    bit [33:0] hit_kept_line;
+    int        hit_kept_slot = -1;
 
     // Cases seen
     int store_to_victim;
@@ -176,6 +186,7 @@ package mou_tb_pkg;
       requests.delete();
       evict_queue.delete();
       fill_queue.delete();
+      fill_orders.delete();
       reset_ports();
     endfunction
 
@@ -226,15 +237,27 @@ package mou_tb_pkg;
       end
     endfunction
 
-    // Give a resident line's way to a new line without an eviction, as for a clean line
-    function bit [33:0] refill_clean(int line);
+    // Line that a refill of a way brings, clear of the lines in use
+    function bit [33:0] refill_target(int line);
       tag_t incoming;
       incoming = tag[line] ^ tag_t'('h155);
       while (busy.exists({incoming, index_t'(line >> 2)}) || resident({incoming, index_t'(line >> 2)}) >= 0)
         incoming = incoming + tag_t'(4);
-      busy[{incoming, index_t'(line >> 2)}] = 1'b1;
-      replace(line, incoming, 1'b0);
       return {incoming, index_t'(line >> 2)};
+    endfunction
+
+    // Give a resident line's way to a new line, after an eviction or without one
+    function bit [33:0] refill(int line, bit evict);
+      bit [33:0] incoming;
+      incoming = refill_target(line);
+      busy[incoming] = 1'b1;
+      replace(line, incoming[33:INDEX_BITS], evict);
+      return incoming;
+    endfunction
+
+    // As for a clean line
+    function bit [33:0] refill_clean(int line);
+      return refill(line, 1'b0);
     endfunction
 
     // Handshakes and writes of the cycle just ended
@@ -298,6 +321,8 @@ package mou_tb_pkg;
           continue;
         end
         line = resident(access.addr[39:6]);
+        if (line < 0 && hit_kept_slot >= 0 && access.addr[39:6] == hit_kept_line)
+          line = hit_kept_slot;
         forced = random.chance(force_miss_percent);
         if (line < 0) begin
           hit[slot] = 1'b0;
@@ -318,10 +343,15 @@ package mou_tb_pkg;
       for (int slot = 0; slot < 2; slot++) begin
         bit take;
         take = random.chance(victim_after_store_percent);
-        if (taken && live && hit[slot] && bundle.slot[slot].valid && bundle.slot[slot].store && take) begin
+        if (taken && live && hit[slot] && bundle.slot[slot].valid && bundle.slot[slot].store &&
+            (take || victim_after_next_store >= 0)) begin
           int line;
           line = 4 * int'(bundle.slot[slot].addr[INDEX_BITS+5:6]) + int'(way[slot]);
-          if (state[line] == LINE_VALID) begin
+          if (state[line] == LINE_VALID && victim_after_next_store >= 0) begin
+            void'(refill(line, victim_after_next_store == 1));
+            victim_after_next_store = -1;
+            victim_after_store++;
+          end else if (state[line] == LINE_VALID) begin
             tag_t incoming;
             incoming = tag[line] ^ tag_t'(1 + random.below(3));
             while (busy.exists({incoming, index_t'(line >> 2)}) || resident({incoming, index_t'(line >> 2)}) >= 0)
@@ -393,17 +423,26 @@ package mou_tb_pkg;
         fill_contents = backing[line_addr];
         state[fill_line] = LINE_FILLING;
         beats_done[fill_line] = '0;
-        for (int beat = 0; beat < 4; beat++)
-          fill_order[beat] = 2'(beat);
-        if (random.chance(shuffle_percent))
-          for (int beat = 3; beat > 0; beat--) begin
-            int other;
-            bit [1:0] swap;
-            other = random.below(beat + 1);
-            swap = fill_order[beat];
-            fill_order[beat] = fill_order[other];
-            fill_order[other] = swap;
-          end
+
+        // Take the next order a test asked for, else in order or shuffled
+        if (fill_orders.size() > 0) begin
+          bit [7:0] order;
+          order = fill_orders.pop_front();
+          for (int beat = 0; beat < 4; beat++)
+            fill_order[beat] = order[2*beat +: 2];
+        end else begin
+          for (int beat = 0; beat < 4; beat++)
+            fill_order[beat] = 2'(beat);
+          if (random.chance(shuffle_percent))
+            for (int beat = 3; beat > 0; beat--) begin
+              int other;
+              bit [1:0] swap;
+              other = random.below(beat + 1);
+              swap = fill_order[beat];
+              fill_order[beat] = fill_order[other];
+              fill_order[other] = swap;
+            end
+        end
         filling = 1'b1;
         fill_sent = 0;
         fills++;
