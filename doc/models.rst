@@ -2,7 +2,7 @@ Protocol models
 ===============
 
 Two Murphi models check the ordering and replay rules of the memory-ordering
-unit. They were written beside the RTL, from the plan and the interface
+unit, and a third checks the rows of the 64 KB derivative's data array. They were written beside the RTL, from the plan and the interface
 document. The message model follows the
 requests between the issue port, the tag block, the commit unit, the store
 buffer, the drain and the L2 interface, one message at a time. The pipeline
@@ -14,7 +14,7 @@ and progress.
 Running the models
 ------------------
 
-You run both with ``make model`` from the top of the repository. The target
+You run them all with ``make model`` from the top of the repository. The target
 needs the Debian package ``rumur`` and a C compiler, and fails at once with a
 message when ``rumur`` is missing. It installs nothing. For each model it
 generates the checker in C, compiles it with ``cc -std=c11 -O2 -mcx16`` and runs
@@ -251,6 +251,170 @@ No. Stimulus                                                     Expected outcom
 16  Bundle cancelled by a miss, with an alias check that         no ``tr_trap``
     overlaps.
 === ============================================================ ==================================================
+
+Row model of the 64 KB array
+----------------------------
+
+In the 64 KB derivative a row of a ``fakeram_256x128`` macro holds two
+doublewords of one line, and the macro has no write mask. Every drain entry and
+every fill beat therefore reads the whole row and writes it back at least two
+cycles later, with the other half as read. ``model/mou_rows.m`` checks the
+rules that keep these read-modify-writes in order. It follows one row of one
+macro (bank 0, way 0) cycle by cycle, with everything that reads or writes it:
+
+* the drain, with three buffer entries and two in flight, which reads in buffer
+  order and writes back in the same order
+* fill beats for either half, each held until it is read and then written
+* an eviction of the line, which reads beats 0 and 2 into its output register
+* loads of either half, and loads of other rows that take the macro for a cycle
+* commit and rollback, and the tag block's victim, either evicted and then
+  filled or, as a clean line is, filled without an eviction
+
+Each doubleword has two byte lanes of one bit. A store writes the complement
+of the bytes it covers and a fill beat the complement of its half, so a lost or
+stale byte always shows. The fill's and the eviction's store checks are
+registered as in the RTL. A store of bundle x is seen from x+1, the cycle of
+its hit way, and the check acts on the beat or request in x+2. Each clock is
+one rule, which chooses the access, the commit unit's command, the tag block's
+or L2's action and the grant of the macro. The grant may go to any requester
+that is ready, except that a drain operation is never left waiting on a free
+macro, because it needs no other bank. The arbitration's fixed order, its
+urgency rule and ``is_stall`` are all cases of this freedom.
+
+To keep the run short, every value of a doubleword is shifted so that its
+reference is zero (switch ``NORMALIZE``). Every rule gives the same result when
+all data of a doubleword is XORed with one value, so this only merges
+equivalent states.
+
+The checks are:
+
+================================ ======================================================================
+Check                            Rule
+================================ ======================================================================
+row                              after every drain or fill write, and in every state, the row equals a
+                                 reference that applies the drained stores' bytes and the filled halves
+                                 in the order of their writes
+load                             the forwarded row of the youngest older store of the half, over the
+                                 array, equals the program-order value of the half
+eviction                         each beat read of the line equals the array with every store still
+                                 buffered for the line applied in order
+``fl_ready``                     whenever ``fl_ready`` is high, every beat taken so far has been written
+drain-out                        from every state, with no new accesses or victims, a commit for every
+                                 gated store, a fixed grant order and a prompt L2, the buffer empties
+                                 and every fill and eviction ends within 40 cycles
+================================ ======================================================================
+
+The drain-out rule runs the cycle in a loop from the current state and then
+puts the state back, so it adds no states. The longest drain-out takes 25 to
+28 cycles, since a bound of 24 fails and one of 28 passes.
+
+Fill rule
+~~~~~~~~~
+
+A fill beat waits before its read and before its write while a buffered store
+targets its line. If the check finds such a store after the beat's read, the
+beat goes back to its read, keeping its own half, and reads the row again once
+no store targets the line. The interface makes accesses to a line miss only
+once its eviction has been requested. A clean victim is filled without one, so
+a store can still hit the old line after a beat has read its row, and the
+store's drain can then read the row before the beat's write. The re-read covers
+that case, so the design needs no further miss rule at the ports.
+
+The model is run both ways. ``mou_rows`` keeps the clean-victim miss rule of the
+testbench's tag block (switch ``CLEAN_VICTIM_MISSES``), under which no beat ever
+goes back. ``mou_rows_clean_hits`` is the same source with that switch off, so a
+clean victim hits until its fill has ended.
+
+Rule switches
+~~~~~~~~~~~~~
+
+Each rule of the design has a switch, and every switch is on in the design. The
+copy with a switch turned off must fail with the check given for it.
+
+============================= ======================================================== ===========================
+Switch                        Rule                                                     Check that fails without it
+============================= ======================================================== ===========================
+``DRAIN_OTHER_HALF_STALL``    a drain read waits while an entry in flight holds the    row (drain write)
+                              other half of its row
+``FILL_WAITS_FOR_STORES``     the fill's store check, before and after the read        row (fill write)
+``FILL_REREAD_ON_STORE``      a beat that meets a store after its read reads again     row (drain write), with
+                                                                                       ``CLEAN_VICTIM_MISSES``
+                                                                                       also off
+``FILL_WRITE_AFTER_READ``     a beat is written two or more cycles after its own read  row (fill write)
+``FILL_READY_AT_WRITE``       ``fl_ready`` stays low until the held beat is written    ``fl_ready``
+``EVICTION_WAITS_FOR_STORES`` the eviction's first read waits for stores to the line   eviction
+============================= ======================================================== ===========================
+
+With the tag block's miss rule in place, the re-read never acts, so its copy
+also turns ``CLEAN_VICTIM_MISSES`` off. Either switch turned off alone passes.
+
+Running the row model
+~~~~~~~~~~~~~~~~~~~~~
+
+You run the row model with ``make model``, which runs ``mou_rows`` and
+``mou_rows_clean_hits`` after the other two models, with the same settings. A
+model in ``MODELS`` can name another source (``MODEL_SOURCE_<name>``) and the
+switches to turn off in its copy (``MODEL_OFF_<name>``).
+
+``make model-faults`` builds a copy of the row model for each switch in
+``MODEL_FAULTS``, with that switch and those in ``MODEL_ALSO_OFF_<switch>``
+turned off. It runs each copy on one thread and without the data shift, so that the trace is the shortest one and shows the
+values as written. The target fails when a copy passes, fails with another
+check, runs past 300 s or names a switch that the model lacks. The traces are
+placed in ``build/model/faults/mou_rows_<switch>.log``.
+
+What the row model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* other rows, banks and ways, the second macro of a beat (which appears only
+  as a beat left waiting), the beats of the other bank pair and fills of other
+  lines
+* four entries in flight and buffers of more than three entries
+* the store's way arriving in t+1 as a separate event, stores without a way,
+  misses, replays, cancelled bundles, the alias file, traps and ``tr_conflict``
+* the drain's hand-off register and the store-data copies (a store's merged row
+  is formed in its issue cycle)
+* loads and stores in one bundle, the delayed second load of a bank, alignment
+  and extension (every load reads a whole half)
+* the eviction's output timing, bytes 2 to 7 of each doubleword, resets, APB
+  and scan
+
+Row model results
+~~~~~~~~~~~~~~~~~
+
+These figures come from ``make model`` on four threads and ``make
+model-faults`` on one thread, while other jobs kept the machine's load average
+between 10 and 18. The whole ``make model`` target took 4 min 36 s, generation
+and compiling included, and ``make model-faults`` took 64 s.
+
+======================================== ========================== ========= ======
+Run                                      Result                     States    Time
+======================================== ========================== ========= ======
+``mou_rows``                             pass                       74,582    9 s
+``mou_rows_clean_hits``                  pass                       414,292   50 s
+``DRAIN_OTHER_HALF_STALL`` off           fails, row (6 cycles)      54,377    7 s
+``FILL_WAITS_FOR_STORES`` off            fails, row (7 cycles)      104,598   14 s
+``FILL_WRITE_AFTER_READ`` off            fails, row (4 cycles)      1,975     1 s
+``FILL_READY_AT_WRITE`` off              fails, ``fl_ready``        1,964     0 s
+                                         (4 cycles)
+``EVICTION_WAITS_FOR_STORES`` off        fails, eviction (4 cycles) 2,004     1 s
+``FILL_REREAD_ON_STORE`` and             fails, row (7 cycles)      204,442   29 s
+``CLEAN_VICTIM_MISSES`` off
+======================================== ========================== ========= ======
+
+Without the data shift, ``mou_rows_clean_hits`` passes with 6,628,672 states in
+889 s on three threads, and with four buffer entries it passes with 3,805,396
+states in 726 s. Both are too long for ``make model``.
+
+The copy without the re-read gives this trace. The line becomes a clean victim
+and fill beat 0 (half 0) is taken. A store to half 0 still hits the old line in
+the next cycle, and it is committed in the cycle in which the beat reads the
+row, before the beat's check has seen it. The drain reads the row, the beat is
+written, and the drain then writes half 0 merged over the old half 0 that it
+read, so the beat's half is lost. With the re-read, the check sees the store in
+the cycle of the beat's read, and the beat goes back in the next cycle, as the
+drain reads. It reads the row again two cycles after the drain's write and is
+written two cycles after that, so the row holds the filled half, as in the base.
 
 Timing models of the hand-off views
 -----------------------------------

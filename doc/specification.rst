@@ -896,11 +896,15 @@ block still holds one beat at a time. The beat first reads the rows of its two
 macros in one request, then writes both rows at least two cycles after the
 read, with its own half replaced and the other half as read: two macro cycles
 a macro, 16 a line, against 8 in the base. The read or write phase of the
-held beat is a register, so the fill's request stays a register output. Before its read, the beat waits
-while a buffered store targets its line, as the base's write did. Once the
-read is granted, stores no longer hold it, because the tag block's rules make
-every access to that line miss until its fill has ended, so no store on it can
-be committed and drained in between. ``fl_ready`` keeps its meaning, so the
+held beat is a register, so the fill's request stays a register output. The beat waits before its read,
+and again before its write, while a buffered store targets its line, as the
+base's write did. If the check finds such a store after the beat's read, the
+beat reads again once the store is gone, since the store's drain may have
+changed the row in between. The interface makes every access to a line miss
+only once its eviction has been requested, and a clean victim is filled
+without one, so a store can still hit the old line while its fill is under
+way. The pipeline model showed a row that no order of the two writes gives
+when the beat stopped checking after its read. ``fl_ready`` keeps its meaning, so the
 next beat is taken in the cycle in which the held one is written. As in the
 base, a beat first waits one cycle for its registered store check. A beat
 taken in c then reads in c+2 at the earliest and writes in c+4, so the best
@@ -933,8 +937,9 @@ line rules.
 Pair on one row                                 Outcome
 =============================================== ==================================================
 drain and a drain of the other half in flight   the younger read waits for the older write
-drain and a fill beat of the other half          the beat waits before its read until the store has
-                                                drained; later stores to the line miss
+drain and a fill beat of the other half          the beat waits before its read and its write until
+                                                the store has drained, and reads again if the
+                                                store came after its read
 drain and an eviction of the line                the eviction waits before its first read, as in
                                                 the base
 drain and a load of the other half               the load reads a half that the drain keeps as read

@@ -17,6 +17,10 @@ package mou_reference_pkg;
   // The interface only says "a few cycles of each clock" for the MODE reload.
   localparam realtime MODE_SETTLE_NS = 100.0;
 
+  // A drain reads a committed entry in the cycle after its commit at the earliest and writes it
+  // two cycles later, so the store stays buffered for this many cycles after its commit
+  localparam int DRAIN_MIN_CYCLES = 3;
+
   localparam int CLASS_STORE = 0;
   localparam int CLASS_LOAD_STORE = 1;
   localparam int CLASS_LOAD_LOAD = 2;
@@ -110,6 +114,8 @@ package mou_reference_pkg;
   typedef struct packed {
     key_t      key;
     bit [7:0]  mask;
+    longint    taken_cycle;
+    longint    commit_cycle;
   } pending_t;
 
   typedef struct packed {
@@ -254,6 +260,23 @@ package mou_reference_pkg;
     bit [127:0] held_data;
     longint     held_accept;
 
+    // A beat that a store could have held, whose wait the urgency bound does not cover, and one
+    // taken in the cycle the beat before it was written
+    bit         held_exempt;
+    bit         held_back_to_back;
+
+    // Beats written of each line's fill in progress, by 4 * index + way, and the shortest beat
+    bit [3:0]   fill_beats_written [int];
+    longint     fastest_beat;
+
+    // The beat written last: cycles from its transfer, and the flags above
+    longint     written_wait;
+    bit         written_exempt;
+    bit         written_back_to_back;
+
+    // Notes that only the rows run asks for
+    bit         rows_notes;
+
     // Open eviction request
     bit                  evict_open;
     index_t              evict_index;
@@ -336,6 +359,9 @@ package mou_reference_pkg;
       for (int index = 0; index < 3; index++)
         counter[index] = '0;
       held_valid = 1'b0;
+      held_exempt = 1'b0;
+      fill_beats_written.delete();
+      fastest_beat = 0;
       evict_open = 1'b0;
       evict_beats = 0;
       evict_frozen = 1'b0;
@@ -502,6 +528,45 @@ package mou_reference_pkg;
         if (gated[position].index == index)
           return 1'b1;
       return 1'b0;
+    endfunction
+
+    // A committed store to the line that may not have drained
+    function bit line_has_committed_store(index_t index, bit [1:0] way);
+      foreach (committed[position])
+        if (committed[position].key[KEY_BITS-1:3] == {index, way})
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // The latest commit of a store to the line, taken before cycle limit, that can still be buffered
+    function longint line_commit_in_drain(index_t index, bit [1:0] way, longint now, longint taken_before);
+      longint latest;
+      latest = -1;
+      foreach (committed[position])
+        if (committed[position].key[KEY_BITS-1:3] == {index, way} &&
+            committed[position].taken_cycle < taken_before &&
+            now - committed[position].commit_cycle <= DRAIN_MIN_CYCLES &&
+            committed[position].commit_cycle > latest)
+          latest = committed[position].commit_cycle;
+      return latest;
+    endfunction
+
+    // A store to the rows of a beat (its index, way and bank pair) buffered when the beat is taken
+    function bit beat_rows_store_buffered(index_t index, bit [1:0] way, bit [1:0] beat, longint now);
+      foreach (gated[position])
+        if (gated[position].way_known && gated[position].index == index && gated[position].way == way &&
+            gated[position].doubleword[1] == beat[0] && gated[position].taken_cycle < now)
+          return 1'b1;
+      foreach (committed[position])
+        if (committed[position].key[KEY_BITS-1:3] == {index, way} && committed[position].key[1] == beat[0] &&
+            now - committed[position].commit_cycle <= DRAIN_MIN_CYCLES)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // The other doubleword of a 64 KB row: same index, way and bank, the other addr[5]
+    function bit same_row_other_half(key_t first, key_t second);
+      return first[KEY_BITS-1:3] == second[KEY_BITS-1:3] && first[1:0] == second[1:0] && first[2] != second[2];
     endfunction
 
     function void evict_expectation(output bit [3:0][127:0] data, output bit [3:0][127:0] care);
@@ -699,6 +764,16 @@ package mou_reference_pkg;
         cause_certain = 1'b1;
       if (held_valid && !s.fl_ready && line_has_gated_store(held_index, held_way, held_accept))
         cause_certain = 1'b1;
+
+      // A 64 KB beat also waits before its write, so a store taken after the transfer holds it
+      // too, from the cycle after its hit way arrives
+      if (ARRAY_KB == 64 && held_valid && !s.fl_ready && line_has_gated_store(held_index, held_way, s.cycle - 1))
+        cause_certain = 1'b1;
+      if (rows_notes && s.tr_conflict && held_valid && !s.fl_ready)
+        foreach (gated[position])
+          if (gated[position].way_known && gated[position].index == held_index &&
+              gated[position].way == held_way && gated[position].taken_cycle >= held_accept)
+            note("rows_conflict_on_store_after_transfer");
       cause_possible = gated_count == BUFFER_ENTRIES ||
                        (held_valid && index_has_gated_store(held_index)) ||
                        (evict_open && index_has_gated_store(evict_index));
@@ -785,6 +860,27 @@ package mou_reference_pkg;
                                      held_beat, held_index, held_way));
         if (line_has_gated_store(held_index, held_way, held_accept))
           note("fill_waited_for_store");
+        if (ARRAY_KB == 64) begin
+          longint commit_cycle;
+          commit_cycle = line_commit_in_drain(held_index, held_way, s.cycle, s.cycle - 1);
+          if (commit_cycle >= 0)
+            errors.push_back($sformatf("fill beat %0d of line %0d way %0d written %0d cycles after the commit of a store to its line, before that store can have drained",
+                                       held_beat, held_index, held_way, s.cycle - commit_cycle));
+        end
+        begin
+          int line;
+          line = 4 * int'(held_index) + int'(held_way);
+          if (!fill_beats_written.exists(line))
+            fill_beats_written[line] = '0;
+          fill_beats_written[line][held_beat] = 1'b1;
+          if (fill_beats_written[line] == 4'hF)
+            fill_beats_written.delete(line);
+          if (fastest_beat == 0 || s.cycle - held_accept < fastest_beat)
+            fastest_beat = s.cycle - held_accept;
+          written_wait = s.cycle - held_accept;
+          written_exempt = held_exempt;
+          written_back_to_back = held_back_to_back;
+        end
         array_data[array_key(held_index, held_way, {held_beat, 1'b0})] = held_data[63:0];
         array_data[array_key(held_index, held_way, {held_beat, 1'b1})] = held_data[127:64];
         array_known[array_key(held_index, held_way, {held_beat, 1'b0})] = 8'hFF;
@@ -803,6 +899,9 @@ package mou_reference_pkg;
       if (s.ev_req_valid && s.ev_req_ready) begin
         if (line_has_gated_store(s.ev_req_index, s.ev_req_way, s.cycle))
           note("eviction_behind_gated_store");
+        if (rows_notes && (line_has_gated_store(s.ev_req_index, s.ev_req_way, s.cycle) ||
+                           line_commit_in_drain(s.ev_req_index, s.ev_req_way, s.cycle, s.cycle) >= 0))
+          note("rows_eviction_taken_behind_buffered_store");
         evict_open = 1'b1;
         evict_index = s.ev_req_index;
         evict_way = s.ev_req_way;
@@ -813,7 +912,20 @@ package mou_reference_pkg;
       if (s.fl_valid && s.fl_ready) begin
         if (line_has_gated_store(s.fl_index, s.fl_way, s.cycle))
           note("fill_behind_gated_store");
+        if (rows_notes) begin
+          int line;
+          line = 4 * int'(s.fl_index) + int'(s.fl_way);
+          if (fill_beats_written.exists(line) && fill_beats_written[line][s.fl_beat ^ 2'd2])
+            note($sformatf("rows_beat_order_%0d_%0d", s.fl_beat ^ 2'd2, s.fl_beat));
+          if (event_fill_written && event_fill_index == s.fl_index && event_fill_way == s.fl_way &&
+              event_fill_beat == (s.fl_beat ^ 2'd2))
+            note("rows_partner_taken_at_write");
+          if (beat_rows_store_buffered(s.fl_index, s.fl_way, s.fl_beat, s.cycle))
+            note("rows_fill_taken_behind_buffered_store");
+        end
         held_valid = 1'b1;
+        held_exempt = 1'b0;
+        held_back_to_back = event_fill_written;
         held_index = s.fl_index;
         held_way = s.fl_way;
         held_beat = s.fl_beat;
@@ -869,7 +981,18 @@ package mou_reference_pkg;
           for (int lane = 0; lane < 8; lane++)
             if (gated[position].mask[lane])
               array_data[key][8*lane +: 8] = gated[position].data[8*lane +: 8];
-          committed.push_back('{key: key, mask: gated[position].mask});
+          if (rows_notes) begin
+            foreach (gated[other])
+              if (other > position && gated[other].way_known &&
+                  same_row_other_half(key, array_key(gated[other].index, gated[other].way, gated[other].doubleword[2:0])))
+                note("rows_halves_committed_together");
+            foreach (committed[older])
+              if (same_row_other_half(key, committed[older].key) &&
+                  s.cycle - committed[older].commit_cycle <= DRAIN_MIN_CYCLES)
+                note("rows_halves_committed_close");
+          end
+          committed.push_back('{key: key, mask: gated[position].mask, taken_cycle: gated[position].taken_cycle,
+                                commit_cycle: s.cycle});
         end
         gated.delete();
       end
@@ -877,6 +1000,14 @@ package mou_reference_pkg;
       // Loads of this bundle
       candidate = '0;
       candidate_care = '0;
+      if (rows_notes && taken && live)
+        for (int slot = 0; slot < 2; slot++)
+          if (s.bundle.slot[slot].valid && !s.bundle.slot[slot].store)
+            foreach (committed[position])
+              if (committed[position].key[KEY_BITS-1:5] == s.bundle.slot[slot].addr[INDEX_BITS+5:6] &&
+                  committed[position].key[2:0] == {!s.bundle.slot[slot].addr[5], s.bundle.slot[slot].addr[4:3]} &&
+                  s.cycle - committed[position].commit_cycle < DRAIN_MIN_CYCLES)
+                note("rows_load_of_other_half_beside_drain");
       if (taken) begin
         for (int slot = 0; slot < 2; slot++)
           if (s.bundle.slot[slot].valid && !s.bundle.slot[slot].store) begin
@@ -1012,6 +1143,8 @@ package mou_reference_pkg;
       event_rollback = s.cm_rollback;
       if (held_before && !s.fl_ready && line_has_gated_store(held_index, held_way, held_accept))
         note("fill_held_by_gated_store");
+      if (held_valid && (index_has_gated_store(held_index) || line_has_committed_store(held_index, held_way)))
+        held_exempt = 1'b1;
     endfunction
 
     function int gated_stores();

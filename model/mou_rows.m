@@ -11,9 +11,13 @@ const
   -- Rules under test, all true in the design
   DRAIN_OTHER_HALF_STALL: true;
   FILL_WAITS_FOR_STORES: true;
+  FILL_REREAD_ON_STORE: true;
   FILL_WRITE_AFTER_READ: true;
   FILL_READY_AT_WRITE: true;
   EVICTION_WAITS_FOR_STORES: true;
+
+  -- Tag block misses a clean victim until its fill ends
+  -- The interface does not promise this, so the model is also run without it.
   CLEAN_VICTIM_MISSES: true;
 
 type
@@ -187,7 +191,8 @@ end;
 
 function fillWriteReady(): boolean;
 begin
-  return (writing.valid & writing.age = 2) | (!FILL_WRITE_AFTER_READ & held.valid);
+  return (writing.valid & writing.age = 2 & !(FILL_REREAD_ON_STORE & fillBlocked))
+         | (!FILL_WRITE_AFTER_READ & held.valid);
 end;
 
 function evictionReadReady(): boolean;
@@ -329,6 +334,17 @@ begin
   -- Compare the fill and eviction with the buffer
   match := count > 0;
   taken := false;
+
+  -- Send a read beat back to its read once a store has reached the line
+  -- The store's drain may read the row before the beat's write, so the row
+  -- that the beat read can no longer be written back.
+  if FILL_REREAD_ON_STORE & writing.valid & fillBlocked & !held.valid then
+    held.valid := true;
+    held.half := writing.half;
+    held.data := writing.data;
+    undefine writing;
+    writing.valid := false;
+  endif;
 
   -- Serve the macro, unless the load of the previous bundle holds it
   switch grant
@@ -492,7 +508,8 @@ begin
 
   -- Register the blocking checks
   -- A beat or request taken in this cycle waits a cycle for its first check.
-  fillBlocked := held.valid & (taken | (FILL_WAITS_FOR_STORES & match));
+  fillBlocked := (held.valid & (taken | (FILL_WAITS_FOR_STORES & match)))
+                 | (writing.valid & FILL_WAITS_FOR_STORES & FILL_REREAD_ON_STORE & match);
   evictionBlocked := line = EVICTING & !started
                      & (outside = EVICT | (EVICTION_WAITS_FOR_STORES & match));
 
