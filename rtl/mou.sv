@@ -299,6 +299,10 @@ module mou #(
   logic [7:0]            handoff_row;
   logic                  handoff_half;
   logic [1:0]            handoff_way;
+  logic [1:0]            early_bank;
+  logic [7:0]            early_row;
+  logic                  early_half;
+  logic [1:0]            early_way;
   logic                  drain_free;
   logic [INDEX_BITS-1:0] fill_index;
   logic [1:0]            fill_way;
@@ -339,6 +343,10 @@ module mou #(
     .handoff_row      (handoff_row),
     .handoff_half     (handoff_half),
     .handoff_way      (handoff_way),
+    .early_bank       (early_bank),
+    .early_row        (early_row),
+    .early_half       (early_half),
+    .early_way        (early_way),
     .drain_free       (drain_free),
     .fill_index       (fill_index),
     .fill_way         (fill_way),
@@ -407,6 +415,10 @@ module mou #(
     .handoff_row         (handoff_row),
     .handoff_half        (handoff_half),
     .handoff_way         (handoff_way),
+    .early_bank          (early_bank),
+    .early_row           (early_row),
+    .early_half          (early_half),
+    .early_way           (early_way),
     .row_data            (drain_row_data),
     .row_mask            (drain_row_mask),
     .drain_read_request  (drain_read_request),

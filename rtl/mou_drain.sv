@@ -14,6 +14,12 @@ module mou_drain #(
   input  logic                       handoff_half,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [1:0]                 handoff_way,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]                 early_bank,
+  input  logic [7:0]                 early_row,
+  input  logic                       early_half,
+  input  logic [1:0]                 early_way,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [63:0]                row_data,
   input  logic [7:0]                 row_mask,
   output logic                       drain_read_request,
@@ -160,7 +166,9 @@ module mou_drain #(
     // The older write puts back this entry's half as it read it, so this read
     // must follow that write. The wait is registered like the other read
     // conditions, from the slots in flight in the next cycle and the entry that
-    // waits then. The late grants only pick among terms formed early.
+    // waits then. The late grants only pick among terms formed early, and an
+    // entry handed off now is compared through the store buffer's registered
+    // copy of its fields rather than through the entry select.
     function automatic logic opposite_halves(input logic [15:0] claim_a, input logic [7:0] row_a, input logic half_a,
                                              input logic [15:0] claim_b, input logic [7:0] row_b, input logic half_b);
       return (|(claim_a & claim_b)) & (row_a == row_b) & (half_a != half_b);
@@ -173,19 +181,19 @@ module mou_drain #(
     logic             entering_opposite;
     logic             other_half_q;
 
-    assign handoff_claim = 16'(1) << {handoff_bank, handoff_way};
+    assign handoff_claim = 16'(1) << {early_bank, early_way};
 
     for (genvar k = 0; k < SLOTS; k++) begin : g_slot
       assign staying[k]          = busy_q[k] & ~(drain_write_grant & (write_q == 2'(k)));
       assign next_opposite[k]    = opposite_halves(slot_claim_q[k], slot_row_q[k], slot_half_q[k],
                                                    next_claim_q, next_row_q, next_half_q);
       assign handoff_opposite[k] = opposite_halves(slot_claim_q[k], slot_row_q[k], slot_half_q[k],
-                                                   handoff_claim, handoff_row, handoff_half);
+                                                   handoff_claim, early_row, early_half);
     end
 
     // A hand-off happens only with the waiting entry gone or granted now
     assign entering_opposite = drain_read_grant & opposite_halves(next_claim_q, next_row_q, next_half_q,
-                                                                  handoff_claim, handoff_row, handoff_half);
+                                                                  handoff_claim, early_row, early_half);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -118,21 +118,36 @@ module mou_evict #(
   end
 
   // Take the beat's doublewords from the rows read
-  // A 128-bit row holds both doublewords of its bank in the line, so every
-  // beat reads the row of the index and keeps half beat[1].
-  logic [WORD_BITS-1:0] even_word;
-  logic [WORD_BITS-1:0] odd_word;
-  logic [127:0]         beat_data;
-
-  assign even_word = array_data[{read_beat_q[0], 1'b0, evict_way}];
-  assign odd_word  = array_data[{read_beat_q[0], 1'b1, evict_way}];
+  logic [127:0] beat_data;
 
   if (ARRAY_KB == 64) begin : g_wide
+    // Keep half beat[1] of the row of the index in both macros
+    // The select is registered with the grant as one bit a macro and half,
+    // so each bit drives only its own 64 bits. Even banks give the low
+    // doubleword of the beat, odd banks the high one.
+    logic [15:0] low_select_q;
+    logic [15:0] high_select_q;
+
     assign evict_row = evict_index;
-    assign beat_data = read_beat_q[1] ? {odd_word[127:64], even_word[127:64]} : {odd_word[63:0], even_word[63:0]};
+
+    always_ff @(posedge clk) begin
+      if (evict_grant) begin
+        low_select_q  <= evict_claim & {16{~next_beat_q[1]}};
+        high_select_q <= evict_claim & {16{next_beat_q[1]}};
+      end
+    end
+
+    always_comb begin
+      beat_data = '0;
+      for (int m = 0; m < 16; m++) begin
+        beat_data[64 * ((m / 4) % 2) +: 64] = beat_data[64 * ((m / 4) % 2) +: 64]
+                                            | (array_data[m][63:0] & {64{low_select_q[m]}})
+                                            | (array_data[m][127:64] & {64{high_select_q[m]}});
+      end
+    end
   end else begin : g_narrow
     assign evict_row = {evict_index, next_beat_q[1]};
-    assign beat_data = {odd_word, even_word};
+    assign beat_data = {array_data[{read_beat_q[0], 1'b1, evict_way}], array_data[{read_beat_q[0], 1'b0, evict_way}]};
   end
 
   // Capture the beat and hold it until taken

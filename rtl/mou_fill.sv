@@ -96,22 +96,58 @@ module mou_fill #(
     assign fill_waiting = held_q & ~read_q & ~fill_grant;
 
     // Put the beat into both halves of its rows, then the other half as read
-    logic [127:0] even_word;
-    logic [127:0] odd_word;
+    // The data registers load whenever a beat could be taken, without fl_valid,
+    // which arrives too late to reach all 256 of them. A beat that is not
+    // taken leaves held_q low, so nothing reads the data loaded with it.
+    logic take;
 
-    assign even_word = array_data[{beat_q[0], 1'b0, fill_way}];
-    assign odd_word  = array_data[{beat_q[0], 1'b1, fill_way}];
+    assign take = ~held_q | written;
+
+    // Register the merge selects with the read grant, for every 16-bit lane
+    // A lane takes one half of the even (lanes 0 to 7) or odd bank's row from
+    // one of eight macros. A register for each lane and macro keeps every
+    // select net to 16 loads. Decoded from the beat and way after the
+    // registers, the selects reached all 256 bits through buffer chains.
+    localparam int LANES = 16;
+
+    function automatic int lane_macro(input int lane, input int k);
+      return 8 * (k / 4) + 4 * (lane / 8) + k % 4;
+    endfunction
+
+    logic                  reading;
+    logic [LANES-1:0]      merging_q;
+    logic [LANES-1:0][7:0] select_q;
+    logic [255:0]          merge_data;
+
+    assign reading = fill_grant & ~read_q;
 
     always_ff @(posedge clk) begin
-      if (accept) begin
-        fill_data <= {{2{fl_data[127:64]}}, {2{fl_data[63:0]}}};
-      end else if (merge_q) begin
-        if (beat_q[1]) begin
-          fill_data[63:0]    <= even_word[63:0];
-          fill_data[191:128] <= odd_word[63:0];
-        end else begin
-          fill_data[127:64]  <= even_word[127:64];
-          fill_data[255:192] <= odd_word[127:64];
+      for (int lane = 0; lane < LANES; lane++) begin
+        merging_q[lane] <= reading & (beat_q[1] != ((lane / 4) % 2 == 1));
+        for (int k = 0; k < 8; k++) begin
+          select_q[lane][k] <= reading & (beat_q[1] != ((lane / 4) % 2 == 1)) & fill_claim[lane_macro(lane, k)];
+        end
+      end
+    end
+
+    always_comb begin
+      merge_data = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int k = 0; k < 8; k++) begin
+          merge_data[16 * lane +: 16] = merge_data[16 * lane +: 16]
+            | (array_data[lane_macro(lane, k)][64 * ((lane / 4) % 2) + 16 * (lane % 4) +: 16] & {16{select_q[lane][k]}});
+        end
+      end
+    end
+
+    // A merge and a load never meet, since the merge cycle's beat is held and
+    // not yet written.
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (merging_q[lane]) begin
+          fill_data[16 * lane +: 16] <= merge_data[16 * lane +: 16];
+        end else if (take) begin
+          fill_data[16 * lane +: 16] <= fl_data[64 * (lane / 8) + 16 * (lane % 4) +: 16];
         end
       end
     end

@@ -30,6 +30,10 @@ module mou_store_buffer #(
   output logic [7:0]  handoff_row,
   output logic        handoff_half,
   output logic [1:0]  handoff_way,
+  output logic [1:0]  early_bank,
+  output logic [7:0]  early_row,
+  output logic        early_half,
+  output logic [1:0]  early_way,
   input  logic        drain_free,
   input  logic [INDEX_BITS-1:0] fill_index,
   input  logic [1:0]  fill_way,
@@ -182,6 +186,35 @@ module mou_store_buffer #(
   assign handoff_row   = entry_dword[handoff_entry][INDEX_BITS+2 -: 8];
   assign handoff_half  = entry_dword[handoff_entry][2];
   assign handoff_way   = entry_way_q[handoff_entry];
+
+  // Copy the hand-off fields a cycle ahead
+  // The drain's other-half wait reads the copy in the hand-off cycle instead of
+  // the entry select. The entries at the drain pointer and after it are both
+  // copied, since the late hand-off moves the pointer. An entry is handed off
+  // two cycles after its write at the earliest, so the copy matches it, and a
+  // way that lands in the cycle of the copy is taken from the hit way ports.
+  if (ARRAY_KB == 64) begin : g_wide
+    logic [4:0]  following;
+    logic [12:0] current_q;
+    logic [12:0] following_q;
+    logic        moved_q;
+
+    assign following = handoff_entry + 5'd1;
+
+    always_ff @(posedge clk) begin
+      current_q   <= {entry_dword[handoff_entry][1:0], entry_dword[handoff_entry][INDEX_BITS+2 -: 8],
+                      entry_dword[handoff_entry][2],
+                      arriving[handoff_entry] ? arriving_way : entry_way_q[handoff_entry]};
+      following_q <= {entry_dword[following][1:0], entry_dword[following][INDEX_BITS+2 -: 8],
+                      entry_dword[following][2],
+                      arriving[following] ? arriving_way : entry_way_q[following]};
+      moved_q     <= handoff_valid;
+    end
+
+    assign {early_bank, early_row, early_half, early_way} = moved_q ? following_q : current_q;
+  end else begin : g_narrow
+    assign {early_bank, early_row, early_half, early_way} = '0;
+  end
 
   // Count the entries for the next cycle
   // Each case is formed from early terms, the late commit unit inputs pick
