@@ -72,28 +72,33 @@ module mou_fill #(
 
   if (ARRAY_KB == 64) begin : g_wide
     // Read both rows of the beat, then write them back two cycles later
-    // Stores hold the beat only before its read. Once the line's fill has
-    // begun, every access to the line misses, so no store can reach it.
+    // A clean victim is filled without an eviction request, so stores can
+    // still hit the old line after the read. A store that the check finds
+    // after the read sends the beat back to read the rows again once the
+    // store has drained, because the drain may have changed the row.
     logic read_q;
     logic merge_q;
     logic write_request_q;
 
+    // Clear the write request from fill_match, a cycle ahead of blocked_q,
+    // so that the request and the grant logic that ends at fl_ready keep
+    // their form.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_q          <= 1'b0;
         merge_q         <= 1'b0;
         write_request_q <= 1'b0;
       end else begin
-        read_q          <= ~written & (read_q | fill_grant);
+        read_q          <= ~written & ~blocked_q & (read_q | fill_grant);
         merge_q         <= fill_grant & ~read_q;
-        write_request_q <= merge_q | (write_request_q & ~fill_grant);
+        write_request_q <= ~fill_match & ~blocked_q & (merge_q | (write_request_q & ~fill_grant));
       end
     end
 
     assign fill_request = write_request_q | (held_q & ~read_q & ~blocked_q);
     assign fill_write   = read_q;
     assign fill_row     = fill_index;
-    assign fill_waiting = held_q & ~read_q & ~fill_grant;
+    assign fill_waiting = held_q & ~fill_grant;
 
     // Put the beat into both halves of its rows, then the other half as read
     // The data registers load whenever a beat could be taken, without fl_valid,
