@@ -15,6 +15,14 @@ module mou_tb;
   // A reset change is seen across the clocks well within this time
   localparam realtime RESET_SEEN_NS = 60.0;
 
+  // Urgency bound of a fill beat at 64 KB. Its read comes two cycles after the transfer at the
+  // earliest and its write two cycles after the read. Each waits at most 16 cycles before it is
+  // urgent and is served by the second cycle after that. The bound allows two more cycles to
+  // each, for an urgent drain write and drain read ahead of the fill in the fixed order.
+  localparam int URGENT_SERVED = 16 + 2;
+  localparam int FILL_BOUND_ALONE = 2 + URGENT_SERVED + 2 + URGENT_SERVED;
+  localparam int FILL_BOUND = FILL_BOUND_ALONE + 4;
+
   localparam bit [11:0] ADDRESS_ID = 12'h000;
   localparam bit [11:0] ADDRESS_MODE = 12'h004;
   localparam bit [11:0] ADDRESS_TRAP_STORE = 12'h010;
@@ -206,6 +214,22 @@ module mou_tb;
   int            fill_wait = 0;
   int            evict_wait = 0;
   int            conflict_wait = 0;
+
+  // Fill beats against the urgency bound
+  int            fill_bound = FILL_BOUND;
+  longint        longest_beat = 0;
+  longint        longest_bounded_beat = 0;
+  int            bounded_beats = 0;
+  int            urgent_first_beats = 0;
+  int            urgent_following_beats = 0;
+
+  // Port events that the rows run reads back to show that a case reached its window
+  longint        last_commit_cycle = -1000;
+  longint        last_load_cycle = -1000;
+  int            loads_after_commit [4] = '{0, 0, 0, 0};
+  bit [36:0]     watched_doubleword = '0;
+  bit            watching = 1'b0;
+  longint        watched_loads [$];
 
   // Throughput
   bit            measuring = 1'b0;
@@ -452,6 +476,18 @@ module mou_tb;
     last_ev_waiting = ev_valid === 1'b1 && !s.ev_ready;
     last_ev_beat = ev_beat;
     last_ev_data = ev_data;
+    if (model.event_commit_effective) begin
+      last_commit_cycle = cycle;
+      loads_after_commit = '{0, 0, 0, 0};
+    end
+    for (int slot = 0; slot < 2; slot++)
+      if (slot == 0 ? taken_load0 : taken_load1) begin
+        last_load_cycle = cycle;
+        if (cycle - last_commit_cycle <= 12)
+          loads_after_commit[s.bundle.slot[slot].addr[4:3]]++;
+        if (watching && s.bundle.slot[slot].addr[39:3] == watched_doubleword)
+          watched_loads.push_back(cycle);
+      end
     if (measuring) begin
       measured_cycles++;
       if (model.event_taken)
@@ -478,6 +514,22 @@ module mou_tb;
     if (fill_wait == 600)
       error($sformatf("fill beat of line %0d way %0d not written for 600 cycles, %0d gated stores",
                       model.held_index, model.held_way, model.gated_stores()));
+    if (ARRAY_KB == 64 && model.held_valid && !model.held_exempt && fill_wait == fill_bound + 1)
+      error($sformatf("fill beat %0d of line %0d way %0d not written within %0d cycles of its transfer, with no store to its line",
+                      model.held_beat, model.held_index, model.held_way, fill_bound));
+    if (model.event_fill_written) begin
+      if (model.written_wait > longest_beat)
+        longest_beat = model.written_wait;
+      if (!model.written_exempt) begin
+        bounded_beats++;
+        if (model.written_wait > longest_bounded_beat)
+          longest_bounded_beat = model.written_wait;
+        if (model.written_wait >= URGENT_SERVED + 2 && model.written_back_to_back)
+          urgent_following_beats++;
+        else if (model.written_wait >= URGENT_SERVED + 2)
+          urgent_first_beats++;
+      end
+    end
     evict_wait = model.evict_open ? evict_wait + 1 : 0;
     if (evict_wait == 600)
       error($sformatf("eviction of line %0d way %0d open for 600 cycles, %0d beats taken, %0d gated stores",
@@ -1089,6 +1141,9 @@ module mou_tb;
     foreach (model.coverage[name])
       line = {line, $sformatf(" %s=%0d", name, model.coverage[name])};
     $display("%s", line);
+    if (ARRAY_KB == 64)
+      $display("fill beats: %0d with no store to their line, longest %0d cycles (bound %0d), urgent %0d taken alone and %0d taken at a write, longest of all %0d",
+               bounded_beats, longest_bounded_beat, FILL_BOUND, urgent_first_beats, urgent_following_beats, longest_beat);
     $display("bench: fills %0d evictions %0d clean drops %0d stores to victims %0d victims after store %0d traps %0d conflicts %0d",
              cache.fills, cache.evictions, cache.clean_drops, cache.store_to_victim,
              cache.victim_after_store, traps_observed, conflicts_observed);
@@ -2258,15 +2313,6 @@ module mou_tb;
     return {2'(fourth), 2'(third), 2'(second), 2'(first)};
   endfunction
 
-  // Note which beat of each row-sharing pair came first
-  function automatic void note_beat_order(bit [7:0] order);
-    int position [4];
-    for (int k = 0; k < 4; k++)
-      position[order[2*k +: 2]] = k;
-    model.note(position[0] < position[2] ? "rows_beat_order_0_2" : "rows_beat_order_2_0");
-    model.note(position[1] < position[3] ? "rows_beat_order_1_3" : "rows_beat_order_3_1");
-  endfunction
-
   // Beat of a line that carries the doubleword of a bank and half
   function automatic int beat_of(int bank, int half);
     return 2 * half + bank / 2;
@@ -2302,6 +2348,14 @@ module mou_tb;
     if (guard >= 5000)
       error("directed bundles were not taken");
   endtask
+
+  // Note a case once the port event that shows its window has been seen since the count was taken
+  function automatic void note_reached(string name, string evidence, int count_before, bit required = 1'b1);
+    if (model.seen(evidence) > count_before)
+      model.note(name);
+    else if (required)
+      error($sformatf("%s: window not reached, no %s", name, evidence));
+  endfunction
 
   task automatic wait_resident(bit [33:0] line, string what);
     int guard;
@@ -2339,6 +2393,7 @@ module mou_tb;
 
   // Two stores on the two halves of one row committed together, so that both are in flight at once
   task automatic rows_pairs(bit [33:0] lines [$]);
+    int together;
     for (int bank = 0; bank < 4; bank++)
       for (int position = 0; position < lines.size(); position++)
         for (int first = 0; first < 2; first++)
@@ -2360,8 +2415,9 @@ module mou_tb;
             push(step_of(load_of(half_address(line, bank, 0), 2'd3), load_of(half_address(line, bank, 1), 2'd3)));
             push_idle(20);
             push(step_of(load_of(half_address(line, bank, 1), 2'd3), load_of(half_address(line, bank, 0), 2'd3)));
+            together = model.seen("rows_halves_committed_together");
             drain_script();
-            model.note("rows_pair_in_flight");
+            note_reached("rows_pair_in_flight", "rows_halves_committed_together", together);
           end
 
     // A pair behind an older store on another bank, whose write loads hold off after its read.
@@ -2387,10 +2443,17 @@ module mou_tb;
             push_idle(lead);
             for (int count = 0; count < 12; count++)
               push(single_step(count % 2, load_of(half_address(lines[1], held_bank, count % 2), 2'd3)));
+            together = model.seen("rows_halves_committed_together");
+            drain_script();
+
+            // The older store's write is held off only if loads took its bank in most cycles after the commit
+            if (loads_after_commit[held_bank] < 8)
+              error($sformatf("pairs behind a write: %0d loads on bank %0d after the commit", loads_after_commit[held_bank],
+                              held_bank));
             push_idle(24);
             push(step_of(load_of(half_address(line, bank, 0), 2'd3), load_of(half_address(line, bank, 1), 2'd3)));
             drain_script();
-            model.note("rows_pair_behind_held_write");
+            note_reached("rows_pair_behind_held_write", "rows_halves_committed_together", together);
           end
 
     // Alternate halves four times in a row, which chains the waits
@@ -2402,13 +2465,15 @@ module mou_tb;
       push_idle(24);
       push(step_of(load_of(half_address(lines[bank % lines.size()], bank, 0), 2'd3),
                    load_of(half_address(lines[bank % lines.size()], bank, 1), 2'd3)));
+      together = model.seen("rows_halves_committed_together");
       drain_script();
-      model.note("rows_pair_chain");
+      note_reached("rows_pair_chain", "rows_halves_committed_together", together);
     end
   endtask
 
   // Loads of one half, every one to three cycles, while a store of the other half drains
   task automatic rows_loads_beside_drain(bit [33:0] lines [$], bit [33:0] far);
+    int beside;
     for (int bank = 0; bank < 4; bank++)
       for (int half = 0; half < 2; half++)
         for (int period = 1; period <= 3; period++) begin
@@ -2424,8 +2489,9 @@ module mou_tb;
               push(idle_step());
           push_idle(16);
           push(step_of(load_of(half_address(line, bank, half), 2'd3), load_of(half_address(line, bank, 1 - half), 2'd3)));
+          beside = model.seen("rows_load_of_other_half_beside_drain");
           drain_script();
-          model.note("rows_load_beside_drain");
+          note_reached("rows_load_beside_drain", "rows_load_of_other_half_beside_drain", beside);
         end
   endtask
 
@@ -2433,6 +2499,7 @@ module mou_tb;
   // store's row, or its own half. The beat must wait until the store has drained.
   task automatic rows_fill_beside_drain(bit [33:0] start);
     bit [33:0] line;
+    int        behind;
     line = start;
     for (int bank = 0; bank < 4; bank++)
       for (int half = 0; half < 2; half++)
@@ -2447,6 +2514,7 @@ module mou_tb;
             drain_script();
             cache.fill_orders.push_back(own_first ? beat_order(own, other, own ^ 1, other ^ 1)
                                                   : beat_order(other, own, other ^ 1, own ^ 1));
+            behind = model.seen("rows_fill_taken_behind_buffered_store");
             incoming = cache.refill_clean(cache.resident(line));
             cycles(delay);
             push(idle_step(1'b1));
@@ -2455,7 +2523,7 @@ module mou_tb;
             push_line_loads(incoming);
             drain_script();
             line = incoming;
-            model.note("rows_fill_beside_drain");
+            note_reached("rows_fill_beside_drain", "rows_fill_taken_behind_buffered_store", behind);
           end
   endtask
 
@@ -2465,6 +2533,7 @@ module mou_tb;
     bit [33:0] line;
     bit [7:0]  orders [4];
     int        round;
+    int        behind;
 
     // Assign the orders one at a time, because Verilator fills only the first element of an
     // assignment pattern made of function calls
@@ -2480,6 +2549,7 @@ module mou_tb;
           bit [33:0] incoming;
           push(single_step(1, store_within(half_address(line, bank, half), random.below(4)), random.next()));
           drain_script();
+          behind = model.seen("rows_eviction_taken_behind_buffered_store");
           cache.fill_orders.push_back(orders[round % 4]);
           if (delay < 0) begin
             incoming = cache.refill(cache.resident(line), 1'b1);
@@ -2495,10 +2565,11 @@ module mou_tb;
           wait_resident(incoming, "eviction beside a drain");
           push_line_loads(incoming);
           drain_script();
-          note_beat_order(orders[round % 4]);
           line = incoming;
           round++;
-          model.note("rows_eviction_beside_drain");
+
+          // A request after the commit may come once the store has drained, which only the sweep covers
+          note_reached("rows_eviction_beside_drain", "rows_eviction_taken_behind_buffered_store", behind, delay < 0);
         end
   endtask
 
@@ -2529,10 +2600,13 @@ module mou_tb;
   // The row model's counterexamples at the ports, on line L in way 0: half 0 of bank 0 is its
   // doubleword 0 and half 1 its doubleword 4. L holds the old contents O (bytes 0x10 + k), a refill
   // brings N (bytes 0x80 + k), stores are bytes from slot 1 and loads doublewords from slot 0.
-  task automatic rows_replays(bit [33:0] home);
+  task automatic rows_replays(bit [33:0] home, bit [33:0] far);
     bit [33:0] incoming;
     bit [33:0] lines [$];
     int        way0;
+    int        earlier;
+    int        close;
+    int        conflicts;
     cache.backing[home] = line_pattern(8'h10);
     lines.push_back(home);
     warm_up(lines);
@@ -2549,8 +2623,13 @@ module mou_tb;
       push(idle_step(1'b1));
       push_idle(17 - gap);
       push_replay_loads(home);
+      earlier = model.seen("rows_halves_committed_together");
+      close = model.seen("rows_halves_committed_close");
       drain_script();
-      model.note("rows_replay_drain_other_half");
+
+      // The second commit must come while the first store can still be in flight
+      if (model.seen("rows_halves_committed_together") > earlier || model.seen("rows_halves_committed_close") > close)
+        model.note("rows_replay_drain_other_half");
     end
 
     // 2: a gated store, its line dropped clean and refilled in order from cycle 1 or 2, the commit
@@ -2570,12 +2649,16 @@ module mou_tb;
         end else
           push_idle(3 + delay);
         push(idle_step(1'b1));
+        earlier = model.seen("fill_held_by_gated_store");
+        conflicts = conflicts_observed;
         drain_script();
         wait_resident(incoming, "replay 2");
         push_replay_loads(incoming);
         drain_script();
         replay_restore(incoming, home);
-        model.note("rows_replay_fill_hold");
+        if (conflicts_observed == conflicts)
+          error("replay 2: no tr_conflict while the beat waited on the gated store");
+        note_reached("rows_replay_fill_hold", "fill_held_by_gated_store", earlier);
       end
 
     // 3 and 4: a clean refill whose second beat shares the first one's rows
@@ -2583,12 +2666,13 @@ module mou_tb;
       incoming = cache.refill_target(way0);
       cache.backing[incoming] = line_pattern(8'h80);
       cache.fill_orders.push_back(order == 0 ? beat_order(0, 2, 1, 3) : beat_order(2, 0, 3, 1));
+      earlier = model.seen("rows_partner_taken_at_write");
       void'(cache.refill_clean(way0));
       wait_resident(incoming, "replay 3");
       push_replay_loads(incoming);
       drain_script();
       replay_restore(incoming, home);
-      model.note("rows_replay_fill_write_after_read");
+      note_reached("rows_replay_fill_write_after_read", "rows_partner_taken_at_write", earlier);
     end
 
     // 5: a gated store and an eviction of its line requested as its hit arrives, the commit in
@@ -2601,12 +2685,13 @@ module mou_tb;
       push(single_step(1, store_of({home, 6'h00}, 2'd0), 64'hA5));
       push_idle(commit_cycle - 1);
       push(idle_step(1'b1));
+      earlier = model.seen("eviction_behind_gated_store");
       drain_script();
       wait_resident(incoming, "replay 5");
       push_replay_loads(incoming);
       drain_script();
       replay_restore(incoming, home);
-      model.note("rows_replay_eviction_hold");
+      note_reached("rows_replay_eviction_hold", "eviction_behind_gated_store", earlier);
     end
 
     // 6: a store to the line right after a clean refill begins, first with the old line still
@@ -2616,6 +2701,7 @@ module mou_tb;
     cache.fill_orders.push_back(beat_order(0, 1, 2, 3));
     cache.hit_kept_line = home;
     cache.hit_kept_slot = way0;
+    earlier = cache.kept_hits;
     void'(cache.refill_clean(way0));
     push(idle_step());
     push(single_step(1, store_of({home, 6'h00}, 2'd0), 64'hA5));
@@ -2626,7 +2712,10 @@ module mou_tb;
     push_replay_loads(incoming);
     drain_script();
     replay_restore(incoming, home);
-    model.note("rows_replay_clean_victim_hit");
+    if (cache.kept_hits > earlier)
+      model.note("rows_replay_clean_victim_hit");
+    else
+      error("replay 6: the store did not hit the line dropped clean");
 
     incoming = cache.refill_target(way0);
     cache.backing[incoming] = line_pattern(8'h80);
@@ -2640,6 +2729,248 @@ module mou_tb;
     push_replay_loads(incoming);
     drain_script();
     model.note("rows_replay_clean_victim");
+    replay_restore(incoming, home);
+
+    // A store after the beat's read, to the half of the partner beat not yet written, committed at
+    // once or held gated, then to the half that the partner beat has written. A 32 KB beat has no read.
+    if (ARRAY_KB == 64) begin
+      rows_store_after_read(home, "rows_store_after_read_other_half", beat_order(0, 1, 2, 3), 0, 1, 1'b1, 1);
+      rows_store_after_read(home, "rows_store_after_read_other_half", beat_order(0, 1, 2, 3), 0, 1, 1'b0, 1);
+      rows_store_after_read(home, "rows_store_after_read_held_commit", beat_order(0, 1, 2, 3), 0, 1, 1'b1, 12);
+      rows_store_after_read(home, "rows_store_after_read_written_half", beat_order(0, 2, 1, 3), 2, 0, 1'b0, 1);
+      rows_store_after_read(home, "rows_store_after_read_held_commit", beat_order(0, 2, 1, 3), 2, 0, 1'b0, 12);
+    end
+    rows_fill_behind_slow_drain(home, far);
+  endtask
+
+  // A store to doubleword 0 of line L, committed behind four older stores to bank 2, whose writes
+  // loads then hold off, while a clean refill of L's way waits on it. The beat must wait until the
+  // store has drained. A beat written once the store is committed is overwritten by the late drain,
+  // which puts the store's byte over the new line.
+  task automatic rows_fill_behind_slow_drain(bit [33:0] home, bit [33:0] far);
+    bit [33:0] incoming;
+    int        way0;
+    longint    accepted;
+    int        buffered;
+    cycles(48);
+    way0 = 4 * int'(home[INDEX_BITS-1:0]);
+    incoming = cache.refill_target(way0);
+    cache.backing[incoming] = line_pattern(8'h80);
+    cache.fill_orders.push_back(beat_order(0, 1, 2, 3));
+    for (int count = 0; count < 4; count++)
+      push(single_step(count % 2, store_of(half_address(far, 2, count / 2, count % 2), 2'd0), random.next()));
+    push(single_step(1, store_of({home, 6'h00}, 2'd0), 64'hA5));
+    drain_script();
+    buffered = model.gated_stores();
+
+    // Give the way to the new line while the store is gated, then commit and hold bank 2 with loads
+    void'(cache.refill_clean(way0));
+    accepted = -1;
+    for (int guard = 0; guard < 200 && accepted < 0; guard++) begin
+      next_cycle();
+      if (model.held_valid && model.held_accept == cycle && model.held_index == home[INDEX_BITS-1:0] &&
+          model.held_way == 2'd0)
+        accepted = cycle;
+    end
+    push_idle(2);
+    push(idle_step(1'b1));
+    for (int count = 0; count < 16; count++)
+      push(single_step(count % 2, load_of(half_address(far, 2, count % 2), 2'd3)));
+    drain_script();
+    if (buffered != 5 || accepted < 0 || accepted >= last_commit_cycle || loads_after_commit[2] < 8)
+      error($sformatf("fill behind a slow drain: window not reached, %0d stores buffered, beat in cycle %0d, commit in %0d, %0d loads on bank 2",
+                      buffered, accepted, last_commit_cycle, loads_after_commit[2]));
+    else
+      model.note("rows_fill_behind_slow_drain");
+    wait_resident(incoming, "fill behind a slow drain");
+    push_replay_loads(incoming);
+    drain_script();
+    replay_restore(incoming, home);
+  endtask
+
+  // A byte store to doubleword 4 * half of line L in way 0, taken after the read of one beat of a
+  // clean refill while L still hits, in the cycle after the first beat's transfer (early) or two
+  // cycles after the transfer of the beat named. The store's drain changes the row between that
+  // beat's read and its write, so the beat must wait for it and read the row again. A beat that
+  // writes the row as it first read it, or writes before its second read has been merged, loses
+  // the store, which the loads of its doubleword every three cycles until the fill ends show.
+  task automatic rows_store_after_read(bit [33:0] home, string name, bit [7:0] order, int beat, int half,
+                                       bit early, int commit_delay);
+    bit [33:0] incoming;
+    bit [39:0] address;
+    int        way0;
+    longint    accepted [4];
+    longint    written [4];
+    longint    store_cycle;
+    longint    commit_cycle;
+    bit        quiet;
+    bit        pushed;
+    int        conflicts;
+    int        partner;
+    int        guard;
+    int        spacing;
+    string     missing;
+
+    way0 = 4 * int'(home[INDEX_BITS-1:0]);
+    address = {home, 1'(half), 5'h00};
+    partner = beat ^ 2;
+    cycles(48);
+    incoming = cache.refill_target(way0);
+    cache.backing[incoming] = line_pattern(8'h80);
+    cache.fill_orders.push_back(order);
+    cache.hit_kept_line = home;
+    cache.hit_kept_slot = way0;
+    for (int k = 0; k < 4; k++) begin
+      accepted[k] = -1;
+      written[k] = -1;
+    end
+    store_cycle = -1;
+    commit_cycle = -1;
+    quiet = 1'b0;
+    watched_doubleword = address[39:3];
+    watched_loads.delete();
+    watching = 1'b1;
+    conflicts = model.seen("rows_conflict_on_store_after_transfer");
+
+    // Follow the fill beat by beat and place the store, its commit and the loads
+    void'(cache.refill_clean(way0));
+    pushed = early;
+    if (early) begin
+      push(idle_step());
+      push(single_step(1, store_of(address, 2'd0), 64'h5A));
+      push_idle(commit_delay - 1);
+      push(idle_step(1'b1));
+    end
+    guard = 0;
+    spacing = 0;
+    while ((written[0] < 0 || written[1] < 0 || written[2] < 0 || written[3] < 0) && guard < 800) begin
+      next_cycle();
+      guard++;
+      if (model.event_fill_written && model.event_fill_index == home[INDEX_BITS-1:0] && model.event_fill_way == 2'd0)
+        written[model.event_fill_beat] = cycle;
+      if (model.held_valid && model.held_accept == cycle && model.held_index == home[INDEX_BITS-1:0] &&
+          model.held_way == 2'd0) begin
+        accepted[model.held_beat] = cycle;
+        if (model.held_beat == beat)
+          quiet = last_load_cycle < cycle - 1 && last_commit_cycle < cycle - 40 && model.gated_stores() == 0 &&
+                  !model.evict_open && model.fastest_beat == 4;
+      end
+      if (!pushed && accepted[beat] == cycle) begin
+        push(single_step(1, store_of(address, 2'd0), 64'h5A));
+        push_idle(commit_delay - 1);
+        push(idle_step(1'b1));
+        pushed = 1'b1;
+      end
+      if (store_cycle < 0)
+        foreach (model.gated[position])
+          if (model.gated[position].doubleword == address[39:3])
+            store_cycle = model.gated[position].taken_cycle;
+      if (commit_cycle < 0 && store_cycle >= 0 && last_commit_cycle > store_cycle)
+        commit_cycle = last_commit_cycle;
+
+      // Loads every three cycles from the commit on
+      if (commit_cycle >= 0 && script.size() == 0) begin
+        if (spacing == 0)
+          push(single_step(0, load_of(address, 2'd3)));
+        spacing = (spacing + 1) % 3;
+      end
+    end
+    drain_script();
+    push(single_step(0, load_of(address, 2'd3)));
+    drain_script();
+    watching = 1'b0;
+    cache.hit_kept_slot = -1;
+
+    // The store must come after the beat's read, which a quiet array puts two cycles after the
+    // transfer, and before its check could pass the write. The drain must fall while the beat is held.
+    missing = "";
+    if (!quiet)
+      missing = "loads, stores or an eviction near the beat's transfer";
+    else if (store_cycle < accepted[beat] + 1 || store_cycle > written[beat] - 2)
+      missing = $sformatf("store in cycle %0d, not between the read of the beat taken in %0d and the check before its write in %0d",
+                          store_cycle, accepted[beat], written[beat]);
+    else if (commit_cycle < 0 || commit_cycle >= written[beat])
+      missing = "no commit before the beat's write";
+    else if (commit_delay > 1 && model.seen("rows_conflict_on_store_after_transfer") == conflicts)
+      missing = "no tr_conflict while the beat waited on the gated store";
+    else begin
+      bit ahead_of_partner;
+      bit after_partner;
+      ahead_of_partner = written[partner] < written[beat];
+      after_partner = 1'b0;
+      foreach (watched_loads[position]) begin
+        if (watched_loads[position] >= written[beat] && watched_loads[position] < written[partner])
+          ahead_of_partner = 1'b1;
+        if (watched_loads[position] >= written[partner] && watched_loads[position] >= written[beat])
+          after_partner = 1'b1;
+      end
+      if (!ahead_of_partner || !after_partner)
+        missing = "no load of the store's doubleword between the beat's write and the partner's, or after both";
+    end
+    if (missing != "")
+      error($sformatf("%s: window not reached, %s", name, missing));
+    else
+      model.note(name);
+    $display("rows: %s, beat %0d taken in cycle %0d, store in %0d, commit in %0d, beat written in %0d", name, beat,
+             accepted[beat], store_cycle, commit_cycle, written[beat]);
+    push_replay_loads(incoming);
+    drain_script();
+    replay_restore(incoming, home);
+  endtask
+
+  // Fills of lines new to a top set while loads hold banks 1 and 3 in every bundle and no store is
+  // buffered. The first beat of each line waits for urgency before its read. A beat taken as the
+  // one before it is written reads in the stall that the urgent write caused, and waits for
+  // urgency before its write. The bound with no requester ahead of the fill must cover both.
+  task automatic rows_fill_under_load_pressure(bit [33:0] loaded [$]);
+    bit [33:0] fresh [$];
+    int        first;
+    int        following;
+    int        guard;
+    int        count;
+    bit        missing;
+    for (int way = 0; way < 3; way++)
+      fresh.push_back({tag_t'('h3F00 + way), top_set(60)});
+    drain_script();
+    cycles(48);
+    fill_bound = FILL_BOUND_ALONE;
+    first = urgent_first_beats;
+    following = urgent_following_beats;
+    guard = 0;
+    count = 0;
+    missing = 1'b0;
+
+    // One line at a time, so that each line's first beat is taken alone
+    foreach (fresh[position]) begin
+      cache.request_line(fresh[position]);
+      do begin
+        if (script.size() < 2) begin
+          push(step_of(load_of(half_address(loaded[count % loaded.size()], 1, count % 2), 2'd3),
+                       load_of(half_address(loaded[(count + 1) % loaded.size()], 3, count % 2), 2'd3)));
+          count++;
+        end
+        next_cycle();
+        guard++;
+      end while (cache.resident(fresh[position]) < 0 && guard < 2000);
+      if (cache.resident(fresh[position]) < 0)
+        missing = 1'b1;
+    end
+    drain_script();
+    fill_bound = FILL_BOUND;
+    if (missing)
+      error("fills under load pressure: lines did not arrive");
+    foreach (fresh[position])
+      push_line_loads(fresh[position]);
+    drain_script();
+
+    // Both kinds of beat must have waited for urgency, which shows that the loads held their banks.
+    // A 32 KB beat taken at a write is written in the stall and never waits.
+    if (urgent_first_beats - first >= fresh.size() &&
+        (ARRAY_KB == 32 || urgent_following_beats - following >= 3 * fresh.size()))
+      model.note("rows_fill_under_load_pressure");
+    else
+      error($sformatf("fills under load pressure: %0d first beats and %0d beats taken at a write waited for urgency",
+                      urgent_first_beats - first, urgent_following_beats - following));
   endtask
 
   // Stores and loads on both halves of rows in the top sets, fills and evictions there in both
@@ -2657,6 +2988,7 @@ module mou_tb;
       $display("rows: %0d KB array, top sets %0d to %0d, where a row holds one doubleword and no pair below shares a row",
                ARRAY_KB, TOP_SETS, SETS - 1);
     script_hold = 1'b1;
+    model.rows_notes = 1'b1;
     cache.fill_gap_percent = 0;
     cache.ev_ready_percent = 60;
 
@@ -2678,9 +3010,9 @@ module mou_tb;
     foreach (lines[position])
       push_line_loads(lines[position]);
     drain_script();
-    foreach (orders[position])
-      note_beat_order(orders[position]);
     $display("rows: fills in four orders done at cycle %0d", cycle);
+    rows_fill_under_load_pressure(ways);
+    $display("rows: fills under load pressure done at cycle %0d", cycle);
 
     // The same sets with the top index bit low hold lines of their own in way 0
     partners.push_back({tag_t'('h3D00), index_t'(top_set(37) - TOP_SETS)});
@@ -2707,8 +3039,8 @@ module mou_tb;
 
     // The row model's counterexamples on its own line, then on the same line in a top set
     cache.ev_ready_percent = 100;
-    rows_replays(34'h105);
-    rows_replays({tag_t'(1), top_set(5)});
+    rows_replays(34'h105, ways[0]);
+    rows_replays({tag_t'(1), top_set(5)}, ways[1]);
     cache.ev_ready_percent = 60;
     $display("rows: replays of the row model's counterexamples done at cycle %0d", cycle);
     script_hold = 1'b0;
@@ -2756,6 +3088,13 @@ module mou_tb;
     require_case("rows_replay_eviction_hold");
     require_case("rows_replay_clean_victim");
     require_case("rows_replay_clean_victim_hit");
+    require_case("rows_fill_under_load_pressure");
+    if (ARRAY_KB == 64) begin
+      require_case("rows_store_after_read_other_half");
+      require_case("rows_store_after_read_held_commit");
+      require_case("rows_store_after_read_written_half");
+    end
+    require_case("rows_fill_behind_slow_drain");
     require_case("fill_held_by_gated_store");
     require_case("eviction_behind_gated_store");
   endtask

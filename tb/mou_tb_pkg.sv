@@ -128,6 +128,7 @@ package mou_tb_pkg;
     int        hit_kept_slot = -1;
 
     // Cases seen
+    int kept_hits;
     int store_to_victim;
     int victim_after_store;
     int clean_drops;
@@ -336,6 +337,8 @@ package mou_tb_pkg;
           way[slot] = 2'(line & 3);
           if (access.store)
             dirty[line] = 1'b1;
+          if (resident(access.addr[39:6]) < 0)
+            kept_hits++;
         end
       end
 
