@@ -149,15 +149,43 @@ compact-%: $(MOU_FINAL)/mou.def
 
 # The 64 KB derivative (specification, 64 KB derivative): its own RTL configuration, macros, outline,
 # floorplan script and settings, read after the base's, in a build folder of its own, with the base's
-# constraints on its own macros and the base's pin order. 'make k64-TARGET' runs TARGET for it.
-K64 := MOU_BUILD=build/mou_64k MOU_FILE_LIST=rtl/files_64k.f MOU_SDC=constraints/func_64k.sdc \
-	MOU_SDC_SHIFT=constraints/shift_64k.sdc MOU_SETTINGS=flow/settings_64k.tcl \
+# constraints on its own macros and the base's pin order. 'make k64-TARGET' runs TARGET for it, and
+# K64_BUILD and K64_SETTINGS give a floorplan trial its own folder and settings.
+K64_BUILD ?= build/mou_64k
+K64_SETTINGS ?= flow/settings_64k.tcl
+K64 := MOU_BUILD=$(K64_BUILD) MOU_FILE_LIST=rtl/files_64k.f MOU_SDC=constraints/func_64k.sdc \
+	MOU_SDC_SHIFT=constraints/shift_64k.sdc MOU_SETTINGS=$(K64_SETTINGS) \
 	MOU_FLOORPLAN_SCRIPT=flow/floorplan_64k.tcl MOU_FLOORPLAN_INPUTS=build/mou/final/mou.def \
 	MOU_MACROS="fakeram_256x128 fakeregfile_32x46" \
-	NETLIST_SIM_DIR=build/mou_64k/netlist_sim NETLIST_SIM_MACROS="tb/models/fakeram_256x128.v tb/models/fakeregfile_32x46.v" \
-	SIGNOFF_CONFIG=signoff/mou_64k.toml GROUPS_BUILD=build/mou_64k GROUPS_SDC_func=constraints/func_64k.sdc \
+	NETLIST_SIM_DIR=$(K64_BUILD)/netlist_sim NETLIST_SIM_MACROS="tb/models/fakeram_256x128.v tb/models/fakeregfile_32x46.v" \
+	SIGNOFF_CONFIG=signoff/mou_64k.toml GROUPS_BUILD=$(K64_BUILD) GROUPS_SDC_func=constraints/func_64k.sdc \
 	GROUPS_SDC_shift=constraints/shift_64k.sdc
 
-# The derivative's floorplan takes the base's pin order, so the base's layout comes first
-k64-%: $(MOU_FINAL)/mou.def
+# The derivative's floorplan takes the base's pin order, so the base's layout must exist first. It is
+# an order-only input, so that the derivative's stages follow their own inputs and not the base's date.
+k64-%: | $(MOU_FINAL)/mou.def
 	$(MAKE) --no-print-directory $* $(K64)
+
+.PHONY: k64-checks floorplan-broken-test doc-picture-64k
+
+# The picture of the derivative's layout, drawn from its final DEF
+doc-picture-64k: k64-final
+	FLOW_SETTINGS=$(K64_SETTINGS) IMAGE_DEF=$(K64_BUILD)/final/mou.def IMAGE_PNG=doc/images/mou_64k_layout.png IMAGE_WIDTH=900 \
+		$(VIEWER) flow/image.tcl 2>&1 | tee $(K64_BUILD)/logs/doc_picture.log
+
+# The derivative's own checks on its own final layout, each run whatever the others give
+k64-checks: | $(MOU_FINAL)/mou.def
+	$(MAKE) --no-print-directory --keep-going check-floorplan floorplan-broken-test report-clock report-vt report-vt-final \
+		report-spares scan-shift reset-x equiv-final $(K64)
+
+# The derivative's floorplan check must refuse a core narrowed by 10 um and fl_valid on the south edge
+# ('make k64-floorplan-broken-test')
+floorplan-broken-test: $(MOU_BUILD)/place.odb
+	@mkdir -p $(MOU_BUILD)/tests $(MOU_LOGS)
+	SOURCE_DB=$< BROKEN_DB=$(MOU_BUILD)/tests/floorplan_broken.odb $(PNR) tests/cases/k64_floorplan_broken.tcl
+	if CHECK_DB=$(MOU_BUILD)/tests/floorplan_broken.odb NETLIST=$(MOU_BUILD)/synth/mou.v \
+		$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(MOU_LOGS)/floorplan_broken_test.log; then \
+		echo "floorplan-broken-test: FAIL, the broken floorplan passed"; exit 1; fi
+	grep -q "check: MISS core width is -10.000 um from 2.0 times its height" $(MOU_LOGS)/floorplan_broken_test.log
+	grep -q "check: MISS fl_valid is on the bottom edge, not the top" $(MOU_LOGS)/floorplan_broken_test.log
+	@echo "floorplan-broken-test: PASS, the check refused the narrowed core and fl_valid on the south edge"

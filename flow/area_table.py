@@ -4,7 +4,9 @@
 The regions follow the data macros of the array as the base floorplan places them (specification,
 Floorplan): the west band west of the array, the east band east of it, the pin channel between the
 two macros of each bank column (north and south rows together), the halo gaps between columns, and
-the central channel between the two macro rows. Cells count by the corner of their box inside a region.
+the central channel between the two macro rows. Where the data macros stand in a single row, as in the
+64 KB derivative, the regions are the band beside the row, the row's ends, the pin channel of each
+facing pair and the gaps between pairs. Cells count by the corner of their box inside a region.
 Wire counts by the length of each routed segment inside a region, against the tracks of that layer
 over the region's area, so usage is wire length over track length (power and macro blockages are not
 taken off the tracks).
@@ -18,6 +20,7 @@ feeds (scan inputs aside), or failing that of the nearest registers that feed it
 gives each function's centroid and the span in x of the middle 80% of its area.
 
 Usage: area_table.py --def FINAL.def --lef LEF... [--guides GUIDES.txt] [--csv OUT.csv] [--functions]
+                     [--data-macro MASTER]
 """
 
 import argparse
@@ -249,21 +252,23 @@ def print_function_table(table, csv_path):
             csv.writer(handle).writerows(lines)
 
 
-def regions_of(comps, core):
+def regions_of(comps, core, data_macro):
     """Regions as lists of boxes (x0, y0, x1, y1) in um, from the data macros' places"""
-    rams = [c for c in comps if c[1] == "fakeram_256x64"]
+    rams = [c for c in comps if c[1] == data_macro]
     if len(rams) != 16:
-        raise SystemExit(f"area_table: {len(rams)} data macros, expected 16")
+        raise SystemExit(f"area_table: {len(rams)} data macros of {data_macro}, expected 16")
     core_x0, core_y0, core_x1, core_y1 = core
     x0 = min(c[2] for c in rams)
     x1 = max(c[2] + c[4] for c in rams)
     ys = sorted({c[3] for c in rams})
-    if len(ys) != 2:
-        raise SystemExit("area_table: the data macros are not in two rows")
-    south_top = ys[0] + rams[0][5]
-    north_bottom = ys[1]
     xs = sorted({round(c[2], 3) for c in rams})
     width = rams[0][4]
+    if len(ys) == 1:
+        return row_regions(core, ys[0], ys[0] + rams[0][5], xs, width)
+    if len(ys) != 2:
+        raise SystemExit("area_table: the data macros are neither in one row nor in two")
+    south_top = ys[0] + rams[0][5]
+    north_bottom = ys[1]
     rows_south = (core_y0, south_top)
     rows_north = (north_bottom, core_y1)
     regions = [("west band", [(core_x0, core_y0, x0, core_y1)]),
@@ -279,7 +284,30 @@ def regions_of(comps, core):
             regions.append((f"column gap {index // 2}",
                             [(right + width, y0, xs[index + 2], y1) for y0, y1 in (rows_south, rows_north)]))
     regions.append(("over the data macros", macro_boxes))
-    bounds = {"x0": x0, "x1": x1, "south_top": south_top, "north_bottom": north_bottom}
+    bounds = f"array x {x0:.2f} to {x1:.2f} um, central channel y {south_top:.2f} to {north_bottom:.2f} um"
+    return regions, bounds
+
+
+def row_regions(core, row_bottom, row_top, xs, width):
+    """Regions of a single row of facing pairs against one core edge: the band on the row's other side,
+    the ends of the row's strip beside it, the pin channel of each pair and the gaps between pairs"""
+    core_x0, core_y0, core_x1, core_y1 = core
+    north = row_bottom - core_y0 > core_y1 - row_top
+    band = (core_x0, core_y0, core_x1, row_bottom) if north else (core_x0, row_top, core_x1, core_y1)
+    regions = [("band", [band])]
+    if xs[0] > core_x0 + 1e-3:
+        regions.append(("west end", [(core_x0, row_bottom, xs[0], row_top)]))
+    if xs[-1] + width < core_x1 - 1e-3:
+        regions.append(("east end", [(xs[-1] + width, row_bottom, core_x1, row_top)]))
+    macro_boxes = []
+    for index in range(0, len(xs), 2):
+        left, right = xs[index], xs[index + 1]
+        regions.append((f"pin channel {index // 2}", [(left + width, row_bottom, right, row_top)]))
+        macro_boxes += [(x, row_bottom, x + width, row_top) for x in (left, right)]
+        if index + 2 < len(xs) and xs[index + 2] > right + width + 1e-3:
+            regions.append((f"pair gap {index // 2}", [(right + width, row_bottom, xs[index + 2], row_top)]))
+    regions.append(("over the data macros", macro_boxes))
+    bounds = f"one row from x {xs[0]:.2f} to {xs[-1] + width:.2f} um, y {row_bottom:.2f} to {row_top:.2f} um"
     return regions, bounds
 
 
@@ -290,6 +318,7 @@ def main():
     parser.add_argument("--guides")
     parser.add_argument("--csv")
     parser.add_argument("--functions", action="store_true")
+    parser.add_argument("--data-macro", default="fakeram_256x64")
     args = parser.parse_args()
     sizes = read_lef_sizes(args.lef)
     if args.functions:
@@ -299,7 +328,7 @@ def main():
     row_height = 0.27
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
     core_x0, core_y0, core_x1, core_y1 = core
-    regions, bounds = regions_of(comps, core)
+    regions, bounds = regions_of(comps, core, args.data_macro)
 
     def region_of(x, y):
         for name, boxes in regions:
@@ -389,8 +418,7 @@ def main():
             totals[c] += area[name][c]
     lines.append(["all", f"{totals['free']:.0f}"] + [f"{totals[c]:.0f}" for c in CATEGORIES] +
                  [f"{totals['cells']:.0f}", f"{100 * totals['cells'] / totals['free']:.1f}"] + ["" for _ in heading[len(CATEGORIES) + 4:]])
-    print(f"area_table: core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um, array x {bounds['x0']:.2f} to "
-          f"{bounds['x1']:.2f} um, central channel y {bounds['south_top']:.2f} to {bounds['north_bottom']:.2f} um")
+    print(f"area_table: core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um, {bounds}")
     widths = [max(len(str(line[i])) for line in lines) for i in range(len(heading))]
     for line in lines:
         print("  ".join(str(value).rjust(width) for value, width in zip(line, widths)))

@@ -41,50 +41,126 @@ if {[info exists start_utilization]} {
     miss [format "die is %.3f x %.3f um, not the fixed %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
 }
 
-# Macros: bank columns of facing pairs, store data in the central channel
+# Macros by bank and way, and store data by copy and half
+set ram_master [lindex $macro_masters 0]
+set regfile_master [lindex $macro_masters 1]
 set rams {}
 set regfiles {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {$master eq "fakeram_256x64" && [regexp {g_bank\\?\[(\d+)\\?\].*g_way\\?\[(\d+)\\?\]} $name -> bank way]} {
+    if {$master eq $ram_master && [regexp {g_bank\\?\[(\d+)\\?\].*g_way\w*\\?\[(\d+)\\?\]} $name -> bank way]} {
         dict set rams $bank $way $inst
-    } elseif {$master eq "fakeregfile_32x46" && [regexp {g_copy\\?\[(\d+)\\?\].*u_(low|high)} $name -> copy half]} {
+    } elseif {$master eq $regfile_master && [regexp {g_copy\\?\[(\d+)\\?\].*u_(low|high)} $name -> copy half]} {
         dict set regfiles $copy $half $inst
     }
 }
 if {[llength [concat {*}[dict values $rams]]] != 32 || [llength [concat {*}[dict values $regfiles]]] != 12} {
     miss "expected 16 data and 6 store-data macros"
 }
-set previous_x -1
-dict for {bank ways} [lsort -stride 2 -integer -index 0 $rams] {
-    set boxes {}
-    foreach way {0 1 2 3} {
-        set inst [dict get $ways $way]
-        set orient [$inst getOrient]
-        set wanted [expr {$way % 2 ? "R0" : "MY"}]
-        if {$orient ne $wanted} { miss "bank $bank way $way is $orient, not $wanted" }
-        dict set boxes $way [$inst getBBox]
+
+if {[info exists macro_row]} {
+    # A derivative's single row: facing pairs back to back in bank order against one core edge, the
+    # pin channels between the two macros of each pair, every address side toward the band
+    set head_south [expr {$macro_row eq "north"}]
+    set orients [expr {$head_south == ($macro_address_side eq "band") ? {R180 MX} : {MY R0}}]
+    set row_y ""
+    set previous_x ""
+    set channels {}
+    dict for {bank ways} [lsort -stride 2 -integer -index 0 $rams] {
+        foreach {left right} {0 1 2 3} {
+            set left_inst [dict get $ways $left]
+            set right_inst [dict get $ways $right]
+            foreach inst [list $left_inst $right_inst] way [list $left $right] wanted $orients {
+                if {[$inst getOrient] ne $wanted} { miss "bank $bank way $way is [$inst getOrient], not $wanted" }
+                set box [$inst getBBox]
+                if {$row_y eq ""} { set row_y [$box yMin] }
+                if {[$box yMin] != $row_y} { miss "bank $bank way $way is not in the row" }
+            }
+            set left_box [$left_inst getBBox]
+            set right_box [$right_inst getBBox]
+            if {$previous_x ne "" && [$left_box xMin] != $previous_x} {
+                miss [format "bank %d ways %d and %d do not abut the pair west of them" $bank $left $right]
+            }
+            set previous_x [$right_box xMax]
+            lappend channels [list [$left_box xMax] [$right_box xMin]]
+        }
     }
-    foreach {left right} {0 1 2 3} {
-        set gap [um [expr {[[dict get $boxes $right] xMin] - [[dict get $boxes $left] xMax]}]]
-        if {abs($gap - $pin_channel) > 0.1} { miss [format "bank %d ways %d and %d face across %.2f um" $bank $left $right $gap] }
-        if {[[dict get $boxes $left] yMin] != [[dict get $boxes $right] yMin]} { miss "bank $bank ways $left and $right are not level" }
+    set widths [lsort -unique [lmap channel $channels { expr {[lindex $channel 1] - [lindex $channel 0]} }]]
+    if {[llength $widths] != 1} { miss "pin channels are of [llength $widths] widths" }
+    set channel_width [um [lindex $widths 0]]
+    if {$channel_width < $pin_channel} { miss [format "pin channels are %.2f um, under %.2f um" $channel_width $pin_channel] }
+    set row_top [expr {$row_y + [[[dict get $rams 0 0] getBBox] dy]}]
+    if {$macro_row eq "north"} {
+        set edge_gap [expr {[$core yMax] - $row_top}]
+        set band [list [$core yMin] [expr {$row_y - round($macro_halo * $dbu)}]]
+    } else {
+        set edge_gap [expr {$row_y - [$core yMin]}]
+        set band [list [expr {$row_top + round($macro_halo * $dbu)}] [$core yMax]]
     }
-    if {[[dict get $boxes 0] yMin] <= [[dict get $boxes 2] yMax]} { miss "bank $bank ways 0 and 1 are not north of ways 2 and 3" }
-    if {[[dict get $boxes 0] xMin] <= $previous_x} { miss "bank $bank is not east of bank [expr {$bank - 1}]" }
-    set previous_x [[dict get $boxes 0] xMin]
-    set north_bottom [[dict get $boxes 0] yMin]
-    set south_top [[dict get $boxes 2] yMax]
-}
-dict for {copy halves} $regfiles {
-    dict for {half inst} $halves {
-        set box [$inst getBBox]
-        if {[$inst getOrient] ne "R0"} { miss "store data $copy $half is [$inst getOrient]" }
-        if {[info exists store_data_band]} {
-            # A derivative's store data stands in the west band, west of the array's halo
-            if {[$box xMax] > [[[dict get $rams 0 0] getBBox] xMin] - $macro_halo * $dbu} { miss "store data $copy $half is not in the west band" }
-        } elseif {[$box yMin] < $south_top || [$box yMax] > $north_bottom} { miss "store data $copy $half is outside the central channel" }
+    if {$edge_gap < 0 || $edge_gap >= [[[lindex [$block getRows] 0] getBBox] dy]} {
+        miss [format "the row stands %.3f um from the %s core edge" [um $edge_gap] $macro_row]
+    }
+    puts [format "check: one row of data macros at y %.3f um, %d pin channels of %.2f um" [um $row_y] [llength $channels] $channel_width]
+
+    # Store data in the band, each copy's low and high macros stacked without a gap, copies side by side
+    # west to east, against the band's core edge or against the row, and never in front of a channel mouth
+    lassign $band band_low band_high
+    set previous_x ""
+    dict for {copy halves} [lsort -stride 2 -integer -index 0 $regfiles] {
+        set low [[dict get $halves low] getBBox]
+        set high [[dict get $halves high] getBBox]
+        dict for {half inst} $halves {
+            if {[$inst getOrient] ne "R0"} { miss "store data $copy $half is [$inst getOrient]" }
+            set box [$inst getBBox]
+            if {[$box yMin] < $band_low || [$box yMax] > $band_high} { miss "store data $copy $half is outside the band" }
+            if {$store_data_side ne "row"} continue
+            foreach channel $channels {
+                if {[$box xMin] < [lindex $channel 1] && [lindex $channel 0] < [$box xMax]} {
+                    miss "store data $copy $half stands in front of a pin channel"
+                }
+            }
+        }
+        if {[$low xMin] != [$high xMin] || [$high yMin] != [$low yMax]} { miss "store data $copy is not stacked" }
+        if {$previous_x ne "" && [$low xMin] <= $previous_x} { miss "store data $copy is not east of copy [expr {$copy - 1}]" }
+        set previous_x [$low xMin]
+        set side_gap [expr {($macro_row eq "north") == ($store_data_side eq "edge") ? [$low yMin] - $band_low : $band_high - [$high yMax]}]
+        if {$side_gap < 0 || $side_gap >= [[[$db getTech] findLayer M4] getPitch]} {
+            miss [format "store data %d stands %.3f um from its band edge" $copy [um $side_gap]]
+        }
+    }
+} else {
+    # Bank columns of facing pairs, store data in the central channel
+    set previous_x -1
+    dict for {bank ways} [lsort -stride 2 -integer -index 0 $rams] {
+        set boxes {}
+        foreach way {0 1 2 3} {
+            set inst [dict get $ways $way]
+            set orient [$inst getOrient]
+            set wanted [expr {$way % 2 ? "R0" : "MY"}]
+            if {$orient ne $wanted} { miss "bank $bank way $way is $orient, not $wanted" }
+            dict set boxes $way [$inst getBBox]
+        }
+        foreach {left right} {0 1 2 3} {
+            set gap [um [expr {[[dict get $boxes $right] xMin] - [[dict get $boxes $left] xMax]}]]
+            if {abs($gap - $pin_channel) > 0.1} { miss [format "bank %d ways %d and %d face across %.2f um" $bank $left $right $gap] }
+            if {[[dict get $boxes $left] yMin] != [[dict get $boxes $right] yMin]} { miss "bank $bank ways $left and $right are not level" }
+        }
+        if {[[dict get $boxes 0] yMin] <= [[dict get $boxes 2] yMax]} { miss "bank $bank ways 0 and 1 are not north of ways 2 and 3" }
+        if {[[dict get $boxes 0] xMin] <= $previous_x} { miss "bank $bank is not east of bank [expr {$bank - 1}]" }
+        set previous_x [[dict get $boxes 0] xMin]
+        set north_bottom [[dict get $boxes 0] yMin]
+        set south_top [[dict get $boxes 2] yMax]
+    }
+    dict for {copy halves} $regfiles {
+        dict for {half inst} $halves {
+            set box [$inst getBBox]
+            if {[$inst getOrient] ne "R0"} { miss "store data $copy $half is [$inst getOrient]" }
+            if {[info exists store_data_band]} {
+                # A derivative's store data stands in the west band, west of the array's halo
+                if {[$box xMax] > [[[dict get $rams 0 0] getBBox] xMin] - $macro_halo * $dbu} { miss "store data $copy $half is not in the west band" }
+            } elseif {[$box yMin] < $south_top || [$box yMax] > $north_bottom} { miss "store data $copy $half is outside the central channel" }
+        }
     }
 }
 
@@ -114,7 +190,10 @@ set mouths 0
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} { incr mouths }
 }
-if {$mouths != 16} { miss "$mouths soft blockages, expected 4 at each of the 4 columns" }
+if {[info exists macro_row]} {
+    set wanted [expr {[llength $channels] * ($mouth_apron > 0 ? 3 : 2)}]
+    if {$mouths != $wanted} { miss "$mouths soft blockages, expected $wanted at the [llength $channels] pin channels" }
+} elseif {$mouths != 16} { miss "$mouths soft blockages, expected 4 at each of the 4 columns" }
 
 # Pins by edge; clk in the channel nearest the die centre
 set die [$block getDieArea]
@@ -149,12 +228,28 @@ foreach bterm [$block getBTerms] {
 set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set clk_x [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-set nearest ""
-dict for {bank ways} $rams {
-    set channel_x [expr {([[[dict get $ways 0] getBBox] xMax] + [[[dict get $ways 1] getBBox] xMin]) / 2}]
-    if {$nearest eq "" || abs($channel_x - $centre) < abs($nearest - $centre)} { set nearest $channel_x }
+if {[info exists macro_row]} {
+    # A derivative's clock enters near the middle of its edge, and its west and east pins stay beside the band
+    if {abs($clk_x - $centre) > $pin_channel * $dbu} {
+        miss [format "clk at %.2f um is over %.1f um from the die's centre at %.2f um" [um $clk_x] $pin_channel [um $centre]]
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set pin [lindex [$bterm getBPins] 0]
+        if {$pin eq ""} continue
+        set box [$pin getBBox]
+        if {([$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax]) && ([$box yMin] < $band_low || [$box yMax] > $band_high)} {
+            miss "[$bterm getName] is beside the macro row, not the band"
+        }
+    }
+} else {
+    set nearest ""
+    dict for {bank ways} $rams {
+        set channel_x [expr {([[[dict get $ways 0] getBBox] xMax] + [[[dict get $ways 1] getBBox] xMin]) / 2}]
+        if {$nearest eq "" || abs($channel_x - $centre) < abs($nearest - $centre)} { set nearest $channel_x }
+    }
+    if {abs($clk_x - $nearest) > $pin_channel * $dbu / 2} { miss [format "clk at %.2f um is not in the channel at %.2f um" [um $clk_x] [um $nearest]] }
 }
-if {abs($clk_x - $nearest) > $pin_channel * $dbu / 2} { miss [format "clk at %.2f um is not in the channel at %.2f um" [um $clk_x] [um $nearest]] }
 
 # Supply pins on M8, signal routing up to M7
 foreach net {VDD VSS} {

@@ -10,6 +10,7 @@ import re
 import sys
 from pathlib import Path
 
+# Memory macros of the base; a level with other macros names its own
 MACROS = ("fakeram_256x64", "fakeregfile_32x46")
 
 
@@ -20,11 +21,11 @@ def section(text, name):
     return match.group(1)
 
 
-def macros(text):
+def macros(text, masters):
     found = {}
     for entry in section(text, "COMPONENTS").split(";"):
         match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
-        if match and match.group(2) in MACROS:
+        if match and match.group(2) in masters:
             found[match.group(1)] = " ".join(match.group(2, 3)).split()
     return found
 
@@ -48,11 +49,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
+    parser.add_argument("--macros", nargs="+", default=MACROS)
     args = parser.parse_args()
     start, final = Path(args.start).read_text(), Path(args.final).read_text()
     faults = []
 
-    start_macros, final_macros = macros(start), macros(final)
+    start_macros, final_macros = macros(start, args.macros), macros(final, args.macros)
     if len(start_macros) != 22:
         faults.append(f"the start holds {len(start_macros)} macros, not 22")
     for name in sorted(start_macros.keys() | final_macros.keys()):

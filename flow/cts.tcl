@@ -67,11 +67,6 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
 # Build the tree
 set root_buffer BUFx24_ASAP7_75t_SL
-set macro_clock_buffer BUFx12_ASAP7_75t_SL
-# The store-data macros stand in the narrow channels where the static drop peaks, so their clock buffers
-# are smaller: a BUFx12 on a channel row raised the drop there to 2.07%, over the 2% limit.
-set regfile_clock_buffer BUFx6f_ASAP7_75t_SL
-set macro_parent_buffer BUFx12f_ASAP7_75t_SL
 set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 # A speed grade's settings may give other tree options
 set tree_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 30 -max_slew 60}
@@ -111,8 +106,79 @@ proc tree_buffers_below {net} {
     return $found
 }
 
-# Hang each macro on its own buffer beside the nearest register leaf, fed from that leaf's input net.
-# A macro clock pin loads as much as forty registers, so the drivers of those nets are upsized after.
+# Centre of a pin
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# New clock buffer driving a new clock net, fed from a net and placed at a point
+proc add_clock_buffer {master name feed x y} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set output_net [odb::dbNet_create $::block $name]
+    $output_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Lay the macros' own trunk where the settings give one: a head beside the tree's root buffer, and a
+# repeater at the trunk's height above each group of data macro clock pins, chained outward from the
+# head. Each macro buffer then hangs on the nearest tap.
+set trunk_taps {}
+if {[llength $macro_clock_trunk]} {
+    set trunk_master [dict get $macro_clock_trunk master]
+    set trunk_y [expr {round([dict get $macro_clock_trunk y] * $dbu)}]
+    set group_span [expr {round([dict get $macro_clock_trunk group_span] * $dbu)}]
+    set root_net [$block findNet [lindex $macro_clocks 0 1]]
+    set root ""
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set root [$iterm getInst] }
+    }
+    if {$root eq ""} { error "cts: no root buffer on [$root_net getName] for the macro trunk" }
+    lassign [$root getLocation] head_x head_y
+    set head [add_clock_buffer $trunk_master macro_trunk_head [[$root findITerm Y] getNet] $head_x $head_y]
+    lappend trunk_taps [list $head_x $head_y [[$head findITerm Y] getNet]]
+
+    # Group the data macro clock pins by x, a facing pair's two pins to a group
+    set pin_xs {}
+    foreach entry $macro_clocks {
+        set iterm [lindex $entry 0]
+        if {[[[$iterm getInst] getMaster] getName] eq [lindex $macro_masters 0]} { lappend pin_xs [lindex [pin_centre $iterm] 0] }
+    }
+    set groups {}
+    foreach x [lsort -integer $pin_xs] {
+        if {[llength $groups] && $x - [lindex $groups end end] <= $group_span} {
+            lset groups end [concat [lindex $groups end] $x]
+        } else {
+            lappend groups [list $x]
+        }
+    }
+    set west {}
+    set east {}
+    foreach group $groups {
+        set x [expr {round([tcl::mathop::+ {*}$group] / double([llength $group]))}]
+        if {$x < $head_x} { set west [linsert $west 0 $x] } else { lappend east $x }
+    }
+    set repeaters 0
+    foreach side [list $west $east] {
+        set feed [[$head findITerm Y] getNet]
+        foreach x $side {
+            set repeater [add_clock_buffer $trunk_master macro_trunk_$repeaters $feed $x $trunk_y]
+            set feed [[$repeater findITerm Y] getNet]
+            lappend trunk_taps [list $x $trunk_y $feed]
+            incr repeaters
+        }
+    }
+    puts [format "cts: macro trunk of %s, head at %.1f %.1f um, %d repeaters at y %.1f um" $trunk_master \
+        [expr {$head_x / double($dbu)}] [expr {$head_y / double($dbu)}] $repeaters [expr {$trunk_y / double($dbu)}]]
+}
+
+# Hang each macro on its own buffer, beside the nearest register leaf or at the macro's pin, fed from
+# that leaf's input net or from the nearest tap of the trunk. A macro clock pin loads as much as forty
+# registers, so the drivers of the leaf nets that feed macro buffers are upsized after.
 set macro_buffers 0
 set macro_buffers_on {}
 foreach entry $macro_clocks {
@@ -130,42 +196,67 @@ foreach entry $macro_clocks {
         continue
     }
 
-    set leaves {}
-    foreach buffer [tree_buffers_below [$block findNet $net_name]] {
-        set output_net [[$buffer findITerm Y] getNet]
-        if {$output_net eq "NULL"} continue
-        foreach load [$output_net getITerms] {
-            if {[$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-                lappend leaves $buffer
-                break
+    lassign [pin_centre $iterm] pin_x pin_y
+    if {[llength $trunk_taps]} {
+        set best ""
+        foreach tap $trunk_taps {
+            lassign $tap x y net
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set feed $net
+                set from "trunk net [$net getName]"
+                set location [list $x $y]
             }
         }
-    }
-    if {![llength $leaves]} { error "cts: no leaf buffer below $net_name for [$inst getName]" }
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set nearest ""
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
+    } else {
+        set leaves {}
+        foreach buffer [tree_buffers_below [$block findNet $net_name]] {
+            set output_net [[$buffer findITerm Y] getNet]
+            if {$output_net eq "NULL"} continue
+            foreach load [$output_net getITerms] {
+                if {[$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                    lappend leaves $buffer
+                    break
+                }
+            }
         }
+        if {![llength $leaves]} { error "cts: no leaf buffer below $net_name for [$inst getName]" }
+        set nearest ""
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $leaf
+                set best $distance
+            }
+        }
+        set feed [[$nearest findITerm A] getNet]
+        set from [$nearest getName]
+        set location [$nearest getLocation]
+        dict incr macro_buffers_on [$feed getName]
     }
 
-    dict incr macro_buffers_on [[[$nearest findITerm A] getNet] getName]
-    set buffer_master [expr {[[$inst getMaster] getName] eq "fakeregfile_32x46" ? $regfile_clock_buffer : $macro_clock_buffer}]
+    # At the pin, the buffer stands in the rows beside the macro's pin edge
+    if {$macro_clock_place eq "pin"} {
+        set box [$inst getBBox]
+        set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - round($macro_halo * $dbu) : [$box xMax]}]
+        set location [list $x $pin_y]
+    }
+    set buffer_master [expr {[[$inst getMaster] getName] eq [lindex $macro_masters 1] ? $regfile_clock_buffer : $macro_clock_buffer}]
     set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "macro_clock_buffer_$macro_buffers"]
     set output_net [odb::dbNet_create $block "macro_clock_$macro_buffers"]
     $output_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output_net
     $iterm connect $output_net
-    $buffer setLocation {*}[$nearest getLocation]
+    $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s beside %s, %.1f um from the pin" [$inst getName] [$nearest getName] [expr {$best / double($dbu)}]]
+    if {$macro_clock_place eq "pin"} {
+        puts [format "cts: %s at its pin, fed from %s %.1f um away" [$inst getName] $from [expr {$best / double($dbu)}]]
+    } else {
+        puts [format "cts: %s beside %s, %.1f um from the pin" [$inst getName] $from [expr {$best / double($dbu)}]]
+    }
     incr macro_buffers
 }
 
@@ -179,7 +270,7 @@ foreach net_name [dict keys $macro_buffers_on] {
 }
 global_connect
 detailed_placement
-puts "cts: $macro_buffers macro clock buffers on the register tree, [dict size $macro_buffers_on] parent buffers upsized"
+puts "cts: $macro_buffers macro clock buffers, [dict size $macro_buffers_on] parent buffers upsized"
 
 # Put the trunk rule, at double width and spacing, on every tree net that drives only other tree cells
 create_ndr -name clock_trunk -width *2 -spacing *2

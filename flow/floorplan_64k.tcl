@@ -387,7 +387,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 # Strap widths and the upper pitches are the base's unless the derivative's settings give its own
 foreach {name value} [list m5_strap_width 0.12 m6_strap_width 0.288 m7_strap_width 0.544 m6_pitch $mesh_pitch \
         m7_pitch [expr {$strap_pitch / 2}] m8_pitch [expr {$pin_strap_pitch / 2}] \
-        regfile_strap_width 0.216 regfile_strap_pitch [expr {$mesh_pitch / 5}]] {
+        regfile_strap_width 0.216 regfile_strap_pitch [expr {$mesh_pitch / 5}] regfile_grid_halo $macro_halo] {
     if {![info exists $name]} { set $name $value }
 }
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $mesh_pitch -offset 0.3
@@ -403,7 +403,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
 # Wide M5 stripes over the store-data macros, at a fifth of the mesh pitch, as in the base
-define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells [$regfile_master getName] -halo $macro_halo
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells [$regfile_master getName] -halo $regfile_grid_halo
 add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -spacing 0.072 -pitch $regfile_strap_pitch -offset 0.3
 # Use single-row pairs of the plain via over the store-data pins. The generated power via filled
 # the whole 96 nm pin height with its M4 pad, and M4.W.3 of the kit's deck bars M4 shapes whose

@@ -10,8 +10,7 @@ set results $::env(RESULTS_DIR)
 # Read the netlist
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeregfile_32x46.lef
+foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
 source $flow_dir/libraries.tcl
 read_verilog $::env(NETLIST)
 link_design mou
@@ -71,13 +70,13 @@ set regfile_count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {$master eq "fakeram_256x64"} {
+    if {$master eq [lindex $macro_masters 0]} {
         if {![regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank] || ![regexp {g_way\\?\[(\d+)\\?\]} $name -> way]} {
             error "floorplan: no bank and way in $name"
         }
         dict set rams $bank $way $inst
         incr ram_count
-    } elseif {$master eq "fakeregfile_32x46"} {
+    } elseif {$master eq [lindex $macro_masters 1]} {
         if {![regexp {g_copy\\?\[(\d+)\\?\]} $name -> copy] || ![regexp {u_(low|high)} $name -> half]} {
             error "floorplan: no copy and half in $name"
         }
@@ -90,10 +89,10 @@ if {$ram_count != 16 || $regfile_count != 6} {
 }
 
 # Macro sizes and the array's extent
-set ram_master [$db findMaster fakeram_256x64]
+set ram_master [$db findMaster [lindex $macro_masters 0]]
 set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
 set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
-set regfile_master [$db findMaster fakeregfile_32x46]
+set regfile_master [$db findMaster [lindex $macro_masters 1]]
 set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
 lassign $core core_llx core_lly core_urx core_ury
@@ -317,7 +316,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $upper_cut_pitch $up
 # The power analysis gives each store-data macro about 5 mW (its Liberty clock power and the 0.4 mW budget),
 # which the one M5 pair of the mesh over its 6 um width carried with a 5% drop. Give them wide M5 stripes
 # at a fifth of the mesh pitch.
-define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo $macro_halo
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells [lindex $macro_masters 1] -halo $macro_halo
 add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -spacing 0.072 -pitch $regfile_strap_pitch -offset 0.3
 # Use single-row pairs of the plain via over the store-data pins. The generated power via filled
 # the whole 96 nm pin height with its M4 pad, and M4.W.3 of the kit's deck bars M4 shapes whose

@@ -36,7 +36,7 @@ define update_stamp
 endef
 
 .PHONY: FORCE synth floorplan place place-picture report-vt report-vt-final report-vt-test report-spares report-spares-test check-floorplan check-floorplan-test check-place-test \
-	cts route route-global final final-picture report-clock report-clock-test check-final-test
+	cts route route-global route-trial report-macro-clock final final-picture report-clock report-clock-test check-final-test
 
 $(MOU_STAMPS)/synth.sha: $(MOU_FILE_LIST) $(MOU_RTL) $(SYNTH_SCRIPT) $(MOU_SDC) FORCE
 	$(update_stamp)
@@ -126,6 +126,33 @@ final-picture: $(MOU_BUILD)/final.png
 route-global: $(MOU_BUILD)/cts.odb
 	ROUTE_GLOBAL_ONLY=1 SDC=$(MOU_SDC) RESULTS_DIR=$(MOU_BUILD) ROUTER_HOOKS=$(PNR_HOOKS) \
 		$(PNR) flow/route.tcl 2>&1 | tee $(MOU_LOGS)/route_global.log
+
+# Global route of the placement or of the tree, to judge a floorplan before detailed routing: usage by
+# layer, the edges over the router's adjusted capacity as a map, usage by region and the worst path of
+# each group ('make route-trial TRIAL_STAGE=place')
+TRIAL_STAGE ?= cts
+TRIAL_REPORTS = $(MOU_BUILD)/reports/trial_$(TRIAL_STAGE)
+TRIAL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MOU_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+route-trial: $(MOU_BUILD)/$(TRIAL_STAGE).odb
+	TRIAL_STAGE=$(TRIAL_STAGE) SDC=$(MOU_SDC) RESULTS_DIR=$(MOU_BUILD) ROUTER_HOOKS=$(PNR_HOOKS) \
+		$(PNR) flow/route_trial.tcl 2>&1 | tee $(MOU_LOGS)/route_trial_$(TRIAL_STAGE).log | grep '^trial:\|GRT-90\|GRT-0096' -A12
+	python3 flow/congestion_map.py --report $(TRIAL_REPORTS)/congestion.rpt --def $(MOU_BUILD)/$(TRIAL_STAGE).def \
+		--lef $(TRIAL_LEFS) --png $(TRIAL_REPORTS)/congestion.png
+	python3 flow/area_table.py --def $(MOU_BUILD)/$(TRIAL_STAGE).def --lef $(TRIAL_LEFS) --data-macro $(firstword $(MOU_MACROS)) \
+		--guides $(TRIAL_REPORTS)/guides.txt --csv $(TRIAL_REPORTS)/regions.csv
+
+# Arrival and slew at the macro clock pins against the registers at SS, TT and FF, and the hold buffers of
+# each pin channel, on the final layout or on the tree ('make report-macro-clock MACRO_CLOCK_STAGE=cts')
+MACRO_CLOCK_STAGE ?= final
+MACRO_CLOCK_INPUTS = $(if $(filter final,$(MACRO_CLOCK_STAGE)),REPORT_DB=$(MOU_FINAL)/mou.odb REPORT_SPEF=$(MOU_FINAL)/mou.spef,\
+	REPORT_DB=$(MOU_BUILD)/$(MACRO_CLOCK_STAGE).odb REPORT_SPEF=)
+
+report-macro-clock: $(if $(filter final,$(MACRO_CLOCK_STAGE)),$(MOU_FINAL)/mou.def,$(MOU_BUILD)/$(MACRO_CLOCK_STAGE).odb)
+	for corner in slow typical fast; do \
+		CORNER=$$corner SDC=$(MOU_SDC) $(MACRO_CLOCK_INPUTS) $(PNR) flow/report_macro_clock.tcl 2>&1 \
+		| tee $(MOU_LOGS)/report_macro_clock_$(MACRO_CLOCK_STAGE)_$$corner.log | grep '^macro clock:' || exit 1; done
 
 # Insertion delay, port-register spread and clock slew of the final layout, in both modes at both corners
 report-clock: $(MOU_FINAL)/mou.def

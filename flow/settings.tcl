@@ -33,6 +33,19 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
 
+# Clock tree
+# Each macro clock pin gets a buffer of its own, placed beside the nearest register leaf (leaf) or at the
+# pin (pin), and fed from that leaf's input net or, where a trunk is given, from the trunk. A trunk names
+# its repeaters' master, their height y in um, and the span in x within which clock pins share a repeater
+# (group_span).
+set macro_clock_place leaf
+set macro_clock_buffer BUFx12_ASAP7_75t_SL
+# The store-data macros stand in the narrow channels where the static drop peaks, so their clock buffers
+# are smaller: a BUFx12 on a channel row raised the drop there to 2.07%, over the 2% limit.
+set regfile_clock_buffer BUFx6f_ASAP7_75t_SL
+set macro_parent_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_trunk {}
+
 # Scan
 set scan_chains {clk 7 pclk 1}
 set scan_port_of_chain {clk {0 1 2 3 4 5 6} pclk {7}}

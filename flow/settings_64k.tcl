@@ -13,6 +13,10 @@ set core_aspect 2.0
 set macro_row north
 set macro_address_side band
 set mouth_apron 0.0
+# Soft blockages over the whole length of every pin channel, each end's reaching halfway. Logic that
+# global placement put into the middle channels drew the other macros' wires through them, and global
+# route ran 13,451 gcell edges over their real capacity. Repair and clock buffers may still stand there.
+set mouth_depth 42.0
 
 # Store data against the south core edge from 40% of the core width, beside the store-data pins
 set store_data_x 0.40
@@ -22,12 +26,33 @@ set store_data_side edge
 set pin_source build/mou/final/mou.def
 set pin_min_tracks 2
 
-# Power grid: the speed grade's M6 straps, 0.576 um at a 3.6 um pitch
+# Power grid: the speed grade's M6 straps, 0.576 um at a 3.6 um pitch. The store-data grid keeps 1 um
+# around its macros, since at 2 um one row's VSS rail above each stack had no via up for two strap pitches.
 set m6_strap_width 0.576
 set m6_pitch 3.6
+set regfile_grid_halo 1.0
 
-# Placement
-set place_density 0.75
+# Placement. At 0.75 the cells packed under the middle channels, and global route ran 18% more edges
+# over the adjusted capacity and lost 82 ps more slack than at 0.60.
+set place_density 0.60
+
+# Clock tree: each macro's buffer at its clock pin, fed from the nearest register leaf's input net, so that
+# the macros arrive 0 to 50 ps after the registers' mean at SS. Late, they give setup to the paths into the
+# macros, the tighter in setup, and cost hold only on the macros' inputs, which repair buffers. Beside the
+# leaf, the pins at the row's ends saw 94 ps of slew. A BUFx12f at each store-data macro, as long as the
+# drop at the stacks stays under 2% on both rails, and BUFx6f otherwise.
+set macro_clock_place pin
+set regfile_clock_buffer BUFx12f_ASAP7_75t_SL
+
+# Routing: hold after the routed repair. The full route that follows it moved the worst hold, at a fill data
+# register's scan input, by 7.5 ps (to -1.6 ps from the base's margin of 4), so the derivative keeps 12, as
+# the speed grade does.
+proc grade_routed_repair {} {
+    repair_timing -hold -hold_margin 12
+}
+
+# Path groups of the reports: the fill and eviction ports, whose paths cross the macro row
+set port_groups {fill-and-evict {fl_* ev_*}}
 
 # Spare cells: the bank arbitration ends on the derivative's data macros. The pin channels' rows reach
 # 86 um from the band, so every row island carries all the rare kinds.
@@ -36,5 +61,5 @@ set spare_hot_units {
     bank_arbitration {registers {u_arbiter.*} ports {} macro_pins {fakeram_256x128/ce_in fakeram_256x128/we_in}}
 }
 set spare_hot_islands {alias_trap 11 bank_arbitration 4}
-set spare_row_islands 28
+set spare_row_islands 32
 set spare_rare_per_island 13
