@@ -157,7 +157,7 @@ K64 := MOU_BUILD=$(K64_BUILD) MOU_FILE_LIST=rtl/files_64k.f MOU_SDC=constraints/
 	MOU_SDC_SHIFT=constraints/shift_64k.sdc MOU_SETTINGS=$(K64_SETTINGS) \
 	MOU_FLOORPLAN_SCRIPT=flow/floorplan_64k.tcl MOU_FLOORPLAN_INPUTS=build/mou/final/mou.def \
 	MOU_MACROS="fakeram_256x128 fakeregfile_32x46" \
-	NETLIST_SIM_DIR=$(K64_BUILD)/netlist_sim NETLIST_SIM_MACROS="tb/models/fakeram_256x128.v tb/models/fakeregfile_32x46.v" \
+	NETLIST_SIM_DIR=$(K64_BUILD)/netlist_sim NETLIST_SIM_MACROS="tb/models/fakeram_256x128.v tb/models/fakeregfile_32x46.v" NETLIST_SIM_SIZE=tests/array_64k.f \
 	SIGNOFF_CONFIG=signoff/mou_64k.toml GROUPS_BUILD=$(K64_BUILD) GROUPS_SDC_func=constraints/func_64k.sdc \
 	GROUPS_SDC_shift=constraints/shift_64k.sdc
 

@@ -22,6 +22,8 @@ KIT_CELL_MODELS := $(addprefix $(KIT_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v I
 	OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) $(KIT_CELL_DIR)/empty.v
 NETLIST_SIM_CELLS := $(NETLIST_SIM_DIR)/cells.v
 NETLIST_SIM_MACROS := tb/models/fakeram_256x64.v tb/models/fakeregfile_32x46.v
+# A file list whose define sets the array size of the testbenches, empty for the 32 KB levels
+NETLIST_SIM_SIZE ?=
 
 .PHONY: scan-shift scan-shift-test reset-x reset-x-test
 
@@ -34,7 +36,7 @@ $(NETLIST_SIM_CELLS): $(KIT_CELL_MODELS)
 # Leaves the exit in status and the run time in seconds.
 define netlist_run
 start=$$(date +%s.%N); \
-$(NETLIST_SIM_RUN) tests/$(1).sv $(2) $(NETLIST_SIM_CELLS) $(NETLIST_SIM_MACROS) $(4) \
+$(NETLIST_SIM_RUN) $(if $(NETLIST_SIM_SIZE),$(NETLIST_SIM_FILES) $(NETLIST_SIM_SIZE)) tests/$(1).sv $(2) $(NETLIST_SIM_CELLS) $(NETLIST_SIM_MACROS) $(4) \
 	$(NETLIST_SIM_TOP) $(1) > $(3) 2>&1; status=$$?; \
 seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }")
 endef

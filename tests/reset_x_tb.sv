@@ -1,9 +1,16 @@
 // Known control outputs after reset
 
+// Array size, as the RTL reads it
+`ifndef MOU_ARRAY_KB
+`define MOU_ARRAY_KB 32
+`endif
+
 module reset_x_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
+
+  localparam int IndexBits = `MOU_ARRAY_KB == 64 ? 8 : 7;
 
   localparam realtime CLK_PERIOD_NS = 1.176;
   localparam realtime PCLK_PERIOD_NS = 10.0;
@@ -50,11 +57,11 @@ module reset_x_tb;
   logic [1:0] hw0_way = '0, hw1_way = '0;
   logic [63:0] sd_data = '0;
   logic fl_valid = 1'b0;
-  logic [6:0] fl_index = '0;
+  logic [IndexBits-1:0] fl_index = '0;
   logic [1:0] fl_way = '0, fl_beat = '0;
   logic [127:0] fl_data = '0;
   logic ev_req_valid = 1'b0, ev_ready = 1'b0;
-  logic [6:0] ev_req_index = '0;
+  logic [IndexBits-1:0] ev_req_index = '0;
   logic [1:0] ev_req_way = '0;
   logic cm_commit = 1'b0, cm_rollback = 1'b0;
   logic psel = 1'b0, penable = 1'b0, pwrite = 1'b0;
