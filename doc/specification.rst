@@ -843,16 +843,16 @@ which adds no scope around the base's macros. The patches of change orders A
 and B apply to the parameterized sources without fuzz, and the derivative's
 macro derate stands in its own constraints.
 
-================================ ================== ==================
-Figure                           Base (32)          Derivative (64)
-================================ ================== ==================
-sets of 64-byte lines per way    128                256
-line index                       ``addr[12:6]``     ``addr[13:6]``
-``fl_index``, ``ev_req_index``   7 bits             8 bits
-data macro                       ``fakeram_256x64`` ``fakeram_256x128``
+================================ ==================== ====================
+Figure                           Base (32)            Derivative (64)
+================================ ==================== ====================
+sets of 64-byte lines per way    128                  256
+line index                       ``addr[12:6]``       ``addr[13:6]``
+``fl_index``, ``ev_req_index``   7 bits               8 bits
+data macro                       ``fakeram_256x64``   ``fakeram_256x128``
 macro row                        ``{index, addr[5]}`` ``index``
-doublewords in a row             1                  2, half ``addr[5]``
-================================ ================== ==================
+doublewords in a row             1                    2, half ``addr[5]``
+================================ ==================== ====================
 
 Row layout. Bank b and way w stay in macro 4b + w, and the bank is still
 ``addr[4:3]``, because the interface gives each access's bank as those bits
@@ -919,11 +919,14 @@ Eviction. Each beat reads its two macros at row ``index`` and keeps half
 the base, and the best rate stays one beat every three cycles. Reading each
 row once would halve the reads, for 256 more bits of beat storage.
 
-Cost on the workload. The other-half wait costs the bank-spread stream
-nothing, since its stores spread over 16 lines and two entries in flight
-seldom share a row. It costs streams whose stores fall on few rows, where a
-younger store often meets an older one on the other half of its row. The stream has no fills, so the fill's doubled macro cycles do not show in
-the figure.
+Cost on the workload. The derivative's workload run gives 1.8905 accesses a
+cycle against the base's 1.9115, and the store stream 1.277 against 1.295
+(the testbench's workload and store-stream runs on the RTL of the netlist
+freeze). The workload's stores spread over 16 lines, so two entries in
+flight seldom share a row and the other-half wait seldom holds the drain.
+Streams whose stores fall on few rows pay more, since a younger store then
+often meets an older one on the other half of its row. The stream
+has no fills, so the fill's doubled macro cycles do not show in the figure.
 
 Arbitration. The order is the base's. The fill's read and its write are both
 the fill in that order, and each request counts its own wait toward the
@@ -937,15 +940,16 @@ line rules.
 Pair on one row                                 Outcome
 =============================================== ==================================================
 drain and a drain of the other half in flight   the younger read waits for the older write
-drain and a fill beat of the other half          the beat waits before its read and its write until
+drain and a fill beat of the other half         the beat waits before its read and its write until
                                                 the store has drained, and reads again if the
                                                 store came after its read
-drain and an eviction of the line                the eviction waits before its first read, as in
+drain and an eviction of the line               the eviction waits before its first read, as in
                                                 the base
-drain and a load of the other half               the load reads a half that the drain keeps as read
-fill beat and the next beat of the same row      the next beat is taken as the held one is written
+drain and a load of the other half              the load reads a half that the drain keeps as read
+fill beat and the next beat of the same row     the next beat is taken as the held one is written
                                                 and reads after that write
-fill or eviction and a load                      the load misses by the tag block's rules
+fill or eviction and a load                     as in the base: the load reads the row as it
+                                                stands, and the tag block decides its hit
 =============================================== ==================================================
 
 Power. The static drop takes 5.0 mW for every 256x128 macro (the 256x64's
@@ -1247,3 +1251,35 @@ not on the late ``fl_valid``. Hit to trap crosses about 278 um from the alias
 file to the east edge. If it still misses after the tree and repair, the trap
 reduction is placed toward the east edge by placement, and the RTL stays as
 it is.
+
+First pass and netlist freeze of the 64 KB derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass changed the plan in three places, each from a figure of
+its run record (64 KB derivative's first full pass):
+
+* Placement. The reviewed floorplan could not be routed: logic drawn into pin
+  channels 3 to 5 by the north edge's pins left 13,451 gcell edges short of
+  free tracks at global route. Soft blockages now cover each pin channel's
+  whole length, so that only repair, hold and clock buffers stand there, and
+  the density is 0.60. Global route then has no edge over the real capacity
+  and 1,018 edges over the router's adjusted capacity, each by about a track,
+  under the fill and eviction pins. At 0.75 with the same blockages the paths
+  into the macros missed by 125.8 ps at global route.
+* Macro clocks. Each macro clock pin has its own buffer at the pin, BUFx12 on
+  the data macros and BUFx12f on the store data, fed from the nearest register
+  leaf. The macros arrive 6.6 to 36.1 ps after the register mean at SS, with
+  28.5 ps of slew on the data macros and 46.6 ps on the store data. A trunk
+  along the band spread the macros over 76 ps and was not kept.
+* Hold. The routed repair keeps 12 ps of hold, as the speed grade does. With
+  the base's 4 ps the final route left a scan input at -1.6 ps.
+
+Netlist freeze. The derivative's RTL is frozen at commit 99a237f. Its
+synthesized netlist has 42,132 cells (42,025 without buffers and ties), 7,139
+of them registers, with 5,884.2 um2 of cells and 23,084.5 um2 of macros
+(sixteen of 1,404.48 um2 and six of 102.14 um2). At 45% starting utilization
+the floorplan derives a core of 358.56 x 179.28 um (664 rows, 64,283 um2,
+45.06%, width less twice height 0.000 um), and four rows of margin give a die
+of 360.72 x 181.44 um (65,449 um2). These are the figures from which the
+outline's caps are to be locked. Changes after the freeze go through change
+orders, as for the base.
