@@ -16,7 +16,7 @@ SIGNOFF_CONFIG ?= signoff/mou.toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: check signoff signoff-layout bench-signoff early own-checks grade-checks compact-checks floorplan-slot-test
+.PHONY: check signoff signoff-layout bench-signoff k64-bench-signoff early own-checks grade-checks compact-checks floorplan-slot-test
 
 # Bench, mutants and the locked files, as sign-off judges them
 bench-signoff:
@@ -26,6 +26,10 @@ bench-signoff:
 bench-signoff-%: eco-sources-%
 	signoff run signoff/$*.toml -j $(TOOL_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_$*
 
+# The 64 KB derivative's bench and mutants, as sign-off judges them, in a folder of their own
+k64-bench-signoff:
+	signoff run signoff/mou_64k.toml -j $(TOOL_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_mou_64k
+
 # Constraints and taps on the placed design
 early: $(MOU_BUILD)/place.odb
 	$(SIGNOFF) --early $(MOU_BUILD)/place.def --out $(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_CONFIG))).early
@@ -33,7 +37,8 @@ early: $(MOU_BUILD)/place.odb
 # Continuous integration: every step runs, and the summary line counts them
 CHECK_STEPS := bench-signoff bench-signoff-mou_eco_a bench-signoff-mou_eco_b bench-signoff-mou_eco_a_metal place check-floorplan check-floorplan-test check-place-test \
 	report-vt equiv equiv-test early grade-place grade-check-floorplan grade-report-vt grade-early \
-	compact-place compact-check-floorplan compact-report-vt compact-early
+	compact-place compact-check-floorplan compact-report-vt compact-early \
+	k64-bench-signoff k64-mutants k64-place k64-check-floorplan k64-report-vt k64-equiv k64-early
 
 check:
 	@passed=0; failed=0; failures=""; \
