@@ -592,3 +592,88 @@ trial placement and before any other layout work.
      - The density rested on one placement a value.
      - 0.60 and 0.75 are compared again at global route.
      - the derivative's run record
+
+64 KB derivative's testbench reading
+------------------------------------
+
+The testbench change (the size parameter, the derivative's rows run, its
+targeted mutants and the per-beat fill timer) was read against the
+specification by an engineer who wrote neither the testbench change nor the
+RTL. Each weakness below was answered in the testbench, except where the fix
+column says otherwise, and the testbench is frozen from commit 31f0692.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Weakness
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - No run could tell whether a fill beat reads again after a store that
+       comes after its read: the only such store hit the beat's own half. A
+       fill block that never read again passed all twelve runs.
+     - Stores to the other half of the beat's row after its read, with loads
+       before and after the partner beat.
+     - ``rows``; mutant ``fill_not_read_again``
+   * - R2
+     - high
+     - ``tr_conflict`` was not required while a beat waits on a gated store
+       before its write.
+     - A gated store taken after the beat's transfer counts as a cause.
+     - ``rows``
+   * - R3
+     - high
+     - No urgency bound was checked: the fill timer allowed 600 cycles, and a
+       fill that became urgent after 128 cycles passed.
+     - Each fill beat with no store on its line is written within 44 cycles
+       (40 under load). Drain and eviction bounds are not checked at the
+       ports, since the drain is not visible there.
+     - ``rows``, ``fill_evict``, ``miss``; mutant ``fill_urgent_after_128``
+   * - R4
+     - medium
+     - The rows cases were noted whether or not their timing window was
+       reached.
+     - Each case is noted only from evidence at the ports, and the run fails
+       when a window is not reached.
+     - ``rows``
+   * - R5
+     - medium
+     - The targeted mutant check counted a compile error or a time-out as a
+       catch.
+     - A mutant is caught only by a check's failure; a copy that does not
+       build fails the target.
+     - ``make k64-mutants``
+   * - R6
+     - medium
+     - The workload figure was measured on an RTL that broke the revised fill
+       rule.
+     - Measured again on the RTL of the freeze: 1.8905.
+     - the derivative's sign-off bench run
+   * - R7
+     - low
+     - The test plan claimed that every run draws lines over all 256 sets.
+     - The plan names the runs that reach index bit 7.
+     - the test plan
+   * - R8
+     - low
+     - The tightened conflict check applies at 32 KB too, so the released
+       levels' runs check more than before.
+     - Kept: their logs, coverage and mutant verdicts are unchanged.
+     - the base's sign-off bench run
+   * - R9
+     - low
+     - A fill write is timed from the beat's transfer, not from its read.
+     - Left: the read is not visible at the ports, so a late read followed
+       too soon by the write shows only through data.
+     - open
+   * - R10
+     - low
+     - A fill written ahead of a committed but undrained store is seen only
+       through data.
+     - A write within three cycles of the commit of a store to its line is an
+       error; a later one still shows only through data.
+     - ``rows``

@@ -660,3 +660,43 @@ Clock. Insertion at SS is 186.3 to 269.3 ps, under the spine's 350 ps, and
 the registers on port paths lie within 21.3 ps of their mean arrival at SS
 and 9.0 ps at FF (``make compact-checks``). Balance the derivative's clock to
 the mean arrival that its own views give.
+
+64 KB derivative
+----------------
+
+The 64 KB derivative ``mou_64k`` (specification, 64 KB derivative) is not
+released. Its netlist is frozen and its outline follows from it, but the caps
+on its core and die are not yet part of its limits, so treat the figures
+below as the planned slot. Its function, clocks, port budgets and spare plan
+are the base's; ``fl_index`` and ``ev_req_index`` have 8 bits, and a fill
+beat takes at least four cycles.
+
+Outline. The die is 360.72 x 181.44 um (65,449 um2) and the core 358.56 x
+179.28 um, 1.08 um inside every edge (first full pass, ``make k64-final``).
+The sixteen data macros stand in one row along the north edge.
+
+Pins. Each interface keeps its edge, and every pin keeps its place in the
+order of the base's pins along that edge, the base's places scaled to the
+derivative's die. ``fl_index[7]`` and ``ev_req_index[7]`` stand beside bit 6
+of their buses on the north edge. Take the places from the derivative's DEF or
+LEF once its views are written.
+
+Power. The supply pins are horizontal M8 straps, VDD centred at y = 9.18 um
+and every 10.8 um up to 171.18 um, VSS at y = 3.78 um and every 10.8 um up to
+176.58 um. The sign-off's drop analysis fed them only where the chip grid's
+straps cross them, every 43.2 um along each pin, as for the base:
+
+==== ================================================ =========================
+Rail x of the feed points (um)                        Points
+==== ================================================ =========================
+VDD  21.6 and every 43.2 up to 324.0                  128, on each of 16 straps
+VSS  43.2 and every 43.2 up to 345.6                  136, on each of 17 straps
+==== ================================================ =========================
+
+With 5.0 mW on each 256x128 macro, the drop was 1.789% on VDD and 1.316% on
+VSS, both at the store-data macros on the south edge (64 KB derivative's
+first full pass). A chip grid coarser than 43.2 um is not covered.
+
+Clock. Insertion at SS is 183.7 to 262.3 ps, under the spine's 350 ps, and
+the registers on port paths lie within 25.9 ps of their mean arrival at SS
+and 16.6 ps at FF.
