@@ -317,3 +317,13 @@ what failed, why, and what followed.
      - 0
      - DEFs equal the working copy's and release 1.2's
      - release-1.3.rst
+   * - 64 KB derivative, first full pass (floorplan 3, netlist freeze)
+     - 99a237f
+     - sign-off
+     - +48.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 55,804 / 7,624
+     - 64k-first-pass.rst
