@@ -124,12 +124,32 @@ output_ns = [0.0, 4.0]
 figure = "bench_accesses_per_cycle"
 min = 1.8
 
-# The outline: a core twice as wide as tall at 45% starting utilization. The
-# caps on the core's and the die's area follow from the derivative's netlist
-# and join these limits at its netlist freeze, as the 850 MHz block's did; the
-# project's floorplan check holds the starting utilization until then.
+# The outline: a core twice as wide as tall at 45% starting utilization of the
+# frozen netlist. Its cells and macros take 28,968.7 um2 (5,884.2 um2 of cells,
+# 23,084.5 um2 of macros), so the core lies between 28,968.7 / 0.455 and
+# 28,968.7 / 0.45 um2, 45.0% to 45.5%: 664 rows give 358.56 x 179.28 um
+# (64,283 um2, 45.06%). With the 850 MHz block's four-row margin the die is
+# 360.72 x 181.44 um (65,449 um2); the die bounds leave a quarter micron for
+# snapping.
+[[goal]]
+figure = "core_area_um2"
+min = 63668
+max = 64375
+
 [[goal]]
 figure = "core_width_less_twice_height_um"
 value = "core_width_um - 2 * core_height_um"
 min = -0.6
 max = 0.6
+
+[[goal]]
+figure = "die_width_um"
+max = 361.0
+
+[[goal]]
+figure = "die_height_um"
+max = 181.7
+
+[[goal]]
+figure = "die_area_um2"
+max = 65600
