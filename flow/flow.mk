@@ -35,7 +35,7 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place place-picture report-vt report-vt-final report-vt-test report-spares report-spares-test check-floorplan check-floorplan-test check-place-test \
+.PHONY: FORCE synth floorplan place place-picture report-hold report-vt report-vt-final report-vt-test report-spares report-spares-test check-floorplan check-floorplan-test check-place-test \
 	cts route route-global route-trial report-macro-clock final final-picture report-clock report-clock-test check-final-test
 
 $(MOU_STAMPS)/synth.sha: $(MOU_FILE_LIST) $(MOU_RTL) $(SYNTH_SCRIPT) $(MOU_SDC) FORCE
@@ -177,6 +177,13 @@ report-clock-test: $(MOU_FINAL)/mou.def
 
 report-vt: $(MOU_BUILD)/place.odb
 	REPORT_DB=$< $(PNR) flow/report_vt.tcl 2>&1 | tee $(MOU_LOGS)/report_vt.log
+
+# Hold buffers by count, area and leakage, and the worst hold in the functional mode, at SS and FF
+report-hold: $(MOU_FINAL)/mou.def
+	@mkdir -p $(MOU_LOGS)
+	@for corner in slow fast; do CORNER=$$corner SDC=$(MOU_SDC) REPORT_DB=$(MOU_FINAL)/mou.odb \
+		REPORT_SPEF=$(MOU_FINAL)/mou.spef $(PNR) flow/report_hold.tcl 2>&1 | tee $(MOU_LOGS)/report_hold_$$corner.log \
+		| grep '^hold:' || exit 1; done
 
 # The same shares on the final netlist, with the tree, the repairs and the spares
 report-vt-final: $(MOU_FINAL)/mou.def

@@ -107,6 +107,15 @@ detailed_route -output_drc $reports/route_drc.rpt {*}$route_options
 puts "route: [route_violations $reports/route_drc.rpt] router violations"
 puts "route: extracted, [time_extracted $results/route.spef]"
 
+# Note where each cell stands and what it is, so that the clock nets whose pins stay put can keep
+# their routes through the routed repair, where a level's settings ask for it
+set placed_cells {}
+if {$keep_clock_routes} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set placed_cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+}
+
 # Mend what extraction shows on the global routes' estimate, mostly hold at the ports. Every net is then
 # routed again from its new global route, because an incremental route left port pins walled in by
 # their routed neighbours, and the router gave up with some 6,000 violations.
@@ -118,17 +127,91 @@ source $flow_dir/issue_compare.tcl
 # A speed grade's step here, where its settings give one
 if {[llength [info procs ::grade_routed_repair]]} { ::grade_routed_repair }
 detailed_placement
+set kept_clock_nets 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire eq "NULL"} continue
+    if {$keep_clock_routes && [$net getSigType] eq "CLOCK"} {
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set now [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+            if {![dict exists $placed_cells [$inst getName]] || [dict get $placed_cells [$inst getName]] ne $now} {
+                set moved 1
+                break
+            }
+        }
+        if {!$moved} {
+            incr kept_clock_nets
+            continue
+        }
+    }
+    odb::dbWire_destroy $wire
 }
+if {$keep_clock_routes} { puts "route: $kept_clock_nets clock nets keep their routes" }
 if {[catch {global_route -congestion_report_file $reports/congestion_eco.rpt -congestion_iterations 100} message]} {
     puts "route: FAIL global route overflows after the routed repair: $message"
     exit 1
 }
 detailed_route -output_drc $reports/route_drc.rpt {*}$route_options
 puts "route: [route_violations $reports/route_drc.rpt] router violations after the routed repair"
+
+# Check hold on the final wires where a level's settings give a margin, and put one buffer ahead of each
+# endpoint under it, with only the touched nets routed again. The full route above moves hold by a few ps,
+# because every net's wires change, so the repair before it can't promise the margin. Repair's own hold
+# step is not used here: on the extracted wires it buffered 1,905 paths for 5 short endpoints.
+if {$final_hold_margin ne ""} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 3} {incr round} {
+        puts "route: extracted, [time_extracted $results/route.spef]"
+        set short [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $final_hold_margin]
+        puts "route: final hold round $round, [llength $short] endpoints under $final_hold_margin ps"
+        if {![llength $short]} break
+
+        # Buffer each short endpoint that has the setup slack for it
+        global_route -start_incremental
+        set nets {}
+        foreach end $short {
+            set pin [$end pin]
+            set setup [get_property $pin slack_max]
+            if {[get_property $pin is_port] || $setup < $final_hold_setup_room} {
+                puts [format "route: final hold, %s left at %.1f ps, setup slack %.1f ps" [get_full_name $pin] \
+                    [sta::time_sta_ui [$end slack]] $setup]
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            lappend nets [get_full_name $net]
+            set buffer [insert_buffer -buffer_cell $final_hold_buffer -load_pins $pin -buffer_name hold_final \
+                -net_name hold_final_net]
+            lappend nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+        }
+        if {![llength $nets]} break
+
+        # Legalize the new buffers alone and route their nets again
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_final* [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        foreach name [lsort -unique $nets] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_final_hold.rpt} message]} {
+            puts "route: FAIL global route overflows after the final hold buffers: $message"
+            exit 1
+        }
+        detailed_route -output_drc $reports/route_drc.rpt {*}$route_options
+        puts "route: final hold round $round, [llength [lsort -unique $nets]] nets routed again,\
+            [route_violations $reports/route_drc.rpt] router violations"
+    }
+}
 
 write_db $results/route.odb
 write_def $results/route.def

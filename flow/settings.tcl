@@ -74,6 +74,13 @@ set spare_hot_limit 30.0
 set spare_row_limit 35.0
 set spare_rare_limit 80.0
 
+# Routing: clock nets whose pins stay put keep their routes through the routed repair (off in the base)
+set keep_clock_routes 0
+# Hold margin, in ps, checked and mended on the final wires (none in the base)
+set final_hold_margin ""
+set final_hold_buffer BUFx2_ASAP7_75t_R
+set final_hold_setup_room 40.0
+
 # Issue compare after the routed repair (path-group run record, Tightest paths): RVT cells on its paths
 # within the margin, in ps, go to LVT
 set issue_margin 50

@@ -44,12 +44,13 @@ set place_density 0.60
 set macro_clock_place pin
 set regfile_clock_buffer BUFx12f_ASAP7_75t_SL
 
-# Routing: hold after the routed repair. The full route that follows it moved the worst hold, at a fill data
-# register's scan input, by 7.5 ps (to -1.6 ps from the base's margin of 4), so the derivative keeps 12, as
-# the speed grade does.
-proc grade_routed_repair {} {
-    repair_timing -hold -hold_margin 12
-}
+# Routing. The full route after the routed repair moved hold by up to 3.8 ps, from the clock: every clock
+# wire was routed again, which moved the registers' arrivals by 2.6 to 3.0 ps on average and the skew of a
+# launch and capture pair by up to 3.7 ps, while the data paths moved by 0.1 ps. The clock nets keep their
+# routes there, and the final wires get their own hold check, with a buffer ahead of each endpoint that is
+# under the base's routed margin. A blanket margin of 12 ps had cost 1,608 more hold buffers.
+set keep_clock_routes 1
+set final_hold_margin 4.0
 
 # Path groups of the reports: the fill and eviction ports, whose paths cross the macro row
 set port_groups {fill-and-evict {fl_* ev_*}}
