@@ -2,6 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A level's settings follow the base's
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
 set final $::env(FINAL_DIR)
 set corner $::env(CORNER)
 
