@@ -183,7 +183,8 @@ k64-checks: | $(MOU_FINAL)/mou.def
 	$(MAKE) --no-print-directory --keep-going check-floorplan floorplan-broken-test report-clock report-vt report-vt-final \
 		report-spares scan-shift reset-x equiv-final $(K64)
 
-# The derivative's floorplan check must refuse a core narrowed by 10 um and fl_valid on the south edge
+# The derivative's floorplan check must refuse a core narrowed by 10 um and fl_valid on the south edge,
+# and then two swapped pairs of north pins: the new index bits and two of the base's pins
 # ('make k64-floorplan-broken-test')
 floorplan-broken-test: $(MOU_BUILD)/place.odb
 	@mkdir -p $(MOU_BUILD)/tests $(MOU_LOGS)
@@ -193,4 +194,12 @@ floorplan-broken-test: $(MOU_BUILD)/place.odb
 		echo "floorplan-broken-test: FAIL, the broken floorplan passed"; exit 1; fi
 	grep -q "check: MISS core width is -10.000 um from 2.0 times its height" $(MOU_LOGS)/floorplan_broken_test.log
 	grep -q "check: MISS fl_valid is on the bottom edge, not the top" $(MOU_LOGS)/floorplan_broken_test.log
-	@echo "floorplan-broken-test: PASS, the check refused the narrowed core and fl_valid on the south edge"
+	SOURCE_DB=$< BROKEN_DB=$(MOU_BUILD)/tests/pins_swapped.odb $(PNR) tests/cases/k64_pins_swapped.tcl
+	if CHECK_DB=$(MOU_BUILD)/tests/pins_swapped.odb NETLIST=$(MOU_BUILD)/synth/mou.v \
+		$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(MOU_LOGS)/pins_swapped_test.log; then \
+		echo "floorplan-broken-test: FAIL, the swapped pins passed"; exit 1; fi
+	grep -q "check: MISS fl_index\[7\] is not beside fl_index\[6\] on the top edge" $(MOU_LOGS)/pins_swapped_test.log
+	grep -q "check: MISS ev_req_index\[7\] is not beside ev_req_index\[6\] on the top edge" $(MOU_LOGS)/pins_swapped_test.log
+	grep -q "check: MISS the top edge departs from the base's pin order at pin .*: ev_data\[8\], where the base has fl_data\[49\]" \
+		$(MOU_LOGS)/pins_swapped_test.log
+	@echo "floorplan-broken-test: PASS, the check refused the narrowed core, fl_valid on the south edge and the swapped north pins"

@@ -251,6 +251,99 @@ if {[info exists macro_row]} {
     if {abs($clk_x - $nearest) > $pin_channel * $dbu / 2} { miss [format "clk at %.2f um is not in the channel at %.2f um" [um $clk_x] [um $nearest]] }
 }
 
+# Pin order along every edge, against the base's final layout for a level that takes its pins from it
+if {[info exists pin_source]} {
+    set base_order {left {} right {} bottom {} top {}}
+    set base_edge {}
+    if {![file exists $pin_source]} {
+        miss "no base layout $pin_source to take the pin order from"
+    } else {
+        set channel [open $pin_source]
+        set text [read $channel]
+        close $channel
+        if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> base_width base_height] ||
+                ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+            miss "$pin_source has no outline or no pins"
+            set section ""
+        }
+        foreach entry [split [string map {"\n" " "} $section] ";"] {
+            if {![regexp {^\s*-\s+(\S+)\s} $entry -> name] || [regexp {\+ USE (POWER|GROUND)} $entry]} continue
+            if {![regexp {\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} \
+                    $entry -> x0 y0 x1 y1 x y]} {
+                miss "pin $name of $pin_source does not parse"
+                continue
+            }
+            if {$x + $x0 <= 0} {
+                set edge left
+            } elseif {$x + $x1 >= $base_width} {
+                set edge right
+            } elseif {$y + $y0 <= 0} {
+                set edge bottom
+            } else {
+                set edge top
+            }
+            set name [string map {"\\" ""} $name]
+            dict lappend base_order $edge [list $name [expr {$edge in {left right} ? $y : $x}]]
+            dict set base_edge $name $edge
+        }
+    }
+
+    # This level's pins by edge, in their order along it
+    set order {left {} right {} bottom {} top {}}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set pin [lindex [$bterm getBPins] 0]
+        if {$pin eq ""} continue
+        set box [$pin getBBox]
+        if {[$box xMin] <= [$die xMin]} {
+            set edge left
+        } elseif {[$box xMax] >= [$die xMax]} {
+            set edge right
+        } elseif {[$box yMin] <= [$die yMin]} {
+            set edge bottom
+        } else {
+            set edge top
+        }
+        set along [expr {$edge in {left right} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+        dict lappend order $edge [list [$bterm getName] $along]
+    }
+
+    # A port that the base lacks is a new top bit of a bus, and stands beside the bit below it
+    set new_bits 0
+    set compared 0
+    foreach edge {left right bottom top} {
+        set names [lmap pin [lsort -real -index 1 [dict get $order $edge]] { lindex $pin 0 }]
+        set wanted [lmap pin [lsort -integer -index 1 [dict get $base_order $edge]] { lindex $pin 0 }]
+        set kept {}
+        set index 0
+        foreach name $names {
+            if {[dict exists $base_edge $name]} {
+                lappend kept $name
+            } elseif {![regexp {^(.*)\[(\d+)\]$} $name -> bus bit] || ![dict exists $base_edge "$bus\[[expr {$bit - 1}]\]"]} {
+                miss "$name is not in $pin_source and is no new bit of a bus there"
+            } else {
+                set below "$bus\[[expr {$bit - 1}]\]"
+                if {$below ni [lrange $names [expr {$index - 1}] [expr {$index + 1}]]} {
+                    miss "$name is not beside $below on the $edge edge"
+                }
+                incr new_bits
+            }
+            incr index
+        }
+        if {$kept ne $wanted} {
+            set first 0
+            set longest [expr {max([llength $kept], [llength $wanted])}]
+            while {$first < $longest && [lindex $kept $first] eq [lindex $wanted $first]} { incr first }
+            miss [format "the %s edge departs from the base's pin order at pin %d: %s, where the base has %s" \
+                $edge [expr {$first + 1}] [lindex $kept $first] [lindex $wanted $first]]
+        }
+        incr compared [llength $kept]
+    }
+    puts "check: pin order of $compared pins of the base and $new_bits new bits compared with $pin_source"
+} else {
+    puts "check: pin order not compared, the level places its own pins"
+}
+
 # Supply pins on M8, signal routing up to M7
 foreach net {VDD VSS} {
     set layers {}

@@ -311,6 +311,12 @@ proc spread_run {positions spacing low high} {
 
 # The west and east edges take their pins beside the band only: a run that the scale would put beside
 # the macro row is moved into the band's reach, and closed up where it is longer than that reach.
+# The north edge's pins stand where the base's order scales them, unless the settings give the pin
+# channels, west to east, that take them.
+if {![info exists north_pin_channels]} { set north_pin_channels {} }
+if {$north_pin_channels ne [lsort -integer -increasing -unique $north_pin_channels]} {
+    error "floorplan: the north pin channels {$north_pin_channels} are not in order from west to east"
+}
 set placed 0
 set corner_distance [expr {round($pin_corner_avoidance * $dbu)}]
 dict for {edge pins} $on_edge {
@@ -330,6 +336,29 @@ dict for {edge pins} $on_edge {
     # The base's pins sit on the tracks, which start from the die's corner in both layouts
     set offset [expr {[lindex $pins 0 $along] % $pitch}]
     set scaled [lmap pin $pins { expr {[lindex $pin $along] * $scale} }]
+
+    # Where the settings name pin channels for the north edge, its pins are dealt out in their order
+    # into one run over each channel, evenly across the channel's width
+    if {$edge eq "top" && [llength $north_pin_channels]} {
+        set count [llength $pins]
+        set runs [llength $north_pin_channels]
+        set scaled {}
+        set start 0
+        set run 0
+        foreach index $north_pin_channels {
+            if {$index < 0 || $index >= [llength $channel_centres]} { error "floorplan: no pin channel $index for the north pins" }
+            set end [expr {int(round(double($count) * ($run + 1) / $runs))}]
+            set members [expr {$end - $start}]
+            set west [expr {[lindex $channel_centres $index] - $channel / 2}]
+            for {set member 0} {$member < $members} {incr member} {
+                lappend scaled [expr {($west + ($member + 0.5) * $channel / $members) * $dbu}]
+            }
+            puts [format "floorplan: north pins %s to %s over pin channel %d, x %.2f to %.2f um" \
+                [lindex $pins $start 0] [lindex $pins [expr {$end - 1}] 0] $index $west [expr {$west + $channel}]]
+            set start $end
+            incr run
+        }
+    }
     set first [lindex $scaled 0]
     set span [expr {[lindex $scaled end] - $first}]
     set room [expr {$high_bound - $low_bound}]
