@@ -262,8 +262,8 @@ cycles later, with the other half as read. ``model/mou_rows.m`` checks the
 rules that keep these read-modify-writes in order. It follows one row of one
 macro (bank 0, way 0) cycle by cycle, with everything that reads or writes it:
 
-* the drain, with three buffer entries and two in flight, which reads in buffer
-  order and writes back in the same order
+* the drain, with three buffer entries and two in flight (four of each in the
+  deep run), which reads in buffer order and writes back in the same order
 * fill beats for either half, each held until it is read and then written
 * an eviction of the line, which reads beats 0 and 2 into its output register
 * loads of either half, and loads of other rows that take the macro for a cycle
@@ -353,8 +353,9 @@ Running the row model
 
 You run the row model with ``make model``, which runs ``mou_rows`` and
 ``mou_rows_clean_hits`` after the other two models, with the same settings. A
-model in ``MODELS`` can name another source (``MODEL_SOURCE_<name>``) and the
-switches to turn off in its copy (``MODEL_OFF_<name>``).
+model in ``MODELS`` can name another source (``MODEL_SOURCE_<name>``), the
+switches to turn off in its copy (``MODEL_OFF_<name>``) and constants to set in
+it (``MODEL_SET_<name>``, each as ``NAME=VALUE``).
 
 ``make model-faults`` builds a copy of the row model for each switch in
 ``MODEL_FAULTS``, with that switch and those in ``MODEL_ALSO_OFF_<switch>``
@@ -363,13 +364,63 @@ values as written. The target fails when a copy passes, fails with another
 check, runs past 300 s or names a switch that the model lacks. The traces are
 placed in ``build/model/faults/mou_rows_<switch>.log``.
 
+Four entries in flight
+~~~~~~~~~~~~~~~~~~~~~~
+
+The drain keeps up to four entries in flight, and the deep run checks the row
+model at that depth. You start it with::
+
+    make model-deep
+
+It runs ``mou_rows_deep`` through ``make model`` on four threads. This is a copy
+of ``model/mou_rows.m`` with ``ENTRIES`` and ``IN_FLIGHT`` set to 4 and
+``CLEAN_VICTIM_MISSES`` turned off. A miss on a clean victim acts as a load of
+another row or as no access at all, so the copy without the miss rule covers
+the one with it, and only that copy is run.
+
+The run takes about 13 minutes, which is too long for the 300 s limit of ``make
+model`` and for CI. It is therefore a step of the full sign-off run, with a
+limit of its own of 1500 s (``MODEL_DEEP_LIMIT``). That is twice the time that
+it took beside place and route runs, so a busier machine still passes and a
+hung run still ends. The target fails when ``rumur`` or ``cc`` is missing, when
+a constant or switch is not in the model, when the checker reports an error and
+when the run passes its limit. The log is placed in
+``build/model/mou_rows_deep.log``.
+
+Compared with the deep run, ``make model`` leaves out a fourth buffer entry and
+the third and fourth entries in flight, that is, every drain read made while two
+or three older entries still wait for their writes. Both runs leave out buffers
+of more than four entries. An entry that waits because four are already in
+flight is therefore never checked.
+
+These figures were taken on four threads, with place and route runs holding the
+load average between 5 and 13. The first row is ``make model-deep``, and the
+others are copies made by hand with the same settings. The third is the copy
+that took 726 s on three threads when four entries were first tried.
+
+=============== =============== ================= ========= ========= ======
+Buffer entries  In flight       Clean-victim miss Result    States    Time
+=============== =============== ================= ========= ========= ======
+4               4               off               pass      5,793,748 767 s
+4               4               on                pass      1,074,386 122 s
+4               2               off               pass      3,805,396 484 s
+3               3               off               pass      451,696   46 s
+3               3               on                pass      81,530    7 s
+=============== =============== ================= ========= ========= ======
+
+With ``FILL_REREAD_ON_STORE`` also turned off
+(``MODEL_OFF_mou_rows_deep="CLEAN_VICTIM_MISSES FILL_REREAD_ON_STORE"``), the
+deep run fails with the row check on a drain write after 64 s of checking. With
+``MODEL_DEEP_LIMIT=20`` it fails as a run past its limit.
+
 What the row model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * other rows, banks and ways, the second macro of a beat (which appears only
   as a beat left waiting), the beats of the other bank pair and fills of other
   lines
-* four entries in flight and buffers of more than three entries
+* buffers of more than four entries, and in ``make model`` more than three
+  entries or more than two in flight
 * the store's way arriving in t+1 as a separate event, stores without a way,
   misses, replays, cancelled bundles, the alias file, traps and ``tr_conflict``
 * the drain's hand-off register and the store-data copies (a store's merged row
@@ -383,28 +434,28 @@ Row model results
 ~~~~~~~~~~~~~~~~~
 
 These figures come from ``make model`` on four threads and ``make
-model-faults`` on one thread, while other jobs kept the machine's load average
-between 10 and 18. The whole ``make model`` target took 4 min 36 s, generation
-and compiling included, and ``make model-faults`` took 64 s.
+model-faults`` on one thread, while place and route runs kept the machine's load
+average between 6 and 9. The whole ``make model`` target took 3 min 52 s,
+generation and compiling included, and ``make model-faults`` took 58 s. At a
+load average of 10 to 18, ``make model`` took 4 min 36 s.
 
 ======================================== ========================== ========= ======
 Run                                      Result                     States    Time
 ======================================== ========================== ========= ======
-``mou_rows``                             pass                       74,582    9 s
-``mou_rows_clean_hits``                  pass                       414,292   50 s
-``DRAIN_OTHER_HALF_STALL`` off           fails, row (6 cycles)      54,377    7 s
-``FILL_WAITS_FOR_STORES`` off            fails, row (7 cycles)      104,598   14 s
-``FILL_WRITE_AFTER_READ`` off            fails, row (4 cycles)      1,975     1 s
+``mou_rows``                             pass                       74,582    7 s
+``mou_rows_clean_hits``                  pass                       414,292   42 s
+``DRAIN_OTHER_HALF_STALL`` off           fails, row (6 cycles)      54,377    6 s
+``FILL_WAITS_FOR_STORES`` off            fails, row (7 cycles)      104,598   12 s
+``FILL_WRITE_AFTER_READ`` off            fails, row (4 cycles)      1,975     0 s
 ``FILL_READY_AT_WRITE`` off              fails, ``fl_ready``        1,964     0 s
                                          (4 cycles)
-``EVICTION_WAITS_FOR_STORES`` off        fails, eviction (4 cycles) 2,004     1 s
-``FILL_REREAD_ON_STORE`` and             fails, row (7 cycles)      204,442   29 s
+``EVICTION_WAITS_FOR_STORES`` off        fails, eviction (4 cycles) 2,004     0 s
+``FILL_REREAD_ON_STORE`` and             fails, row (7 cycles)      204,442   27 s
 ``CLEAN_VICTIM_MISSES`` off
 ======================================== ========================== ========= ======
 
 Without the data shift, ``mou_rows_clean_hits`` passes with 6,628,672 states in
-889 s on three threads, and with four buffer entries it passes with 3,805,396
-states in 726 s. Both are too long for ``make model``.
+889 s on three threads, which is too long for ``make model``.
 
 The copy without the re-read gives this trace. The line becomes a clean victim
 and fill beat 0 (half 0) is taken. A store to half 0 still hits the old line in

@@ -11,6 +11,17 @@ MODELS := mou_messages mou_pipeline mou_rows mou_rows_clean_hits
 MODEL_SOURCE_mou_rows_clean_hits := $(MODEL_ROWS)
 MODEL_OFF_mou_rows_clean_hits := CLEAN_VICTIM_MISSES
 
+# Row model with four entries, all of them in flight, for the full sign-off run
+# Only the copy without the clean-victim miss rule is run. A miss on a clean
+# victim acts as a load of another row or as no access, so on a reading of the
+# model, not a proof, this copy's behaviours include those of the copy with
+# the rule, which takes 122 s alone. The limit is twice the 767 s that the check took
+# beside place and route runs, so a busier machine still passes.
+MODEL_DEEP_LIMIT := 1500
+MODEL_SOURCE_mou_rows_deep := $(MODEL_ROWS)
+MODEL_OFF_mou_rows_deep := CLEAN_VICTIM_MISSES
+MODEL_SET_mou_rows_deep := ENTRIES=4 IN_FLIGHT=4
+
 # Copy a model with some of its switches turned off
 MODEL_SWITCH_OFF = switch_off() { \
     source=$$1; target=$$2; shift 2; \
@@ -21,18 +32,30 @@ MODEL_SWITCH_OFF = switch_off() { \
     done; \
   };
 
+# Give some constants of a model copy new values (NAME=VALUE)
+MODEL_SET_CONSTANTS = set_constants() { \
+    target=$$1; shift; \
+    for setting in "$$@"; do \
+      constant=$${setting%%=*}; value=$${setting\#*=}; \
+      sed -i "s/^  $$constant: [0-9][0-9]*;/  $$constant: $$value;/" $$target || return 1; \
+      grep -q "^  $$constant: $$value;" $$target || { echo "    no such constant $$constant in $$target"; return 1; }; \
+    done; \
+  };
+
 .PHONY: model
 model:
 	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur is not installed (Debian package rumur)" >&2; exit 1; }
 	@command -v cc >/dev/null 2>&1 || { echo "model: no C compiler (cc) found" >&2; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
-	@$(MODEL_SWITCH_OFF) \
+	@$(MODEL_SWITCH_OFF) $(MODEL_SET_CONSTANTS) \
 	failed=""; \
 	check() { \
-	  name=$$1; source=$$2; shift 2; \
-	  if [ $$# -gt 0 ]; then \
-	    echo "model: $$name: $$source with $$* off"; \
+	  name=$$1; source=$$2; settings=$$3; shift 3; \
+	  if [ $$# -gt 0 ] || [ -n "$$settings" ]; then \
+	    changes="$$settings$${settings:+$${1:+, }}$${1:+$$* off}"; \
+	    echo "model: $$name: $$source with $$changes"; \
 	    switch_off $$source $(MODEL_BUILD)/$$name.m "$$@" || { echo "model: $$name: FAIL"; return 1; }; \
+	    set_constants $(MODEL_BUILD)/$$name.m $$settings || { echo "model: $$name: FAIL"; return 1; }; \
 	    source=$(MODEL_BUILD)/$$name.m; \
 	  fi; \
 	  echo "model: $$name: generating the checker"; \
@@ -53,9 +76,14 @@ model:
 	  fi; \
 	  echo "model: $$name: pass in $$seconds s, $$(grep -E '^[[:space:]]*[0-9]+ states' $(MODEL_BUILD)/$$name.log | sed 's/^[[:space:]]*//')"; \
 	}; \
-	$(foreach name,$(MODELS),check $(name) $(or $(MODEL_SOURCE_$(name)),$(MODEL_DIR)/$(name).m) $(MODEL_OFF_$(name)) \
-	  || failed="$$failed $(name)";) \
+	$(foreach name,$(MODELS),check $(name) $(or $(MODEL_SOURCE_$(name)),$(MODEL_DIR)/$(name).m) \
+	  "$(MODEL_SET_$(name))" $(MODEL_OFF_$(name)) || failed="$$failed $(name)";) \
 	if [ -n "$$failed" ]; then echo "model: failed:$$failed" >&2; exit 1; fi
+
+# Run the deep row model through the model target, under its own limit
+.PHONY: model-deep
+model-deep:
+	@$(MAKE) --no-print-directory model MODELS=mou_rows_deep MODEL_LIMIT=$(MODEL_DEEP_LIMIT)
 
 # Row model with one rule switched off
 # Each variant must fail with the check named for it. A variant runs on one
