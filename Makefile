@@ -56,7 +56,7 @@ check:
 
 # The project's own checks on the final layout, and those of the speed grade on its own
 own-checks: report-clock report-clock-test report-vt report-vt-final report-vt-test report-spares report-spares-test report-ir-test check-floorplan \
-	scan-shift scan-shift-test reset-x reset-x-test grade-checks compact-checks
+	scan-shift scan-shift-test reset-x reset-x-test grade-checks compact-checks k64-checks
 
 grade-checks: $(MOU_FINAL)/mou.def
 	$(MAKE) --no-print-directory report-clock report-vt report-vt-final report-spares check-floorplan scan-shift reset-x \
@@ -78,7 +78,7 @@ floorplan-slot-test: $(MOU_BUILD)/synth/mou.v
 	@echo "floorplan-slot-test: PASS, the floorplan refused a slot of 30,000 um2"
 
 # Sign-off configuration of each revision and of the speed grade
-REVISIONS := mou mou_eco_a mou_eco_b mou_eco_a_metal mou_950 mou_compact
+REVISIONS := mou mou_eco_a mou_eco_b mou_eco_a_metal mou_950 mou_compact mou_64k
 
 # Run the command on every revision, and fail at the end if any failed
 define signoff_each
@@ -108,8 +108,8 @@ doc-picture-compact: compact-final
 		$(VIEWER) flow/image.tcl 2>&1 | tee build/mou_compact/logs/doc_picture.log
 
 # Every revision to GDS: the base through the flow, then A, B and A on metal alone as scripted stages on it,
-# and the speed grade and the compact derivative through the flow
-layouts: final eco-final grade-final compact-final
+# and the speed grade and the two derivatives through the flow
+layouts: final eco-final grade-final compact-final k64-final
 
 views-all: layouts
 	$(MAKE) --no-print-directory views views-check
@@ -119,10 +119,12 @@ views-all: layouts
 	$(MAKE) --no-print-directory views views-check REVISION=mou_950 VIEWS_SDC_func=constraints/func_950.sdc \
 		VIEWS_SDC_shift=constraints/shift_950.sdc
 	$(MAKE) --no-print-directory views views-check REVISION=mou_compact
+	$(MAKE) --no-print-directory k64-views k64-views-check REVISION=mou_64k VIEWS_SDC_func=constraints/func_64k.sdc \
+		VIEWS_SDC_shift=constraints/shift_64k.sdc
 
 # Full sign-off from a clean checkout: every revision to GDS with its views, the own checks of
 # each, then the command on each configuration
-signoff: layouts views-all own-checks eco-checks eco-proof-test check-frozen-test gds-layers-test
+signoff: layouts views-all own-checks eco-checks eco-proof-test check-frozen-test gds-layers-test model-deep
 	$(call signoff_each,,)
 
 # The release bars of each configuration, on layouts that have passed
