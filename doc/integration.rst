@@ -664,25 +664,46 @@ the mean arrival that its own views give.
 64 KB derivative
 ----------------
 
-The 64 KB derivative ``mou_64k`` (specification, 64 KB derivative) is not
-released. Its netlist is frozen and its outline follows from it, but the caps
-on its core and die are not yet part of its limits, so treat the figures
-below as the planned slot. Its function, clocks, port budgets and spare plan
-are the base's; ``fl_index`` and ``ev_req_index`` have 8 bits, and a fill
-beat takes at least four cycles.
+The 64 KB derivative ``mou_64k`` is the same unit with a 64 KB data array of
+sixteen 256x128 macros (specification, 64 KB derivative). Its function,
+clocks, port budgets, spare plan and latencies are the base's: a load still
+answers in t+5 and a hit way is still taken in t+1. ``fl_index`` and
+``ev_req_index`` have 8 bits, since a line index is ``addr[13:6]``. A fill
+takes 16 macro cycles a line and at best 4 cycles a beat, against the base's
+8 and 2, and an eviction 8 macro reads a line, as in the base. Its outline,
+macros, grid, placement and clock tree are its own, so use its own views, in
+``build/mou_64k/views`` (``make k64-final``, then ``make k64-views
+k64-views-check REVISION=mou_64k VIEWS_SDC_func=constraints/func_64k.sdc
+VIEWS_SDC_shift=constraints/shift_64k.sdc``).
 
 Outline. The die is 360.72 x 181.44 um (65,449 um2) and the core 358.56 x
-179.28 um, 1.08 um inside every edge (first full pass, ``make k64-final``).
-The sixteen data macros stand in one row along the north edge.
+179.28 um, 1.08 um inside every edge. The sixteen data macros stand in one row
+against the north core edge, from y = 96.36 um up, with eight pin channels of
+11.34 um between facing pairs, and the six store-data macros in three stacks
+on the south edge from x = 154.5 um. The LEF obstructs M1 to M8 over the whole
+outline, so route nothing of the top over the block below M9.
 
 Pins. Each interface keeps its edge, and every pin keeps its place in the
-order of the base's pins along that edge, the base's places scaled to the
-derivative's die. ``fl_index[7]`` and ``ev_req_index[7]`` stand beside bit 6
-of their buses on the north edge. Take the places from the derivative's DEF or
-LEF once its views are written.
+order of the base's pins along that edge, with the places scaled to the
+derivative's die and kept in the band's reach on the west and east edges. The
+two ports that differ from the base's take their new top bit beside bit 6 on
+the north edge: ``fl_index[7]`` at x = 210.396 um and ``ev_req_index[7]`` at
+213.132 um. Take the places from the derivative's LEF, not from the base's.
 
-Power. The supply pins are horizontal M8 straps, VDD centred at y = 9.18 um
-and every 10.8 um up to 171.18 um, VSS at y = 3.78 um and every 10.8 um up to
+====== ====== ===== ===================================== ===================================== ==========================
+Edge   Layer  Pins  First pin (um along the edge)         Last pin (um along the edge)          Interfaces
+====== ====== ===== ===================================== ===================================== ==========================
+west   M4     125   29.052, ``is1_addr[16]``              94.332, ``is0_addr[19]``              issue, hit way, stall
+south  M5     197   140.460, ``sd_data[0]``               243.180, ``ld0_valid``                load data, store data,
+                                                                                                ``clk`` at 183.612
+north  M5     286   210.060, ``fl_index[1]``              270.108, ``fl_data[125]``             fill, eviction
+east   M4     107   2.028, ``pwdata[10]``                 94.332, ``scan_in[7]``                commit, trap, APB, scan,
+                                                                                                resets
+====== ====== ===== ===================================== ===================================== ==========================
+
+Power. The supply pins are horizontal M8 straps, 1.6 um wide, from x = 1.08 um
+to 359.64 um: 16 VDD straps centred at y = 9.18 um and every 10.8 um up to
+171.18 um, and 17 VSS straps centred at y = 3.78 um and every 10.8 um up to
 176.58 um. The sign-off's drop analysis fed them only where the chip grid's
 straps cross them, every 43.2 um along each pin, as for the base:
 
@@ -693,10 +714,49 @@ VDD  21.6 and every 43.2 up to 324.0                  128, on each of 16 straps
 VSS  43.2 and every 43.2 up to 345.6                  136, on each of 17 straps
 ==== ================================================ =========================
 
-With 5.0 mW on each 256x128 macro, the drop was 1.789% on VDD and 1.316% on
-VSS, both at the store-data macros on the south edge (64 KB derivative's
-first full pass). A chip grid coarser than 43.2 um is not covered.
+Put a VDD strap of the chip grid over each VDD feed column and a VSS strap
+over each VSS one. A chip grid coarser than 43.2 um is not covered. The
+256x128 macro has no power view yet, so the analysis took 5.0 mW for each of
+them, the 256x64's 2.5 mW scaled by its word width, and 0.4 mW for each
+32x46: this is an estimate. With it the drop was 1.788% on VDD and 1.316% on
+VSS, both at the store-data macros on the south edge, against the limit of 2%
+(64 KB derivative's closure run). Revisit the drop when the macro's own power
+view comes.
 
-Clock. Insertion at SS is 183.7 to 262.3 ps, under the spine's 350 ps, and
-the registers on port paths lie within 25.9 ps of their mean arrival at SS
-and 16.6 ps at FF.
+Timing. The port budgets are the base's. ``mou_func.sdc`` of the derivative's
+views writes them against its own reference registers, whose arrivals are:
+
+====== =============================================== ================== ==================
+Corner Reference registers                             clk, early, late   pclk, early, late
+====== =============================================== ================== ==================
+SS     ``u_alias.g_entry[29].mask_q[0]``,              205.5, 247.0       56.1, 66.0
+       ``u_apb.pslverr``
+TT     same                                            156.7, 186.7       41.2, 48.1
+FF     same                                            131.3, 155.5       33.6, 38.9
+====== =============================================== ================== ==================
+
+The models agree with flat timing of the routed derivative within 3.8 ps at
+SS, TT and FF at every port group, the resets included (``make
+k64-views-check REVISION=mou_64k ...``, ``build/mou_64k/views/logs``). The
+slack left at the ports, from the same check:
+
+=================== ============= ============= ===============================
+Port group          Setup, SS     Hold, FF      Worst port (setup)
+=================== ============= ============= ===============================
+issue address in    +48.8 ps      +19.9 ps      ``is1_addr[10]``
+hit way in          +70.6 ps      +29.7 ps      ``hw0_way[0]``
+load data out       +222.9 ps     +30.1 ps      ``ld0_data[3]``
+trap out            +85.0 ps      +94.4 ps      ``tr_trap[1]``
+fill in             +183.4 ps     +24.9 ps      ``fl_data[8]``
+``is_stall`` out    +95.5 ps      +126.8 ps     ``is_stall``
+``fl_ready`` out    +89.3 ps      +85.7 ps      ``fl_ready``
+APB in              +5297.6 ps    +15.7 ps      ``paddr[11]``
+=================== ============= ============= ===============================
+
+Clock. Insertion at SS is 183.8 to 264.7 ps, under the spine's 350 ps, and
+the registers on port paths lie within 28.1 ps of their mean arrival at SS
+and 17.2 ps at FF (``make k64-checks``). Balance the derivative's clock to the
+mean arrival that its own views give. The data macros' clock pins are clocked
++6.6 to +38.4 ps after the registers' mean at SS (+5.4 to +34.3 ps at FF),
+with 28.2 ps of slew, and the store-data macros +6.0 to +10.0 ps after it,
+with 46.6 ps (``make k64-report-macro-clock``).
