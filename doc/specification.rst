@@ -186,6 +186,54 @@ stalls issue. A load already taken is never displaced. The cycle model showed th
 about 0.1 accesses per cycle on the workload, which is why macros are claimed
 one by one.
 
+Wait bounds. A requester that asks in every cycle from cycle r on is urgent in
+r+16, and ``is_stall`` is high from r+17 for as long as it stays urgent. The
+last bundle that can claim banks is the one taken in r+16. Its loads read in
+r+17 and its delayed load in r+18, so no load holds a macro from r+19. The
+first urgent requester in the fixed order is then granted at once. Each urgent
+requester ahead of it is granted at most once before it, since a grant clears
+that requester's count and 16 cycles do not pass again. A full buffer also
+ranks the drain first, but no store is taken during the stall, so that lasts
+only until the first drain write, with at most two drain reads before it.
+Revision B's threshold adds stalls and keeps the order, so the bounds hold in
+every revision.
+
+=========== =============================================== ===========
+Requester   Grants that can go ahead of it from r+19        Granted by
+=========== =============================================== ===========
+drain write none                                            r+19
+drain read  a drain write                                   r+20
+fill        two drain reads and a drain write               r+22
+eviction    those of the fill, and the fill                 r+23
+=========== =============================================== ===========
+
+A committed store drains in buffer order. The store committed in cycle c asks
+for its read from the latest of c+2, the cycle after the read of the store
+before it, and the cycle after the write of the fourth store before it, which
+frees its slot. It asks for its write from the later of two cycles after its
+read and the cycle after the write of the store before it. With the grant
+bounds above, a store with no undrained store ahead of it is read by c+22 and
+written by c+43. Each undrained store ahead of it adds at most 21 cycles, so
+with k of them it is written by c+43+21k, at most c+694 since k is at most 31.
+A gated store has no bound. It holds what waits on it until the commit unit
+commits or rolls back, and ``tr_conflict`` asks for the rollback.
+
+An eviction request taken in cycle a asks for its first read from max(a, s)+2,
+where s is the last cycle in which a store to its line is buffered (the
+store's drain write, or the cycle that drops it). Each read shows as
+``ev_valid`` two cycles after its grant, so beat 0 is offered by max(a, s)+27,
+at best in a+4. Each later beat is asked for in the cycle after the previous
+beat is taken, and is offered within 26 cycles of that transfer, at best 3. The
+end of the request then depends on ``ev_ready``.
+
+The drain write shows at no port, and a load returns the same bytes before and
+after it. You see its end through the requests that wait for it, with s at
+most the store's bound above. An eviction of the store's line offers beat 0 by
+max(a, s)+27, and a fill beat of the line, taken in a, is written (``fl_ready``
+high) by max(a, s)+24, since it asks for its write from max(a, s)+2. The write
+also frees the store's entry and so ends a stall for a full buffer, but
+``is_stall`` does not tell that stall from the others.
+
 Drain
 -----
 
@@ -931,6 +979,19 @@ has no fills, so the fill's doubled macro cycles do not show in the figure.
 Arbitration. The order is the base's. The fill's read and its write are both
 the fill in that order, and each request counts its own wait toward the
 urgency bound.
+
+Wait bounds. The grant bounds are the base's, and so are the eviction's: beat
+0 by max(a, s)+27 and each later beat within 26 cycles of the transfer before
+it. A drain read also waits while an older entry in flight on the other half of
+its row is unwritten. It asks for nothing meanwhile, so that wait does not
+count toward urgency, and it asks from the cycle after that write. A store can
+then follow the write of the store before it by 42 cycles (one to ask, 20 for
+its read, two to merge and 19 for its write), so each undrained store ahead
+adds at most 42 cycles, and a store with k of them is written by c+43+42k, at
+most c+1345. A fill beat asks twice, for its read from max(a, s)+2 and for its
+write two cycles after the read's grant, so it is written by max(a, s)+48. A
+store to its line found after the read makes s later and sends the beat back
+to its read. The ports show these waits as in the base.
 
 Row hazards. Two accesses that share a row but not a doubleword are ordered
 as follows. Only the drain's other-half wait is new; the rest follows from the

@@ -223,6 +223,55 @@ module mou_tb;
   int            urgent_first_beats = 0;
   int            urgent_following_beats = 0;
 
+  // Grant bounds, from the first cycle a requester asks to its grant
+  // A requester is urgent after 16 cycles, and the delayed load of the last bundle taken holds its
+  // bank two cycles after that, so the first urgent requester is granted three cycles later. An
+  // urgent drain write goes first once, and a full buffer lets two drain reads and a drain write
+  // go ahead of a fill. An urgent fill goes ahead of an eviction once.
+  localparam int DRAIN_WRITE_GRANT = 16 + 3;
+  localparam int DRAIN_READ_GRANT = DRAIN_WRITE_GRANT + 1;
+  localparam int FILL_GRANT = DRAIN_WRITE_GRANT + 3;
+  localparam int EVICTION_GRANT = FILL_GRANT + 1;
+
+  // A 64 KB beat asks for its read, then for its write two cycles after the read's grant
+  localparam int FILL_WRITTEN = ARRAY_KB == 64 ? FILL_GRANT + 2 + FILL_GRANT : FILL_GRANT;
+
+  // Drain dues of the committed stores, oldest first
+  typedef struct {
+    key_t   key;
+    longint read_due;
+    longint write_due;
+  } drain_due_t;
+
+  drain_due_t    drain_dues [$];
+
+  // Beats of the open eviction
+  int            awaited_beat = -1;
+  longint        eviction_accept = 0;
+  longint        eviction_release = -1;
+  longint        beat_due = 0;
+  bit            beat_late = 1'b0;
+  bit            by_drain_eviction = 1'b0;
+
+  // Write of the held fill beat
+  bit            fill_timed = 1'b0;
+  longint        fill_accept = 0;
+  longint        fill_release = -1;
+  longint        fill_due = 0;
+  bit            fill_late = 1'b0;
+  bit            by_drain_fill = 1'b0;
+
+  // Wait bound figures
+  int            stores_timed = 0;
+  int            beats_shown = 0;
+  longint        least_beat_slack = 1000;
+  int            beats_behind_stores = 0;
+  int            fills_timed = 0;
+  longint        least_fill_slack = 1000;
+  int            fills_behind_stores = 0;
+  longint        beat_shown_at [4] = '{-1, -1, -1, -1};
+  longint        fill_written_at = -1;
+
   // Port events that the rows run reads back to show that a case reached its window
   longint        last_commit_cycle = -1000;
   longint        last_load_cycle = -1000;
@@ -382,6 +431,163 @@ module mou_tb;
       error("tr_conflict with no waiting request on a gated store and no full buffer");
   endfunction
 
+  // Last cycle in which a store to the line can still be buffered. A gated store is buffered in
+  // the next cycle at least, and one whose hit way has not arrived holds every way of its index.
+  function automatic longint line_release(index_t index, bit [1:0] way, output bit by_drain);
+    longint buffered_until;
+    buffered_until = -1;
+    by_drain = 1'b0;
+    foreach (model.gated[position])
+      if (model.gated[position].index == index &&
+          (!model.gated[position].way_known || model.gated[position].way == way))
+        buffered_until = cycle + 1;
+    foreach (drain_dues[position])
+      if (drain_dues[position].key[KEY_BITS-1:3] == {index, way} && drain_dues[position].write_due > buffered_until) begin
+        buffered_until = drain_dues[position].write_due;
+        by_drain = 1'b1;
+      end
+    return buffered_until;
+  endfunction
+
+  // Due cycles of a store committed in this cycle
+  function automatic void schedule_drain(key_t key);
+    longint read_asked;
+    longint read_due;
+    longint write_asked;
+    longint write_due;
+    longint step;
+    int     count;
+
+    // Only the newest committed stores can still be buffered beside the gated ones
+    while (drain_dues.size() > 0 && drain_dues.size() + 1 + model.gated.size() > BUFFER_ENTRIES)
+      void'(drain_dues.pop_front());
+    count = drain_dues.size();
+
+    // Read behind the store before, in the slot of the fourth before
+    read_asked = cycle + 2;
+    if (count > 0 && drain_dues[count - 1].read_due + 1 > read_asked)
+      read_asked = drain_dues[count - 1].read_due + 1;
+    if (count >= 4 && drain_dues[count - 4].write_due + 1 > read_asked)
+      read_asked = drain_dues[count - 4].write_due + 1;
+
+    // At 64 KB also behind an older write to the other half of the row
+    if (ARRAY_KB == 64)
+      foreach (drain_dues[position])
+        if (model.same_row_other_half(drain_dues[position].key, key) && drain_dues[position].write_due + 1 > read_asked)
+          read_asked = drain_dues[position].write_due + 1;
+    read_due = read_asked + DRAIN_READ_GRANT;
+
+    // Write in buffer order
+    write_asked = read_due + 2;
+    if (count > 0 && drain_dues[count - 1].write_due + 1 > write_asked)
+      write_asked = drain_dues[count - 1].write_due + 1;
+    write_due = write_asked + DRAIN_WRITE_GRANT;
+
+    // However the stores ahead were timed, each of them delays this one by one step at most
+    step = ARRAY_KB == 64 ? 1 + DRAIN_READ_GRANT + 2 + DRAIN_WRITE_GRANT : 1 + DRAIN_READ_GRANT;
+    if (read_due > cycle + 2 + DRAIN_READ_GRANT + step * count)
+      read_due = cycle + 2 + DRAIN_READ_GRANT + step * count;
+    if (write_due > cycle + 2 + DRAIN_READ_GRANT + 2 + DRAIN_WRITE_GRANT + step * count)
+      write_due = cycle + 2 + DRAIN_READ_GRANT + 2 + DRAIN_WRITE_GRANT + step * count;
+    drain_dues.push_back('{key: key, read_due: read_due, write_due: write_due});
+    stores_timed++;
+  endfunction
+
+  // Forget what the core reset loses
+  function automatic void forget_waits();
+    drain_dues.delete();
+    awaited_beat = -1;
+    fill_timed = 1'b0;
+  endfunction
+
+  // Check eviction beats and fill writes against their bounds
+  function automatic void time_waits(sample_t s);
+    bit     by_drain;
+    longint buffered_until;
+
+    // Time new commits
+    while (drain_dues.size() > 0 && drain_dues[0].write_due < cycle)
+      void'(drain_dues.pop_front());
+    if (model.event_commit_effective)
+      foreach (model.committed[position])
+        if (model.committed[position].commit_cycle == cycle)
+          schedule_drain(model.committed[position].key);
+
+    // Await the next eviction beat
+    if (s.ev_valid && awaited_beat >= 0) begin
+      beats_shown++;
+      if (beat_due - cycle < least_beat_slack)
+        least_beat_slack = beat_due - cycle;
+      if (awaited_beat == 0 && eviction_release > eviction_accept && by_drain_eviction)
+        beats_behind_stores++;
+      beat_shown_at[awaited_beat] = cycle;
+      awaited_beat = -1;
+    end
+    if (s.ev_valid && s.ev_ready && s.ev_beat != 2'd3 && model.evict_open) begin
+      awaited_beat = int'(s.ev_beat) + 1;
+      beat_due = cycle + 1 + EVICTION_GRANT + 2;
+      beat_late = 1'b0;
+    end
+    if (s.ev_req_valid && s.ev_req_ready) begin
+      awaited_beat = 0;
+      eviction_accept = cycle;
+      eviction_release = -1;
+      by_drain_eviction = 1'b0;
+      beat_late = 1'b0;
+      beat_shown_at = '{-1, -1, -1, -1};
+    end
+
+    // Hold beat 0 behind stores to the line
+    if (awaited_beat == 0) begin
+      buffered_until = line_release(model.evict_index, model.evict_way, by_drain);
+      if (buffered_until > eviction_release) begin
+        eviction_release = buffered_until;
+        by_drain_eviction = by_drain;
+      end
+      beat_due = (eviction_release > eviction_accept ? eviction_release : eviction_accept) + 2 + EVICTION_GRANT + 2;
+    end
+    if (awaited_beat >= 0 && cycle > beat_due && !beat_late) begin
+      beat_late = 1'b1;
+      error($sformatf("eviction beat %0d of line %0d way %0d not on ev_valid by cycle %0d, %0d cycles after the request%s",
+                      awaited_beat, model.evict_index, model.evict_way, beat_due, cycle - eviction_accept,
+                      awaited_beat == 0 && eviction_release > eviction_accept ?
+                        $sformatf(", a store to the line buffered until cycle %0d at the latest", eviction_release) : ""));
+    end
+
+    // Hold fill writes behind stores to the line
+    if (fill_timed && model.event_fill_written) begin
+      fills_timed++;
+      if (fill_due - cycle < least_fill_slack)
+        least_fill_slack = fill_due - cycle;
+      if (fill_release > fill_accept && by_drain_fill)
+        fills_behind_stores++;
+      fill_written_at = cycle;
+      fill_timed = 1'b0;
+    end
+    if (s.fl_valid && s.fl_ready) begin
+      fill_timed = 1'b1;
+      fill_accept = cycle;
+      fill_release = -1;
+      by_drain_fill = 1'b0;
+      fill_late = 1'b0;
+    end
+    if (fill_timed) begin
+      buffered_until = line_release(model.held_index, model.held_way, by_drain);
+      if (buffered_until > fill_release) begin
+        fill_release = buffered_until;
+        by_drain_fill = by_drain;
+      end
+      fill_due = (fill_release > fill_accept ? fill_release : fill_accept) + 2 + FILL_WRITTEN;
+      if (cycle > fill_due && !fill_late) begin
+        fill_late = 1'b1;
+        error($sformatf("fill beat %0d of line %0d way %0d not written by cycle %0d, %0d cycles after its transfer%s",
+                        model.held_beat, model.held_index, model.held_way, fill_due, cycle - fill_accept,
+                        fill_release > fill_accept ?
+                          $sformatf(", a store to the line buffered until cycle %0d at the latest", fill_release) : ""));
+      end
+    end
+  endfunction
+
   // At each clk edge, check the cycle that ends, advance the model and drive the next cycle
   function automatic void core_edge();
     sample_t       s;
@@ -411,6 +617,7 @@ module mou_tb;
     if (rst_n !== 1'b1) begin
       if (core_low_edges == 0) begin
         model.core_reset(s, $realtime);
+        forget_waits();
         cache.core_reset();
         issue.reset();
         commit.reset();
@@ -469,6 +676,7 @@ module mou_tb;
     model.advance(s, $realtime);
     while (model.errors.size() > 0)
       error(model.errors.pop_front());
+    time_waits(s);
     taken_load0 = model.event_taken && s.bundle.slot[0].valid && !s.bundle.slot[0].store;
     taken_load1 = model.event_taken && s.bundle.slot[1].valid && !s.bundle.slot[1].store;
     load_pipe0 = {load_pipe0[3:0], taken_load0};
@@ -1144,6 +1352,11 @@ module mou_tb;
     if (ARRAY_KB == 64)
       $display("fill beats: %0d with no store to their line, longest %0d cycles (bound %0d), urgent %0d taken alone and %0d taken at a write, longest of all %0d",
                bounded_beats, longest_bounded_beat, FILL_BOUND, urgent_first_beats, urgent_following_beats, longest_beat);
+    $display("wait bounds: %0d stores timed to their drain, %0d eviction beats shown (%0d first beats behind a committed store)%s, %0d fill beats written (%0d behind a committed store)%s",
+             stores_timed, beats_shown, beats_behind_stores,
+             beats_shown > 0 ? $sformatf(", least slack %0d cycles", least_beat_slack) : "",
+             fills_timed, fills_behind_stores,
+             fills_timed > 0 ? $sformatf(", least slack %0d cycles", least_fill_slack) : "");
     $display("bench: fills %0d evictions %0d clean drops %0d stores to victims %0d victims after store %0d traps %0d conflicts %0d",
              cache.fills, cache.evictions, cache.clean_drops, cache.store_to_victim,
              cache.victim_after_store, traps_observed, conflicts_observed);
@@ -1648,6 +1861,133 @@ module mou_tb;
     $display("fill and eviction: ring sweep done");
   endtask
 
+  // Loads on two banks in every bundle, from two resident lines, until a new line has arrived.
+  // Notes when the eviction or the first fill beat was taken, and when its first beat showed or
+  // that fill beat was written.
+  task automatic hold_banks(bit [33:0] first, bit [33:0] second, int first_bank, int second_bank,
+                            bit [33:0] arriving, bit evict, string what, output longint taken_in,
+                            output longint shown_in);
+    int guard;
+    guard = 0;
+    taken_in = -1;
+    shown_in = -1;
+    while (cache.resident(arriving) < 0 && guard < 600) begin
+      if (script.size() < 2)
+        push(step_of(load_of({first, 1'(guard % 2), 2'(first_bank), 3'd0}, 2'd3),
+                     load_of({second, 1'(guard % 2), 2'(second_bank), 3'd0}, 2'd3)));
+      next_cycle();
+      guard++;
+      if (taken_in < 0 && (evict ? awaited_beat == 0 : fill_timed))
+        taken_in = evict ? eviction_accept : fill_accept;
+      if (taken_in >= 0 && shown_in < 0 && (evict ? beat_shown_at[0] >= 0 : fill_written_at >= taken_in))
+        shown_in = evict ? beat_shown_at[0] : fill_written_at;
+    end
+    if (guard >= 600)
+      error($sformatf("%s: line %h did not arrive under load in 600 cycles", what, arriving));
+    drain_script();
+  endtask
+
+  // Wait until no earlier store can still be buffered and no fill or eviction is under way, so
+  // that nothing but urgency gets the next case past its loads
+  task automatic settle();
+    int guard;
+    guard = 0;
+    while ((drain_dues.size() > 0 || !cache.idle() || model.held_valid || model.evict_open) && guard < 2000) begin
+      next_cycle();
+      guard++;
+    end
+    if (guard >= 2000)
+      error("urgency cases: the block did not settle");
+  endtask
+
+  // A store committed while loads hold its bank in every bundle, and its line's way given to a new
+  // line right after the commit, by an eviction or as a clean line. The store waits for urgency
+  // before its read and its write, and the eviction's first beat or the fill's first write, which
+  // wait for that write, show it at the ports.
+  task automatic drain_behind_loads(bit [33:0] line, bit [33:0] first, bit [33:0] second, bit evict);
+    bit [33:0] incoming;
+    longint    committed_in;
+    longint    taken_in;
+    longint    shown_in;
+    int        guard;
+    settle();
+    push(single_step(0, store_of({line, 3'd2, 3'd0}, 2'd3), random.next()));
+    push(step_of(load_of({first, 3'd2, 3'd0}, 2'd3), load_of({second, 3'd3, 3'd0}, 2'd3), '0, 2'b00, 1'b1));
+    committed_in = last_commit_cycle;
+    guard = 0;
+    while (last_commit_cycle == committed_in && guard < 100) begin
+      next_cycle();
+      guard++;
+    end
+    committed_in = last_commit_cycle;
+    incoming = cache.refill(cache.resident(line), evict);
+    hold_banks(first, second, 2, 3, incoming, evict, evict ? "store behind loads, eviction" : "store behind loads, fill",
+               taken_in, shown_in);
+
+    // The request or beat came before the store could drain, and waited well past an unhindered drain
+    $display("store behind loads: commit in cycle %0d, %s taken in %0d, %s in %0d", committed_in,
+             evict ? "eviction" : "first fill beat", taken_in, evict ? "beat 0 shown" : "written", shown_in);
+    if (taken_in > committed_in && taken_in - committed_in <= DRAIN_MIN_CYCLES && shown_in - committed_in >= 20)
+      model.note(evict ? "urgency_drain_seen_by_eviction" : "urgency_drain_seen_by_fill");
+    else
+      error($sformatf("store behind loads: window not reached, commit in %0d, %s taken in %0d, shown in %0d",
+                      committed_in, evict ? "eviction" : "fill beat", taken_in, shown_in));
+  endtask
+
+  // An eviction while loads hold a bank of each pair in every bundle, so that every beat waits
+  // for urgency before its read
+  task automatic eviction_behind_loads(bit [33:0] line, bit [33:0] first, bit [33:0] second);
+    bit [33:0] incoming;
+    bit        waited;
+    longint    taken_in;
+    longint    shown_in;
+    settle();
+    incoming = cache.refill(cache.resident(line), 1'b1);
+    hold_banks(first, second, 1, 3, incoming, 1'b1, "eviction behind loads", taken_in, shown_in);
+    waited = beat_shown_at[0] - eviction_accept - 2 >= 16;
+    for (int beat = 1; beat < 4; beat++)
+      waited &= beat_shown_at[beat] - beat_shown_at[beat - 1] - 1 >= 16;
+    $display("eviction behind loads: taken in cycle %0d, beats shown in %0d %0d %0d %0d", eviction_accept,
+             beat_shown_at[0], beat_shown_at[1], beat_shown_at[2], beat_shown_at[3]);
+    if (waited)
+      model.note("urgency_eviction_behind_loads");
+    else
+      error($sformatf("eviction behind loads: window not reached, beats shown in %0d %0d %0d %0d after the request in %0d",
+                      beat_shown_at[0], beat_shown_at[1], beat_shown_at[2], beat_shown_at[3], eviction_accept));
+  endtask
+
+  // The drain and the eviction under loads that only urgency gets past, with the bounds checked
+  // on the beats and fill writes that wait for them
+  task automatic urgency_cases();
+    bit [33:0] lines [$];
+    bit        hold;
+    int        ev_ready;
+    int        fill_gap;
+    int        victim_after_store;
+    spread_lines(5, lines);
+    warm_up(lines);
+    hold = script_hold;
+    ev_ready = cache.ev_ready_percent;
+    fill_gap = cache.fill_gap_percent;
+    victim_after_store = cache.victim_after_store_percent;
+    script_hold = 1'b1;
+    cache.ev_ready_percent = 100;
+    cache.fill_gap_percent = 0;
+    cache.victim_after_store_percent = 0;
+    drain_behind_loads(lines[0], lines[1], lines[2], 1'b1);
+    drain_behind_loads(lines[4], lines[1], lines[2], 1'b0);
+    eviction_behind_loads(lines[3], lines[1], lines[2]);
+    script_hold = hold;
+    cache.ev_ready_percent = ev_ready;
+    cache.fill_gap_percent = fill_gap;
+    cache.victim_after_store_percent = victim_after_store;
+    cycles(64);
+    require_case("urgency_drain_seen_by_eviction");
+    require_case("urgency_drain_seen_by_fill");
+    require_case("urgency_eviction_behind_loads");
+    $display("fill and eviction: urgency cases done at cycle %0d", cycle);
+  endtask
+
   // Evictions and fills right after stores, and the two deadlock cases
   task automatic test_fill_evict();
     bit [33:0] crowded [$];
@@ -1781,6 +2121,9 @@ module mou_tb;
     commit.active = 1'b1;
     cycles(4000);
     wait_quiet();
+
+    // The drain and the eviction past loads that only urgency gets them by
+    urgency_cases();
   endtask
 
   // Commit and rollback in the issue cycle of loads, stores and checks
