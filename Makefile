@@ -38,7 +38,7 @@ early: $(MOU_BUILD)/place.odb
 CHECK_STEPS := bench-signoff bench-signoff-mou_eco_a bench-signoff-mou_eco_b bench-signoff-mou_eco_a_metal place check-floorplan check-floorplan-test check-place-test \
 	report-vt equiv equiv-test early grade-place grade-check-floorplan grade-report-vt grade-early \
 	compact-place compact-check-floorplan compact-report-vt compact-early \
-	k64-bench-signoff k64-mutants k64-place k64-check-floorplan k64-report-vt k64-equiv k64-early
+	k64-bench-signoff k64-mutants base-mutants k64-place k64-check-floorplan k64-report-vt k64-equiv k64-early
 
 check:
 	@passed=0; failed=0; failures=""; \

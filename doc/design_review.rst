@@ -630,9 +630,16 @@ column says otherwise, and the testbench is frozen from commit 31f0692.
      - No urgency bound was checked: the fill timer allowed 600 cycles, and a
        fill that became urgent after 128 cycles passed.
      - Each fill beat with no store on its line is written within 44 cycles
-       (40 under load). Drain and eviction bounds are not checked at the
-       ports, since the drain is not visible there.
-     - ``rows``, ``fill_evict``, ``miss``; mutant ``fill_urgent_after_128``
+       (40 under load). The specification derives the drain and eviction
+       wait bounds, and every run at both sizes checks them at the ports:
+       each eviction beat on ``ev_valid`` and each fill write by its due
+       cycle, counted from the drain bound of the last store to its line
+       where one waits, since the drain itself shows at no port. The
+       urgency cases of ``fill_evict`` hold a committed store and an
+       eviction behind loads that only urgency gets past.
+     - ``rows``, ``fill_evict``, ``miss``; mutants ``fill_urgent_after_128``,
+       ``drain_never_urgent`` and ``evict_never_urgent``
+       (``make k64-mutants``, and ``make base-mutants`` at 32 KB)
    * - R4
      - medium
      - The rows cases were noted whether or not their timing window was
@@ -668,7 +675,11 @@ column says otherwise, and the testbench is frozen from commit 31f0692.
      - low
      - A fill write is timed from the beat's transfer, not from its read.
      - Left: the read is not visible at the ports, so a late read followed
-       too soon by the write shows only through data.
+       too soon by the write shows only through data. No port shows it:
+       ``fl_ready`` stays low from the transfer to the write, and a load
+       sees the row the same before and after the read. The wait bound
+       times the read and the write together, 48 cycles from the transfer
+       or from the last store to the line.
      - open
    * - R10
      - low
@@ -677,3 +688,70 @@ column says otherwise, and the testbench is frozen from commit 31f0692.
      - A write within three cycles of the commit of a store to its line is an
        error; a later one still shows only through data.
      - ``rows``
+
+64 KB derivative's closure
+--------------------------
+
+The derivative's outline caps and its closure job were read against the
+requirements, the first pass's run record and figures, and the
+specification's pin plan before the caps were locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The core cap of 64,380 um2 was looser than its own formula (28,968.7 /
+       0.45 = 64,374.9 um2) and had no lower bound, so a 665-row core at
+       44.997% with a ratio of -0.54 um, or a 600-row core at 55%, passed
+       every locked goal.
+     - The core area lies between 63,668 and 64,375 um2 (45.5% to 45.0% of the
+       frozen netlist's cells and macros).
+     - sign-off goals of the closure run (``runs/64k-closure.rst``, goals 8 of
+       8)
+   * - E2
+     - high
+     - The grade and revisions A, B and A on metal were not rebuilt after the
+       first pass changed shared scripts, so a mismatch would first show in a
+       three-hour release run.
+     - The six released levels are rebuilt and compared with release 1.3's
+       record first, and again after every change to a shared script.
+       Derivative-only changes stay in its settings.
+     - ``make layouts`` from fresh clones of e83d575 and 2c797c2, DEFs and
+       GDS equal to release 1.3's (``runs/64k-closure.rst``, The released
+       levels)
+   * - E3
+     - medium
+     - The frozen netlist rule held only the released netlists, and the
+       urgency check had no stated bound to judge the frozen RTL by.
+     - The derivative's synthesized netlist stays byte-identical to commit
+       99a237f's unless a failing test, finding or report calls for a change.
+       The drain and eviction wait bounds are written in the specification
+       before the check. A failing run stays in as a listed miss.
+     - the base's and the derivative's bench runs with the wait-bound checks
+       (no miss); sign-off's equivalence and size checks on the frozen
+       netlist (42,132 cells)
+   * - E4
+     - medium
+     - Planning the north pins from the data flow could reorder them against
+       the specification, no check compared order on the derivative, and
+       "keep the better" did not say better by what.
+     - The order is kept and only span and spacing change. The floorplan
+       check compares the order on every edge with the base's and is seen to
+       fail on a swapped pair. A plan is kept only with fewer edges over the
+       adjusted capacity after the tree and no loss in any group.
+     - ``make k64-floorplan-broken-test``; the route trial after the tree
+       (``runs/64k-closure.rst``, North-edge congestion)
+   * - E5
+     - medium
+     - The 726 s four-entry row model in CI would take CI past 20 minutes,
+       and ``make model``'s five-minute limit would fail it.
+     - It runs as ``make model-deep`` in the full sign-off run under its own
+       limit, and CI stays within 20 minutes.
+     - ``make model-deep`` (767 s); the CI log of the landing

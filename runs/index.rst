@@ -327,3 +327,13 @@ what failed, why, and what followed.
      - 0
      - 55,804 / 7,624
      - 64k-first-pass.rst
+   * - 64 KB derivative, closure under the locked outline (clock routes kept, final hold check)
+     - f7b405d
+     - sign-off
+     - +46.1
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 54,196 / 7,504
+     - 64k-closure.rst
