@@ -366,6 +366,15 @@ final layout, both modes, 23 minutes at 8 threads::
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS mou_64k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The same run with ``--record`` (``--out build/signoff/mou_64k_record``, at
+commit 63c4bb7 with the testbench's wait-bound checks) renewed the level's 20
+figures in ``runs/signoff.csv`` and passed::
+
+    PASS  bench        16 of 16 items passed
+    PASS  mutants      2 of 2 items passed, 611 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mou_64k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The release bars (``signoff run signoff/mou_64k.toml -j 8 --release --out
 build/signoff/mou_64k_release``, same layout) pass as well, with the same
 figures::

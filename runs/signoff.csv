@@ -24,20 +24,20 @@ mou_64k,bench_store_every_bundle_accesses_per_cycle,1.277
 mou_64k,bench_store_every_bundle_stall_cycles,1446
 mou_64k,bench_workload_end_ns,5558.4
 mou_64k,bench_workload_start_ns,854.4
-mou_64k,cell_area_um2,7624.06
+mou_64k,cell_area_um2,7503.6
 mou_64k,core_area_um2,64282.6
 mou_64k,core_width_less_twice_height_um,0
 mou_64k,die_area_um2,65449
 mou_64k,excepted_endpoints,1220
 mou_64k,exceptions,18
-mou_64k,hold_slack_ns,0.009387
+mou_64k,hold_slack_ns,0.011252
 mou_64k,max_delays_ns,11.176
 mou_64k,period_ns,1.176
-mou_64k,power_mw,170.172
-mou_64k,setup_slack_ns,0.04862
+mou_64k,power_mw,170.236
+mou_64k,setup_slack_ns,0.046128
 mou_64k,synth_cells,42132
 mou_64k,timed_endpoints,34360
-mou_64k,wire_length_um,1.07807e+06
+mou_64k,wire_length_um,1.07545e+06
 mou_950,bench_accesses_per_cycle,1.9115
 mou_950,bench_cycles,4842
 mou_950,bench_store_every_bundle_accesses_per_cycle,1.295
