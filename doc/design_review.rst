@@ -636,10 +636,14 @@ column says otherwise, and the testbench is frozen from commit 31f0692.
        cycle, counted from the drain bound of the last store to its line
        where one waits, since the drain itself shows at no port. The
        urgency cases of ``fill_evict`` hold a committed store and an
-       eviction behind loads that only urgency gets past.
+       eviction behind loads that only urgency gets past. In the fill case
+       the loads go on through the commit, so the drain read waits for
+       urgency. In the eviction case they pause until the commit, so the
+       drain write waits.
      - ``rows``, ``fill_evict``, ``miss``; mutants ``fill_urgent_after_128``,
-       ``drain_never_urgent`` and ``evict_never_urgent``
-       (``make k64-mutants``, and ``make base-mutants`` at 32 KB)
+       ``drain_never_urgent``, ``drain_read_never_urgent`` and
+       ``evict_never_urgent`` (``make k64-mutants``, and
+       ``make base-mutants`` at 32 KB)
    * - R4
      - medium
      - The rows cases were noted whether or not their timing window was
@@ -755,3 +759,63 @@ specification's pin plan before the caps were locked.
      - It runs as ``make model-deep`` in the full sign-off run under its own
        limit, and CI stays within 20 minutes.
      - ``make model-deep`` (767 s); the CI log of the landing
+
+64 KB derivative's wait-bound checks reading
+--------------------------------------------
+
+The testbench's drain and eviction wait-bound checks were read against the
+specification's wait bounds and the frozen RTL by an engineer who wrote
+neither, with throwaway faults in copies of the RTL and the bench. Every bound
+was found to hold in the RTL, and none too tight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - high
+     - The drain read's urgency was never exercised: the case that holds a
+       store behind loads started its loads after the commit, so the drain
+       read was granted at once in c+2 and only the drain write waited. A
+       drain read that is never urgent passed every run at both sizes.
+     - The fill case keeps loads on banks 2 and 3 through the commit, so its
+       drain read waits for urgency; the eviction case still holds the
+       write. A mutant without the drain read's urgency joins the targeted
+       mutants at both sizes.
+     - fill_evict; ``make k64-mutants``, ``make base-mutants``
+   * - W2
+     - medium
+     - An eviction beat or fill write one cycle past its due passed, since
+       the wait was closed before its due was tested.
+     - The due is tested where the beat or write is taken.
+     - a bench copy with each due lowered to a slack of -1 fails
+   * - W3
+     - medium
+     - The derivative's older fill timer (44 cycles, 40 under load) is tighter
+       than the written bound of 48 (42 alone), so it could fail a correct
+       design.
+     - Left as it is, since the bench takes additions only in this job; the
+       new check times the same beats at 48. Listed in the test plan.
+     - open
+   * - W4
+     - low
+     - A beat or write still awaited when a run ends passed.
+     - It is an error at the end of the run.
+     - every run
+   * - W5
+     - low
+     - The summary line counted every computed drain due as timed, though
+       six runs have no fill or eviction behind a committed store.
+     - The line gives the dues computed and, apart, those seen at the ports.
+     - every run's summary line
+   * - W6
+     - info
+     - The sign-off's mutant table names a different catching run from one
+       run to the next, with the same verdicts.
+     - Compare verdicts, not catching runs.
+     - the closure run record

@@ -500,6 +500,16 @@ module mou_tb;
     fill_timed = 1'b0;
   endfunction
 
+  // Fail a run that ends with a beat or fill write still awaited
+  function automatic void check_waits_closed();
+    if (awaited_beat >= 0)
+      error($sformatf("eviction beat %0d of line %0d way %0d still awaited when the run ends, due in cycle %0d",
+                      awaited_beat, model.evict_index, model.evict_way, beat_due));
+    if (fill_timed)
+      error($sformatf("fill beat %0d of line %0d way %0d still awaited when the run ends, due in cycle %0d",
+                      model.held_beat, model.held_index, model.held_way, fill_due));
+  endfunction
+
   // Check eviction beats and fill writes against their bounds
   function automatic void time_waits(sample_t s);
     bit     by_drain;
@@ -516,6 +526,9 @@ module mou_tb;
     // Await the next eviction beat
     if (s.ev_valid && awaited_beat >= 0) begin
       beats_shown++;
+      if (cycle > beat_due && !beat_late)
+        error($sformatf("eviction beat %0d of line %0d way %0d on ev_valid in cycle %0d, after its due cycle %0d",
+                        awaited_beat, model.evict_index, model.evict_way, cycle, beat_due));
       if (beat_due - cycle < least_beat_slack)
         least_beat_slack = beat_due - cycle;
       if (awaited_beat == 0 && eviction_release > eviction_accept && by_drain_eviction)
@@ -557,6 +570,9 @@ module mou_tb;
     // Hold fill writes behind stores to the line
     if (fill_timed && model.event_fill_written) begin
       fills_timed++;
+      if (cycle > fill_due && !fill_late)
+        error($sformatf("fill beat %0d of line %0d way %0d written in cycle %0d, after its due cycle %0d",
+                        model.event_fill_beat, model.event_fill_index, model.event_fill_way, cycle, fill_due));
       if (fill_due - cycle < least_fill_slack)
         least_fill_slack = fill_due - cycle;
       if (fill_release > fill_accept && by_drain_fill)
@@ -1352,11 +1368,11 @@ module mou_tb;
     if (ARRAY_KB == 64)
       $display("fill beats: %0d with no store to their line, longest %0d cycles (bound %0d), urgent %0d taken alone and %0d taken at a write, longest of all %0d",
                bounded_beats, longest_bounded_beat, FILL_BOUND, urgent_first_beats, urgent_following_beats, longest_beat);
-    $display("wait bounds: %0d stores timed to their drain, %0d eviction beats shown (%0d first beats behind a committed store)%s, %0d fill beats written (%0d behind a committed store)%s",
-             stores_timed, beats_shown, beats_behind_stores,
-             beats_shown > 0 ? $sformatf(", least slack %0d cycles", least_beat_slack) : "",
-             fills_timed, fills_behind_stores,
-             fills_timed > 0 ? $sformatf(", least slack %0d cycles", least_fill_slack) : "");
+    $display("wait bounds: drain dues computed for %0d committed stores, seen at the ports %0d times (%0d first eviction beats and %0d fill writes behind a committed store)",
+             stores_timed, beats_behind_stores + fills_behind_stores, beats_behind_stores, fills_behind_stores);
+    $display("wait bounds: %0d eviction beats shown%s, %0d fill beats written%s",
+             beats_shown, beats_shown > 0 ? $sformatf(", least slack %0d cycles", least_beat_slack) : "",
+             fills_timed, fills_timed > 0 ? $sformatf(", least slack %0d cycles", least_fill_slack) : "");
     $display("bench: fills %0d evictions %0d clean drops %0d stores to victims %0d victims after store %0d traps %0d conflicts %0d",
              cache.fills, cache.evictions, cache.clean_drops, cache.store_to_victim,
              cache.victim_after_store, traps_observed, conflicts_observed);
@@ -1901,9 +1917,11 @@ module mou_tb;
   endtask
 
   // A store committed while loads hold its bank in every bundle, and its line's way given to a new
-  // line right after the commit, by an eviction or as a clean line. The store waits for urgency
-  // before its read and its write, and the eviction's first beat or the fill's first write, which
-  // wait for that write, show it at the ports.
+  // line right after the commit, by an eviction or as a clean line. The eviction's first beat or the
+  // fill's first write waits for the store's drain and shows it at the ports. In the fill case the
+  // loads go on through the commit, so the drain read waits for urgency. In the eviction case they
+  // pause until the commit, so the read is granted at once and the drain write waits. Each case can
+  // exercise only one of the two, because a write behind a held read is granted in the stall's shadow.
   task automatic drain_behind_loads(bit [33:0] line, bit [33:0] first, bit [33:0] second, bit evict);
     bit [33:0] incoming;
     longint    committed_in;
@@ -1916,6 +1934,8 @@ module mou_tb;
     committed_in = last_commit_cycle;
     guard = 0;
     while (last_commit_cycle == committed_in && guard < 100) begin
+      if (!evict && script.size() < 2)
+        push(step_of(load_of({first, 1'(guard % 2), 2'd2, 3'd0}, 2'd3), load_of({second, 1'(guard % 2), 2'd3, 3'd0}, 2'd3)));
       next_cycle();
       guard++;
     end
@@ -3493,6 +3513,7 @@ module mou_tb;
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
+    check_waits_closed();
     report_cases();
     finish_run();
   end

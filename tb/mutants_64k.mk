@@ -63,7 +63,7 @@ $(K64_MUTANT_OUT)/%.result: FORCE
 	else echo "$* survived all $(words $(K64_MUTANT_RUNS)) runs$${missed:+, without a verdict in$$missed}"; fi | tee $@
 
 # The urgency mutants at the base's size, run on the base's runs in the same way
-BASE_MUTANTS := drain_never_urgent evict_never_urgent
+BASE_MUTANTS := drain_never_urgent drain_read_never_urgent evict_never_urgent
 BASE_MUTANT_OUT := build/tb/mutants
 BASE_MUTANT_RUNS := fill_evict miss random forward commit_edge workload store_every_bundle alias reset_core \
   reset_apb apb_map
