@@ -70,9 +70,11 @@ skew, launch less capture                       0.63 ps  -3.73 ps     +2.73 ps
 The data paths hardly move; the clock does. The full route destroys and
 routes again every net, the clock nets too, and the new clock wires move the
 registers' arrivals by about 3 ps and the skew of a launch and capture pair
-by up to 3.7 ps. The worst endpoints are scan inputs fed straight from a
-neighbour's output, whose hold is that skew and nothing else. On this
-netlist no endpoint moved by more than 3.8 ps, and none ended under +11.7 ps.
+by up to 3.7 ps. The endpoints that moved most are scan inputs of store
+buffer and alias entries fed straight from a neighbour's output, whose hold
+rests mostly on that skew. On this netlist no endpoint moved by more than 3.8
+ps, and none ended under +11.7 ps. The first pass's 7.5 ps move was seen on
+the netlist before the fill beat's wait and was not measured again.
 
 Two changes follow, both settings of the routing stage, off in the base and
 on in the derivative:
@@ -219,11 +221,12 @@ Run                                                     Base                    
 testbench, both simulators                              11 of 11 pass                  12 of 12 pass
 extra seeds 2 to 9, six runs and the rows run           96 runs pass at both sizes; least slack 3 cycles (beat), 2 (fill write)
 mutant without the drain's urgency                      caught (``make base-mutants``) caught (``make k64-mutants``)
+mutant without the drain read's urgency                 caught                         caught
 mutant without the eviction's urgency                   caught                         caught
 workload; store stream                                  1.9115; 1.295, 1,410           1.8905; 1.277, 1,446
 coverage, lines and branches                            501 of 511, 205 of 210         568 of 578, 225 of 230
 sign-off mutants, all and control                       30 of 30, 18 of 20             30 of 30, 18 of 20
-targeted mutants                                                                       22 of 22 (20 as before)
+targeted mutants                                        3 of 3                         23 of 23 (20 as before)
 ======================================================= ============================== ==============================
 
 The drain mutant fails on "eviction beat 0 of line 3 way 0 not on ev_valid by
@@ -233,10 +236,27 @@ eviction mutant fails on "eviction beat 0 of line 96 way 0 not on ev_valid by
 cycle 26574" in the random part of fill_evict. Before the three cases were
 added, the drain mutant passed every run, even with the new checks in place.
 
-The released figures come out as recorded. Only the fill_evict run's length
-moved, by the added cases: base 31,710 to 32,090 cycles, derivative 32,389 to
-32,873, revision A 31,642 to 32,043 and revision B 31,823 to 32,223. Every
-other run log is the same but for the new line.
+The checks were then read against the specification by an engineer who
+wrote neither them nor the RTL (design review, 64 KB derivative's wait-bound
+checks reading, W1 to W6). Every bound holds in the RTL and none is too
+tight, but the case meant to hold the drain read started its loads after the
+commit, so only the drain write waited for urgency, and a drain read that is
+never urgent passed every run (W1). A beat or fill write one cycle late
+passed (W2), and so did one still awaited at the end of a run (W4). The fill
+case now keeps loads on banks 2 and 3 through the commit, a third mutant
+removes the drain read's urgency alone, the due is tested where the beat or
+write is taken, and an open wait fails the run. Each of these was seen to
+fail on a bad input: the new mutant at both sizes, a copy of the bench with
+its dues lowered to a slack of -1, and runs cut off while a wait was open.
+
+The released figures come out as recorded (the base's sign-off bench,
+coverage and mutants, the derivative's, and the revisions' runs on their
+patched copies; verdicts compared, not the run that catches each mutant,
+which differs from one sign-off run to the next, W6). Only the fill_evict
+run's length moved, by the added cases: base 31,710 to 32,110 cycles,
+derivative 32,389 to 32,873, revision A 31,642 to 32,063 and revision B
+31,823 to 32,223. Every other run log is the same but for the new summary
+lines.
 
 What the checks can't see: no port shows the drain write, so a slow drain that
 no fill or eviction of its line waits on passes, and the drain bound with many
