@@ -819,3 +819,35 @@ was found to hold in the RTL, and none too tight.
        run to the next, with the same verdicts.
      - Compare verdicts, not catching runs.
      - the closure run record
+
+The fixes were read again by another engineer, who wrote neither them nor
+the RTL, with a probe in a copy of the arbiter (the drain read now asks from
+c+2, is urgent in c+18 and is granted in c+20), the dues' edges (slack 0
+passes, -1 fails) and 112 extra seeded runs. Nothing had to change before the
+release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - low
+     - At the ports the fill case looks the same whether its drain read
+       waits or not, so a later change of its stimulus that let the read
+       through at once would still note the case. Only the mutant without the
+       drain read's urgency guards that wait.
+     - Not changed. Noting the case only when ``is_stall`` rises within 19
+       cycles of the commit would guard it.
+     - open; ``make base-mutants`` and ``make k64-mutants`` in CI
+   * - X2
+     - info
+     - The W1 fix changed the stimulus of an existing case instead of adding
+       one. The fill case no longer shows a drain write waiting for urgency;
+       the eviction case still does and still catches the drain mutant.
+     - None needed; no released figure moved.
+     - the closure run record

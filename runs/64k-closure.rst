@@ -249,6 +249,11 @@ write is taken, and an open wait fails the run. Each of these was seen to
 fail on a bad input: the new mutant at both sizes, a copy of the bench with
 its dues lowered to a slack of -1, and runs cut off while a wait was open.
 
+A further reading of the fixes found nothing to change before the release.
+It notes that the W1 fix changed an existing case's stimulus rather than
+adding a case (X2), and that only the new mutant guards the drain read's
+wait, since the fill case looks the same at the ports either way (X1, open).
+
 The released figures come out as recorded (the base's sign-off bench,
 coverage and mutants, the derivative's, and the revisions' runs on their
 patched copies; verdicts compared, not the run that catches each mutant,
