@@ -480,7 +480,27 @@ both modes, and the models agree with flat timing of the routed block within
 The integration notes' section on the derivative gives its pins, feed points,
 reference arrivals and port slack from these views.
 
+CI
+--
+
+CI from a fresh clone of 07c0362 with ``HOME`` unset ran ``.ci/run`` in
+1,115 s: ``28 passed, 0 failed``. That is the 27 steps of the first pass and
+the wait-bound mutants at the base's size (``base-mutants``); no check moved
+out of CI. The run overlapped the release run's layouts, so its time is an
+upper figure (973 s at the first pass, on an idle machine).
+
 Open
 ----
 
-PENDING
+* About 1,000 gcell edges stay over the router's adjusted capacity under the
+  north pins, all with free tracks; the plan that halved them lost slack.
+* The macro power is an estimate (5.0 mW per 256x128 macro), and the
+  store-data macros leave 0.21 points of drop on VDD.
+* No port shows a drain write, so a slow drain that no fill or eviction
+  waits on is not seen; a fill beat's read is not visible at the ports (R9);
+  the older fill timer is tighter than the written bound (W3); only a mutant
+  guards the fill case's drain-read wait (X1).
+* The final hold check found no endpoint under its margin on this netlist,
+  so on the derivative it has only been seen to act at a margin of 13 ps.
+* The four-entry row model's cover of the copy with the miss rule rests on a
+  reading of the model, and no run has more than four entries.
