@@ -308,7 +308,10 @@ because four are already in flight (models document, row model).
 The final layout
 ----------------
 
-``make k64-final`` at commit f7b405d, 8 threads. The layout picture is
+``make k64-final`` at commit f7b405d, 8 threads: final DEF SHA-256
+a142392a9e19, GDS 7ce26a71f000, from the synthesized netlist of the freeze
+(SHA-1 8e49211e0767; no commit since 99a237f touches the RTL, the synthesis
+script or the derivative's constraints). The layout picture is
 ``doc/images/mou_64k_layout.png``.
 
 ===================================== ==================== ====================
