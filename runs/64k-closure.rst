@@ -219,7 +219,8 @@ longest waits were 19 (drain write), 19 (drain read), 20 (fill) and 20
 Run                                                     Base                           64 KB derivative
 ======================================================= ============================== ==============================
 testbench, both simulators                              11 of 11 pass                  12 of 12 pass
-extra seeds 2 to 9, six runs and the rows run           96 runs pass at both sizes; least slack 3 cycles (beat), 2 (fill write)
+extra seeds 2 to 9, six runs and the rows run           pass (96 runs at both sizes)   least slack 3 cycles (beat),
+                                                                                       2 (fill write)
 mutant without the drain's urgency                      caught (``make base-mutants``) caught (``make k64-mutants``)
 mutant without the drain read's urgency                 caught                         caught
 mutant without the eviction's urgency                   caught                         caught
@@ -293,8 +294,8 @@ Run (4 threads, beside place-and-route runs)         Result  States       Time
 4 entries, 4 in flight, miss rule on (by hand)       pass    1,074,386    122 s
 4 entries, 2 in flight (the run quoted at 726 s)     pass    3,805,396    484 s
 ``make model``, four models                          pass                 232 s
-``make model-faults``, six variants                  each fails with      58 s
-                                                     its check
+``make model-faults``, six variants                  fail    each with    58 s
+                                                             its check
 ==================================================== ======= ============ ==========
 
 The limit is about twice the time measured at a load average of 13. The
