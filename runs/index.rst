@@ -337,3 +337,13 @@ what failed, why, and what followed.
      - 0
      - 54,196 / 7,504
      - 64k-closure.rst
+   * - release 1.4, fresh clone, the six levels of release 1.3 and the 64 KB derivative
+     - 07c0362
+     - sign-off
+     - +22.6 (grade) to +54.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - DEFs and GDS equal the working copy's and release 1.3's
+     - release-1.4.rst
