@@ -1,0 +1,101 @@
+# Memory-ordering unit, low-power revision: limits from the requirements (targets, SS 0.63 V 100 C with OCV, hold also at FF)
+# The revision keeps the function, clocks, budgets, IR limit, outline, edges and
+# pins of the 850 MHz base and lowers its power on the sustained workload.
+
+kind = "block"
+kit = "asap7"
+
+# planned size: twice the requirements' estimate of about 48,000 cells
+cells = 96000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+
+# active power of each memory macro, taken for every instance in the static IR analysis
+[power.macro_mw]
+fakeram_256x64 = 2.5
+fakeregfile_32x46 = 0.4
+
+# clocks: core 850 MHz, APB 100 MHz asynchronous to the core, scan shift 100 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# input delays, functional mode
+[[timing.port]]
+name = ["is0_*", "is1_*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["hw0_*", "hw1_*", "cm_*"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["sd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["fl_*", "ev_*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+
+# output delays, functional mode
+[[timing.port]]
+name = ["ld0_*", "ld1_*"]
+modes = ["func"]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["tr_*"]
+modes = ["func"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["fl_*", "ev_*"]
+modes = ["func"]
+output_ns = [0.0, 0.410]
+
+# sustained workload on a bank-spread stream
+[[goal]]
+figure = "bench_accesses_per_cycle"
+min = 1.8
+
+# outline fixed at RTL freeze: a 2:1 rectangle at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 38200
+
+# the base's slot on the spine: same die, core, ports, pins and pin order
+[frozen]
+start = "build/mou/final/mou.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power revision replaces the base in its place on the spine, so its outline and pins must match the base's; cells, clock tree and repairs are the revision's own"
+
+# power on the sustained workload at the typical corner: the base's 121.9 mW
+# less the clock-pin energy of the macros' idle cycles (about 21 mW on the data
+# macros, enabled in 42% of cycles; 7 mW on the store-data write clocks; 2 mW
+# on the drain copy's read clocks; 3 to 8 mW on the load copies' read clocks,
+# which read only on a buffered match), plus what the added gates draw
+[[goal]]
+figure = "power_mw"
+max = 88.0
