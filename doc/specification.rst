@@ -1344,3 +1344,147 @@ the floorplan derives a core of 358.56 x 179.28 um (664 rows, 64,283 um2,
 of 360.72 x 181.44 um (65,449 um2). These are the figures from which the
 outline's caps are to be locked. Changes after the freeze go through change
 orders, as for the base.
+
+Low-power revision
+------------------
+
+The low-power revision, level ``mou_lp``, replaces the base in its slot on the
+spine. Function, latencies, register map, ports, pins and pin order, outline,
+scan and the spare plan are the base's, and so are its limits, with one goal
+added: at most 88.0 mW on the sustained workload at the typical corner. The
+base signs off at 121.9 mW. Almost all of the saving comes from the macros'
+clock pins. The kit's macro models draw 1.345 pJ on every clock edge, with or
+without an access, so an ungated clock pin costs 2.29 mW at 850 MHz however
+little its macro is used. The revision stops each macro clock in the cycles
+in which its macro or port neither reads nor writes.
+
+Configuration. The top takes the parameter ``LOW_POWER``, whose default is the
+macro ``MOU_LOW_POWER`` where that is defined and 0 otherwise. The revision's
+file list and its design description define it, as the 64 KB derivative does
+``MOU_ARRAY_KB``. The two macro wrappers take a parameter ``GATED`` and a test
+enable. With ``GATED`` set, a clock gate of the clock-gate wrapper (ICG, test
+enable on ``scan_en``) stands in a scope of its own in front of the macro's
+clock pin. Without it the pin takes ``clk`` as before, so every released
+netlist stays byte for byte that of release 1.4. The gates only exist with
+the 32 KB array, and the top stops elaboration if both defines are given.
+
+Read data. The project's simulation models hold a macro's read data after a
+clock edge without a read. The kit's macro models do not: read data are valid
+only in the cycle after a read edge, and are unknown after any later edge
+without a read. With the clock stopped there is no edge, so the data are held.
+The design must use read data only in the cycle after their read. The base
+configuration's testbench runs once with models of the kit's rule, which drive
+read data unknown after every edge without a read. If every run passes, no
+consumer uses held data, and stopping a clock cannot change what a port sees.
+
+Gates. Each enable is the signal that the macro port already samples, so a
+gate passes exactly the edges at which its port reads or writes. A data
+macro's enable is the bank arbitration's grant of that cycle, formed from
+registered requests with no port input in it. A store-data write port is
+enabled by the store's second beat, and a read port by the buffered match of
+its load slot (copies 0 and 1) or by the drain's hand-off (copy 2). Each of a
+32x46's two ports has a gate of its own, on each of the two macros of a copy.
+
+=================================== ====== ================== ============== ==========
+Gated clock pins                    Gates  Enable             Duty, workload Saving
+=================================== ====== ================== ============== ==========
+data macros, way 0 of each bank     4      ``ce_in``          0.547 to 0.560 4.10 mW
+data macros, ways 1 to 3            12     ``ce_in``          0.317 to 0.343 18.47 mW
+load copies, read clocks            4      ``ren_in``         0.168, 0.169   7.62 mW
+drain copy, read clocks             2      ``ren_in``         0.438          2.58 mW
+store data, write clocks            6      ``wen_in``         0.438          7.74 mW
+all                                 28                                       40.51 mW
+=================================== ====== ================== ============== ==========
+
+The duty is the fraction of time the enable is high in the sign-off's own
+simulation of the base's netlist on the workload, and the saving is
+2.29 mW times one less the duty for each pin. Loads read all four ways of
+their bank, while drain, fill and eviction enable one way, which the workload's
+lines hit in way 0. The saving on a clock pin rests on the model drawing its
+full energy on every edge. A real macro draws less while it is deselected, so
+this part of the saving is an upper bound and an estimate.
+
+Power by group. The base's sign-off run on the workload at TT, by instance:
+
+=========================================== ========== ============
+Group                                       Base       Expected
+=========================================== ========== ============
+data macros (model, 16)                     38.95 mW   16.38 mW
+store-data macros (model, 6)                28.33 mW   10.39 mW
+the limits' macro budgets (2.5 and 0.4 mW)  42.40 mW   42.40 mW
+clock tree cells and their wires            1.87 mW    1.62 mW
+registers                                   3.52 mW    3.52 mW
+clock gates                                 0.03 mW    0.04 mW
+hold buffers                                0.17 mW    0.17 mW
+other logic                                 6.63 mW    6.63 mW
+total                                       121.90 mW  81.15 mW
+=========================================== ========== ============
+
+Each group holds its cells' leakage (2.84 mW in the macros, 0.10 mW in the
+cells). The 22 macro clock buffers draw 0.44 mW, and gated they switch only
+with their gates, which takes about 0.25 mW off the tree. The expected total
+of about 81 mW leaves 7 mW under the goal. Without the load copies' read
+gates it would be 88.8 mW, and without the write gates 88.9 mW, so the goal
+fails if either kind of gate stays open. The project's own checks compare
+each gated pin's toggle rate in the sign-off's power files with its enable's
+duty, which also finds a single gate left open.
+
+Logic power. The registers draw 3.52 mW, mostly on their clock pins. The
+4,128 alias and store-buffer entry registers are already gated and draw
+0.61 mW. The 1,363 registers with an enable draw 1.51 mW, so gating them could
+save about 1 mW, and the clock tree cells about 1.6 mW all told. Each new
+gate is a branch that the tree builder balances coarsely against the free
+ones, with skew against the margins of the base's groups. Since the macro
+gates alone leave 7 mW of margin, the revision takes no logic measure. Cell
+leakage is 0.1 mW at TT, so a change of threshold saves nothing on the goal,
+and hold is repaired at the base's 4 ps margin already.
+
+Place of the gates in the tree. In the base each macro clock pin hangs on its
+own buffer (BUFx12 for a data macro, one BUFx6f for both pins of a 32x46),
+placed beside the nearest register leaf and fed from that leaf's input net.
+On the base's final layout:
+
+============================================ ================ ================
+Base, final layout                           SS               FF
+============================================ ================ ================
+macro clock pins' arrival                    239.2 to 266.5   157.6 to 182.5
+register mean arrival                        253.2 ps         161.6 ps
+pin less the buffer's input                  40.5 to 68.0 ps  24.9 to 47.7 ps
+pin less the input of the leaf's parent      75.4 to 102.7 ps 47.0 to 71.2 ps
+worst setup at ``ce_in``                     +172.8 ps
+worst setup at a drain-copy ``ren_in``       +199.1 ps
+worst setup at a load-copy ``ren_in``        +511.2 ps
+worst setup at ``wen_in``                    +532.1 ps
+worst hold at a macro input                                   +21.5 ps
+============================================ ================ ================
+
+A gate fed where the base's buffer is fed adds its own delay, about 38 ps at
+SS and 19 ps at FF, to every macro pin. That takes the worst macro-input hold
+at FF from +21.5 ps to about +2.5 ps, under the routed margin of 4 ps, and
+the repair would add hold buffers in pin channels where routing is already
+short. The revision feeds each gate one level earlier, from the input net of
+the leaf's parent buffer, and places it beside that parent. The gate then
+stands in for the parent's stage on the macro's branch, and its output drives
+the macro's own buffer beside the leaf, as in the base, so the pins keep the
+base's arrival within the difference between the gate's delay and the
+parent's. The enable must now settle when the gate is clocked, 75 to 103 ps
+before the pin at SS, and the gate's setup (34 to 49 ps in SLVT) replaces the
+macro's 50 ps. The enables keep about 70 ps at SS (172.8 ps less 103 ps).
+The gate's hold check is against an early clock and sits well clear. Each
+32x46 port gets its own gate and its own BUFx6f, so a buffer drives one 25 fF
+pin, and the 60 ps slew limit at TT and the 350 ps insertion limit apply at
+the buffered pins. The gates are ICGx2 in SLVT. The tree builder's macro
+handling for gated pins is a setting that is off in the released levels.
+
+The revision reports the macro clock arrival against the register mean, the
+clock-pin slew at SS, TT and FF and the insertion delay, and judges each gate
+kind at the tree with the workload's activity and the router's power report
+before routing. A measure stays only if that run shows its gain.
+
+=========================================== ===========================
+Target                                      Low-power revision
+=========================================== ===========================
+power on the workload at TT                 at most 88.0 mW
+everything else                             the base's, with its die,
+                                            ports, pins and pin order
+=========================================== ===========================
