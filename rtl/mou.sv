@@ -4,9 +4,14 @@
 `define MOU_ARRAY_KB 32
 `endif
 
+`ifndef MOU_LOW_POWER
+`define MOU_LOW_POWER 0
+`endif
+
 module mou #(
   parameter  int          ALIAS_ENTRIES = 64,
   parameter  int unsigned ARRAY_KB      = `MOU_ARRAY_KB,
+  parameter  bit          LOW_POWER     = `MOU_LOW_POWER,
   localparam int unsigned INDEX_BITS    = $clog2(ARRAY_KB * 4),
   localparam int unsigned WORD_BITS     = 2 * ARRAY_KB
 ) (
@@ -79,6 +84,11 @@ module mou #(
   // Refuse an array size that has no macro
   if (ARRAY_KB != 32 && ARRAY_KB != 64) begin : g_array_size
     $error("mou: ARRAY_KB is %0d, not 32 or 64", ARRAY_KB);
+  end
+
+  // Gate the macro clocks only in the 32 KB array
+  if (LOW_POWER && ARRAY_KB != 32) begin : g_low_power_size
+    $error("mou: the low-power revision has only the 32 KB array");
   end
 
   // Synchronize both resets
@@ -369,8 +379,11 @@ module mou #(
   logic [63:0] drain_row_data;
   logic [7:0]  drain_row_mask;
 
-  mou_store_data u_store_data (
+  mou_store_data #(
+    .LOW_POWER (LOW_POWER)
+  ) u_store_data (
     .clk           (clk),
+    .test_enable   (scan_en),
     .rst_n         (core_rst_n),
     .store_slot    (store_slot),
     .sd_data       (sd_data),
@@ -541,14 +554,16 @@ module mou #(
   );
 
   mou_data_array #(
-    .ARRAY_KB (ARRAY_KB)
+    .ARRAY_KB  (ARRAY_KB),
+    .LOW_POWER (LOW_POWER)
   ) u_array (
-    .clk        (clk),
-    .enable     (macro_enable),
-    .write      (macro_write),
-    .address    (macro_address),
-    .write_data (macro_write_data),
-    .read_data  (array_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable),
+    .write       (macro_write),
+    .address     (macro_address),
+    .write_data  (macro_write_data),
+    .read_data   (array_data)
   );
 
   // Load pipeline

@@ -1,7 +1,10 @@
 // Store data copies
 
-module mou_store_data (
+module mou_store_data #(
+  parameter bit LOW_POWER = 1'b0
+) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        store_slot,
   input  logic [63:0] sd_data,
@@ -116,8 +119,11 @@ module mou_store_data (
     logic [71:0] macro_row;
     logic [71:0] row;
 
-    mou_regfile_32x46 u_low (
+    mou_regfile_32x46 #(
+      .GATED (LOW_POWER)
+    ) u_low (
       .clk           (clk),
+      .test_enable   (test_enable),
       .read_enable   (read_enable[c]),
       .read_address  (read_entry[c]),
       .read_data     (low_data),
@@ -126,8 +132,11 @@ module mou_store_data (
       .write_data    (write_row[45:0])
     );
 
-    mou_regfile_32x46 u_high (
+    mou_regfile_32x46 #(
+      .GATED (LOW_POWER)
+    ) u_high (
       .clk           (clk),
+      .test_enable   (test_enable),
       .read_enable   (read_enable[c]),
       .read_address  (read_entry[c]),
       .read_data     (high_data),
