@@ -27,12 +27,32 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Take the macro clock gates off the clock net, where the settings gate macro clocks. Each is hung on the
+# tree again below, beside the parent of the leaf nearest its macro pin.
+set macro_gates {}
+if {$macro_clock_gates} {
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set drives_macro 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set drives_macro 1 }
+        }
+        if {!$drives_macro} continue
+        set clock_pin [$gate findITerm CLK]
+        dict set macro_gates [$net getName] [list $gate [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
+    }
+    puts "cts: [dict size $macro_gates] macro clock gates taken off the tree"
+}
+
 # Move each clock gate to the middle of its registers
 set gates_moved 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set net [[$gate findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [dict exists $macro_gates [$net getName]]} continue
     set sum_x 0
     set sum_y 0
     set count 0
@@ -181,9 +201,69 @@ if {[llength $macro_clock_trunk]} {
 # registers, so the drivers of the leaf nets that feed macro buffers are upsized after.
 set macro_buffers 0
 set macro_buffers_on {}
+set gate_nets {}
 foreach entry $macro_clocks {
     lassign $entry iterm net_name
     set inst [$iterm getInst]
+
+    # A gated pin hangs on its own buffer behind its gate. The gate is fed one level above the nearest
+    # leaf and stands beside that leaf's parent, so that it takes the parent's place on the branch.
+    if {[dict exists $macro_gates $net_name]} {
+        lassign [dict get $macro_gates $net_name] gate root_name
+        lassign [pin_centre $iterm] pin_x pin_y
+        set nearest ""
+        foreach buffer [tree_buffers_below [$block findNet $root_name]] {
+            set output_net [[$buffer findITerm Y] getNet]
+            if {$output_net eq "NULL"} continue
+            set is_leaf 0
+            foreach load [$output_net getITerms] {
+                if {[$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} { set is_leaf 1 }
+            }
+            if {!$is_leaf} continue
+            lassign [$buffer getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $buffer
+                set best $distance
+            }
+        }
+        if {$nearest eq ""} { error "cts: no leaf buffer below $root_name for [$inst getName]" }
+        set leaf_feed [[$nearest findITerm A] getNet]
+        set parent ""
+        foreach driver [$leaf_feed getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} { set parent [$driver getInst] }
+        }
+        if {$parent eq ""} { error "cts: the leaf [$nearest getName] for [$inst getName] has no parent buffer" }
+        set gate_feed [[$parent findITerm A] getNet]
+        $gate swapMaster [$db findMaster $macro_gate_master]
+        [$gate findITerm CLK] connect $gate_feed
+        $gate setLocation {*}[$parent getLocation]
+        $gate setPlacementStatus PLACED
+        lappend gate_nets [$gate_feed getName]
+
+        set gated_net [$block findNet $net_name]
+        $gated_net setSigType CLOCK
+        set buffer_master [expr {[[$inst getMaster] getName] eq [lindex $macro_masters 1] ? $regfile_clock_buffer : $macro_clock_buffer}]
+        set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "macro_clock_buffer_$macro_buffers"]
+        set output_net [odb::dbNet_create $block "macro_clock_$macro_buffers"]
+        $output_net setSigType CLOCK
+        [$buffer findITerm A] connect $gated_net
+        [$buffer findITerm Y] connect $output_net
+        $iterm connect $output_net
+        set location [$nearest getLocation]
+        if {$macro_clock_place eq "pin"} {
+            set box [$inst getBBox]
+            set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - round($macro_halo * $dbu) : [$box xMax]}]
+            set location [list $x $pin_y]
+        }
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        puts [format "cts: %s/%s gated by %s beside %s, its buffer %s, the nearest leaf %s %.1f um from the pin" [$inst getName] \
+            [[$iterm getMTerm] getName] [$gate getName] [$parent getName] [expr {$macro_clock_place eq "pin" ? "at the pin" : "beside the leaf"}] \
+            [$nearest getName] [expr {$best / double($dbu)}]]
+        incr macro_buffers
+        continue
+    }
 
     # The regfiles' wclk and rclk sit side by side and share one buffer
     set pair_net ""
@@ -282,7 +362,12 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         incr loads
-        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { incr sinks }
+        set load_inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$load_inst getMaster] getName]]} continue
+        # A macro clock gate stands in for a tree buffer
+        if {[$net getName] in $gate_nets && [string match ICG* [[$load_inst getMaster] getName]] &&
+            [dict exists $macro_gates [[[$load_inst findITerm GCLK] getNet] getName]]} continue
+        incr sinks
     }
     if {$loads == 0 || $sinks > 0} continue
     assign_ndr -ndr clock_trunk -net [$net getName]

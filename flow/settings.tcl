@@ -45,6 +45,10 @@ set macro_clock_buffer BUFx12_ASAP7_75t_SL
 set regfile_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_parent_buffer BUFx12f_ASAP7_75t_SL
 set macro_clock_trunk {}
+# Gated macro clocks (specification, Low-power revision): each gate is fed one level above the leaf nearest
+# its pin and drives the pin's own buffer (off in the released levels)
+set macro_clock_gates 0
+set macro_gate_master ICGx2_ASAP7_75t_SL
 
 # Scan
 set scan_chains {clk 7 pclk 1}
