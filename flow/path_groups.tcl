@@ -63,6 +63,13 @@ set groups [list \
     apb             [list [list -from $apb_clock -to $apb_clock]] 0 \
     crossings       [list [list -from $core_clock -to $apb_clock] [list -from $apb_clock -to $core_clock]] 1]
 
+# Where the macro clocks are gated, the enables that the macros sampled are checked at the gates
+set macro_gate_enables {}
+foreach pin $gate_enables {
+    if {[string match *.g_gated.* [get_full_name $pin]]} { lappend macro_gate_enables $pin }
+}
+if {[llength $macro_gate_enables]} { lappend groups into-macro-gates [list [list -to $macro_gate_enables]] 0 }
+
 # A level's settings may add groups of ports, timed from those that are inputs and to those that are outputs
 if {[info exists port_groups]} {
     foreach {group patterns} $port_groups {

@@ -56,6 +56,12 @@ foreach master $macro_masters {
         }
     }
     if {![llength $arrivals]} { error "macro clock: no clock pin of $master" }
+    # Hold every macro clock pin to a slew limit at this corner, where one is given
+    if {[info exists ::env(MACRO_CLOCK_SLEW_LIMIT)] && $::env(MACRO_CLOCK_SLEW_LIMIT) ne ""} {
+        foreach iterm_slew $slews iterm_arrival $arrivals {
+            if {$iterm_slew > $::env(MACRO_CLOCK_SLEW_LIMIT)} { incr ::slew_misses }
+        }
+    }
     lassign [spread $arrivals] low high mean
     puts [format "macro clock: %s %s %d pins, arrival %.1f to %.1f ps, %+.1f to %+.1f ps from the registers' mean, slew at most %.1f ps at %s" \
         $corner $master [llength $arrivals] $low $high [expr {$low - $register_mean}] [expr {$high - $register_mean}] \
@@ -94,3 +100,12 @@ foreach inst [$block getInsts] {
     }
 }
 puts "macro clock: hold buffers $total, in pin channels 0 to [expr {[llength $channels] - 1}]: {$in_channel}, within 10 um of their mouths: {$at_mouth}"
+
+# Fail where a clock pin's slew is over the limit
+if {[info exists ::env(MACRO_CLOCK_SLEW_LIMIT)] && $::env(MACRO_CLOCK_SLEW_LIMIT) ne ""} {
+    if {[info exists ::slew_misses]} {
+        puts [format "macro clock: MISS %d macro clock pins over %.1f ps of slew at %s" $::slew_misses $::env(MACRO_CLOCK_SLEW_LIMIT) $corner]
+        exit 1
+    }
+    puts [format "macro clock: every macro clock pin within %.1f ps of slew at %s" $::env(MACRO_CLOCK_SLEW_LIMIT) $corner]
+}
