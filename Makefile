@@ -6,6 +6,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
 include tb/bench.mk
+include tests/duty.mk
+include tests/xmodel.mk
 include model/model.mk
 include tests/netlist.mk
 include eco/eco.mk
@@ -34,29 +36,29 @@ k64-bench-signoff:
 early: $(MOU_BUILD)/place.odb
 	$(SIGNOFF) --early $(MOU_BUILD)/place.def --out $(SIGNOFF_OUT)/$(basename $(notdir $(SIGNOFF_CONFIG))).early
 
-# Continuous integration: every step runs, and the summary line counts them
-CHECK_STEPS := bench-signoff bench-signoff-mou_eco_a bench-signoff-mou_eco_b bench-signoff-mou_eco_a_metal place check-floorplan check-floorplan-test check-place-test \
-	report-vt equiv equiv-test early grade-place grade-check-floorplan grade-report-vt grade-early \
-	compact-place compact-check-floorplan compact-report-vt compact-early \
-	k64-bench-signoff k64-mutants base-mutants k64-place k64-check-floorplan k64-report-vt k64-equiv k64-early
+# Continuous integration: every step runs, and the summary line counts them. The base's layout is built
+# first, since the other levels take its pins, and then four lanes of steps run side by side, each step
+# with CHECK_THREADS threads. Each lane's log is in build/check.
+CHECK_THREADS := 4
+CHECK_LANE_benches := bench-signoff bench-signoff-mou_eco_a bench-signoff-mou_eco_b bench-signoff-mou_eco_a_metal \
+	k64-bench-signoff lp-bench-signoff
+CHECK_LANE_simulations := k64-mutants base-mutants lp-bench xmodel-bench
+CHECK_LANE_layouts := place check-floorplan check-floorplan-test check-place-test report-vt equiv equiv-test early \
+	grade-place grade-check-floorplan grade-report-vt grade-early compact-place compact-check-floorplan compact-report-vt compact-early
+CHECK_LANE_derivatives := k64-place k64-check-floorplan k64-report-vt k64-equiv k64-early \
+	lp-place lp-check-floorplan lp-equiv lp-early
+CHECK_LANES := benches simulations layouts derivatives
+CHECK_STEPS := $(foreach lane,$(CHECK_LANES),$(CHECK_LANE_$(lane)))
 
 check:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CHECK_STEPS); do \
-		echo "check: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); echo "check: $$step passed"; \
-		else \
-			failed=$$((failed + 1)); failures="$$failures $$step"; echo "check: $$step FAILED"; \
-		fi; \
-	done; \
-	[ -z "$$failures" ] || echo "check: failed steps:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@echo "check: the base's layout, which the other levels' floorplans read"
+	$(MAKE) --no-print-directory final TOOL_THREADS=$(CHECK_THREADS)
+	CHECK_MAKE_ARGS="TOOL_THREADS=$(CHECK_THREADS)" tests/run_checks.sh build/check \
+		$(foreach lane,$(CHECK_LANES),"$(lane): $(CHECK_LANE_$(lane))")
 
 # The project's own checks on the final layout, and those of the speed grade on its own
 own-checks: report-clock report-clock-test report-vt report-vt-final report-vt-test report-spares report-spares-test report-ir-test check-floorplan \
-	scan-shift scan-shift-test reset-x reset-x-test grade-checks compact-checks k64-checks
+	scan-shift scan-shift-test reset-x reset-x-test grade-checks compact-checks k64-checks lp-checks
 
 grade-checks: $(MOU_FINAL)/mou.def
 	$(MAKE) --no-print-directory report-clock report-vt report-vt-final report-spares check-floorplan scan-shift reset-x \
@@ -78,7 +80,7 @@ floorplan-slot-test: $(MOU_BUILD)/synth/mou.v
 	@echo "floorplan-slot-test: PASS, the floorplan refused a slot of 30,000 um2"
 
 # Sign-off configuration of each revision and of the speed grade
-REVISIONS := mou mou_eco_a mou_eco_b mou_eco_a_metal mou_950 mou_compact mou_64k
+REVISIONS := mou mou_eco_a mou_eco_b mou_eco_a_metal mou_950 mou_compact mou_64k mou_lp
 
 # Run the command on every revision, and fail at the end if any failed
 define signoff_each
@@ -90,7 +92,7 @@ define signoff_each
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi
 endef
 
-.PHONY: layouts views-all signoff-release doc-picture doc-picture-950 doc-picture-compact
+.PHONY: layouts views-all signoff-release doc-picture doc-picture-950 doc-picture-compact doc-picture-lp
 
 # The README's picture of the base layout, drawn from its final DEF
 doc-picture: final
@@ -102,14 +104,19 @@ doc-picture-950: grade-final
 	IMAGE_DEF=build/mou_950/final/mou.def IMAGE_PNG=doc/images/mou_950_layout.png IMAGE_WIDTH=900 \
 		$(VIEWER) flow/image.tcl 2>&1 | tee build/mou_950/logs/doc_picture.log
 
+# The picture of the low-power revision's layout, drawn from its final DEF
+doc-picture-lp: lp-final
+	IMAGE_DEF=build/mou_lp/final/mou.def IMAGE_PNG=doc/images/mou_lp_layout.png IMAGE_WIDTH=900 \
+		$(VIEWER) flow/image.tcl 2>&1 | tee build/mou_lp/logs/doc_picture.log
+
 # The picture of the compact derivative's layout, drawn from its final DEF
 doc-picture-compact: compact-final
 	IMAGE_DEF=build/mou_compact/final/mou.def IMAGE_PNG=doc/images/mou_compact_layout.png IMAGE_WIDTH=900 \
 		$(VIEWER) flow/image.tcl 2>&1 | tee build/mou_compact/logs/doc_picture.log
 
 # Every revision to GDS: the base through the flow, then A, B and A on metal alone as scripted stages on it,
-# and the speed grade and the two derivatives through the flow
-layouts: final eco-final grade-final compact-final k64-final
+# and the speed grade, the two derivatives and the low-power revision through the flow
+layouts: final eco-final grade-final compact-final k64-final lp-final | prerequisites
 
 views-all: layouts
 	$(MAKE) --no-print-directory views views-check
@@ -121,14 +128,15 @@ views-all: layouts
 	$(MAKE) --no-print-directory views views-check REVISION=mou_compact
 	$(MAKE) --no-print-directory k64-views k64-views-check REVISION=mou_64k VIEWS_SDC_func=constraints/func_64k.sdc \
 		VIEWS_SDC_shift=constraints/shift_64k.sdc
+	$(MAKE) --no-print-directory views views-check REVISION=mou_lp
 
 # Full sign-off from a clean checkout: every revision to GDS with its views, the own checks of
 # each, then the command on each configuration
-signoff: layouts views-all own-checks eco-checks eco-proof-test check-frozen-test gds-layers-test model-deep
+signoff: prerequisites layouts views-all own-checks eco-checks eco-proof-test check-frozen-test gds-layers-test model-deep
 	$(call signoff_each,,)
 
 # The release bars of each configuration, on layouts that have passed
-signoff-release: layouts views-all own-checks eco-checks eco-proof-test check-frozen-test gds-layers-test
+signoff-release: prerequisites layouts views-all own-checks eco-checks eco-proof-test check-frozen-test gds-layers-test
 	$(call signoff_each,--release,_release)
 
 # The 950 MHz speed grade (specification, Speed grade): the same flow and scripts in a build folder of its own,
@@ -173,11 +181,93 @@ K64 := MOU_BUILD=$(K64_BUILD) MOU_FILE_LIST=rtl/files_64k.f MOU_SDC=constraints/
 k64-%: | $(MOU_FINAL)/mou.def
 	$(MAKE) --no-print-directory $* $(K64)
 
+# The low-power revision (specification, Low-power revision): the base's RTL with MOU_LOW_POWER defined,
+# the base's floorplan, constraints and pins, and the macro clocks gated in the tree. 'make lp-TARGET' runs
+# TARGET for it, and LP_BUILD and LP_SETTINGS give a trial its own folder and settings. The base's layout is
+# an order-only input, as for the 64 KB derivative.
+LP_BUILD ?= build/mou_lp
+LP_SETTINGS ?= flow/settings_lp.tcl
+LP := MOU_BUILD=$(LP_BUILD) MOU_FILE_LIST=rtl/files_lp.f MOU_SETTINGS=$(LP_SETTINGS) \
+	MOU_FLOORPLAN_INPUTS=build/mou/final/mou.def NETLIST_SIM_DIR=$(LP_BUILD)/netlist_sim \
+	SIGNOFF_CONFIG=signoff/mou_lp.toml GROUPS_BUILD=$(LP_BUILD)
+
+lp-%: | $(MOU_FINAL)/mou.def
+	$(MAKE) --no-print-directory $* $(LP)
+
+.PHONY: lp-bench lp-bench-signoff lp-checks macro-clock-slew-test lp-duty-revision lp-gate-activity lp-gate-activity-test
+
+# The base's bench on the revision's RTL. The bench's make knows no such level and would run nothing, so the
+# file lists and the runs are given here, and every run of the base's list must have run and passed.
+LP_BENCH_RUNS := $(RUNS)
+LP_BENCH_DIR := build/mou_lp/tb
+
+lp-bench:
+	rm -rf $(LP_BENCH_DIR)/sim
+	$(MAKE) -f tb/bench.mk --no-print-directory test REVISION= ARRAY_KB=32 BENCH_RTL_FILES=rtl/files_lp.f \
+		BENCH_FILES=tests/files_lp.f BENCH_DIR=$(LP_BENCH_DIR) RUNS="$(LP_BENCH_RUNS)"
+	@ran=$$(ls $(LP_BENCH_DIR)/sim/*.result 2>/dev/null | wc -l); \
+	passed=$$(cat $(LP_BENCH_DIR)/sim/*.result 2>/dev/null | awk '$$2 == "passed"' | wc -l); \
+	echo "lp-bench: $$passed of $(words $(LP_BENCH_RUNS)) runs passed, $$ran ran"; \
+	[ $$ran -eq $(words $(LP_BENCH_RUNS)) ] && [ $$passed -eq $(words $(LP_BENCH_RUNS)) ]
+
+# The revision's own checks on its own final layout, each run whatever the others give. The gate check reads
+# the revision's sign-off run, so it runs after that.
+lp-checks: | $(MOU_FINAL)/mou.def
+	$(MAKE) --no-print-directory --keep-going check-floorplan report-clock report-macro-clock report-vt report-vt-final \
+		report-spares scan-shift reset-x equiv-final MACRO_CLOCK_SLEW_LIMIT=60 $(LP)
+	$(MAKE) --no-print-directory lp-gate-activity lp-gate-activity-test macro-clock-slew-test
+
+# The 60 ps limit at TT on the macro clock pins must fail on the base's layout, whose buffers beside the
+# register leaves drive long wires to two data macros and whose store-data pins share a buffer
+macro-clock-slew-test: $(MOU_FINAL)/mou.def
+	@mkdir -p $(MOU_LOGS)
+	if $(MAKE) --no-print-directory report-macro-clock MACRO_CLOCK_SLEW_LIMIT=60 > $(MOU_LOGS)/macro_clock_slew_test.log 2>&1; then \
+		echo "macro-clock-slew-test: FAIL, the base's macro clock pins passed"; exit 1; fi
+	grep "macro clock: MISS" $(MOU_LOGS)/macro_clock_slew_test.log
+	@echo "macro-clock-slew-test: PASS, the limit refused the base's layout"
+
+# The enable duty of each macro port on the workload, from the revision's RTL, and the sign-off's power step
+# alone on the final layout, in a folder of its own
+LP_DUTY_DIR := build/mou_lp/duty
+LP_POWER_RUN := build/mou_lp/power_run
+
+$(LP_POWER_RUN)/power/instances.tsv: build/mou_lp/final/mou.def signoff/mou_lp.toml designs/mou_lp.json
+	signoff run signoff/mou_lp.toml -j $(TOOL_THREADS) --only power --out $(LP_POWER_RUN) > build/mou_lp/logs/power_run.log 2>&1 \
+		|| { tail -20 build/mou_lp/logs/power_run.log; exit 1; }
+
+lp-duty-revision:
+	$(MAKE) --no-print-directory lp-duty BENCH_FILES=tests/files_lp.f DUTY_DIR=$(LP_DUTY_DIR)
+
+# Each of the 28 gated macro clock pins in the sign-off's activity and power files must follow its enable's duty
+lp-gate-activity: lp-duty-revision $(LP_POWER_RUN)/power/instances.tsv
+	python3 flow/check_gate_activity.py $(LP_POWER_RUN) $(LP_DUTY_DIR)/duty.csv | tee build/mou_lp/logs/gate_activity.log
+
+# The check must fail on a copy of the final layout whose gate of one data macro has its enable tied high,
+# run through the sign-off's power step alone
+LP_GATE_OPEN := build/mou_lp/tests/gate_open
+
+lp-gate-activity-test: lp-duty-revision
+	@mkdir -p $(LP_GATE_OPEN)
+	SOURCE_DB=build/mou_lp/final/mou.odb BROKEN_DEF=$(LP_GATE_OPEN)/mou.def $(PNR) tests/cases/lp_gate_open.tcl \
+		2>&1 | tee $(LP_GATE_OPEN)/edit.log
+	sed -e 's|^def = .*|def = "$(LP_GATE_OPEN)/mou.def"|' signoff/mou_lp.toml > $(LP_GATE_OPEN)/mou_lp.toml
+	signoff run $(LP_GATE_OPEN)/mou_lp.toml -j $(TOOL_THREADS) --only power --out $(LP_GATE_OPEN)/signoff \
+		> $(LP_GATE_OPEN)/signoff.log 2>&1 || { tail -20 $(LP_GATE_OPEN)/signoff.log; exit 1; }
+	if python3 flow/check_gate_activity.py $(LP_GATE_OPEN)/signoff $(LP_DUTY_DIR)/duty.csv > $(LP_GATE_OPEN)/check.log 2>&1; then \
+		echo "lp-gate-activity-test: FAIL, the open gate passed"; exit 1; fi
+	grep "MISS" $(LP_GATE_OPEN)/check.log
+	grep -q "MISS u_array.g_bank\[1\].g_way\[2\].u_ram.u_macro.clk has edges in 1.0000 of cycles" $(LP_GATE_OPEN)/check.log
+	@echo "lp-gate-activity-test: PASS, the gate with its enable tied high was found"
+
+# The revision's bench and mutants, as sign-off judges them, in a folder of their own
+lp-bench-signoff:
+	signoff run signoff/mou_lp.toml -j $(TOOL_THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_mou_lp
+
 .PHONY: k64-checks floorplan-broken-test doc-picture-64k
 
-# The picture of the derivative's layout, drawn from its final DEF
+# The picture of the derivative's layout, drawn from its final DEF without wires, which would hide its macros and rows
 doc-picture-64k: k64-final
-	FLOW_SETTINGS=$(K64_SETTINGS) IMAGE_DEF=$(K64_BUILD)/final/mou.def IMAGE_PNG=doc/images/mou_64k_layout.png IMAGE_WIDTH=900 \
+	IMAGE_PLACEMENT=1 FLOW_SETTINGS=$(K64_SETTINGS) IMAGE_DEF=$(K64_BUILD)/final/mou.def IMAGE_PNG=doc/images/mou_64k_layout.png IMAGE_WIDTH=900 \
 		$(VIEWER) flow/image.tcl 2>&1 | tee $(K64_BUILD)/logs/doc_picture.log
 
 # The derivative's own checks on its own final layout, each run whatever the others give

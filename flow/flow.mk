@@ -29,10 +29,11 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # A stamp holds the sums of a stage's inputs and is rewritten only when they change,
 # so stages follow content, not dates.
+# Each make writes its own scratch sum, so that makes side by side can check one stamp.
 define update_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
 .PHONY: FORCE synth floorplan place place-picture report-hold report-vt report-vt-final report-vt-test report-spares report-spares-test check-floorplan check-floorplan-test check-place-test \
@@ -149,9 +150,13 @@ MACRO_CLOCK_STAGE ?= final
 MACRO_CLOCK_INPUTS = $(if $(filter final,$(MACRO_CLOCK_STAGE)),REPORT_DB=$(MOU_FINAL)/mou.odb REPORT_SPEF=$(MOU_FINAL)/mou.spef,\
 	REPORT_DB=$(MOU_BUILD)/$(MACRO_CLOCK_STAGE).odb REPORT_SPEF=)
 
+# MACRO_CLOCK_SLEW_LIMIT, in ps, holds every macro clock pin to that slew at TT
+MACRO_CLOCK_SLEW_LIMIT ?=
+
 report-macro-clock: $(if $(filter final,$(MACRO_CLOCK_STAGE)),$(MOU_FINAL)/mou.def,$(MOU_BUILD)/$(MACRO_CLOCK_STAGE).odb)
 	for corner in slow typical fast; do \
-		CORNER=$$corner SDC=$(MOU_SDC) $(MACRO_CLOCK_INPUTS) $(PNR) flow/report_macro_clock.tcl 2>&1 \
+		CORNER=$$corner SDC=$(MOU_SDC) $(MACRO_CLOCK_INPUTS) MACRO_CLOCK_SLEW_LIMIT=$$([ $$corner = typical ] && echo $(MACRO_CLOCK_SLEW_LIMIT)) \
+		$(PNR) flow/report_macro_clock.tcl 2>&1 \
 		| tee $(MOU_LOGS)/report_macro_clock_$(MACRO_CLOCK_STAGE)_$$corner.log | grep '^macro clock:' || exit 1; done
 
 # Insertion delay, port-register spread and clock slew of the final layout, in both modes at both corners
