@@ -137,3 +137,22 @@ mou_eco_b,setup_slack_ns,0.050446
 mou_eco_b,synth_cells,35411
 mou_eco_b,timed_endpoints,29836
 mou_eco_b,wire_length_um,520752
+mou_lp,bench_accesses_per_cycle,1.9115
+mou_lp,bench_cycles,4824
+mou_lp,bench_store_every_bundle_accesses_per_cycle,1.295
+mou_lp,bench_store_every_bundle_stall_cycles,1410
+mou_lp,bench_workload_end_ns,5410.2
+mou_lp,bench_workload_start_ns,706.2
+mou_lp,cell_area_um2,6133.79
+mou_lp,core_area_um2,37293.2
+mou_lp,die_area_um2,38182.5
+mou_lp,excepted_endpoints,1212
+mou_lp,exceptions,18
+mou_lp,hold_slack_ns,0.008249
+mou_lp,max_delays_ns,11.176
+mou_lp,period_ns,1.176
+mou_lp,power_mw,81.2192
+mou_lp,setup_slack_ns,0.039343
+mou_lp,synth_cells,35284
+mou_lp,timed_endpoints,29828
+mou_lp,wire_length_um,527458
