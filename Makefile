@@ -194,7 +194,7 @@ LP := MOU_BUILD=$(LP_BUILD) MOU_FILE_LIST=rtl/files_lp.f MOU_SETTINGS=$(LP_SETTI
 lp-%: | $(MOU_FINAL)/mou.def
 	$(MAKE) --no-print-directory $* $(LP)
 
-.PHONY: lp-bench lp-bench-signoff lp-checks macro-clock-slew-test lp-duty-revision lp-gate-activity lp-gate-activity-test
+.PHONY: lp-bench lp-bench-signoff lp-checks macro-clock-slew-test lp-measures lp-duty-revision lp-gate-activity lp-gate-activity-test
 
 # The base's bench on the revision's RTL. The bench's make knows no such level and would run nothing, so the
 # file lists and the runs are given here, and every run of the base's list must have run and passed.
@@ -213,9 +213,11 @@ lp-bench:
 # The revision's own checks on its own final layout, each run whatever the others give. The gate check reads
 # the revision's sign-off run, so it runs after that.
 lp-checks: | $(MOU_FINAL)/mou.def
+	@failed=0; \
 	$(MAKE) --no-print-directory --keep-going check-floorplan report-clock report-macro-clock report-vt report-vt-final \
-		report-spares scan-shift reset-x equiv-final MACRO_CLOCK_SLEW_LIMIT=60 $(LP)
-	$(MAKE) --no-print-directory lp-gate-activity lp-gate-activity-test macro-clock-slew-test
+		report-spares scan-shift reset-x equiv-final MACRO_CLOCK_SLEW_LIMIT=60 $(LP) || failed=1; \
+	$(MAKE) --no-print-directory --keep-going lp-gate-activity lp-gate-activity-test macro-clock-slew-test || failed=1; \
+	if [ $$failed = 1 ]; then echo "lp-checks: FAIL"; exit 1; fi; echo "lp-checks: PASS"
 
 # The 60 ps limit at TT on the macro clock pins must fail on the base's layout, whose buffers beside the
 # register leaves drive long wires to two data macros and whose store-data pins share a buffer
@@ -258,6 +260,20 @@ lp-gate-activity-test: lp-duty-revision
 	grep "MISS" $(LP_GATE_OPEN)/check.log
 	grep -q "MISS u_array.g_bank\[1\].g_way\[2\].u_ram.u_macro.clk has edges in 1.0000 of cycles" $(LP_GATE_OPEN)/check.log
 	@echo "lp-gate-activity-test: PASS, the gate with its enable tied high was found"
+
+# What each kind of gate saves on the sign-off's power: the power step alone on copies of the final layout
+# with that kind's enables tied high ('make lp-measures', for the run record)
+LP_MEASURES := data:u_array.*.u_clock_gate.u_icg write:*.u_write_gate.u_icg \
+	load_read:u_store_data.g_copy?[01]?.*.u_read_gate.u_icg drain_read:u_store_data.g_copy?2?.*.u_read_gate.u_icg
+
+lp-measures:
+	@for measure in $(LP_MEASURES); do kind=$${measure%%:*}; folder=build/mou_lp/tests/open_$$kind; mkdir -p $$folder; \
+		GATE_PATTERN="$${measure#*:}" SOURCE_DB=build/mou_lp/final/mou.odb BROKEN_DEF=$$folder/mou.def \
+			$(PNR) tests/cases/lp_gate_open.tcl > $$folder/edit.log 2>&1 || exit 1; \
+		sed -e "s|^def = .*|def = \"$$folder/mou.def\"|" signoff/mou_lp.toml > $$folder/mou_lp.toml; \
+		signoff run $$folder/mou_lp.toml -j $(TOOL_THREADS) --only power --out $$folder/signoff > $$folder/signoff.log 2>&1 || exit 1; \
+		echo "lp-measures: $$kind held open, $$(grep -c 'enable tied high' $$folder/edit.log) gates, $$(grep -o 'power_mw=[0-9.]*' $$folder/signoff.log)"; \
+	done
 
 # The revision's bench and mutants, as sign-off judges them, in a folder of their own
 lp-bench-signoff:

@@ -9,6 +9,16 @@ set macro_clock_gates 1
 set macro_clock_place pin
 set macro_gate_master ICGx4_ASAP7_75t_SL
 
+# Spare cells of the base's plan, placed after the routed repair, as the speed grade does. Placed after
+# global placement, as in the base, the bank arbitration's islands missed their 30 um limit by up to
+# 5.0 um for 13 rare kinds and the alias file's by up to 1.4 um for 6 (low-power revision's run record,
+# Spare cells).
+set spares_after_repair 1
+
+proc grade_routed_repair {} {
+    uplevel #0 [list source $::flow_dir/spares.tcl]
+}
+
 # Pins where the base has them, since the revision takes its slot on the spine
 set pin_source build/mou/final/mou.def
 
