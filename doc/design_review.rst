@@ -851,3 +851,178 @@ release:
        the eviction case still does and still catches the drain mutant.
      - None needed; no released figure moved.
      - the closure run record
+
+Low-power revision's job and limits
+-----------------------------------
+
+The low-power revision's job and limits were read against the requirements,
+the base's specification and RTL, the clock tree stage, the kit's macro, gate
+and buffer models and the sign-off's power, frozen and lock rules before the
+limits were locked. The limits and the job were changed before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - high
+     - An x1 clock gate on a 25 fF macro pin gives 357 ps of slew at SS and
+       220 ps at TT and about 140 ps more insertion. The clock tree stage
+       hangs each macro pin on a buffer fed from a leaf below the pin's net,
+       which a gated net lacks, and shares one buffer between a 32x46's two
+       clocks.
+     - Each gate drives its pin through its own buffer, read and write clocks
+       apart. The stage's handling of gated pins is a setting, off in the
+       released levels. The slew and insertion limits apply at the buffered
+       pin.
+     - the revision's macro clock report at SS, TT and FF with the 60 ps limit
+       at TT (``make lp-checks``); the released levels' DEFs rebuilt unchanged
+       (the revision's run record, Released levels)
+   * - L2
+     - medium-high
+     - A goal of 95.0 mW counted only the data and store-data write gates, so
+       all load-copy read gates or all write gates stuck open still passed,
+       and a stuck-open gate changes no function.
+     - The goal is 88.0 mW. The project's own check compares each gated pin's
+       toggle rate in the sign-off's files with its enable's duty and is seen
+       to fail with one enable tied high.
+     - sign-off goals of the recorded run; ``make lp-gate-activity`` and
+       ``make lp-gate-activity-test``; ``make lp-measures``
+   * - L3
+     - medium
+     - The gate's delay comes out of the macro-input hold at FF or out of the
+       enable's setup, depending on where the gate is fed.
+     - The plan derives the gate's place, with the enable setup at the gate
+       and the macro-input hold at FF, and keeps the routed hold margin of
+       4 ps.
+     - the report groups ``into-macros`` and ``into-macro-gates`` at SS and
+       FF in the run record
+   * - L4
+     - medium
+     - The kit's macro models make read data unknown after every edge
+       without a read, while the project's models hold it. Equivalence of the
+       revision with its own RTL says nothing about a consumer of held data.
+     - The specification states the kit's rule, and the base configuration's
+       bench runs once with models that drive read data unknown after every
+       edge without a read.
+     - ``make xmodel-bench`` (11 of 11 runs pass), ``make xmodel-model-test``
+       and ``make xmodel-bench-test``
+   * - L5
+     - medium
+     - The locked bench's make file runs nothing for ``REVISION=mou_lp`` and
+       still prints "0 passed, 0 failed", and a parameter alone can never be
+       selected in it.
+     - The configuration is selected by a define named in the design file.
+       The own target gives the file lists and runs on the command line and
+       fails unless every run of the base's list ran and passed.
+     - ``make lp-bench`` (11 of 11), the sign-off's bench and mutants of the
+       recorded run, ``lp-bench-signoff`` in CI
+
+Low-power revision's plan
+-------------------------
+
+The plan (specification, Low-power revision) was read by another engineer
+against the requirements, the job and the base's design before the RTL, with
+a trial on a copy of the base's final layout that inserted the 28 gates as
+planned. The figures of the trial were placement estimates on the base's
+tree. The revision builds its own tree, so the runs named below give its
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium-high
+     - The plan did not budget the macro-input hold at FF for the chosen
+       place. A gate beside the leaf's parent drives the whole wire from the
+       parent to the buffer, which took the two pins with the base's worst
+       hold (+21.5 ps) 15.9 ps later at FF in the trial.
+     - The gate is an ICGx4, and the revision's worst macro-input hold at FF
+       is reported and held to the 4 ps margin.
+     - report group ``into-macros`` at FF in the run record (Timing)
+   * - G2
+     - medium-high
+     - The base's macro buffers stand beside their leaves, and two data
+       macros had 72.0 ps and 66.8 ps of clock-pin slew at TT, over the 60 ps
+       limit that applies at the revision's buffered pins. The sign-off's
+       slew check covers only the registers' clock pins.
+     - Each gated pin's buffer stands at the pin. The macro clock report
+       takes a slew limit, applied at TT in the revision's own checks, and is
+       seen to fail on the base's layout (8 pins over 60 ps).
+     - ``make lp-checks`` (report-macro-clock with the limit,
+       ``macro-clock-slew-test``)
+   * - G3
+     - medium
+     - The gates load the tree's feed nets after the tree is built, which
+       moves the registers' arrival and skew.
+     - Judged on the revision's own tree. The register spread and the port
+       registers' spread are reported, and the hold buffers are counted
+       against the base's: 1,298 against 1,509, with the port registers
+       within 18.7 ps of their mean at SS (the base's 31.6 ps).
+     - the run record (Gates in the tree, Timing)
+   * - G4
+     - medium
+     - The gate's setup is larger for the slow enables than the plan took,
+       and the enable wire now runs to the gate, so the trial kept only
+       40 ps at the worst gate enable.
+     - The gates' enables are a report group of their own, timed at SS and FF.
+     - report group ``into-macro-gates`` in the run record (Timing)
+   * - G5
+     - low-medium
+     - The plan left out the job's fallback, an earlier superset enable.
+     - Not needed: every gate enable meets its setup with margin. The
+       fallback for a data macro would be its bank's registered requests
+       before the grant, at 2.29 mW times the added duty on each of its pins.
+     - report group ``into-macro-gates``
+   * - G6
+     - medium
+     - A power report at the tree that scales each gated branch by the
+       enable duty shows each kind's saving by construction.
+     - The figure at the tree is stated as an estimate. The enables' duty is
+       compared with the edges that reach each pin in the gated RTL, and the
+       sign-off's simulated toggle rates are compared with the duty in the
+       own checks. Each kind of gate is also held open in a copy of the final
+       layout and run through the sign-off's power step.
+     - ``make lp-duty-revision``, ``make lp-gate-activity``, ``make
+       lp-measures``
+   * - G7
+     - low-medium
+     - The gate enables were in no report group but "all".
+     - Report group ``into-macro-gates``, present where macro gates exist.
+     - the groups report of the revision
+   * - G8
+     - low
+     - One buffer for each store-data port moves those pins earlier, against
+       the read-address setup.
+     - The store-data arrival is reported against the register mean, and the
+       ``into-macros`` group is timed at SS.
+     - the macro clock report and the groups report in the run record
+   * - G9
+     - low
+     - The plan's power table had no read and write rows for the store data
+       and no leakage row, and took the gates' own power as 0.01 mW.
+     - The breakdown has those rows and takes the gates' power from the
+       sign-off's per-instance file.
+     - ``make power-breakdown`` on the recorded run, in the run record
+   * - G10
+     - low
+     - The kit's 256x64 model puts the written row's old data on the read
+       data after a write edge, and a cancelled load captures the array
+       output without a read: with unknown data its ``ld_data`` is unknown
+       under ``ld_miss``, which the interface leaves unspecified.
+     - The specification words the rule as "no specified port value
+       changes", and names the cancelled-load case and the write edge. The
+       strict models drive read data unknown after every edge without a read,
+       write edges included.
+     - ``make xmodel-bench``; specification, Low-power revision

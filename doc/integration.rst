@@ -760,3 +760,76 @@ mean arrival that its own views give. The data macros' clock pins are clocked
 +6.6 to +38.4 ps after the registers' mean at SS (+5.4 to +34.3 ps at FF),
 with 28.2 ps of slew, and the store-data macros +6.0 to +10.0 ps after it,
 with 46.6 ps (``make k64-report-macro-clock``).
+
+Low-power revision
+------------------
+
+The low-power revision ``mou_lp`` takes the base's place on the spine with
+the base's function, ports, pins, pin order, outline, constraints and port
+budgets (specification, Low-power revision). Nothing changes at the ports:
+latencies, register map, scan chains and resets are the base's, and the LEF
+has the base's pins. Each macro clock pin runs only in the cycles in which
+its macro or port reads or writes, so use the revision's own views, in
+``build/mou_lp/views`` (``make lp-final``, then ``make views views-check
+REVISION=mou_lp``).
+
+Power. The revision draws 81.219 mW on the workload at TT, against the
+base's 121.898 mW, with the same per-macro budgets of 2.5 and 0.4 mW added by
+the analysis:
+
+========================================= ========= ===========
+Group                                     Base      Revision
+========================================= ========= ===========
+data macros (model)                       36.889 mW 14.366 mW
+store-data macros, read clocks            13.770 mW 3.589 mW
+store-data macros, write clocks           13.782 mW 6.064 mW
+clock tree, gates and registers           5.384 mW  5.177 mW
+other logic and hold buffers              6.736 mW  6.708 mW
+leakage                                   2.938 mW  2.915 mW
+the limits' macro budgets                 42.400 mW 42.400 mW
+========================================= ========= ===========
+
+The saving rests on the kit's macro models, which draw 1.345 pJ on every
+clock edge, so it is an estimate and an upper bound for a macro that draws
+less while deselected. The power falls most where the macros stand, so the
+static drop is 0.800% on VDD and 0.949% on VSS (the base's 1.87% and 1.96%),
+with the same feed points as the base.
+
+Clock. Insertion at SS is 195.5 to 278.7 ps, under the spine's 350 ps, and
+the registers on port paths lie within 18.7 ps of their mean arrival at SS
+and 11.5 ps at FF (the base's 31.6 ps at SS). The data macros' clock pins are
+clocked -10.0 to +20.8 ps from the registers' mean at SS, with at most
+26.1 ps of slew, and the store-data pins -7.7 to +4.0 ps, with at most
+37.9 ps. Balance the revision's clock to the mean arrival that its own views
+give:
+
+====== =============================================== ================== ==================
+Corner Reference registers                             clk, early, late   pclk, early, late
+====== =============================================== ================== ==================
+SS     ``u_alias.g_entry[25].mask_q[1]``,              218.9, 261.6       55.6, 65.5
+       ``u_apb.pslverr``
+TT     same                                            171.1, 203.0       41.0, 47.9
+FF     same                                            146.4, 172.4       33.5, 38.9
+====== =============================================== ================== ==================
+
+The models agree with flat timing of the routed revision within 8.0 ps at
+SS, TT and FF at every port group, the resets included (``make views
+views-check REVISION=mou_lp``, ``build/mou_lp/views/logs``). The slack left
+at the ports, from the same check:
+
+=================== ============= ============= ===============================
+Port group          Setup, SS     Hold, FF      Worst port (setup)
+=================== ============= ============= ===============================
+issue address in    +32.2 ps      +18.2 ps      ``is0_addr[13]``
+hit way in          +84.6 ps      +14.3 ps      ``hw0_way[0]``
+load data out       +158.7 ps     +27.8 ps      ``ld1_data[25]``
+trap out            +89.2 ps      +72.9 ps      ``tr_trap[1]``
+fill in             +190.5 ps     +9.3 ps       ``fl_valid``
+``is_stall`` out    +105.0 ps     +118.5 ps     ``is_stall``
+``fl_ready`` out    +84.3 ps      +71.8 ps      ``fl_ready``
+APB in              +5392.3 ps    +15.6 ps      ``paddr[11]``
+=================== ============= ============= ===============================
+
+The issue address inputs keep less setup than in the base, since the spare
+islands stand beside the alias file's cones after the last repair (the
+revision's run record, Spare cells).

@@ -1369,13 +1369,20 @@ netlist stays byte for byte that of release 1.4. The gates only exist with
 the 32 KB array, and the top stops elaboration if both defines are given.
 
 Read data. The project's simulation models hold a macro's read data after a
-clock edge without a read. The kit's macro models do not: read data are valid
-only in the cycle after a read edge, and are unknown after any later edge
-without a read. With the clock stopped there is no edge, so the data are held.
-The design must use read data only in the cycle after their read. The base
-configuration's testbench runs once with models of the kit's rule, which drive
-read data unknown after every edge without a read. If every run passes, no
-consumer uses held data, and stopping a clock cannot change what a port sees.
+clock edge without a read. The kit's rule is stricter: read data are valid
+only in the cycle after a read edge, and after any later edge without a read
+they are unknown (the kit's 256x64 model puts the written row's old data on
+them after a write edge). With the clock stopped there is no edge, so the
+data are held. The design must use read data only in the cycle after their
+read. The base configuration's testbench runs once with models that drive
+read data unknown after every edge without a read, write edges included. If
+every run passes, no consumer uses held data, and stopping a clock changes no
+specified port value. One value that the interface leaves unspecified does
+change: a cancelled load takes the array output without a read, so its
+``ld_data`` under ``ld_miss`` is unknown in that run and held data with the
+gates. The run relies on the testbench's four-state compares of ``ld_data``
+and ``ev_data``, and an unknown that reaches a branch condition inside the
+RTL shows only where it reaches a compared port bit.
 
 Gates. Each enable is the signal that the macro port already samples, so a
 gate passes exactly the edges at which its port reads or writes. A data
@@ -1463,18 +1470,34 @@ SS and 19 ps at FF, to every macro pin. That takes the worst macro-input hold
 at FF from +21.5 ps to about +2.5 ps, under the routed margin of 4 ps, and
 the repair would add hold buffers in pin channels where routing is already
 short. The revision feeds each gate one level earlier, from the input net of
-the leaf's parent buffer, and places it beside that parent. The gate then
-stands in for the parent's stage on the macro's branch, and its output drives
-the macro's own buffer beside the leaf, as in the base, so the pins keep the
-base's arrival within the difference between the gate's delay and the
-parent's. The enable must now settle when the gate is clocked, 75 to 103 ps
-before the pin at SS, and the gate's setup (34 to 49 ps in SLVT) replaces the
-macro's 50 ps. The enables keep about 70 ps at SS (172.8 ps less 103 ps).
-The gate's hold check is against an early clock and sits well clear. Each
-32x46 port gets its own gate and its own BUFx6f, so a buffer drives one 25 fF
-pin, and the 60 ps slew limit at TT and the 350 ps insertion limit apply at
-the buffered pins. The gates are ICGx2 in SLVT. The tree builder's macro
-handling for gated pins is a setting that is off in the released levels.
+the leaf's parent buffer, and places it beside that parent, so that the gate
+stands in for the parent's stage on the macro's branch. The enable must then
+settle when the gate is clocked, 75 to 103 ps before the pin at SS, and the
+gate's setup replaces the macro's 50 ps. Each gate drives its pin's own
+buffer, a BUFx12 for a data macro and a BUFx6f for each 32x46 port, so that a
+buffer drives one 25 fF pin. The 60 ps slew limit at TT and the 350 ps
+insertion limit apply at the buffered pins. The tree builder's macro handling
+for gated pins is a setting that is off in the released levels.
+
+The first layout put the buffers beside the leaves, as the base does. Two
+data macros, whose nearest leaf stands 72 to 82 um from the pin, then had
+71.5 ps of slew at TT, as the base's own buffers have (70.6 ps), so each
+gated pin's buffer now stands at the pin. The gate then drives the wire from
+the parent to the pin. An ICGx4 in SLVT does so, where an ICGx2 put the
+farthest pins 12 ps later at SS and cost the issue paths 21 ps. On the final
+layout the macro pins arrive within -10.0 to +20.8 ps of the register mean at
+SS with at most 19.1 ps of slew at TT, and the insertion is 195.5 to 278.7 ps.
+The plan's reading found that the gates' clock pins load the tree's feed nets
+after the tree is built. On the revision's own tree the port registers lie
+within 18.7 ps of their mean at SS (the base's 31.6 ps), and the layout has
+1,298 hold buffers against the base's 1,509 (low-power revision's run record,
+Gates in the tree).
+
+Spare cells. The base's plan, kinds and limits. Placed after global
+placement, as in the base, the bank arbitration's islands missed their 30 um
+limit by up to 5.0 um for 13 rare kinds on the revision's placement, and the
+alias file's by up to 1.4 um for 6. The islands are placed after the routed
+repair instead, as the speed grade's are, and then meet every limit.
 
 The revision reports the macro clock arrival against the register mean, the
 clock-pin slew at SS, TT and FF and the insertion delay, and judges each gate
