@@ -1487,6 +1487,8 @@ the parent to the pin. An ICGx4 in SLVT does so, where an ICGx2 put the
 farthest pins 12 ps later at SS and cost the issue paths 21 ps. On the final
 layout the macro pins arrive within -10.0 to +20.8 ps of the register mean at
 SS with at most 19.1 ps of slew at TT, and the insertion is 195.5 to 278.7 ps.
+The worst gate enable keeps +126.5 ps of setup at SS and the worst macro
+input +16.9 ps of hold at FF.
 The plan's reading found that the gates' clock pins load the tree's feed nets
 after the tree is built. On the revision's own tree the port registers lie
 within 18.7 ps of their mean at SS (the base's 31.6 ps), and the layout has
@@ -1502,7 +1504,12 @@ repair instead, as the speed grade's are, and then meet every limit.
 The revision reports the macro clock arrival against the register mean, the
 clock-pin slew at SS, TT and FF and the insertion delay, and judges each gate
 kind at the tree with the workload's activity and the router's power report
-before routing. A measure stays only if that run shows its gain.
+before routing. A measure stays only if that run shows its gain. The figure
+at the tree scales each gated branch by its enable's duty, so it is an
+estimate that cannot miss a wrong or stuck gate. The sign-off's power step,
+run on copies of the final layout with each kind of gate held open, gives the
+measured gain, and the own checks compare each gated pin's simulated toggle
+rate with its enable's duty.
 
 =========================================== ===========================
 Target                                      Low-power revision
