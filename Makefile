@@ -40,14 +40,14 @@ early: $(MOU_BUILD)/place.odb
 # first, since the other levels take its pins, and then four lanes of steps run side by side, each step
 # with CHECK_THREADS threads. Each lane's log is in build/check.
 CHECK_THREADS := 4
-CHECK_LANE_benches := bench-signoff bench-signoff-mou_eco_a bench-signoff-mou_eco_b bench-signoff-mou_eco_a_metal \
-	k64-bench-signoff lp-bench-signoff
-CHECK_LANE_simulations := k64-mutants base-mutants lp-bench xmodel-bench
-CHECK_LANE_layouts := place check-floorplan check-floorplan-test check-place-test report-vt equiv equiv-test early \
-	grade-place grade-check-floorplan grade-report-vt grade-early compact-place compact-check-floorplan compact-report-vt compact-early
+CHECK_LANE_base := place check-floorplan check-floorplan-test check-place-test report-vt equiv equiv-test early \
+	bench-signoff
+CHECK_LANE_revisions := bench-signoff-mou_eco_a bench-signoff-mou_eco_b bench-signoff-mou_eco_a_metal
+CHECK_LANE_grades := grade-place grade-check-floorplan grade-report-vt grade-early compact-place compact-check-floorplan \
+	compact-report-vt compact-early k64-mutants base-mutants k64-bench-signoff
 CHECK_LANE_derivatives := k64-place k64-check-floorplan k64-report-vt k64-equiv k64-early \
-	lp-place lp-check-floorplan lp-equiv lp-early
-CHECK_LANES := benches simulations layouts derivatives
+	lp-place lp-check-floorplan lp-equiv lp-early lp-bench xmodel-bench lp-bench-signoff
+CHECK_LANES := base revisions grades derivatives
 CHECK_STEPS := $(foreach lane,$(CHECK_LANES),$(CHECK_LANE_$(lane)))
 
 check:
