@@ -795,16 +795,18 @@ after release 1.4's commit and changes no verdict.
 CI
 --
 
-CI runs ``make check``. It runs the testbench with mutants through the
-sign-off command for the base and the three revisions, the flow through
-placement, the floorplan, placement and SLVT checks, the equivalence check of
-the placed netlist against the RTL, and the early sign-off. Then come the
-950 MHz grade's and the compact derivative's flows through placement, each
-with its floorplan and SLVT checks and its early sign-off, then the 64 KB
-derivative's testbench with mutants, its targeted mutants, its flow through
-placement, floorplan and SLVT checks, the equivalence of its placed netlist
-and its early sign-off, and the wait-bound mutants at the base's size. The
-run ends with a line ``N passed, M failed``.
+CI runs ``make check``. It first builds the base's layout, whose pins the
+other levels take, and then runs four lanes of steps side by side, each step
+with four threads and every step whatever the others give. The steps are the
+testbench with mutants through the sign-off command for the base, the three
+revisions, the 64 KB derivative and the low-power revision, the 64 KB
+derivative's targeted mutants and the base-size wait-bound mutants, the
+locked bench on the low-power revision's RTL and the base's bench with the
+strict read-data models, and the flow through placement of the base, the
+grade and the three derivative levels, each with its floorplan and SLVT
+checks, the equivalence of its placed netlist where it has its own RTL, and
+its early sign-off. Each lane has a log in ``build/check``, and the run ends
+with a line ``N passed, M failed``.
 
 Runs from a fresh clone:
 
@@ -822,6 +824,14 @@ a705d77   passed                952 s       release 1.3, with the compact deriva
                                             layouts, the base-size wait-bound mutants
                                             added, no check moved out
 3351012   28 passed, 0 failed   1,017 s     ``HOME`` unset, the open-items list added
+0aa9633   35 passed, 0 failed   977 s       ``HOME`` unset, the low-power revision's
+                                            bench with mutants, locked bench runs,
+                                            placement, floorplan check, placed-netlist
+                                            equivalence and early sign-off added, and
+                                            the strict read-data models' bench; four
+                                            lanes side by side after the base's layout
+                                            (about 80 s): the sign-off benches' lane took
+                                            896 s, the others 16 to 365 s
 ========= ===================== =========== ==========================================
 
 Make targets
