@@ -357,6 +357,16 @@ what failed, why, and what followed.
      - 0
      - DEFs and GDS equal the working copy's and release 1.3's
      - release-1.4.rst
+   * - release 1.5, fresh clone, the seven levels of release 1.4 and the low-power revision
+     - 049bcf0
+     - sign-off
+     - +22.6 (grade) to +54.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - DEFs and GDS equal release 1.4's and the low-power revision's recorded layout
+     - release-1.5.rst
 
 Figures of the released levels
 ------------------------------
@@ -571,6 +581,16 @@ cells synthesized                  80,000 planned          42,132            42,
 
 Releases
 --------
+
+Release 1.5 is commit 049bcf0 and holds the seven levels of release 1.4 and
+the low-power revision. On a new machine without ``rumur``, ``make
+prerequisites`` named it within two seconds, and it was installed. ``make
+signoff`` in a fresh clone, with an empty build folder and an empty ``HOME``,
+then rebuilt all eight to GDS with views, own checks and the deep row model
+in 164 minutes and gave ``SIGNOFF PASS`` for each. The final DEFs and GDS of
+the seven released levels equal release 1.4's, and the low-power revision's
+equal its recorded layout (``release-1.5.rst``). The revision also passes the
+sign-off's release bars (``lp.rst``).
 
 Release 1.4 is commit 07c0362 and holds the six levels of release 1.3 and
 the 64 KB derivative. ``make signoff`` in a fresh clone, with an empty build
@@ -832,6 +852,11 @@ a705d77   passed                952 s       release 1.3, with the compact deriva
                                             lanes side by side after the base's layout
                                             (about 80 s): the sign-off benches' lane took
                                             896 s, the others 16 to 365 s
+049bcf0   35 passed, 0 failed   555 s       ``HOME`` unset, release 1.5, the same steps
+                                            with the lanes balanced by their times,
+                                            alone on a new machine: the base's
+                                            layout about 83 s, the four lanes 472 s, the
+                                            longest the revisions' sign-off benches
 ========= ===================== =========== ==========================================
 
 Make targets
