@@ -112,6 +112,33 @@ module mou #(
   // Chains are stitched by the flow
   assign scan_out = '0;
 
+  // Hold the control outputs at their reset values
+  // The registers behind them take the synchronized reset one edge later, so
+  // these ports follow the synchronizers' outputs directly.
+  logic        stall_out;
+  logic [1:0]  trap_out;
+  logic        conflict_out;
+  logic        fill_ready_out;
+  logic        evict_ready_out;
+  logic        evict_valid_out;
+  logic        load0_valid_out;
+  logic        load1_valid_out;
+  logic [31:0] apb_rdata_out;
+  logic        apb_ready_out;
+  logic        apb_error_out;
+
+  assign is_stall     = stall_out | ~core_rst_n;
+  assign tr_trap      = trap_out & {2{core_rst_n}};
+  assign tr_conflict  = conflict_out & core_rst_n;
+  assign fl_ready     = fill_ready_out & core_rst_n;
+  assign ev_req_ready = evict_ready_out & core_rst_n;
+  assign ev_valid     = evict_valid_out & core_rst_n;
+  assign ld0_valid    = load0_valid_out & core_rst_n;
+  assign ld1_valid    = load1_valid_out & core_rst_n;
+  assign prdata       = apb_rdata_out & {32{presetn_sync}};
+  assign pready       = apb_ready_out & presetn_sync;
+  assign pslverr      = apb_error_out & presetn_sync;
+
   // Form the byte masks
   function automatic logic [7:0] byte_mask(input logic [1:0] size, input logic [2:0] offset);
     logic [7:0] width;
@@ -175,10 +202,10 @@ module mou #(
     .hw_hit           ({hw1_hit, hw0_hit}),
     .cm_commit        (cm_commit),
     .cm_rollback      (cm_rollback),
-    .trap             (tr_trap),
+    .trap             (trap_out),
     .buffer_full_next (buffer_full_next),
     .urgent_next      (urgent_next),
-    .is_stall         (is_stall),
+    .is_stall         (stall_out),
     .taken            (taken),
     .slot_taken       (slot_taken),
     .store_taken      (store_taken),
@@ -235,7 +262,7 @@ module mou #(
     .cancel_current (miss_effective),
     .live_previous  (live_previous),
     .trap_enable    (trap_enable),
-    .trap           (tr_trap),
+    .trap           (trap_out),
     .hit_store      (hit_store),
     .hit_load_store (hit_load_store),
     .hit_load_load  (hit_load_load)
@@ -281,9 +308,9 @@ module mou #(
     .pwrite               (pwrite),
     .paddr                (paddr),
     .pwdata               (pwdata),
-    .prdata               (prdata),
-    .pready               (pready),
-    .pslverr              (pslverr),
+    .prdata               (apb_rdata_out),
+    .pready               (apb_ready_out),
+    .pslverr              (apb_error_out),
     .core_running         (core_running),
     .mode_request         (mode_request),
     .mode_apb             (mode_apb),
@@ -368,7 +395,7 @@ module mou #(
     .evict_match      (evict_match),
     .occupancy        (occupancy),
     .buffer_full_next (buffer_full_next),
-    .tr_conflict      (tr_conflict)
+    .tr_conflict      (conflict_out)
   );
 
   // Store data copies
@@ -469,7 +496,7 @@ module mou #(
     .fl_way       (fl_way),
     .fl_beat      (fl_beat),
     .fl_data      (fl_data),
-    .fl_ready     (fl_ready),
+    .fl_ready     (fill_ready_out),
     .fill_request (fill_request),
     .fill_write   (fill_write),
     .fill_claim   (fill_claim),
@@ -491,8 +518,8 @@ module mou #(
     .ev_req_valid  (ev_req_valid),
     .ev_req_index  (ev_req_index),
     .ev_req_way    (ev_req_way),
-    .ev_req_ready  (ev_req_ready),
-    .ev_valid      (ev_valid),
+    .ev_req_ready  (evict_ready_out),
+    .ev_valid      (evict_valid_out),
     .ev_beat       (ev_beat),
     .ev_data       (ev_data),
     .ev_ready      (ev_ready),
@@ -590,10 +617,10 @@ module mou #(
     .slot1_data    (forward_data1),
     .slot1_mask    (forward_mask1),
     .array_data    (array_data),
-    .ld0_valid     (ld0_valid),
+    .ld0_valid     (load0_valid_out),
     .ld0_miss      (ld0_miss),
     .ld0_data      (ld0_data),
-    .ld1_valid     (ld1_valid),
+    .ld1_valid     (load1_valid_out),
     .ld1_miss      (ld1_miss),
     .ld1_data      (ld1_data)
   );

@@ -72,10 +72,9 @@ module mou_fill #(
 
   if (ARRAY_KB == 64) begin : g_wide
     // Read both rows of the beat, then write them back two cycles later
-    // A clean victim is filled without an eviction request, so stores can
-    // still hit the old line after the read. A store that the check finds
-    // after the read sends the beat back to read the rows again once the
-    // store has drained, because the drain may have changed the row.
+    // A store that the check finds after the read sends the beat back to read
+    // the rows again once the store has drained, because the drain may have
+    // changed the row.
     logic read_q;
     logic merge_q;
     logic write_request_q;

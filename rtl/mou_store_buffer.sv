@@ -294,13 +294,15 @@ module mou_store_buffer #(
 
   // Check the waiting fill beat and eviction request
   // The store whose way arrives in this cycle is compared with that way, and
-  // the late way only meets the index compare at the end.
+  // the late way only meets the index compare at the end. A miss or rollback
+  // in that cycle drops the store, so it holds nothing.
   logic [ENTRIES-1:0] fill_hit;
   logic [ENTRIES-1:0] evict_hit;
   logic [ENTRIES-1:0] fill_index_arriving;
   logic [ENTRIES-1:0] evict_index_arriving;
   logic               fill_arriving;
   logic               evict_arriving;
+  logic               arriving_kept;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_line
     logic fill_index_equal;
@@ -314,8 +316,9 @@ module mou_store_buffer #(
     assign evict_index_arriving[i] = evict_index_equal & arriving[i];
   end
 
-  assign fill_arriving  = (|fill_index_arriving) & (arriving_way == fill_way);
-  assign evict_arriving = (|evict_index_arriving) & (arriving_way == evict_way);
+  assign arriving_kept  = ~miss_effective & ~cm_rollback;
+  assign fill_arriving  = (|fill_index_arriving) & (arriving_way == fill_way) & arriving_kept;
+  assign evict_arriving = (|evict_index_arriving) & (arriving_way == evict_way) & arriving_kept;
   assign fill_match     = (|fill_hit) | fill_arriving;
   assign evict_match    = (|evict_hit) | evict_arriving;
 
