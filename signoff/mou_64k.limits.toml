@@ -20,6 +20,11 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
+# static IR drop, and the power that it takes, at the targets' corner (SS 0.63 V 100 C):
+# 2% of 0.63 V is 12.6 mV
+[power]
+corner = "SS"
+
 # Active power of each memory macro, taken for every instance in the static IR
 # analysis. The 256x128 macro is taken at the 256x64's 2.5 mW scaled by its word
 # width, since an access drives twice the bit lines, sense amplifiers and write

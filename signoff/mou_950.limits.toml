@@ -15,6 +15,11 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
+# static IR drop, and the power that it takes, at the targets' corner (SS 0.63 V 100 C):
+# 2% of 0.63 V is 12.6 mV
+[power]
+corner = "SS"
+
 # active power of each memory macro at 950 MHz: the 850 MHz figures of the
 # requirements (2.5 mW and 0.4 mW) scaled with the access rate, rounded up
 [power.macro_mw]

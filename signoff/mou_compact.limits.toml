@@ -18,6 +18,11 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
+# static IR drop, and the power that it takes, at the targets' corner (SS 0.63 V 100 C):
+# 2% of 0.63 V is 12.6 mV
+[power]
+corner = "SS"
+
 # active power of each memory macro, taken for every instance in the static IR analysis
 [power.macro_mw]
 fakeram_256x64 = 2.5
