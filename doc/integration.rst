@@ -436,7 +436,11 @@ Victim lines
 Once an eviction has read its first beat, buffered stores no longer hold it
 back, because the tag block keeps new stores off the victim line. From the cycle in which
 ``ev_req_valid`` rises for a line until the fill of that line's way has ended,
-every access to the victim line must miss. The fill of a way may start only
+every access to the victim line must miss. A clean victim is filled without an
+eviction request, and from the cycle in which it is chosen until the fill of its
+way has ended, every access to the victim line must miss too. A store that hit
+the old line would be lost, since a clean line is not written back, and it
+would drain into the new one. The fill of a way may start only
 after the eviction of that way has ended. A fill has ended in the first cycle
 after the transfer of its last beat in which ``fl_ready`` is high, and accesses
 to the new line may hit from then on. The testbench holds the tag block and

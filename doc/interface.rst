@@ -286,8 +286,8 @@ doubleword. A store writes byte k of ``sd_data`` to byte ``addr[2:0] + k``.
 * both slots of the bundle taken in the previous cycle were loads of one bank
   (the second load reads one cycle late)
 * the store buffer could not take another store
-* a drain, fill or eviction has waited too long for a bank and takes the banks
-  of the bundle not taken
+* in the previous cycle a drain, fill or eviction had waited too long for a
+  bank
 * in revision B only, in cycle c-1 a drain operation found its macro claimed by
   a load, and in cycle c-2 the buffer held more entries than the core's copy of
   ``DRAIN_THRESHOLD`` (24 after either reset until the APB side sends the
@@ -303,11 +303,11 @@ Every load of a taken bundle gives exactly one response, in cycle t+5, with
 ``ld<s>_miss`` is asserted when any valid access of bundle t had ``hw<s>_hit``
 low in t+1, or bundle t was cancelled by a miss. With ``ld<s>_miss`` low the
 response carries data: each byte of the access is taken from the youngest store
-of an earlier bundle to that byte that is still buffered, else from the data
-array at the line index of the address and the way ``hw<s>_way``. The bytes are
-aligned to bit 0 and extended with zeros, or with the sign of the top byte when
-``is<s>_signed`` is set (a doubleword is not extended). With ``ld<s>_miss``
-high, ``ld<s>_data`` is not specified.
+of an earlier bundle to that byte that is still buffered in t+1, else from the
+data array at the line index of the address and the way ``hw<s>_way``. The
+bytes are aligned to bit 0 and extended with zeros, or with the sign of the top
+byte when ``is<s>_signed`` is set (a doubleword is not extended). With
+``ld<s>_miss`` high, ``ld<s>_data`` is not specified.
 
 A store of the same bundle is never forwarded to a load of that bundle: the
 load sees memory as it was before its bundle.
@@ -426,8 +426,10 @@ Fill and eviction
 
 A fill beat writes doublewords ``2*beat`` and ``2*beat+1`` of line
 ``(fl_index, fl_way)``. An accepted beat is written once no buffered store
-targets its line, and no sooner than the cycle after it is taken. A store
-whose hit way has not arrived yet targets every way of its index.
+targets its line, and no sooner than the cycle after it is taken; a store taken
+in the cycle before the write does not hold it. A store targets the line of its
+index and of the way ``hw<s>_way`` reported for it; a store dropped in the cycle
+in which that way arrives targets no line.
 ``fl_ready`` is asserted while the block holds no unwritten beat, or writes the
 one it holds in that cycle. So the beat taken last is in the array, and loads
 taken from then on read it, by the first cycle after its transfer in which
@@ -436,16 +438,18 @@ taken from then on read it, by the first cycle after its transfer in which
 An eviction request for line ``(ev_req_index, ev_req_way)`` is taken when
 ``ev_req_ready`` is high, and only one is open at a time. It waits while a
 buffered store targets its line, then reads the line and offers its beats in
-order 0 to 3 on ``ev_valid``. ``ev_req_ready`` is high again once beat 3 is
-taken. Each beat carries the array's contents with every store that was
-buffered to the line when the request was taken and has not been dropped
-since.
+order 0 to 3 on ``ev_valid``. A store taken in the cycle before its first read
+does not hold it. ``ev_req_ready`` is high again once beat 3 is taken. Each
+beat carries the array's contents with every store that was buffered to the
+line when the request was taken and has not been dropped since.
 
 The tag block and the L2 interface must keep these rules, which the testbench
 holds them to:
 
 * from the cycle in which ``ev_req_valid`` rises for a line until the fill of
   that line's way has ended, every access to the victim line misses
+* from the cycle in which a clean victim is chosen until the fill of its way
+  has ended, every access to the victim line misses
 * the fill of a way starts only after the eviction of that way has ended
 * a fill has ended in the first cycle after the transfer of its last beat in
   which ``fl_ready`` is high; accesses to the new line may hit from then on
@@ -454,9 +458,10 @@ Conflict
 --------
 
 ``tr_conflict`` asks the commit unit to roll back. It is asserted in cycle x+1
-when, in x, a taken fill beat or eviction request waits on a gated store, or all
-32 buffer entries hold gated stores, and the mode bit ``CONFLICT_ENABLE`` is
-set. It stays asserted while the cause lasts. A commit resolves it too.
+when, in x, a fill beat or eviction request taken before x waits on a gated
+store, or all 32 buffer entries hold gated stores, and the mode bit
+``CONFLICT_ENABLE`` is set. It stays asserted while the cause lasts. A commit
+resolves it too.
 
 Requests that meet
 ------------------
@@ -544,7 +549,7 @@ a setup phase and at least one access phase. Addresses are byte addresses of
      - STATUS
      - RO
      - 0
-     - bit 0: core out of reset, as the APB side sees it
+     - bit 0: core out of reset
 
 Bits of MODE above bit 1, and of DRAIN_THRESHOLD above bit 4, read as zero and
 are not written. In the base and revision A, 0x008 is an unmapped address. A write to a
@@ -560,8 +565,9 @@ more than eight ``clk`` cycles after it began.
 
 MODE is held in the APB domain and copied to the core. A write ends once the
 core holds the new value, so the next bundle taken after the transfer ends uses
-it. While the core is in reset a MODE write ends at once, without error, and the
-core takes the value when its reset ends. In revision B, DRAIN_THRESHOLD is
+it. While the core is in reset, as STATUS shows, a MODE write ends at once,
+without error, and the core takes the value within 10 ``pclk`` cycles after its
+reset ends. In revision B, DRAIN_THRESHOLD is
 copied to the core in the same way and with the same timing, and a write to
 either register sends both. A write that meets a transfer to the core already
 under way, such as the one that follows the end of a reset, ends only after a
@@ -569,7 +575,8 @@ second transfer that carries its value.
 
 While the core is in reset, as STATUS shows, a counter read ends at once with
 ``pslverr``. A counter read that is waiting when the core reset begins ends
-with ``pslverr``.
+with ``pslverr``. STATUS, and the ending of counter reads with ``pslverr``,
+follow a change of ``rst_n`` within three ``clk`` and three ``pclk`` cycles.
 
 Resets
 ------
@@ -593,11 +600,13 @@ edge of its clock after the change.
      - MODE, DRAIN_THRESHOLD, the APB transfer in progress
 
 The clocks run during reset. While the core is in reset, ``is_stall`` is high,
-``ld<s>_valid``, ``tr_trap``, ``tr_conflict``, ``fl_ready``, ``ev_req_ready`` and
-``ev_valid`` are low, and no transfer is accepted. ``is_stall`` stays high for
-two more cycles after the core reset ends. The data array and the store-data
-memories are not cleared: a load after reset returns what the array holds at
-its line. While the APB side is in reset, ``pready`` and ``pslverr`` are low.
+``ld<s>_valid``, ``tr_trap``, ``tr_conflict``, ``fl_ready``, ``ev_req_ready``
+and ``ev_valid`` are low, and no transfer is accepted. ``is_stall`` stays high
+for two more cycles after the core reset ends, and ``fl_ready`` and
+``ev_req_ready`` stay low for one more cycle, so they can be high from the
+second cycle after it. The data array and the store-data memories are not
+cleared: a load after reset returns what the array holds at its line. While the
+APB side is in reset, ``pready`` and ``pslverr`` are low.
 
 A core reset alone loses every buffered store and all alias state; the core
 must reset with it. After either reset ends, the core copy of MODE (and in
@@ -628,12 +637,14 @@ the alias registers and store buffer compare are unchanged. A macro row holds
 the two doublewords of one bank in one line: row ``addr[13:6]``, with
 ``addr[5]`` choosing the doubleword.
 
-Each fill beat reads the rows that it changes before it writes them. Its
-read comes once no buffered store targets its line, no sooner than the second
-cycle after the beat is taken, and its write at least two cycles after the
-read. ``fl_ready`` keeps its definition, so a line takes at least four cycles
-a beat, 16 a line, against two and 8 in the base. Eviction beats keep their order and their best rate of one every three
-cycles.
+Each fill beat reads the rows that it changes before it writes them. Its read
+comes once no buffered store targets its line, and no sooner than the second
+cycle after the beat is taken; a store taken in the cycle before the read does
+not hold it. Its write comes once no buffered store targets its line, and no
+sooner than two cycles after the read; a store taken in the cycle before the
+write does not hold it. ``fl_ready`` keeps its definition, so a line takes at
+least four cycles a beat, 16 a line, against two and 8 in the base. Eviction
+beats keep their order and their best rate of one every three cycles.
 
 Accesses that share a macro row but not a doubleword never change each
 other's data. Their order at the ports:

@@ -314,16 +314,17 @@ Fill rule
 A fill beat waits before its read and before its write while a buffered store
 targets its line. If the check finds such a store after the beat's read, the
 beat goes back to its read, keeping its own half, and reads the row again once
-no store targets the line. The interface makes accesses to a line miss only
-once its eviction has been requested. A clean victim is filled without one, so
-a store can still hit the old line after a beat has read its row, and the
-store's drain can then read the row before the beat's write. The re-read covers
-that case, so the design needs no further miss rule at the ports.
+no store targets the line. The interface requires every access to a clean
+victim to miss from its choice until its fill has ended (decision 3), so under
+its rules no store targets the line after the read and no beat goes back.
 
-The model is run both ways. ``mou_rows`` keeps the clean-victim miss rule of the
-testbench's tag block (switch ``CLEAN_VICTIM_MISSES``), under which no beat ever
-goes back. ``mou_rows_clean_hits`` is the same source with that switch off, so a
-clean victim hits until its fill has ended.
+The model is run both ways. ``mou_rows`` keeps the clean-victim miss rule of
+the testbench's tag block (switch ``CLEAN_VICTIM_MISSES``), under which no beat
+ever goes back. ``mou_rows_clean_hits`` is the same source with that switch
+off, so a clean victim hits until its fill has ended and the re-read acts. That
+copy checks the order of the writes to a row, which the re-read keeps. It does
+not check that a store to the old line reaches memory, which no design can
+ensure without the rule.
 
 Rule switches
 ~~~~~~~~~~~~~
@@ -457,15 +458,16 @@ Run                                      Result                     States    Ti
 Without the data shift, ``mou_rows_clean_hits`` passes with 6,628,672 states in
 889 s on three threads, which is too long for ``make model``.
 
-The copy without the re-read gives this trace. The line becomes a clean victim
-and fill beat 0 (half 0) is taken. A store to half 0 still hits the old line in
-the next cycle, and it is committed in the cycle in which the beat reads the
-row, before the beat's check has seen it. The drain reads the row, the beat is
-written, and the drain then writes half 0 merged over the old half 0 that it
-read, so the beat's half is lost. With the re-read, the check sees the store in
-the cycle of the beat's read, and the beat goes back in the next cycle, as the
-drain reads. It reads the row again two cycles after the drain's write and is
-written two cycles after that, so the row holds the filled half, as in the base.
+The copy without the re-read and without the miss rule gives this trace. The
+line becomes a clean victim and fill beat 0 (half 0) is taken. A store to half
+0 still hits the old line in the next cycle, and it is committed in the cycle
+in which the beat reads the row, before the beat's check has seen it. The drain
+reads the row, the beat is written, and the drain then writes half 0 merged
+over the old half 0 that it read, so the beat's half is lost. With the re-read,
+the check sees the store in the cycle of the beat's read, and the beat goes
+back in the next cycle, as the drain reads. It reads the row again two cycles
+after the drain's write and is written two cycles after that, so the row holds
+the filled half, as in the base.
 
 Timing models of the hand-off views
 -----------------------------------

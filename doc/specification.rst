@@ -938,29 +938,27 @@ them: the younger store-data row holds the older one's bytes, and both read
 the same other half. That rests on the tag block's rule that a line is
 evicted, and its stores drained, before its way is filled again.
 
-Fill. A beat carries doublewords ``2*beat`` and ``2*beat+1`` of its line:
-banks ``{beat[0], 0}`` and ``{beat[0], 1}``, half ``beat[1]``, one way. The
-block still holds one beat at a time. The beat first reads the rows of its two
-macros in one request, then writes both rows at least two cycles after the
-read, with its own half replaced and the other half as read: two macro cycles
-a macro, 16 a line, against 8 in the base. The read or write phase of the
-held beat is a register, so the fill's request stays a register output. The beat waits before its read,
-and again before its write, while a buffered store targets its line, as the
-base's write did. If the check finds such a store after the beat's read, the
-beat reads again once the store is gone, since the store's drain may have
-changed the row in between. The interface makes every access to a line miss
-only once its eviction has been requested, and a clean victim is filled
-without one, so a store can still hit the old line while its fill is under
-way. The pipeline model showed a row that no order of the two writes gives
-when the beat stopped checking after its read. ``fl_ready`` keeps its meaning, so the
-next beat is taken in the cycle in which the held one is written. As in the
-base, a beat first waits one cycle for its registered store check. A beat
-taken in c then reads in c+2 at the earliest and writes in c+4, so the best
-rate is one beat every four cycles and a line every 16, against two and 8 in
-the base. Gathering beat pairs into whole rows was
-rejected: the interface fixes neither the order of a line's beats nor that one
-fill ends before the next starts, so it would need a line buffer for every open
-fill and still a read-modify-write for a lone beat.
+Fill. A beat carries doublewords ``2*beat`` and ``2*beat+1`` of its line: banks
+``{beat[0], 0}`` and ``{beat[0], 1}``, half ``beat[1]``, one way. The block
+still holds one beat at a time. The beat first reads the rows of its two macros
+in one request, then writes both rows at least two cycles after the read, with
+its own half replaced and the other half as read: two macro cycles a macro, 16
+a line, against 8 in the base. The read or write phase of the held beat is a
+register, so the fill's request stays a register output. The beat waits before
+its read, and again before its write, while a buffered store targets its line,
+as the base's write did. If the check finds such a store after the beat's read,
+the beat reads again once the store is gone, since the store's drain may have
+changed the row in between. Under the tag block's miss rule for victim lines no
+store can target the line after the read, so the re-read is a guard that normal
+operation never takes. ``fl_ready`` keeps its meaning, so the next beat is
+taken in the cycle in which the held one is written. As in the base, a beat
+first waits one cycle for its registered store check. A beat taken in c then
+reads in c+2 at the earliest and writes in c+4, so the best rate is one beat
+every four cycles and a line every 16, against two and 8 in the base. Gathering
+beat pairs into whole rows was rejected: the interface fixes neither the order
+of a line's beats nor that one fill ends before the next starts, so it would
+need a line buffer for every open fill and still a read-modify-write for a lone
+beat.
 
 Eviction. Each beat reads its two macros at row ``index`` and keeps half
 ``beat[1]`` in the 128-bit output register. A line costs 8 macro reads, as in
