@@ -206,17 +206,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M8
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 # Strap widths and the upper pitches are the base's unless a speed grade's settings give its own
-foreach {name value} [list m5_strap_width 0.12 m6_strap_width 0.288 m7_strap_width 0.544 m6_pitch $mesh_pitch \
+foreach {name value} [list m5_strap_width 0.12 m6_strap_width 0.576 m7_strap_width 0.544 m6_pitch 3.6 \
         m7_pitch [expr {$strap_pitch / 2}] m8_pitch [expr {$pin_strap_pitch / 2}] \
         regfile_strap_width 0.216 regfile_strap_pitch [expr {$mesh_pitch / 5}]] {
     if {![info exists $name]} { set $name $value }
 }
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $mesh_pitch -offset 0.3
+# Use wide M6 straps at 3.6 um and half the M7 and M8 pitches of the settings. The store-data macros in
+# the central channel draw about 30 mW together, and the M6 straps carry most of that current sideways
+# from the feed points, at SS 0.63 V.
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
-
-# Use half the M7 and M8 pitches of the settings. The store-data macros in the central channel draw about
-# 30 mW together in the power analysis, and the drop there was 3.1% with the settings' pitches and 2.4%
-# with only the M8 pitch halved, against the limit of 2%, with the M8 pins fed every 43.2 um.
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$m7_pitch / 2 - $m7_strap_width}] \
     -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$m8_pitch / 2 - 1.6}] \
