@@ -208,10 +208,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 # Strap widths and the upper pitches are the base's unless a speed grade's settings give its own
 foreach {name value} [list m5_strap_width 0.12 m6_strap_width 0.576 m7_strap_width 0.544 m6_pitch 3.6 \
         m7_pitch [expr {$strap_pitch / 2}] m8_pitch [expr {$pin_strap_pitch / 2}] \
-        regfile_strap_width 0.216 regfile_strap_pitch [expr {$mesh_pitch / 5}]] {
+        regfile_strap_width 0.216 regfile_strap_pitch [expr {$mesh_pitch / 5}] m5_pitch $mesh_pitch regfile_via_columns 2] {
     if {![info exists $name]} { set $name $value }
 }
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $mesh_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
 # Use wide M6 straps at 3.6 um and half the M7 and M8 pitches of the settings. The store-data macros in
 # the central channel draw about 30 mW together, and the M6 straps carry most of that current sideways
 # from the feed points, at SS 0.63 V.
@@ -234,7 +234,7 @@ add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -spacing 0.0
 # Use single-row pairs of the plain via over the store-data pins. The generated power via filled
 # the whole 96 nm pin height with its M4 pad, and M4.W.3 of the kit's deck bars M4 shapes whose
 # vertical width is an even multiple of 24 nm.
-add_pdn_connect -grid regfiles -layers {M4 M5} -fixed_vias VIA45 -max_rows 1 -max_columns 2
+add_pdn_connect -grid regfiles -layers {M4 M5} -fixed_vias VIA45 -max_rows 1 -max_columns $regfile_via_columns
 add_pdn_connect -grid regfiles -layers {M5 M6}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -416,10 +416,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 # Strap widths and the upper pitches are the base's unless the derivative's settings give its own
 foreach {name value} [list m5_strap_width 0.12 m6_strap_width 0.288 m7_strap_width 0.544 m6_pitch $mesh_pitch \
         m7_pitch [expr {$strap_pitch / 2}] m8_pitch [expr {$pin_strap_pitch / 2}] \
-        regfile_strap_width 0.216 regfile_strap_pitch [expr {$mesh_pitch / 5}] regfile_grid_halo $macro_halo] {
+        regfile_strap_width 0.216 regfile_strap_pitch [expr {$mesh_pitch / 5}] m5_pitch $mesh_pitch regfile_via_columns 2 regfile_grid_halo $macro_halo] {
     if {![info exists $name]} { set $name $value }
 }
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $mesh_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$m7_pitch / 2 - $m7_strap_width}] \
     -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
@@ -437,7 +437,7 @@ add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -spacing 0.0
 # Use single-row pairs of the plain via over the store-data pins. The generated power via filled
 # the whole 96 nm pin height with its M4 pad, and M4.W.3 of the kit's deck bars M4 shapes whose
 # vertical width is an even multiple of 24 nm.
-add_pdn_connect -grid regfiles -layers {M4 M5} -fixed_vias VIA45 -max_rows 1 -max_columns 2
+add_pdn_connect -grid regfiles -layers {M4 M5} -fixed_vias VIA45 -max_rows 1 -max_columns $regfile_via_columns
 add_pdn_connect -grid regfiles -layers {M5 M6}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient $orients -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -19,7 +19,7 @@ sdc = ["constraints/shift.sdc"]
 start = "build/mou/final/mou.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "change order A after the base masks are released: spares are rewired on V1 to M4, and every cell, the fill and the layers V4 to M9 stay; M1 is not held, since each new V1 via brings its own M1 landing"
+reason = "change order A after the base masks are released: four inputs of the base's own trap gates are rewired on V1 to M4, and every cell, the fill and the layers V4 to M9 stay; M1 is not held, since each new V1 via brings its own M1 landing"
 
 [[goal]]
 figure = "eco_instances"
