@@ -302,7 +302,9 @@ module mou_store_buffer #(
   logic [ENTRIES-1:0] evict_index_arriving;
   logic               fill_arriving;
   logic               evict_arriving;
-  logic               arriving_kept;
+  logic [ENTRIES-1:0] arriving_kept;
+
+  assign arriving_kept = arriving & {ENTRIES{~miss_effective & ~cm_rollback}};
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_line
     logic fill_index_equal;
@@ -312,13 +314,12 @@ module mou_store_buffer #(
     assign evict_index_equal       = entry_valid_q[i] & (entry_dword[i][INDEX_BITS+2:3] == evict_index);
     assign fill_hit[i]             = fill_index_equal & ~arriving[i] & (entry_way_q[i] == fill_way);
     assign evict_hit[i]            = evict_index_equal & ~arriving[i] & (entry_way_q[i] == evict_way);
-    assign fill_index_arriving[i]  = fill_index_equal & arriving[i];
-    assign evict_index_arriving[i] = evict_index_equal & arriving[i];
+    assign fill_index_arriving[i]  = fill_index_equal & arriving_kept[i];
+    assign evict_index_arriving[i] = evict_index_equal & arriving_kept[i];
   end
 
-  assign arriving_kept  = ~miss_effective & ~cm_rollback;
-  assign fill_arriving  = (|fill_index_arriving) & (arriving_way == fill_way) & arriving_kept;
-  assign evict_arriving = (|evict_index_arriving) & (arriving_way == evict_way) & arriving_kept;
+  assign fill_arriving  = (|fill_index_arriving) & (arriving_way == fill_way);
+  assign evict_arriving = (|evict_index_arriving) & (arriving_way == evict_way);
   assign fill_match     = (|fill_hit) | fill_arriving;
   assign evict_match    = (|evict_hit) | evict_arriving;
 
