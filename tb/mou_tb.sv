@@ -2008,6 +2008,187 @@ module mou_tb;
     $display("fill and eviction: urgency cases done at cycle %0d", cycle);
   endtask
 
+  // A store that misses on a line being filled, or on a line under eviction, in one bundle with a
+  // load on a bank of the first beat. The core offers the bundle again in every second cycle until
+  // the store hits, and each miss drops the store in the cycle its hit result arrives. A dropped
+  // store holds nothing from the next cycle on, so every beat written and the first eviction beat
+  // keep the bounds of a line whose last store was dropped in the cycle after the transfer.
+  localparam int REPLAY_LIMIT = 1000;
+
+  task automatic replayed_store_miss(bit [39:0] store_address, bit [39:0] load_address, bit evict);
+    string     what;
+    bit [33:0] line;
+    bundle_t   bundle;
+    longint    start;
+    longint    first_due;
+    longint    held_due;
+    longint    first_seen;
+    longint    stored_in;
+    bit        held_awaited;
+    bit        missed;
+    bit        replayed;
+    bit        stored;
+    bit        stopped;
+    int        replays;
+    int        conflicts_before;
+    int        guard;
+
+    what = evict ? "replayed store miss, eviction" : "replayed store miss, fill";
+    line = store_address[39:6];
+    settle();
+    if (!model.mode_bit_must(1))
+      error($sformatf("%s: CONFLICT_ENABLE is not set", what));
+    if (evict && cache.resident(line) < 0) begin
+      error($sformatf("%s: line %h is not resident", what, line));
+      return;
+    end
+
+    // Offer the bundle with the eviction request or with beat 0 of the fill
+    bundle = '0;
+    bundle.slot[0] = store_of(store_address, 2'd3);
+    bundle.slot[1] = load_of(load_address, 2'd3);
+    bundle.store_data = random.next();
+    if (evict)
+      void'(cache.refill(cache.resident(line), 1'b1));
+    else begin
+      cache.fill_orders.push_back(beat_order(0, 1, 2, 3));
+      cache.request_line(line);
+    end
+    issue.reset();
+    issue.queue.push_back(bundle);
+    cycles(2);
+    if (!model.event_taken || (evict ? awaited_beat != 0 || eviction_accept != cycle
+                                     : !fill_timed || fill_accept != cycle || model.held_index != line[INDEX_BITS-1:0])) begin
+      error($sformatf("%s: window not reached, the bundle and the %s were not taken together in cycle %0d",
+                      what, evict ? "eviction request" : "first fill beat", cycle));
+      issue.reset();
+      settle();
+      return;
+    end
+    start = cycle;
+    $display("%s: bundle and %s of line %0d way %0d taken in cycle %0d", what,
+             evict ? "eviction request" : "fill beat 0", line[INDEX_BITS-1:0],
+             evict ? model.evict_way : model.held_way, start);
+
+    // Replay until the store hits, and time every beat from its transfer
+    first_due = evict ? start + 1 + 2 + EVICTION_GRANT + 2 : start + 1 + 2 + FILL_WRITTEN;
+    first_seen = -1;
+    held_awaited = !evict;
+    held_due = first_due;
+    missed = 1'b0;
+    replayed = 1'b0;
+    stored = 1'b0;
+    stopped = 1'b0;
+    replays = 0;
+    conflicts_before = conflicts_observed;
+    guard = 0;
+    while (!stored && !stopped && guard < REPLAY_LIMIT) begin
+      next_cycle();
+      guard++;
+      if (model.event_miss_effective)
+        replays++;
+      if (cycle == start + 1)
+        missed = model.event_miss_effective;
+      if (cycle == start + 2)
+        replayed = missed && model.event_taken;
+
+      if (model.event_fill_written) begin
+        held_awaited = 1'b0;
+        if (first_seen < 0 && !evict)
+          first_seen = cycle;
+      end
+      if (fill_timed && fill_accept == cycle) begin
+        held_awaited = 1'b1;
+        held_due = cycle + 1 + 2 + FILL_WRITTEN;
+      end
+      if (evict && first_seen < 0 && beat_shown_at[0] >= 0)
+        first_seen = beat_shown_at[0];
+
+      if (held_awaited && cycle > held_due) begin
+        error($sformatf("%s: fill beat %0d of line %0d way %0d, taken in cycle %0d, not written by cycle %0d (fl_ready low throughout), while each store to the line was dropped by its own miss",
+                        what, model.held_beat, model.held_index, model.held_way, fill_accept, held_due));
+        stopped = 1'b1;
+      end
+      if (evict && first_seen < 0 && cycle > first_due) begin
+        error($sformatf("%s: beat 0 of line %0d way %0d, requested in cycle %0d, not on ev_valid by cycle %0d, while each store to the line was dropped by its own miss",
+                        what, model.evict_index, model.evict_way, start, first_due));
+        stopped = 1'b1;
+      end
+
+      foreach (model.gated[position])
+        if (model.gated[position].doubleword == store_address[39:3] && model.gated[position].way_known) begin
+          stored = 1'b1;
+          stored_in = cycle - 1;
+        end
+    end
+    if (!stored && !stopped)
+      error($sformatf("%s: the store to %h did not hit within %0d cycles", what, store_address, REPLAY_LIMIT));
+    if (conflicts_observed != conflicts_before)
+      error($sformatf("%s: tr_conflict high in %0d cycles with CONFLICT_ENABLE set, while each store to the line was dropped by its own miss",
+                      what, conflicts_observed - conflicts_before));
+    if (replayed)
+      model.note(evict ? "replayed_store_miss_on_eviction" : "replayed_store_miss_on_fill");
+    else
+      error($sformatf("%s: window not reached, the miss did not drop the store in cycle %0d or the bundle was not taken again in cycle %0d",
+                      what, start + 1, start + 2));
+
+    // Stop the replays after a failure, else commit the store and read it back
+    if (!stored) begin
+      issue.reset();
+      settle();
+      return;
+    end
+    $display("%s: %s in cycle %0d, store hit when taken in cycle %0d after %0d misses", what,
+             evict ? "beat 0 shown" : "beat 0 written", first_seen, stored_in, replays);
+    push(idle_step(1'b1));
+    push(step_of(load_of(store_address, 2'd3), '0));
+    drain_script();
+    cycles(8);
+  endtask
+
+  // The store of the bundle lies on index 117 at 32 KB and 245 at 64 KB, bank 3, and the load on
+  // index 6, bank 1, at both sizes
+  task automatic replayed_store_cases();
+    bit [39:0] store_address;
+    bit [39:0] load_address;
+    bit [33:0] lines [$];
+    int        fill_gap;
+    int        ev_ready;
+    int        victim_after_store;
+    int        force_miss;
+    int        replay_pause;
+    int        offer;
+    store_address = 40'h00_0eee_fd58;
+    load_address = 40'h36_c171_4188;
+    fill_gap = cache.fill_gap_percent;
+    ev_ready = cache.ev_ready_percent;
+    victim_after_store = cache.victim_after_store_percent;
+    force_miss = cache.force_miss_percent;
+    replay_pause = issue.replay_pause;
+    offer = issue.offer_percent;
+    cache.fill_gap_percent = 0;
+    cache.ev_ready_percent = 100;
+    cache.victim_after_store_percent = 0;
+    cache.force_miss_percent = 0;
+    cache.miss_way_in_transit = 1'b1;
+    issue.replay_pause = 0;
+    issue.offer_percent = 100;
+    lines.push_back(load_address[39:6]);
+    warm_up(lines);
+    replayed_store_miss(store_address, load_address, 1'b0);
+    replayed_store_miss(store_address, load_address, 1'b1);
+    cache.fill_gap_percent = fill_gap;
+    cache.ev_ready_percent = ev_ready;
+    cache.victim_after_store_percent = victim_after_store;
+    cache.force_miss_percent = force_miss;
+    cache.miss_way_in_transit = 1'b0;
+    issue.replay_pause = replay_pause;
+    issue.offer_percent = offer;
+    require_case("replayed_store_miss_on_fill");
+    require_case("replayed_store_miss_on_eviction");
+    $display("fill and eviction: replayed store misses done at cycle %0d", cycle);
+  endtask
+
   // Evictions and fills right after stores, and the two deadlock cases
   task automatic test_fill_evict();
     bit [33:0] crowded [$];
@@ -2144,6 +2325,9 @@ module mou_tb;
 
     // The drain and the eviction past loads that only urgency gets them by
     urgency_cases();
+
+    // A store replayed after each miss on a line being filled or evicted
+    replayed_store_cases();
   endtask
 
   // Commit and rollback in the issue cycle of loads, stores and checks

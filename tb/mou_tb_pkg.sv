@@ -127,6 +127,10 @@ package mou_tb_pkg;
     bit [33:0] hit_kept_line;
     int        hit_kept_slot = -1;
 
+    // A test can have a miss on a line that is leaving or arriving report that line's way, which
+    // the interface leaves free, so that a dropped store meets the fill or eviction of its way
+    bit        miss_way_in_transit = 1'b0;
+
     // Cases seen
     int kept_hits;
     int store_to_victim;
@@ -208,6 +212,21 @@ package mou_tb_pkg;
             tag[4*index + way] == line_addr[33:INDEX_BITS])
           return 1'b1;
       return busy.exists(line_addr) && resident(line_addr) < 0;
+    endfunction
+
+    // Way that a line is being evicted from or filled into, or -1
+    function int way_in_transit(bit [33:0] line_addr);
+      index_t index;
+      index = line_addr[INDEX_BITS-1:0];
+      for (int way = 0; way < 4; way++)
+        if (state[4*index + way] != LINE_VALID && replacing[4*index + way] &&
+            tag[4*index + way] == line_addr[33:INDEX_BITS])
+          return way;
+      for (int way = 0; way < 4; way++)
+        if (state[4*index + way] inside {LINE_FILL_QUEUED, LINE_FILLING} &&
+            new_tag[4*index + way] == line_addr[33:INDEX_BITS])
+          return way;
+      return -1;
     endfunction
 
     function void request_line(bit [33:0] line_addr);
@@ -327,6 +346,8 @@ package mou_tb_pkg;
         forced = random.chance(force_miss_percent);
         if (line < 0) begin
           hit[slot] = 1'b0;
+          if (miss_way_in_transit && way_in_transit(access.addr[39:6]) >= 0)
+            way[slot] = 2'(way_in_transit(access.addr[39:6]));
           if (access.store && is_victim(access.addr[39:6]))
             store_to_victim++;
           request_line(access.addr[39:6]);
