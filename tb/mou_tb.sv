@@ -349,14 +349,20 @@ module mou_tb;
 
   // Outputs while the core logic is in reset
   function automatic void check_reset_outputs();
+    string when;
+    if (core_low_edges > 0)
+      when = $sformatf("between clk edges %0d and %0d after rst_n fell", core_low_edges - 1, core_low_edges);
+    else
+      when = $sformatf("between clk edges %0d and %0d after rst_n rose", core_high_edges - 1, core_high_edges);
     if (is_stall !== 1'b1)
-      error("is_stall not high during core reset");
+      error($sformatf("is_stall %b during core reset, %s", is_stall, when));
     if (ld0_valid !== 1'b0 || ld1_valid !== 1'b0)
-      error("load response during core reset");
+      error($sformatf("load response during core reset, ld_valid %b%b %s", ld1_valid, ld0_valid, when));
     if (tr_trap !== 2'b00 || tr_conflict !== 1'b0)
-      error("tr_trap or tr_conflict during core reset");
+      error($sformatf("tr_trap %b or tr_conflict %b during core reset, %s", tr_trap, tr_conflict, when));
     if (fl_ready !== 1'b0 || ev_req_ready !== 1'b0 || ev_valid !== 1'b0)
-      error("fill or eviction handshake open during core reset");
+      error($sformatf("fill or eviction handshake open during core reset, fl_ready %b ev_req_ready %b ev_valid %b %s",
+                      fl_ready, ev_req_ready, ev_valid, when));
   endfunction
 
   // Outputs in the two cycles after the core reset ends
@@ -643,8 +649,9 @@ module mou_tb;
       core_high_edges = 0;
       if (core_low_edges >= 4)
         core_reset_acted = 1'b1;
-      // With scan_mode high the synchronizer is bypassed and the reset acts at its first edge
-      if (core_reset_acted && core_low_edges >= (scan_mode === 1'b1 ? 2 : 4))
+      // The reset acts at its second edge, so the outputs hold their reset values from the cycle
+      // after it. With scan_mode high the synchronizer is bypassed and the reset acts at once.
+      if (core_reset_acted && core_low_edges >= (scan_mode === 1'b1 ? 2 : 3))
         check_reset_outputs();
       load_pipe0 = '0;
       load_pipe1 = '0;
@@ -2655,12 +2662,115 @@ module mou_tb;
     commit.active = 1'b1;
   endtask
 
+  // A core reset while loads are in flight and, with busy set, an eviction beat waits for ev_ready
+  // and a fill beat waits on a gated store, so that tr_conflict is high. Without busy the fill and
+  // eviction ports are idle, with fl_ready and ev_req_ready high. The reset falls between clk edges
+  // e0 and e1, so a load taken two cycles before e0 would answer between e2 and e3, the first cycle
+  // in which every output must hold its reset value.
+  task automatic core_reset_with_outputs_active(bit [33:0] lines [$], bit busy);
+    string     what;
+    bit [33:0] victim;
+    bit [33:0] stored_line;
+    bit        owed;
+    bit        was_stalled;
+    bit        was_fl_ready;
+    bit        was_ev_req_ready;
+    bit        was_ev_valid;
+    bit        was_conflict;
+    int        guard;
+
+    what = busy ? "core reset with a fill and an eviction waiting" : "core reset with the fill and eviction ports idle";
+    settle();
+    stored_line = lines[2];
+    victim = lines[3];
+    if (busy) begin
+      // Hold a fill beat on a gated store and an eviction beat on ev_ready
+      push(single_step(0, store_of({stored_line, 3'd1, 3'd0}, 2'd3), random.next()));
+      drain_script();
+      void'(cache.refill_clean(cache.resident(stored_line)));
+      void'(cache.refill(cache.resident(victim), 1'b1));
+      guard = 0;
+      while (!(ev_valid === 1'b1 && tr_conflict === 1'b1 && fl_ready === 1'b0) && guard < 200) begin
+        next_cycle();
+        guard++;
+      end
+    end
+
+    // Loads on two banks in every bundle up to the reset
+    for (int step = 0; step < 16; step++)
+      push(step_of(load_of({lines[0], 3'(step % 8), 3'd0}, 2'd3), load_of({lines[1], 3'((step + 1) % 8), 3'd0}, 2'd3)));
+    cycles(8);
+
+    $display("%s at cycle %0d", what, cycle);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    owed = load_pipe0[2] || load_pipe1[2];
+    was_stalled = is_stall !== 1'b0;
+    was_fl_ready = fl_ready === 1'b1;
+    was_ev_req_ready = ev_req_ready === 1'b1;
+    was_ev_valid = ev_valid === 1'b1;
+    was_conflict = tr_conflict === 1'b1;
+    rst_n = 1'b0;
+    #(period_ns * CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    wait_core_running();
+    #(MODE_SETTLE_NS);
+
+    // The outputs were checked from the cycle after e2, and must have been active before the reset
+    if (owed && !was_stalled && (busy ? was_ev_valid && was_conflict && !was_fl_ready && !was_ev_req_ready
+                                      : was_fl_ready && was_ev_req_ready))
+      model.note(busy ? "core_reset_with_fill_and_eviction_waiting" : "core_reset_with_ports_idle");
+    else
+      error($sformatf("%s: window not reached, load answer owed %b, is_stall %b, fl_ready %b, ev_req_ready %b, ev_valid %b, tr_conflict %b before the reset",
+                      what, owed, was_stalled, was_fl_ready, was_ev_req_ready, was_ev_valid, was_conflict));
+  endtask
+
+  // Outputs at their reset values from the second clk edge of a core reset, with loads, an eviction
+  // beat, a waiting fill beat and tr_conflict active, and again with both L2 ports open
+  task automatic core_reset_outputs_cases();
+    bit [33:0] lines [$];
+    bit        hold;
+    int        ev_ready;
+    int        fill_gap;
+    int        victim_after_store;
+    int        force_miss;
+    hold = script_hold;
+    ev_ready = cache.ev_ready_percent;
+    fill_gap = cache.fill_gap_percent;
+    victim_after_store = cache.victim_after_store_percent;
+    force_miss = cache.force_miss_percent;
+    script_hold = 1'b1;
+    cache.ev_ready_percent = 0;
+    cache.fill_gap_percent = 0;
+    cache.victim_after_store_percent = 0;
+    cache.force_miss_percent = 0;
+    apb_write_check(ADDRESS_MODE, 32'h0000_0003);
+    #(MODE_SETTLE_NS);
+    spread_lines(4, lines);
+    warm_up(lines);
+    core_reset_with_outputs_active(lines, 1'b1);
+    cache.ev_ready_percent = 100;
+    warm_up(lines);
+    core_reset_with_outputs_active(lines, 1'b0);
+    script_hold = hold;
+    cache.ev_ready_percent = ev_ready;
+    cache.fill_gap_percent = fill_gap;
+    cache.victim_after_store_percent = victim_after_store;
+    cache.force_miss_percent = force_miss;
+    require_case("core_reset_with_fill_and_eviction_waiting");
+    require_case("core_reset_with_ports_idle");
+  endtask
+
   // Core reset alone in traffic, both resets together, and a core reset in each
   // clk cycle of a MODE write and of a counter read
   task automatic test_reset_core();
     bit [33:0] lines [$];
     bit [31:0] value;
     int        crossing_errors;
+
+    // Reset values from the second edge with every core output active before the reset
+    core_reset_outputs_cases();
+
     crowded_lines(3, 5, lines);
     reset_traffic(lines);
 
