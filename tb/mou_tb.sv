@@ -191,6 +191,7 @@ module mou_tb;
   int            apb_low_edges = 0;
   int            apb_high_edges = 0;
   bit            apb_reset_acted = 1'b0;
+  bit            apb_power_up_watched = 1'b0;
   realtime       apb_fall_time = 0.0;
   realtime       apb_rise_time = -1.0e9;
 
@@ -951,9 +952,23 @@ module mou_tb;
       apb_low_edges = 0;
       apb_high_edges++;
     end
-    if (!finished && apb_reset_acted && (apb_low_edges >= 4 || (apb_high_edges >= 1 && apb_high_edges <= 2)))
+
+    // The reset acts at its second edge, so the outputs hold their reset values from the cycle
+    // after it. The first reset is judged only in a run that watches the power-up.
+    if (!finished && (apb_reset_acted || apb_power_up_watched) &&
+        (apb_low_edges >= 3 || (apb_reset_acted && apb_high_edges >= 1 && apb_high_edges <= 2))) begin
+      string when;
+      if (apb_low_edges > 0)
+        when = $sformatf("between pclk edges %0d and %0d after presetn fell", apb_low_edges - 1, apb_low_edges);
+      else
+        when = $sformatf("between pclk edges %0d and %0d after presetn rose", apb_high_edges - 1, apb_high_edges);
       if (pready !== 1'b0 || pslverr !== 1'b0)
-        error("pready or pslverr high during APB reset");
+        error($sformatf("pready %b pslverr %b during APB reset, %s", pready, pslverr, when));
+      if (prdata !== 32'h0)
+        error($sformatf("prdata %h during APB reset, not its reset value 0, %s", prdata, when));
+      if (apb_low_edges == 3 && model != null)
+        model.note(apb_reset_acted ? "apb_reset_outputs_at_second_edge" : "apb_power_up_outputs_at_second_edge");
+    end
 
     // The master resets with the APB side, and a transfer in progress ends without a response
     if (presetn !== 1'b1) begin
@@ -964,6 +979,16 @@ module mou_tb;
         apb_done = 1'b1;
       end
       apb_pins_idle();
+
+      // At power-up, in the run that watches it, a read of ID has its setup phase between the
+      // first and second pclk edges and waits in its access phase up to the fourth, so that the
+      // reset must refuse a transfer from its second edge
+      if (apb_power_up_watched && !apb_reset_acted && apb_low_edges <= 3) begin
+        psel <= 1'b1;
+        penable <= apb_low_edges >= 2;
+        pwrite <= 1'b0;
+        paddr <= ADDRESS_ID;
+      end
       return;
     end
 
@@ -2873,6 +2898,8 @@ module mou_tb;
       apb_read_check(ADDRESS_ID, value);
       read_all_counters();
     end
+    require_case("apb_power_up_outputs_at_second_edge");
+    require_case("apb_reset_outputs_at_second_edge");
     cycles(500);
     wait_quiet();
     #(MODE_SETTLE_NS);
@@ -3764,6 +3791,7 @@ module mou_tb;
     if (ARRAY_KB != 32 && ARRAY_KB != 64)
       $fatal(1, "MOU_ARRAY_KB is %0d, and the bench knows only 32 and 64", ARRAY_KB);
     void'($value$plusargs("test=%s", test_name));
+    apb_power_up_watched = test_name == "reset_apb";
 
     // A run list can name the size it expects, so that a build that lost the define fails
     if ($value$plusargs("array_kb=%d", expected_kb) && expected_kb != ARRAY_KB)
