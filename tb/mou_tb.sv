@@ -2042,9 +2042,9 @@ module mou_tb;
 
   // A store that misses on a line being filled, or on a line under eviction, in one bundle with a
   // load on a bank of the first beat. The core offers the bundle again in every second cycle until
-  // the store hits, and each miss drops the store in the cycle its hit result arrives. A dropped
-  // store holds nothing from the next cycle on, so every beat written and the first eviction beat
-  // keep the bounds of a line whose last store was dropped in the cycle after the transfer.
+  // the store hits, and each miss drops the store in the cycle its hit result arrives. A store
+  // dropped in that cycle targets no line, so every beat and the first eviction beat keep the
+  // bounds of a line that no store targets.
   localparam int REPLAY_LIMIT = 1000;
 
   task automatic replayed_store_miss(bit [39:0] store_address, bit [39:0] load_address, bit evict);
@@ -2103,7 +2103,7 @@ module mou_tb;
              evict ? model.evict_way : model.held_way, start);
 
     // Replay until the store hits, and time every beat from its transfer
-    first_due = evict ? start + 1 + 2 + EVICTION_GRANT + 2 : start + 1 + 2 + FILL_WRITTEN;
+    first_due = evict ? start + 2 + EVICTION_GRANT + 2 : start + 2 + FILL_WRITTEN;
     first_seen = -1;
     held_awaited = !evict;
     held_due = first_due;
@@ -2131,7 +2131,7 @@ module mou_tb;
       end
       if (fill_timed && fill_accept == cycle) begin
         held_awaited = 1'b1;
-        held_due = cycle + 1 + 2 + FILL_WRITTEN;
+        held_due = cycle + 2 + FILL_WRITTEN;
       end
       if (evict && first_seen < 0 && beat_shown_at[0] >= 0)
         first_seen = beat_shown_at[0];
