@@ -2751,7 +2751,7 @@ module mou_tb;
   endtask
 
   // Outputs at their reset values from the second clk edge of a core reset, with loads, an eviction
-  // beat, a waiting fill beat and tr_conflict active, and again with both L2 ports open
+  // beat, a waiting fill beat and tr_conflict active, and again with both L2 ports idle
   task automatic core_reset_outputs_cases();
     bit [33:0] lines [$];
     bit        hold;
