@@ -191,6 +191,7 @@ module mou_tb;
   int            apb_low_edges = 0;
   int            apb_high_edges = 0;
   bit            apb_reset_acted = 1'b0;
+  bit            apb_power_up_watched = 1'b0;
   realtime       apb_fall_time = 0.0;
   realtime       apb_rise_time = -1.0e9;
 
@@ -349,14 +350,20 @@ module mou_tb;
 
   // Outputs while the core logic is in reset
   function automatic void check_reset_outputs();
+    string when;
+    if (core_low_edges > 0)
+      when = $sformatf("between clk edges %0d and %0d after rst_n fell", core_low_edges - 1, core_low_edges);
+    else
+      when = $sformatf("between clk edges %0d and %0d after rst_n rose", core_high_edges - 1, core_high_edges);
     if (is_stall !== 1'b1)
-      error("is_stall not high during core reset");
+      error($sformatf("is_stall %b during core reset, %s", is_stall, when));
     if (ld0_valid !== 1'b0 || ld1_valid !== 1'b0)
-      error("load response during core reset");
+      error($sformatf("load response during core reset, ld_valid %b%b %s", ld1_valid, ld0_valid, when));
     if (tr_trap !== 2'b00 || tr_conflict !== 1'b0)
-      error("tr_trap or tr_conflict during core reset");
+      error($sformatf("tr_trap %b or tr_conflict %b during core reset, %s", tr_trap, tr_conflict, when));
     if (fl_ready !== 1'b0 || ev_req_ready !== 1'b0 || ev_valid !== 1'b0)
-      error("fill or eviction handshake open during core reset");
+      error($sformatf("fill or eviction handshake open during core reset, fl_ready %b ev_req_ready %b ev_valid %b %s",
+                      fl_ready, ev_req_ready, ev_valid, when));
   endfunction
 
   // Outputs in the two cycles after the core reset ends
@@ -643,8 +650,9 @@ module mou_tb;
       core_high_edges = 0;
       if (core_low_edges >= 4)
         core_reset_acted = 1'b1;
-      // With scan_mode high the synchronizer is bypassed and the reset acts at its first edge
-      if (core_reset_acted && core_low_edges >= (scan_mode === 1'b1 ? 2 : 4))
+      // The reset acts at its second edge, so the outputs hold their reset values from the cycle
+      // after it. With scan_mode high the synchronizer is bypassed and the reset acts at once.
+      if (core_reset_acted && core_low_edges >= (scan_mode === 1'b1 ? 2 : 3))
         check_reset_outputs();
       load_pipe0 = '0;
       load_pipe1 = '0;
@@ -944,9 +952,23 @@ module mou_tb;
       apb_low_edges = 0;
       apb_high_edges++;
     end
-    if (!finished && apb_reset_acted && (apb_low_edges >= 4 || (apb_high_edges >= 1 && apb_high_edges <= 2)))
+
+    // The reset acts at its second edge, so the outputs hold their reset values from the cycle
+    // after it. The first reset is judged only in a run that watches the power-up.
+    if (!finished && (apb_reset_acted || apb_power_up_watched) &&
+        (apb_low_edges >= 3 || (apb_reset_acted && apb_high_edges >= 1 && apb_high_edges <= 2))) begin
+      string when;
+      if (apb_low_edges > 0)
+        when = $sformatf("between pclk edges %0d and %0d after presetn fell", apb_low_edges - 1, apb_low_edges);
+      else
+        when = $sformatf("between pclk edges %0d and %0d after presetn rose", apb_high_edges - 1, apb_high_edges);
       if (pready !== 1'b0 || pslverr !== 1'b0)
-        error("pready or pslverr high during APB reset");
+        error($sformatf("pready %b pslverr %b during APB reset, %s", pready, pslverr, when));
+      if (prdata !== 32'h0)
+        error($sformatf("prdata %h during APB reset, not its reset value 0, %s", prdata, when));
+      if (apb_low_edges == 3 && model != null)
+        model.note(apb_reset_acted ? "apb_reset_outputs_at_second_edge" : "apb_power_up_outputs_at_second_edge");
+    end
 
     // The master resets with the APB side, and a transfer in progress ends without a response
     if (presetn !== 1'b1) begin
@@ -957,6 +979,16 @@ module mou_tb;
         apb_done = 1'b1;
       end
       apb_pins_idle();
+
+      // At power-up, in the run that watches it, a read of ID has its setup phase between the
+      // first and second pclk edges and waits in its access phase up to the fourth, so that the
+      // reset must refuse a transfer from its second edge
+      if (apb_power_up_watched && !apb_reset_acted && apb_low_edges <= 3) begin
+        psel <= 1'b1;
+        penable <= apb_low_edges >= 2;
+        pwrite <= 1'b0;
+        paddr <= ADDRESS_ID;
+      end
       return;
     end
 
@@ -2008,6 +2040,187 @@ module mou_tb;
     $display("fill and eviction: urgency cases done at cycle %0d", cycle);
   endtask
 
+  // A store that misses on a line being filled, or on a line under eviction, in one bundle with a
+  // load on a bank of the first beat. The core offers the bundle again in every second cycle until
+  // the store hits, and each miss drops the store in the cycle its hit result arrives. A store
+  // dropped in that cycle targets no line, so every beat and the first eviction beat keep the
+  // bounds of a line that no store targets.
+  localparam int REPLAY_LIMIT = 1000;
+
+  task automatic replayed_store_miss(bit [39:0] store_address, bit [39:0] load_address, bit evict);
+    string     what;
+    bit [33:0] line;
+    bundle_t   bundle;
+    longint    start;
+    longint    first_due;
+    longint    held_due;
+    longint    first_seen;
+    longint    stored_in;
+    bit        held_awaited;
+    bit        missed;
+    bit        replayed;
+    bit        stored;
+    bit        stopped;
+    int        replays;
+    int        conflicts_before;
+    int        guard;
+
+    what = evict ? "replayed store miss, eviction" : "replayed store miss, fill";
+    line = store_address[39:6];
+    settle();
+    if (!model.mode_bit_must(1))
+      error($sformatf("%s: CONFLICT_ENABLE is not set", what));
+    if (evict && cache.resident(line) < 0) begin
+      error($sformatf("%s: line %h is not resident", what, line));
+      return;
+    end
+
+    // Offer the bundle with the eviction request or with beat 0 of the fill
+    bundle = '0;
+    bundle.slot[0] = store_of(store_address, 2'd3);
+    bundle.slot[1] = load_of(load_address, 2'd3);
+    bundle.store_data = random.next();
+    if (evict)
+      void'(cache.refill(cache.resident(line), 1'b1));
+    else begin
+      cache.fill_orders.push_back(beat_order(0, 1, 2, 3));
+      cache.request_line(line);
+    end
+    issue.reset();
+    issue.queue.push_back(bundle);
+    cycles(2);
+    if (!model.event_taken || (evict ? awaited_beat != 0 || eviction_accept != cycle
+                                     : !fill_timed || fill_accept != cycle || model.held_index != line[INDEX_BITS-1:0])) begin
+      error($sformatf("%s: window not reached, the bundle and the %s were not taken together in cycle %0d",
+                      what, evict ? "eviction request" : "first fill beat", cycle));
+      issue.reset();
+      settle();
+      return;
+    end
+    start = cycle;
+    $display("%s: bundle and %s of line %0d way %0d taken in cycle %0d", what,
+             evict ? "eviction request" : "fill beat 0", line[INDEX_BITS-1:0],
+             evict ? model.evict_way : model.held_way, start);
+
+    // Replay until the store hits, and time every beat from its transfer
+    first_due = evict ? start + 2 + EVICTION_GRANT + 2 : start + 2 + FILL_WRITTEN;
+    first_seen = -1;
+    held_awaited = !evict;
+    held_due = first_due;
+    missed = 1'b0;
+    replayed = 1'b0;
+    stored = 1'b0;
+    stopped = 1'b0;
+    replays = 0;
+    conflicts_before = conflicts_observed;
+    guard = 0;
+    while (!stored && !stopped && guard < REPLAY_LIMIT) begin
+      next_cycle();
+      guard++;
+      if (model.event_miss_effective)
+        replays++;
+      if (cycle == start + 1)
+        missed = model.event_miss_effective;
+      if (cycle == start + 2)
+        replayed = missed && model.event_taken;
+
+      if (model.event_fill_written) begin
+        held_awaited = 1'b0;
+        if (first_seen < 0 && !evict)
+          first_seen = cycle;
+      end
+      if (fill_timed && fill_accept == cycle) begin
+        held_awaited = 1'b1;
+        held_due = cycle + 2 + FILL_WRITTEN;
+      end
+      if (evict && first_seen < 0 && beat_shown_at[0] >= 0)
+        first_seen = beat_shown_at[0];
+
+      if (held_awaited && cycle > held_due) begin
+        error($sformatf("%s: fill beat %0d of line %0d way %0d, taken in cycle %0d, not written by cycle %0d (fl_ready low throughout), while each store to the line was dropped by its own miss",
+                        what, model.held_beat, model.held_index, model.held_way, fill_accept, held_due));
+        stopped = 1'b1;
+      end
+      if (evict && first_seen < 0 && cycle > first_due) begin
+        error($sformatf("%s: beat 0 of line %0d way %0d, requested in cycle %0d, not on ev_valid by cycle %0d, while each store to the line was dropped by its own miss",
+                        what, model.evict_index, model.evict_way, start, first_due));
+        stopped = 1'b1;
+      end
+
+      foreach (model.gated[position])
+        if (model.gated[position].doubleword == store_address[39:3] && model.gated[position].way_known) begin
+          stored = 1'b1;
+          stored_in = cycle - 1;
+        end
+    end
+    if (!stored && !stopped)
+      error($sformatf("%s: the store to %h did not hit within %0d cycles", what, store_address, REPLAY_LIMIT));
+    if (conflicts_observed != conflicts_before)
+      error($sformatf("%s: tr_conflict high in %0d cycles with CONFLICT_ENABLE set, while each store to the line was dropped by its own miss",
+                      what, conflicts_observed - conflicts_before));
+    if (replayed)
+      model.note(evict ? "replayed_store_miss_on_eviction" : "replayed_store_miss_on_fill");
+    else
+      error($sformatf("%s: window not reached, the miss did not drop the store in cycle %0d or the bundle was not taken again in cycle %0d",
+                      what, start + 1, start + 2));
+
+    // Stop the replays after a failure, else commit the store and read it back
+    if (!stored) begin
+      issue.reset();
+      settle();
+      return;
+    end
+    $display("%s: %s in cycle %0d, store hit when taken in cycle %0d after %0d misses", what,
+             evict ? "beat 0 shown" : "beat 0 written", first_seen, stored_in, replays);
+    push(idle_step(1'b1));
+    push(step_of(load_of(store_address, 2'd3), '0));
+    drain_script();
+    cycles(8);
+  endtask
+
+  // The store of the bundle lies on index 117 at 32 KB and 245 at 64 KB, bank 3, and the load on
+  // index 6, bank 1, at both sizes
+  task automatic replayed_store_cases();
+    bit [39:0] store_address;
+    bit [39:0] load_address;
+    bit [33:0] lines [$];
+    int        fill_gap;
+    int        ev_ready;
+    int        victim_after_store;
+    int        force_miss;
+    int        replay_pause;
+    int        offer;
+    store_address = 40'h00_0eee_fd58;
+    load_address = 40'h36_c171_4188;
+    fill_gap = cache.fill_gap_percent;
+    ev_ready = cache.ev_ready_percent;
+    victim_after_store = cache.victim_after_store_percent;
+    force_miss = cache.force_miss_percent;
+    replay_pause = issue.replay_pause;
+    offer = issue.offer_percent;
+    cache.fill_gap_percent = 0;
+    cache.ev_ready_percent = 100;
+    cache.victim_after_store_percent = 0;
+    cache.force_miss_percent = 0;
+    cache.miss_way_in_transit = 1'b1;
+    issue.replay_pause = 0;
+    issue.offer_percent = 100;
+    lines.push_back(load_address[39:6]);
+    warm_up(lines);
+    replayed_store_miss(store_address, load_address, 1'b0);
+    replayed_store_miss(store_address, load_address, 1'b1);
+    cache.fill_gap_percent = fill_gap;
+    cache.ev_ready_percent = ev_ready;
+    cache.victim_after_store_percent = victim_after_store;
+    cache.force_miss_percent = force_miss;
+    cache.miss_way_in_transit = 1'b0;
+    issue.replay_pause = replay_pause;
+    issue.offer_percent = offer;
+    require_case("replayed_store_miss_on_fill");
+    require_case("replayed_store_miss_on_eviction");
+    $display("fill and eviction: replayed store misses done at cycle %0d", cycle);
+  endtask
+
   // Evictions and fills right after stores, and the two deadlock cases
   task automatic test_fill_evict();
     bit [33:0] crowded [$];
@@ -2144,6 +2357,9 @@ module mou_tb;
 
     // The drain and the eviction past loads that only urgency gets them by
     urgency_cases();
+
+    // A store replayed after each miss on a line being filled or evicted
+    replayed_store_cases();
   endtask
 
   // Commit and rollback in the issue cycle of loads, stores and checks
@@ -2471,12 +2687,115 @@ module mou_tb;
     commit.active = 1'b1;
   endtask
 
+  // A core reset while loads are in flight and, with busy set, an eviction beat waits for ev_ready
+  // and a fill beat waits on a gated store, so that tr_conflict is high. Without busy the fill and
+  // eviction ports are idle, with fl_ready and ev_req_ready high. The reset falls between clk edges
+  // e0 and e1, so a load taken two cycles before e0 would answer between e2 and e3, the first cycle
+  // in which every output must hold its reset value.
+  task automatic core_reset_with_outputs_active(bit [33:0] lines [$], bit busy);
+    string     what;
+    bit [33:0] victim;
+    bit [33:0] stored_line;
+    bit        owed;
+    bit        was_stalled;
+    bit        was_fl_ready;
+    bit        was_ev_req_ready;
+    bit        was_ev_valid;
+    bit        was_conflict;
+    int        guard;
+
+    what = busy ? "core reset with a fill and an eviction waiting" : "core reset with the fill and eviction ports idle";
+    settle();
+    stored_line = lines[2];
+    victim = lines[3];
+    if (busy) begin
+      // Hold a fill beat on a gated store and an eviction beat on ev_ready
+      push(single_step(0, store_of({stored_line, 3'd1, 3'd0}, 2'd3), random.next()));
+      drain_script();
+      void'(cache.refill_clean(cache.resident(stored_line)));
+      void'(cache.refill(cache.resident(victim), 1'b1));
+      guard = 0;
+      while (!(ev_valid === 1'b1 && tr_conflict === 1'b1 && fl_ready === 1'b0) && guard < 200) begin
+        next_cycle();
+        guard++;
+      end
+    end
+
+    // Loads on two banks in every bundle up to the reset
+    for (int step = 0; step < 16; step++)
+      push(step_of(load_of({lines[0], 3'(step % 8), 3'd0}, 2'd3), load_of({lines[1], 3'((step + 1) % 8), 3'd0}, 2'd3)));
+    cycles(8);
+
+    $display("%s at cycle %0d", what, cycle);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    owed = load_pipe0[2] || load_pipe1[2];
+    was_stalled = is_stall !== 1'b0;
+    was_fl_ready = fl_ready === 1'b1;
+    was_ev_req_ready = ev_req_ready === 1'b1;
+    was_ev_valid = ev_valid === 1'b1;
+    was_conflict = tr_conflict === 1'b1;
+    rst_n = 1'b0;
+    #(period_ns * CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    wait_core_running();
+    #(MODE_SETTLE_NS);
+
+    // The outputs were checked from the cycle after e2, and must have been active before the reset
+    if (owed && !was_stalled && (busy ? was_ev_valid && was_conflict && !was_fl_ready && !was_ev_req_ready
+                                      : was_fl_ready && was_ev_req_ready))
+      model.note(busy ? "core_reset_with_fill_and_eviction_waiting" : "core_reset_with_ports_idle");
+    else
+      error($sformatf("%s: window not reached, load answer owed %b, is_stall %b, fl_ready %b, ev_req_ready %b, ev_valid %b, tr_conflict %b before the reset",
+                      what, owed, was_stalled, was_fl_ready, was_ev_req_ready, was_ev_valid, was_conflict));
+  endtask
+
+  // Outputs at their reset values from the second clk edge of a core reset, with loads, an eviction
+  // beat, a waiting fill beat and tr_conflict active, and again with both L2 ports idle
+  task automatic core_reset_outputs_cases();
+    bit [33:0] lines [$];
+    bit        hold;
+    int        ev_ready;
+    int        fill_gap;
+    int        victim_after_store;
+    int        force_miss;
+    hold = script_hold;
+    ev_ready = cache.ev_ready_percent;
+    fill_gap = cache.fill_gap_percent;
+    victim_after_store = cache.victim_after_store_percent;
+    force_miss = cache.force_miss_percent;
+    script_hold = 1'b1;
+    cache.ev_ready_percent = 0;
+    cache.fill_gap_percent = 0;
+    cache.victim_after_store_percent = 0;
+    cache.force_miss_percent = 0;
+    apb_write_check(ADDRESS_MODE, 32'h0000_0003);
+    #(MODE_SETTLE_NS);
+    spread_lines(4, lines);
+    warm_up(lines);
+    core_reset_with_outputs_active(lines, 1'b1);
+    cache.ev_ready_percent = 100;
+    warm_up(lines);
+    core_reset_with_outputs_active(lines, 1'b0);
+    script_hold = hold;
+    cache.ev_ready_percent = ev_ready;
+    cache.fill_gap_percent = fill_gap;
+    cache.victim_after_store_percent = victim_after_store;
+    cache.force_miss_percent = force_miss;
+    require_case("core_reset_with_fill_and_eviction_waiting");
+    require_case("core_reset_with_ports_idle");
+  endtask
+
   // Core reset alone in traffic, both resets together, and a core reset in each
   // clk cycle of a MODE write and of a counter read
   task automatic test_reset_core();
     bit [33:0] lines [$];
     bit [31:0] value;
     int        crossing_errors;
+
+    // Reset values from the second edge with every core output active before the reset
+    core_reset_outputs_cases();
+
     crowded_lines(3, 5, lines);
     reset_traffic(lines);
 
@@ -2579,6 +2898,8 @@ module mou_tb;
       apb_read_check(ADDRESS_ID, value);
       read_all_counters();
     end
+    require_case("apb_power_up_outputs_at_second_edge");
+    require_case("apb_reset_outputs_at_second_edge");
     cycles(500);
     wait_quiet();
     #(MODE_SETTLE_NS);
@@ -3470,6 +3791,7 @@ module mou_tb;
     if (ARRAY_KB != 32 && ARRAY_KB != 64)
       $fatal(1, "MOU_ARRAY_KB is %0d, and the bench knows only 32 and 64", ARRAY_KB);
     void'($value$plusargs("test=%s", test_name));
+    apb_power_up_watched = test_name == "reset_apb";
 
     // A run list can name the size it expects, so that a build that lost the define fails
     if ($value$plusargs("array_kb=%d", expected_kb) && expected_kb != ARRAY_KB)
