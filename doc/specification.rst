@@ -355,9 +355,10 @@ Power grid
 ----------
 
 M1 and M2 rails, an M5 and M6 mesh over cells and macros (the macro supply pins
-are M4 strips), M7 straps and block supply pins on M8. The static IR drop limit is
-2% per rail (14 mV at 0.7 V), with 2.5 mW on every 256x64 macro and 0.4 mW on
-every 32x46. The macro array draws about twice the die average, so its straps
+are M4 strips), M7 straps and block supply pins on M8. The M6 straps are 0.576 um
+wide at a 3.6 um pitch. The static IR drop limit is 2% per rail at the targets'
+corner, SS 0.63 V 100 C (12.6 mV), with 2.5 mW on every 256x64 macro and 0.4 mW
+on every 32x46. The macro array draws about twice the die average, so its straps
 and feed points are sized for that. The analysis feeds the pins at points, as
 the core grid will.
 
