@@ -208,13 +208,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 # Strap widths and the upper pitches are the base's unless a speed grade's settings give its own
 foreach {name value} [list m5_strap_width 0.12 m6_strap_width 0.576 m7_strap_width 0.544 m6_pitch 3.6 \
         m7_pitch [expr {$strap_pitch / 2}] m8_pitch [expr {$pin_strap_pitch / 2}] \
-        regfile_strap_width 0.216 regfile_strap_pitch [expr {$mesh_pitch / 5}] m5_pitch $mesh_pitch regfile_via_columns 2] {
+        regfile_strap_width 0.216 regfile_strap_pitch [expr {$mesh_pitch / 5}] m5_pitch 2.7 regfile_via_columns 2] {
     if {![info exists $name]} { set $name $value }
 }
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
-# Use wide M6 straps at 3.6 um and half the M7 and M8 pitches of the settings. The store-data macros in
-# the central channel draw about 30 mW together, and the M6 straps carry most of that current sideways
-# from the feed points, at SS 0.63 V.
+# Use an M5 mesh at 2.7 um, wide M6 straps at 3.6 um and half the M7 and M8 pitches of the settings. The
+# store-data macros in the central channel draw about 30 mW together, and the M6 straps carry most of that
+# current sideways from the feed points. A clock buffer draws its current along the M1 and M2 rails to the
+# nearest M5 strap pair, which at 2.7 um lies within 1.35 um of every cell.
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$m7_pitch / 2 - $m7_strap_width}] \
     -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]

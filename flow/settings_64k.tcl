@@ -31,6 +31,12 @@ set pin_min_tracks 2
 set m6_strap_width 0.576
 set m6_pitch 3.6
 set regfile_grid_halo 1.0
+# An M5 mesh at 2.7 um, and store-data straps of 0.408 um with up to four vias onto each M4 pin strip.
+# At SS the worst drop is at the store-data stacks, between two VDD feed columns, and most of it lies
+# between a macro's pin strips and the straps above them.
+set m5_pitch 2.7
+set regfile_strap_width 0.408
+set regfile_via_columns 4
 
 # Placement. At 0.75 the cells packed under the middle channels, and global route ran 18% more edges
 # over the adjusted capacity and lost 82 ps more slack than at 0.60.

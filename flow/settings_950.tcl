@@ -7,10 +7,6 @@
 # M6 strap under the deck's 640 nm (M6.W.2).
 set m6_strap_width 0.576
 set m6_pitch 3.6
-# An M5 mesh at half the base's pitch. At SS the worst drop was at a clock buffer of the central channel,
-# whose current runs along the M1 and M2 rails to the nearest M5 strap pair; at 2.7 um every cell has one
-# within 1.35 um.
-set m5_pitch 2.7
 
 # Clock gates in SLVT. The hit ports reach the gates' enables, whose setup is 57 to 70 ps at SS in RVT and
 # 34 to 49 ps in SLVT, and the gates are clocked about 100 ps before their registers.
