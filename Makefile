@@ -79,8 +79,8 @@ floorplan-slot-test: $(MOU_BUILD)/synth/mou.v
 	grep -q "floorplan: the netlist needs a core of 30450 um2 at 55%, the slot allows 30000 um2" $(MOU_LOGS)/floorplan_slot_test.log
 	@echo "floorplan-slot-test: PASS, the floorplan refused a slot of 30,000 um2"
 
-# Sign-off configuration of each revision and of the speed grade
-REVISIONS := mou mou_eco_a mou_eco_b mou_eco_a_metal mou_950 mou_compact mou_64k mou_lp
+# Sign-off configuration of each revision and of the speed grade, and the low-power revision's drop at SS
+REVISIONS := mou mou_eco_a mou_eco_b mou_eco_a_metal mou_950 mou_compact mou_64k mou_lp mou_lp_ss
 
 # Run the command on every revision, and fail at the end if any failed
 define signoff_each

@@ -714,13 +714,12 @@ Plan. The misses are all on paths from input ports, plus two macro addresses.
 * Hit to trap. The partial ORs to ``tr_trap`` and the 582 ps output budget.
   No fix beyond the repair, and the group flip-flops stay at the mean so that
   the issue compare's fix does not take from it.
-* Grid. The drop peaks in the central channel, where the six store-data macros
-  (about 5 mW each in the analysis) stand between two feed points of each
-  rail. The M6 straps widen from 0.288 um to 0.576 um, the widest under the
-  kit's 640 nm limit, at a pitch of 3.6 um in place of 5.4, which spreads that
-  current along M6 to the feed points. A model of the grid on the base's
-  placement gave 0.45 points less drop on VSS and 0.47 on VDD. M6 then carries
-  35% supply metal in place of 11%.
+* Grid. The base's. The drop peaks in the central channel, where the six
+  store-data macros (about 5 mW each in the analysis) stand between two feed
+  points of each rail, and at the clock buffers there. The M6 straps of
+  0.576 um, the widest under the kit's 640 nm limit, at a pitch of 3.6 um
+  spread the macros' current along M6 to the feed points, and the M5 mesh of
+  2.7 um puts a strap pair within 1.35 um of every clock buffer.
 * Pins. The floorplan places every signal pin where the base's final layout
   has it, read from that layout.
 * Spare cells. The plan is the base's: the same 30 islands, kinds and counts,
@@ -846,8 +845,8 @@ Floorplan. Each choice and the figure behind it:
   snapped to the track of its layer, two tracks apart at least. Pins that the
   base has at that spacing cannot close up, so each such run is centred on
   its scaled places, and every pin stays 2 um from the die's corners.
-* Grid. The base's rails, M5, M7 and M8, with the speed grade's M6 straps
-  (0.576 um at a 3.6 um pitch). The block's M8 pins are fed where the core
+* Grid. The base's rails, M7 and M8, an M5 mesh at 5.4 um and the speed
+  grade's M6 straps (0.576 um at a 3.6 um pitch). The block's M8 pins are fed where the core
   grid's straps cross them, every 43.2 um along each pin as in the base: 66
   points on VDD and 60 on VSS, against 72 and 78 in the base, for the same
   macro power, about 30% more current a point on VSS. The base's grid gave
@@ -1204,8 +1203,10 @@ fill and eviction logic under the middle of the row and in channels 1 to 6,
 and the APB and the core registers with their counters at the east edge
 beside their pins.
 
-Grid. The base's rails, M5 mesh, M7 straps and M8 supply pins, with the speed
-grade's M6 straps (0.576 um at a 3.6 um pitch). A 256x128 macro draws 5.0 mW
+Grid. The base's rails, M5 mesh (2.7 um), M6 straps (0.576 um at a 3.6 um
+pitch), M7 straps and M8 supply pins. The store-data macros take straps of
+0.408 um with up to four vias onto each M4 pin strip, since most of the drop at
+a stack lies between the macro's pin strips and the straps above them. A 256x128 macro draws 5.0 mW
 on 1,404.5 um2, the same density as a 256x64's 2.5 mW on 702.2 um2, so the
 array's straps need nothing more per unit area. The feed points are the chip
 grid's, every 43.2 um along each M8 pin: 128 on VDD and 136 on VSS, against 72
