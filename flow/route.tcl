@@ -213,6 +213,49 @@ if {$final_hold_margin ne ""} {
     }
 }
 
+# Mend the slew limits on the final wires, since the full route above can lay a net longer than the wire
+# that the routed repair saw. Only the resized or added cells are legalized, and only their nets are
+# routed again.
+puts "route: extracted, [time_extracted $results/route.spef]"
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+global_route -start_incremental
+repair_design -case_ports
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { lappend changed $inst }
+}
+puts "route: final slew, [llength $changed] cells resized or added"
+if {[llength $changed]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+}
+if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_final_slew.rpt} message]} {
+    puts "route: FAIL global route overflows after the final slew repair: $message"
+    exit 1
+}
+if {[llength $changed]} {
+    detailed_route -output_drc $reports/route_drc.rpt {*}$route_options
+    puts "route: final slew, [route_violations $reports/route_drc.rpt] router violations"
+}
+
 write_db $results/route.odb
 write_def $results/route.def
 
