@@ -424,8 +424,8 @@ beside the base: ``mou_eco_a`` carries change order A, and ``mou_eco_b``
 carries A and B. Each starts from the routed database of the revision before
 it, keeps the macros, pins, outline, clock tree and power grid, and adds,
 resizes or moves at most 300 instances. A third revision, ``mou_eco_a_metal``,
-carries change order A on metal alone, through the base's spare cells (see
-Spare cells). The RTL change of each is a patch under
+carries change order A on metal alone, on the base's own cells or its spare
+cells (see Spare cells). The RTL change of each is a patch under
 ``eco/``, applied to a copy of the frozen RTL.
 
 ======== ======================= ============================================
@@ -599,15 +599,16 @@ the chains by name (``spare_*``), and only while their clock is tied.
 
 Metal-only revision. ``mou_eco_a_metal`` carries change order A on the
 routed base without adding, removing, moving or resizing any cell, fill
-included. Its gates are spares of the same function as those of a mapping
-onto spares written for the change: the trap inverters stay, with a spare
-AO21 at each input, and the cancel term is a spare AND3, so that the trap
-nets keep their wires. Each gate takes the nearest free spare of its kind.
-The change routes on M2 to M4: nets that stay within them are held to them,
+included. A mapping written for the change and the base layout gives the
+edits. On the base of this RTL each slot's trap complement is one AO32 of its
+three class terms, and change order A drops the load-load term, so each
+AO32's load-load input takes another of its own terms: two pins move and no
+gate is added. A gate that a mapping does add takes the nearest free spare of
+its kind. The change routes on M2 to M4: nets that stay within them are held to them,
 and the new pins of a net whose wire reaches higher are first routed on an
 anchor net with that net's nearest pin, after which the net's base wire is
-rebuilt whole and the anchor's wire joins it. The revision changes the masks
-of V1, M2, V2, M3, V3 and M4, and keeps the base layers, V4 to V8 and M5 to
+rebuilt whole and the anchor's wire joins it. The revision changes at most the
+masks of V1, M2, V2, M3, V3 and M4 (on this base V1, M2, V2 and M3), and keeps the base layers, V4 to V8 and M5 to
 M9. The drawn M1 is unchanged as well, but each new V1 via brings its own M1
 landing inside a pin, so the sign-off configuration does not hold M1. ``make
 gds-layers`` compares the two GDS files and fails if any layer outside V1 to

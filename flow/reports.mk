@@ -78,9 +78,9 @@ gds-layers-test: $(LAYERS_BUILD)/final/mou.gds
 	grep -q "layers: PASS, no layer differs" $(LAYERS_BUILD)/logs/gds_layers_self.log
 	@echo "gds-layers-test: PASS, the extra gate shape and the moved cell were refused, and the base matches itself"
 
-# Worst points and a coarse map of a sign-off run's static drop
+# Worst points and a coarse map of a sign-off run's static drop, at the supply of its corner (SS: 0.63 V)
 IR_DIR ?= build/signoff/mou_950/ir
-IR_SUPPLY_V ?= 0.7
+IR_SUPPLY_V ?= 0.63
 
 .PHONY: report-ir report-ir-test
 
