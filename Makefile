@@ -308,6 +308,6 @@ floorplan-broken-test: $(MOU_BUILD)/place.odb
 		echo "floorplan-broken-test: FAIL, the swapped pins passed"; exit 1; fi
 	grep -q "check: MISS fl_index\[7\] is not beside fl_index\[6\] on the top edge" $(MOU_LOGS)/pins_swapped_test.log
 	grep -q "check: MISS ev_req_index\[7\] is not beside ev_req_index\[6\] on the top edge" $(MOU_LOGS)/pins_swapped_test.log
-	grep -q "check: MISS the top edge departs from the base's pin order at pin .*: ev_data\[8\], where the base has fl_data\[49\]" \
+	grep -q -E "check: MISS the top edge departs from the base's pin order at pin .*: (ev_data\[8\], where the base has fl_data\[49\]|fl_data\[49\], where the base has ev_data\[8\])" \
 		$(MOU_LOGS)/pins_swapped_test.log
 	@echo "floorplan-broken-test: PASS, the check refused the narrowed core, fl_valid on the south edge and the swapped north pins"

@@ -92,8 +92,14 @@ asserted = propagate(netlist, {"scan_mode": 0, "rst_n": 1, reset_qn: 1})
 reset_nets = {net: value for net, value in released.items() if asserted.get(net) not in (None, value)}
 print(f"broken netlist: {len(reset_nets)} nets carry the core reset")
 
-# Find the register behind the port and the gate in front of its D pin
+# Find the register behind the port, past the gate that holds the port at its reset value, and the
+# gate in front of its D pin
 register = source_through_buffers(netlist, port)
+if register is not None and not netlist.cells[register].startswith("SDFH"):
+    inputs = [net for pin, net in netlist.pins[register].items() if pin != "Y"]
+    others = [net for net in inputs if net not in reset_nets]
+    if len(others) == 1 and len(others) < len(inputs):
+        register = source_through_buffers(netlist, others[0])
 if register is None or not netlist.cells[register].startswith("SDFH"):
     sys.exit(f"broken netlist: {port} is not driven by a scan flop through buffers")
 gate = source_through_buffers(netlist, netlist.pins[register]["D"])
