@@ -332,21 +332,21 @@ VDD  21.6, 64.8, 108.0, 151.2, 194.4, 237.6            72, on each of 12 straps
 VSS  43.2, 86.4, 129.6, 172.8, 216.0, 259.2            78, on each of 13 straps
 ==== ================================================ ========================
 
-Put a VDD strap of the chip grid over each VDD feed column and a VSS strap
-over each VSS one. With fewer crossings, or at other places, the block's own
-drop grows and must be analysed again.
+Put a VDD strap of the chip grid over each VDD feed column and a VSS strap over
+each VSS one. With fewer crossings, or at other places, the block's own drop
+grows and must be analysed again.
 
-The drop limit is 2% of the supply per rail (14 mV at 0.7 V) for the block
-and the chip grid together. The release 1.1 sign-off of the base read 1.871%
-(13.1 mV, at a store-data macro) on VDD and 1.959% (13.7 mV, at a clock buffer
-of the store-data macros) on VSS inside the block (Release 1.1, and Base with
-spare cells, section Static IR drop). That leaves the chip grid
-0.129% (0.9 mV) on VDD and 0.041% (0.3 mV) on VSS from the bumps to the feed
-points. These figures are estimates, because the SRAM macros have typical
-views only and their power is the specification's budget of 2.5 mW for each
-256x64 and 0.4 mW for each 32x46 macro. The revisions keep the base's grid and
-macros (no grid shape lost or added). The release-bar sign-off runs read the
-base's drop in revisions A and A on metal, and 1.871% and 1.956% in revision B.
+The drop limit is 2% of the supply per rail at the targets' corner, SS 0.63 V
+100 C (12.6 mV), for the block and the chip grid together. The sign-off of the
+base reads 1.544% (9.73 mV) on VDD and 1.731% (10.9 mV) on VSS inside the
+block, both at store-data macros (run record of the RTL faults, section
+Sign-off). That leaves the chip grid 0.456% (2.9 mV) on VDD and 0.269% (1.7 mV)
+on VSS from the bumps to the feed points. These figures are estimates, because
+the SRAM macros have typical views only and their power is the specification's
+budget of 2.5 mW for each 256x64 and 0.4 mW for each 32x46 macro. The revisions
+keep the base's grid and macros (no grid shape lost or added). Their sign-off
+runs read 1.544% and 1.731% in revision A, 1.543% and 1.731% in revision B, and
+1.544% and 1.731% in revision A on metal.
 
 Resets
 ------
@@ -572,12 +572,10 @@ the registers on port paths lie within 15.5 ps of their mean arrival at SS
 and 12.0 ps at FF (``make grade-checks``). Balance the grade's clock to the
 mean arrival that its own views give, not to the base's.
 
-Power. The grade's grid has M6 straps of 0.576 um at a 3.6 um pitch (the
-base's are 0.288 um at 5.4 um); the M7 and M8 straps, the M8 supply pins and
-their feed points are the base's. Fed at the same points, with 2.80 mW on each
-256x64 macro and 0.45 mW on each 32x46, the static drop is 1.41% on VDD and
-1.73% on VSS, both at the store-data macros (grade's sign-off run, run record
-of the speed grade, section Result).
+Power. The grade's grid, supply pins and feed points are the base's. With
+2.80 mW on each 256x64 macro and 0.45 mW on each 32x46, the static drop at SS
+is 1.72% on VDD and 1.94% on VSS (grade's sign-off run, run record of the
+RTL faults, section Sign-off).
 
 Compact derivative
 ------------------
@@ -722,9 +720,9 @@ Put a VDD strap of the chip grid over each VDD feed column and a VSS strap
 over each VSS one. A chip grid coarser than 43.2 um is not covered. The
 256x128 macro has no power view yet, so the analysis took 5.0 mW for each of
 them, the 256x64's 2.5 mW scaled by its word width, and 0.4 mW for each
-32x46: this is an estimate. With it the drop was 1.788% on VDD and 1.316% on
-VSS, both at the store-data macros on the south edge, against the limit of 2%
-(64 KB derivative's closure run). Revisit the drop when the macro's own power
+32x46: this is an estimate. With it the drop at SS is 1.952% on VDD and
+1.481% on VSS, at the store-data macros on the south edge, against the limit of
+2% (run record of the RTL faults, section Sign-off). Revisit the drop when the macro's own power
 view comes.
 
 Timing. The port budgets are the base's. ``mou_func.sdc`` of the derivative's
@@ -796,8 +794,8 @@ the limits' macro budgets                 42.400 mW 42.400 mW
 The saving rests on the kit's macro models, which draw 1.345 pJ on every
 clock edge, so it is an estimate and an upper bound for a macro that draws
 less while deselected. The power falls most where the macros stand, so the
-static drop is 0.800% on VDD and 0.949% on VSS (the base's 1.87% and 1.96%),
-with the same feed points as the base.
+static drop is 0.61% on VDD and 0.82% on VSS at SS (the base's 1.54% and
+1.73%), with the same feed points as the base.
 
 Clock. Insertion at SS is 195.5 to 278.7 ps, under the spine's 350 ps, and
 the registers on port paths lie within 18.7 ps of their mean arrival at SS

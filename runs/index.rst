@@ -367,6 +367,16 @@ what failed, why, and what followed.
      - 0
      - DEFs and GDS equal release 1.4's and the low-power revision's recorded layout
      - release-1.5.rst
+   * - RTL faults mended and the drop judged at SS, every level laid out again
+     - d940106
+     - sign-off
+     - +20.7 (grade) to +50.3
+     - 0
+     - +3.6 (grade) to +10.6
+     - 0
+     - 0
+     - drop at SS 1.94% at most
+     - rtl-faults.rst
 
 Figures of the released levels
 ------------------------------
@@ -771,14 +781,18 @@ after release 1.4's commit and changes no verdict.
   after global placement, as in the base, they missed the 30 um limit in every
   trial. The islands then stand among routed logic, and a denser M6 over the
   central channel alone, which the review proposed, was not tried.
-* The grade's rare spare kinds lie within 79.4 um of every row point against
+* The grade's rare spare kinds lie within 79.2 um of every row point against
   the limit of 80 um.
-* The metal-only revision keeps its six masks with a mapping onto spares
-  written by hand for change order A, and with anchor nets whose joint the
-  router mends in a second route. On M2 and M3 alone that route reached M6.
-  Its trap path keeps +50.3 ps against revision A's +93.4 ps. The stage
-  cannot yet wire a spare flip-flop onto a clock leaf and a scan chain.
-* The static VSS drop is 1.96% against the 2% limit, on typical-only views.
+* The metal-only revision takes a mapping written by hand for each base
+  layout. On the base of the mended RTL it moves two gate inputs and changes
+  V1, M2, V2 and M3. The stage cannot yet wire a spare flip-flop onto a clock
+  leaf and a scan chain.
+* The spare islands of the layouts of the mended RTL miss the spare plan's
+  reach in the base (82.2 um against 80 um), the grade (34.5 um against
+  30 um), the compact derivative (41.0 um) and the low-power revision
+  (33.9 um).
+* ``make reset-x-test`` no longer fails on its broken netlist (RTL faults,
+  What is open).
 * The cell estimate of about 48,000 is not reached: 35,323 cells at 64 alias
   entries, the largest alias file that the architects accept. The planned size
   is corrected to the frozen netlist, and the block is not padded.
@@ -801,15 +815,12 @@ after release 1.4's commit and changes no verdict.
   the router's adjusted capacity (none over the real capacity), under the
   north edge's fill and eviction pins. The plan that halved them lost slack.
   Its macro power is an estimate (5.0 mW per 256x128), and the store-data
-  macros leave 0.21 points of drop on VDD.
+  macros leave 0.05 points of drop on VDD at SS.
 * No port shows a drain write, so a slow drain that no fill or eviction waits
   on is not seen, and a fill beat's read is not visible at the ports (R9).
 * The derivative's older fill timer (44 cycles, 40 under load) is tighter than
   the written bound of 48 cycles and could fail on a correct design. It passes
   on every run and seed.
-* Some fill beats read twice (3.6% of them in the fill_evict run, counted by a
-  monitor during the RTL work), because the store check counts a store before
-  its hit is known.
 * Only a mutant guards the fill case's drain-read wait (design review, X1).
 
 CI
@@ -857,6 +868,9 @@ a705d77   passed                952 s       release 1.3, with the compact deriva
                                             alone on a new machine: the base's
                                             layout about 83 s, the four lanes 472 s, the
                                             longest the revisions' sign-off benches
+2ba86cc   35 passed, 0 failed   1,018 s     empty ``HOME``, the mended RTL and the new
+                                            directed cases, beside two or three sign-off
+                                            runs; the four lanes took 758 s
 ========= ===================== =========== ==========================================
 
 Make targets
