@@ -150,6 +150,23 @@ low-power             PASS, 29               +28.5      +10.6     +870.7     0.5
 low-power, drop at SS PARTIAL, 2             -          -         -          0.61 / 0.82        79.6       -
 ===================== ====================== ========== ========= ========== ================== ========== ===
 
+Last lines of the runs, and the drop items of the base and the 64 KB
+derivative (``report.json`` of each run)::
+
+    SIGNOFF PASS mou: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mou_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mou_eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mou_eco_a_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mou_950: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mou_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mou_64k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mou_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PARTIAL mou_lp_ss (not signed off): 2 passed; not run: lock, design, ...
+    mou      drop/VDD 1.544 % (at most 2), 9.73 mV at u_store_data.g_copy[0].u_low.u_macro (83.888, 59.088)
+    mou      drop/VSS 1.7314 % (at most 2), 10.9 mV at u_store_data.g_copy[1].u_high.u_macro (99.968, 79.2)
+    mou_64k  drop/VDD 1.9519 % (at most 2), 12.3 mV at u_store_data.g_copy[1].u_low.u_macro (173.614, 9.648)
+    mou_64k  drop/VSS 1.481 % (at most 2), 9.33 mV at u_store_data.g_copy[2].u_low.u_macro (189.694, 8.88)
+
 The base and the 64 KB derivative have no start layout, so their frozen check
 does not apply (28 checks). The bench and mutants figures are those of release
 1.5: workload 1.9115 accesses a cycle (1.8905 at 64 KB), lines 98.04%, branches
