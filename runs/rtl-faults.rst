@@ -133,8 +133,9 @@ Each row is ``signoff run signoff/NAME.toml -j 3 --record`` or ``-j 4
 --record`` on the layouts of commit d940106, 35 to 52 minutes each with two or
 three runs side by side; the records are in ``runs/signoff.csv``. The low-power
 revision's power and drop are at TT, where its goal is set, and the last row is
-``signoff run signoff/mou_lp_ss.toml --only power,ir`` on the same layout, at
-SS. Setup is at SS, hold at FF, the 950 MHz grade at 1.052 ns.
+``signoff run signoff/mou_lp_ss.toml -j 4 --record`` on the same layout, with the
+drop and the power at SS (28 minutes). Setup is at SS, hold at FF, the 950 MHz grade
+at 1.052 ns.
 
 ===================== ====================== ========== ========= ========== ================== ========== ===
 Level                 Verdict, checks passed Setup (ps) Hold (ps) Shift (ps) Drop VDD / VSS (%) Power (mW) DRC
@@ -147,7 +148,7 @@ A on metal            PASS, 29               +50.3      +9.3      +867.9     1.5
 compact               PASS, 29               +49.4      +6.1      +865.4     1.66 / 1.60        120.5      0
 64 KB                 PASS, 28               +40.1      +10.9     +841.4     1.95 / 1.48        167.3      0
 low-power             PASS, 29               +28.5      +10.6     +870.7     0.50 / 0.67        81.4       0
-low-power, drop at SS PARTIAL, 2             -          -         -          0.61 / 0.82        79.6       -
+low-power, drop at SS PASS, 29               +28.5      +10.6     +870.7     0.61 / 0.82        79.6       0
 ===================== ====================== ========== ========= ========== ================== ========== ===
 
 Last lines of the runs, and the drop items of the base and the 64 KB
@@ -161,7 +162,7 @@ derivative (``report.json`` of each run)::
     SIGNOFF PASS mou_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mou_64k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mou_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PARTIAL mou_lp_ss (not signed off): 2 passed; not run: lock, design, ...
+    SIGNOFF PASS mou_lp_ss: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     mou      drop/VDD 1.544 % (at most 2), 9.73 mV at u_store_data.g_copy[0].u_low.u_macro (83.888, 59.088)
     mou      drop/VSS 1.7314 % (at most 2), 10.9 mV at u_store_data.g_copy[1].u_high.u_macro (99.968, 79.2)
     mou_64k  drop/VDD 1.9519 % (at most 2), 12.3 mV at u_store_data.g_copy[1].u_low.u_macro (173.614, 9.648)
@@ -196,9 +197,6 @@ What is open
   term from the gated output, which carries the reset, so ``ev_valid`` stays
   known and the reset-X run passes. The reset-X check itself passes on every
   level and was not seen to fail on a netlist of this RTL.
-* ``signoff/mou_lp_ss.toml`` was run with ``--only power,ir``; every other
-  check of the low-power revision comes from its full run on
-  ``signoff/mou_lp.toml``.
 * The integration notes' clock and port figures of each level, and the
   specification's result figures, name the runs before the mend and were not
   measured again. The 64 KB derivative's congestion was not counted again.

@@ -156,3 +156,22 @@ mou_lp,setup_slack_ns,0.028501
 mou_lp,synth_cells,35473
 mou_lp,timed_endpoints,29828
 mou_lp,wire_length_um,538949
+mou_lp_ss,bench_accesses_per_cycle,1.9115
+mou_lp_ss,bench_cycles,4824
+mou_lp_ss,bench_store_every_bundle_accesses_per_cycle,1.295
+mou_lp_ss,bench_store_every_bundle_stall_cycles,1410
+mou_lp_ss,bench_workload_end_ns,5410.2
+mou_lp_ss,bench_workload_start_ns,706.2
+mou_lp_ss,cell_area_um2,6145.62
+mou_lp_ss,core_area_um2,37293.2
+mou_lp_ss,die_area_um2,38182.5
+mou_lp_ss,excepted_endpoints,1298
+mou_lp_ss,exceptions,18
+mou_lp_ss,hold_slack_ns,0.010639
+mou_lp_ss,max_delays_ns,11.176
+mou_lp_ss,period_ns,1.176
+mou_lp_ss,power_mw,79.6484
+mou_lp_ss,setup_slack_ns,0.028501
+mou_lp_ss,synth_cells,35473
+mou_lp_ss,timed_endpoints,29828
+mou_lp_ss,wire_length_um,538949
