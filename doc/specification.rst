@@ -138,9 +138,9 @@ its write to the array is done. Entries stay valid, and keep forwarding, until
 then.
 
 Blocking checks. Every cycle the index and way of the waiting fill beat and of
-the open eviction request are compared with every valid entry (an entry without
-its way matches every way of its index) and with the store of the bundle whose
-hit way arrives in this cycle. A match holds the request; a match with a gated
+the open eviction request are compared with every valid entry, and with the
+store whose hit way arrives in this cycle, at that way, unless the miss or
+rollback of this cycle drops it. A match holds the request; a match with a gated
 entry, or 32 gated entries, raises ``tr_conflict`` in the next cycle, when
 ``CONFLICT_ENABLE`` is set. A commit in the cycle of the cause clears it one
 cycle later, in x+2. The buffer is full for issue when its occupancy after
