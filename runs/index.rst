@@ -794,8 +794,13 @@ after release 1.4's commit and changes no verdict.
 * ``make reset-x-test`` no longer fails on its broken netlist (RTL faults,
   What is open).
 * The cell estimate of about 48,000 is not reached: 35,323 cells at 64 alias
-  entries, the largest alias file that the architects accept. The planned size
-  is corrected to the frozen netlist, and the block is not padded.
+  entries in the frozen netlist, 35,428 with the RTL faults mended, at the
+  largest alias file that the architects accept. The planned size is
+  corrected to the frozen netlist, and the block is not padded.
+* The base's pins are placed from its netlist at each layout, so the layouts
+  of the mended RTL moved the pins of every level along their edges; a chip
+  floorplan made from an earlier abstract does not fit them (RTL faults,
+  Hand-off views).
 * Two control mutants survive in every revision and in the 64 KB derivative.
   One is a one-cycle reset value that no output reads, and the other an APB
   state that both resets keep from being entered (test plan, mutants). The

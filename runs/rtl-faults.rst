@@ -173,13 +173,106 @@ does not apply (28 checks). The bench and mutants figures are those of release
 1.5: workload 1.9115 accesses a cycle (1.8905 at 64 KB), lines 98.04%, branches
 97.62%, mutants 100% and control mutants 90%, the same two survivors.
 
-Own checks on these layouts: views-check PASS for all eight levels; eco-checks
+Own checks on these layouts: views-check PASS for all eight levels (section
+Hand-off views); eco-checks
 (frozen, clock, SLVT, scan shift, reset-X, final equivalence), eco-proof-test,
 check-frozen-test and gds-layers-test PASS; the low-power revision's gate
 activity and its test, and macro-clock-slew-test, PASS; ``make model-deep``
 passes in 999 s with 5,793,748 states. report-spares fails in the base, the
 grade, the compact derivative and the low-power revision, and reset-x-test
 fails (What is open).
+
+Hand-off views
+--------------
+
+The views of every level were written again from the signed-off layouts and
+checked, with ``make views views-check views-clock`` (``k64-`` targets and
+the grade's constraints where they apply), four threads each, three levels
+side by side, 79 to 102 s a level. Each level's final DEF has the SHA-256
+that its sign-off run records among its inputs. The views that the section
+above counted for the base, revisions A, B and A on metal and the low-power
+revision had been written before the route stage's slew repair of commit
+d940106 and read the layouts before it; these replace them. Every level gives
+``views-check: PASS`` and ``views-clock: PASS``. Model - flat is the largest
+difference between a model's slack and the flat block's over the port groups
+at SS, TT and FF; the clock figures are the ``clock:`` lines of the
+functional mode:
+
+============ ========= ============== =============== ================ ==============
+Level        DEF       Model - flat,  clk insertion,  Port registers,  Farthest from
+             SHA-256   all / outside  SS (ps)         mean, SS / FF    the mean,
+                       hit way (ps)                   (ps)             SS / FF (ps)
+============ ========= ============== =============== ================ ==============
+base         d077c325  7.2 / 0.7      188.3 to 270.2  231.3 / 147.2    24.8 / 15.9
+revision A   69f62ec4  7.2 / 0.7      188.3 to 270.2  231.3 / 147.2    24.8 / 15.9
+revision B   57a9a9dc  7.2 / 0.7      188.3 to 270.3  231.3 / 147.2    24.9 / 16.0
+A on metal   a3603f15  7.2 / 0.7      188.3 to 270.2  231.3 / 147.2    24.8 / 15.9
+950 MHz      c69db938  1.4 / 0.7      189.0 to 265.0  219.6 / 145.0    21.6 / 22.6
+compact      edc53214  7.5 / 0.7      177.2 to 271.5  229.6 / 145.4    35.9 / 21.0
+64 KB        7a6f67dc  3.5 / 3.5      185.8 to 260.8  225.9 / 142.0    23.6 / 11.2
+low-power    eaf623ca  3.7 / 0.7      190.5 to 283.5  231.3 / 148.1    27.5 / 19.1
+============ ========= ============== =============== ================ ==============
+
+The base's ``clock:`` lines at SS::
+
+    clock: func slow clk insertion 188.3 to 270.2 ps at 6478 pins (28 of macros), latest u_store_buffer.g_entry[1].dword_q[29]$_DFF_P_/CLK
+    clock: func slow pclk insertion 56.1 to 66.9 ps at 54 pins (0 of macros), latest u_apb.prdata[2]$_DFF_P_/CLK
+    clock: func slow clk port registers 5245, arrival 206.5 to 251.1 ps, mean 231.3 ps, farthest 24.8 ps from it
+    clock: func slow pclk port registers 48, arrival 60.9 to 61.9 ps, mean 61.3 ps, farthest 0.6 ps from it
+
+The budgets count from these reference registers, at SS (``budgets:`` lines):
+
+============ ============================================ ============= ===================================
+Level        ``clk`` reference                            early / late  ``pclk`` reference, early / late
+============ ============================================ ============= ===================================
+base, A,     ``u_alias.g_entry[17].dword_q[30]``          209.3 / 248.6 ``u_apb.mode_value[0]``, 56.5 / 66.3
+A on metal
+revision B   ``u_alias.g_entry[17].dword_q[29]``          209.4 / 248.6 ``u_apb.counter_select[0]``,
+                                                                        58.0 / 68.2
+950 MHz      ``u_alias.g_entry[54].dword_q[25]``          199.2 / 238.4 ``u_apb.prdata[8]``, 56.7 / 66.5
+compact      ``u_alias.g_entry[24].mask_q[7]``            207.8 / 250.2 ``u_apb.prdata[14]``, 55.8 / 65.6
+64 KB        ``u_store_buffer.g_entry[24].dword_q[25]``   204.8 / 243.3 ``u_apb.prdata[12]``, 55.9 / 65.7
+low-power    ``u_alias.g_entry[15].mask_q[2]``            210.7 / 253.4 ``u_apb.prdata[10]``, 57.0 / 66.8
+============ ============================================ ============= ===================================
+
+Other figures of these layouts that the integration notes and the
+specification give, and where they come from:
+
+* Port slacks under the source constraints (``check/source_func.slacks`` of
+  each views folder, the router's parasitics). In revision B the issue inputs
+  keep 33.9 ps at ``is0_addr[3]`` against the base's 53.2 ps: the path runs
+  through B's new stall logic (``eco_b_cell_174`` to ``178``) to
+  ``u_control.is_stall``. The sign-off's timing of the same path reads
+  +56.6 ps, with 22.4 ps less arrival, 2.3 ps of it from its own reference
+  register; its parasitics of the path's nets are lower (``eco_b_cell_174``
+  drives 10.2 fF there against 11.5 fF in the router's).
+* The sign-off runs' ``port_skew`` item of the base at SS: mean 227.5 ps over
+  5,085 port registers, the latest 23.1 ps after it.
+* Pin loads in the SS and FF models (``clk`` 2.6 and 3.1 fF in the base), the
+  ``hw*_way`` wires in the base's final DEF (94.4 to 112.2 um, to buffers at
+  x = 89.0 to 94.2 um) and the pin places in the abstracts.
+* The chain trace of the four 850 MHz revisions' final netlists (6,502 flops,
+  6,518 in revision B, the same chain lengths as before). ``make scan-shift``
+  passed on the base, and the change orders' checks on A, B and A on metal,
+  on these layouts.
+* ``make k64-report-macro-clock``, ``make lp-report-macro-clock``, ``make
+  lp-report-groups``, ``make report-spares`` and ``make lp-report-spares``
+  (the last two fail on the spare reach listed below, and were run for their
+  figures).
+* The power split of the base's, the low-power revision's and its SS run's
+  reports by ``flow/power_breakdown.py``. The script's title line reads
+  "corner TT" for every run, the SS runs included; the figures are the
+  runs' own.
+
+The base's pins are placed from the netlist at each layout. The layouts of
+the mended RTL therefore place them differently from the layouts before the
+mend, although every pin keeps its edge and the derivatives keep the base's
+order. ``pclk`` now enters at y = 71.24 um, where the integration notes gave
+72.20 um from the release 1.1 layout; the compact derivative's first west pin
+is ``is0_signed`` at 44.892 um, where they gave ``is1_addr[16]`` at
+42.300 um; and the 64 KB derivative's ``fl_index[7]`` stands at
+x = 237.804 um, where they gave 210.396 um. A chip floorplan made from an
+earlier abstract must take the new one.
 
 What is open
 ------------
@@ -197,8 +290,10 @@ What is open
   term from the gated output, which carries the reset, so ``ev_valid`` stays
   known and the reset-X run passes. The reset-X check itself passes on every
   level and was not seen to fail on a netlist of this RTL.
-* The integration notes' clock and port figures of each level, and the
-  specification's result figures, name the runs before the mend and were not
-  measured again. The 64 KB derivative's congestion was not counted again.
+* The 64 KB derivative's congestion was not counted again.
+* The pins of every level stand elsewhere than on the layouts before the
+  mend (section Hand-off views), so a chip floorplan made from an earlier
+  abstract does not fit these layouts.
 * The hand-off views were written and checked for every level (``make views
-  views-check``: PASS), but no release was cut from this commit.
+  views-check``: PASS, section Hand-off views), but no release was cut from
+  these layouts.
