@@ -51,29 +51,30 @@ budget takes the late arrival, and its early budget the early one. An
 output's late budget takes off the early arrival, and its early budget the
 late one.
 
-========== ====== ================== ================== ============================
+========== ====== ================== ================== =========================
 Revision   Corner clk, early, late   pclk, early, late  Run
-========== ====== ================== ================== ============================
-base       SS     212.4, 254.5       56.8, 66.5         views check of the base, 1.1
-base       FF     137.3, 162.0       33.6, 38.9         views check of the base, 1.1
-A          SS     212.4, 254.5       56.8, 66.5         views check of A, 1.1
-A          FF     137.3, 162.0       33.6, 38.9         views check of A, 1.1
-B          SS     215.5, 251.2       58.1, 68.4         views check of B, 1.1
-B          FF     139.0, 160.7       34.6, 40.2         views check of B, 1.1
-A on metal SS     212.4, 254.5       56.8, 66.5         views check of A on metal, 1.1
-A on metal FF     137.3, 162.0       33.6, 38.9         views check of A on metal, 1.1
-========== ====== ================== ================== ============================
+========== ====== ================== ================== =========================
+base       SS     209.3, 248.6       56.5, 66.3         views check of the base
+base       FF     133.6, 156.0       33.6, 38.9         views check of the base
+A          SS     209.3, 248.6       56.5, 66.3         views check of A
+A          FF     133.6, 156.0       33.6, 38.9         views check of A
+B          SS     209.4, 248.6       58.0, 68.2         views check of B
+B          FF     133.6, 156.0       34.4, 39.9         views check of B
+A on metal SS     209.3, 248.6       56.5, 66.3         views check of A on metal
+A on metal FF     133.6, 156.0       33.6, 38.9         views check of A on metal
+========== ====== ================== ================== =========================
 
 The arrivals are the ``budgets:`` lines that ``make views-check`` writes to
 ``logs/model_SS.log`` and ``logs/model_FF.log`` in the views folder, on the
-release 1.1 layouts. The constraint files of revisions A and A on metal are
-the base's, byte for byte, and count from ``u_alias.g_entry[35].dword_q[15]``
-and ``u_apb.prdata[2]``. In revision B the ``clk`` budgets count from
-``u_drain.merge_claim_q[2]``, which the clock reaches 3.1 ps later (early) and
-3.3 ps earlier (late) than the base's reference at SS. The ``pclk`` budgets
-count from one of the new ``DRAIN_THRESHOLD`` registers
-(``u_apb.threshold_apb[0]``), which the clock reaches 1.0 to 1.9 ps later than
-the base's reference.
+layouts of commit d940106 (run record of the RTL faults, section Hand-off
+views). The constraint files of revisions A and A on metal are the base's,
+byte for byte, and count from ``u_alias.g_entry[17].dword_q[30]`` and
+``u_apb.mode_value[0]``. In revision B the ``clk`` budgets count from
+``u_alias.g_entry[17].dword_q[29]``, which the clock reaches 0.1 ps later
+(early) and at the same time (late) as the base's reference at SS. The
+``pclk`` budgets count from ``u_apb.counter_select[0]``, which the clock
+reaches 1.5 ps (early) and 1.9 ps (late) later than the base's reference at
+SS.
 
 ``make views-check`` times the routed block flat and its model under those
 budgets, at SS, TT and FF. For each group of ports below it takes the worst setup
@@ -97,10 +98,9 @@ core reset in    ``rst_n``                                                  clk
 APB reset in     ``presetn``                                                pclk
 ================ ========================================================== =====
 
-On the release 1.1 layouts every pair agreed within 0.6 ps in the base and
-revisions A and A on metal, and within 0.7 ps in revision B, except at the
-hit-way inputs (see Timing at the ports). The comparison is in the run record
-of the hand-off views, section Release 1.1.
+On the layouts of commit d940106 every pair agreed within 0.7 ps in every
+revision, except at the hit-way inputs (see Timing at the ports). The
+comparison is in the run record of the RTL faults, section Hand-off views.
 
 The resets are compared against their clock, not against the sign-off's
 bound on them. That bound is a maximum delay from the pin that ignores clock
@@ -108,12 +108,13 @@ latency and has no hold check, and the model turns it into a setup arc
 against the clock pin, which takes off the insertion delay of the
 synchronizer's first register. The check therefore drops the bound on both
 sides and times each reset to its clock. In the base at SS, ``rst_n`` reads
-998.8 ps that way, against 820.8 ps under the sign-off's bound. Under that
-bound the model read 198.2 ps (``rst_n``) and 45.7 ps (``presetn``) more
-slack than the block, so take that much off the reset pins' slack if your
-top times the bound through the model, or time them flat with the netlist
-and SPEF (run record of the hand-off views, section TT models and the
-resets). ``scan_en`` and ``scan_mode`` are held at 0 in the functional mode
+981.9 ps that way, against 824.1 ps under the sign-off's bound (views check
+and ``check/source_func.slacks`` of the base). Under that bound a model read
+198.2 ps (``rst_n``) and 45.7 ps (``presetn``) more slack than the block in a
+trial on the release 1.1 layouts (run record of the hand-off views, section
+TT models and the resets); the trial was not repeated on the delivered
+layouts. If your top times the bound, time the reset pins flat with the
+netlist and SPEF, not through the model. ``scan_en`` and ``scan_mode`` are held at 0 in the functional mode
 and have no timed path. The remaining data and scan ports are in no group,
 and a trial on the release 1.0 layouts that grouped them agreed within
 0.7 ps.
@@ -123,82 +124,92 @@ Outline and pins
 
 The outline is 275.13 um by 138.78 um (38,183 um2). The abstract blocks M1 to
 M8 over all of it, so your routes cross the block on M9 alone. The abstract of
-release 1.1 is the same file in all four revisions, and the positions below are
-read from it. Signal pins sit on the edges that face the block's neighbours:
+the layouts of commit d940106 is the same file in all four revisions, and the
+positions below are read from it. The pins are placed from the netlist at each
+layout of the base, so take them from the abstract that comes with the
+views. Signal pins sit on the edges that face the block's neighbours:
 
 ====== ===== ========================================================== ================
 Edge   Layer Ports                                                      Span (um)
 ====== ===== ========================================================== ================
-west   M4    ``is0_*``, ``is1_*``, ``is_stall``, ``hw0_*``, ``hw1_*``   y 46.8 to 96.7
-south  M5    ``ld0_*``, ``ld1_*``, ``sd_data``, ``clk``                 x 107.1 to 185.5
-north  M5    ``fl_*``, ``ev_*``                                         x 160.2 to 206.0
-east   M4    ``cm_*``, ``tr_*``, APB, ``pclk``, resets, scan            y 61.3 to 81.2
+west   M4    ``is0_*``, ``is1_*``, ``is_stall``, ``hw0_*``, ``hw1_*``   y 49.6 to 96.5
+south  M5    ``ld0_*``, ``ld1_*``, ``sd_data``, ``clk``                 x 114.2 to 165.8
+north  M5    ``fl_*``, ``ev_*``                                         x 162.8 to 206.1
+east   M4    ``cm_*``, ``tr_*``, APB, ``pclk``, resets, scan            y 61.8 to 82.8
 ====== ===== ========================================================== ================
 
 On the east edge, ``pwdata[31:2]`` are not read by the base and revisions A
 and A on metal, and their pins are spread along the edge (y 2.0 to 135.9 um).
 Revision B reads ``pwdata[4:2]`` into ``DRAIN_THRESHOLD`` through these same
-pins, which sit near the north-east corner (y 135.1 to 135.5 um), 53 to 57 um
-above the registers that take them (``u_apb.threshold_value``, y 78.6 to 82.1
-um in the final DEF). ``scan_in`` sits at the north-east corner (y 136.0 to
-136.7 um).
+pins, which sit near the north-east corner (y 135.1 to 135.5 um), 54 to 57 um
+above the registers that take them (``u_apb.threshold_value``, placed at
+y 78.3 to 80.7 um in the final DEF). ``scan_in`` sits at the north-east
+corner (y 136.0 to 136.7 um).
 
-In the SS models of release 1.1 every pin presents at most 5.9 fF, except
-these:
+In the SS models of the layouts of commit d940106 every input pin presents at
+most 6.0 fF, except these:
 
 =================== ====================== ==============
 Pin                 Base, A and A on metal B
 =================== ====================== ==============
-``hw0_way[0]``      25.4 fF                25.4 fF
-``hw0_way[1]``      26.3 fF                26.3 fF
-``hw1_way[0]``      24.7 fF                24.7 fF
-``hw1_way[1]``      22.6 fF                22.6 fF
-``scan_mode``       11.3 fF                11.7 fF
-``ev_req_index[5]`` 6.2 fF                 6.2 fF
+``hw0_way[0]``      21.5 fF                21.5 fF
+``hw0_way[1]``      22.0 fF                22.0 fF
+``hw1_way[0]``      21.3 fF                21.3 fF
+``hw1_way[1]``      19.7 fF                19.7 fF
+``fl_data[46]``     19.1 fF                19.1 fF
+``fl_data[56]``     20.4 fF                20.4 fF
+``ev_req_way[0]``   19.3 fF                19.3 fF
+``cm_commit``       16.5 fF                16.8 fF
+``scan_en``         12.2 fF                12.2 fF
+``scan_mode``       11.3 fF                12.4 fF
+``is0_addr[34]``    7.5 fF                 7.5 fF
 =================== ====================== ==============
 
-Each ``hw*_way`` input drives 137 to 161 um of wire inside the block, to a
-buffer near x = 122 um (final DEF of release 1.1).
+Each ``hw*_way`` input drives 94 to 112 um of wire inside the block, to a
+buffer at x = 89.0 to 94.2 um (final DEF of the base, commit d940106; the same
+in every revision).
 
 Clock
 -----
 
 ``clk`` enters on M5 at the south edge, at x = 140.03 um, in the middle of the
 10 um pin channel between the two southern macros of bank 1 (x 135.0 to
-145.0 um). ``pclk`` enters on M4 at the east edge, at y = 72.20 um. In the
-release 1.1 models the ``clk`` pin presents 5.4 fF at SS and 5.9 fF at FF,
-and the ``pclk`` pin 3.2 fF and 3.7 fF.
+145.0 um). ``pclk`` enters on M4 at the east edge, at y = 71.24 um. In the
+base's models the ``clk`` pin presents 2.6 fF at SS and 3.1 fF at FF, and the
+``pclk`` pin 3.3 fF and 3.8 fF (3.2 fF and 3.7 fF in revision B).
 
 The spine sees the block's insertion delay from the ``clk`` pin to its
 registers and macros. The port budgets count from the mean arrival at the
 registers on port paths, so balance the neighbours' clocks to that mean.
 
-========== ====== =================== ===================== =============== ======================
+========== ====== =================== ===================== =============== ===================
 Revision   Corner clk insertion (ps)  port registers, mean  pclk insertion  Run
-========== ====== =================== ===================== =============== ======================
-base       SS     185.8 to 270.9      235.4                 56.3 to 67.1    views clock report, 1.1
-base       FF     122.0 to 182.5      150.6                 33.3 to 39.4    views clock report, 1.1
-A          SS     185.8 to 270.9      235.4                 56.3 to 67.1    views clock report, 1.1
-A          FF     122.0 to 182.5      150.6                 33.3 to 39.4    views clock report, 1.1
-B          SS     185.8 to 270.9      235.4                 56.4 to 73.4    views clock report, 1.1
-B          FF     122.0 to 182.5      150.6                 33.4 to 43.2    views clock report, 1.1
-A on metal SS     185.8 to 270.9      235.4                 56.3 to 67.1    views clock report, 1.1
-A on metal FF     122.0 to 182.5      150.6                 33.3 to 39.4    views clock report, 1.1
-========== ====== =================== ===================== =============== ======================
+========== ====== =================== ===================== =============== ===================
+base       SS     188.3 to 270.2      231.3                 56.1 to 66.9    views clock report
+base       FF     120.8 to 181.5      147.2                 33.2 to 39.5    views clock report
+A          SS     188.3 to 270.2      231.3                 56.1 to 66.9    views clock report
+A          FF     120.8 to 181.5      147.2                 33.2 to 39.5    views clock report
+B          SS     188.3 to 270.3      231.3                 56.1 to 69.8    views clock report
+B          FF     120.8 to 181.5      147.2                 33.3 to 41.2    views clock report
+A on metal SS     188.3 to 270.2      231.3                 56.1 to 66.9    views clock report
+A on metal FF     120.8 to 181.5      147.2                 33.2 to 39.5    views clock report
+========== ====== =================== ===================== =============== ===================
 
-The figures are the ``clock:`` lines of ``make views-clock`` on the release
-1.1 layouts (``logs/clock_func_slow.log`` and ``logs/clock_func_fast.log`` in
-the views folder). The shift mode reads the same.
+The figures are the ``clock:`` lines of ``make views-clock`` on the layouts of
+commit d940106 (``logs/clock_func_slow.log`` and ``logs/clock_func_fast.log``
+in the views folder; run record of the RTL faults, section Hand-off views).
+The shift mode reads the same. The port registers on ``clk`` lie within
+24.8 ps of their mean at SS and 15.9 ps at FF.
 
 The specification holds the insertion to at most 350 ps at SS, to match the
 other blocks on the same spine. The revisions keep the base's tree, and
 revisions A and A on metal read the base's figures. Revision B hangs its new
-flip-flops on existing leaves. The six on ``clk`` leave its figures unchanged
-at a resolution of 0.1 ps. The ten on ``pclk`` raise its latest arrival to
-73.4 ps at SS (at ``u_apb.threshold_value[3]``) and the mean arrival at the
-APB port registers from 61.6 to 63.5 ps. The release-bar sign-off run of the
-base (Release 1.1, section Release bars) read a mean arrival of 234.9 ps at SS
-and a skew of 45.4 ps.
+flip-flops on existing leaves. The six on ``clk`` move its latest arrival by
+0.1 ps. The ten on ``pclk`` raise its latest arrival to 69.8 ps at SS (at
+``u_apb.threshold_value[3]``) and the mean arrival at the APB port registers
+from 61.3 to 62.7 ps. The base's sign-off run reads a mean arrival of
+227.5 ps at its port registers at SS, with the farthest 23.1 ps from it (its
+``port_skew`` item; run record of the RTL faults, section Hand-off views).
 
 Timing at the ports
 -------------------
@@ -231,48 +242,58 @@ In the shift mode every port has 4000 ps against its own clock, at a period of
 
 The block keeps this slack at its ports under the hand-off constraints, each
 figure the worst of SS and FF. The figures come from ``make views`` on the
-release 1.1 base, which writes the slack of every port to
-``check/source_func.slacks`` in the views folder:
+base of commit d940106, which writes the slack of every port to
+``check/source_func.slacks`` in the views folder (the router's parasitics):
 
 ====================== ============= ==================== ============ ======================
 Ports                  Setup (ps)    at                   Hold (ps)    at
 ====================== ============= ==================== ============ ======================
-issue in               49.9          ``is0_addr[36]``     14.1         ``is0_addr[26]``
-hit way and hit in     49.4          ``hw1_hit``          31.7         ``hw0_way[0]``
-commit in              55.4          ``cm_rollback``      33.1         ``cm_rollback``
-store data in          419.0         ``sd_data[40]``      14.8         ``sd_data[9]``
-fill and eviction in   208.9         ``fl_valid``         16.8         ``ev_req_index[2]``
-``is_stall`` out       113.7         ``is_stall``         133.7        ``is_stall``
-load out               170.6         ``ld1_data[10]``     36.2         ``ld0_data[23]``
-fill and eviction out  125.3         ``fl_ready``         51.4         ``ev_data[74]``
-trap out               78.6          ``tr_trap[1]``       81.4         ``tr_conflict``
-APB in                 5389.0        ``paddr[11]``        15.0         ``pwdata[1]``
-APB out                5783.0        ``prdata[23]``       49.1         ``pslverr``
+issue in               53.2          ``is0_addr[12]``     14.9         ``is0_addr[39]``
+hit way and hit in     46.7          ``hw1_hit``          42.3         ``hw1_way[1]``
+commit in              52.7          ``cm_rollback``      34.3         ``cm_rollback``
+store data in          436.8         ``sd_data[58]``      14.8         ``sd_data[44]``
+fill and eviction in   183.5         ``fl_valid``         21.3         ``fl_data[103]``
+``is_stall`` out       135.5         ``is_stall``         120.7        ``is_stall``
+load out               150.5         ``ld0_data[0]``      35.2         ``ld1_miss``
+fill and eviction out  146.4         ``fl_ready``         65.4         ``ev_data[11]``
+trap out               102.1         ``tr_trap[1]``       74.0         ``tr_conflict``
+APB in                 5390.4        ``paddr[11]``        15.0         ``pwdata[0]``
+APB out                5504.1        ``prdata[17]``       52.2         ``prdata[19]``
 ====================== ============= ==================== ============ ======================
 
-Revisions A and A on metal read the same slacks except at the trap outputs.
-In revision B the budgets count from other reference registers (see Views),
-which gives most ports 1.3 to 3.4 ps more slack, and its own logic and repairs
-move the stall, fill and eviction out, trap and APB rows further. These differ
-from the base, in the views runs of each revision:
+Revision A on metal reads the same slacks except at the trap outputs, and
+revision A also at the hit inputs and the eviction data's hold. In revision B
+the ``clk`` budgets count from a register that the clock reaches within
+0.1 ps of the base's reference, and the ``pclk`` budgets from one 1.5 to
+1.9 ps later (see Views). Its own logic and repairs move every row, the issue
+inputs most: its new stall logic lies on the path from ``is0_addr[3]``
+to ``is_stall``'s register. These differ from the base, in the views runs of
+each revision:
 
 ====================== ========== ========== ==================== ========= ======================
 Ports                  Revision   Setup (ps) at                   Hold (ps) at
 ====================== ========== ========== ==================== ========= ======================
-trap out               A          93.1       ``tr_trap[1]``       81.4      ``tr_conflict``
-trap out               A on metal 50.1       ``tr_trap[1]``       81.4      ``tr_conflict``
-issue in               B          53.2       ``is0_addr[36]``     15.8      ``is0_addr[26]``
-hit way and hit in     B          52.8       ``hw0_hit``          33.4      ``hw0_way[0]``
-commit in              B          58.4       ``cm_rollback``      34.8      ``cm_rollback``
-store data in          B          422.3      ``sd_data[40]``      16.5      ``sd_data[9]``
-fill and eviction in   B          212.3      ``fl_valid``         18.5      ``ev_req_index[2]``
-``is_stall`` out       B          126.3      ``is_stall``         142.0     ``is_stall``
-load out               B          173.7      ``ld1_data[10]``     37.5      ``ld0_data[23]``
-fill and eviction out  B          124.3      ``fl_ready``         59.6      ``ev_data[74]``
-trap out               B          93.7       ``tr_trap[1]``       93.7      ``tr_conflict``
-APB in                 B          5378.9     ``paddr[11]``        14.3      ``pwdata[2]``
-APB out                B          5784.8     ``prdata[23]``       48.7      ``prdata[16]``
+hit way and hit in     A          45.9       ``hw1_hit``          42.3      ``hw1_way[1]``
+fill and eviction out  A          146.4      ``fl_ready``         65.8      ``ev_data[11]``
+trap out               A          73.2       ``tr_trap[0]``       74.0      ``tr_conflict``
+trap out               A on metal 89.7       ``tr_trap[0]``       74.0      ``tr_conflict``
+issue in               B          33.9       ``is0_addr[3]``      10.6      ``is0_addr[3]``
+hit way and hit in     B          45.3       ``hw1_hit``          42.3      ``hw1_way[1]``
+commit in              B          52.7       ``cm_rollback``      34.1      ``cm_rollback``
+store data in          B          436.8      ``sd_data[58]``      14.9      ``sd_data[44]``
+fill and eviction in   B          183.7      ``fl_valid``         20.8      ``fl_data[103]``
+``is_stall`` out       B          134.9      ``is_stall``         122.3     ``is_stall``
+load out               B          150.4      ``ld0_data[0]``      35.2      ``ld1_miss``
+fill and eviction out  B          142.8      ``fl_ready``         66.0      ``ev_data[11]``
+trap out               B          72.6       ``tr_trap[0]``       74.9      ``tr_conflict``
+APB in                 B          5372.5     ``paddr[11]``        10.9      ``pwdata[1]``
+APB out                B          5434.5     ``prdata[17]``       51.3      ``prdata[19]``
 ====================== ========== ========== ==================== ========= ======================
+
+These are the router's timing. The sign-off's own timing of revision B gives
+the path from ``is0_addr[3]`` +56.6 ps at SS, since its parasitics of the
+same wires are lower and its reference register is clocked 2.3 ps earlier;
+plan with the figures above.
 
 Hold is the margin to watch. The constraints already take 8 ps of hold
 uncertainty. The flow repairs hold with 10 ps of extra margin after the clock
@@ -282,43 +303,42 @@ keep the base's margin, and revision B's new paths were repaired up to it. The
 worst hold slack left in the block lies at FF between two of its own
 registers in every revision:
 
-========== ================ ================ =====================================
+========== ================ ================ ====================================
 Revision   Router's timing  Sign-off         Runs
-========== ================ ================ =====================================
-base       +10.6 ps         +10.4 ps         views run and release sign-off of 1.1
-A          +11.4 ps         +10.7 ps         views run and release sign-off of 1.1
-B          +11.4 ps         +10.7 ps         views run and release sign-off of 1.1
-A on metal +10.6 ps         +10.4 ps         views run and release sign-off of 1.1
-========== ================ ================ =====================================
+========== ================ ================ ====================================
+base       +9.8 ps          +9.3 ps          views run and sign-off run, d940106
+A          +9.8 ps          +9.3 ps          views run and sign-off run, d940106
+B          +9.8 ps          +9.3 ps          views run and sign-off run, d940106
+A on metal +9.8 ps          +9.3 ps          views run and sign-off run, d940106
+========== ================ ================ ====================================
 
 The router's timing is the worst hold that ``make views`` reports for the
 source constraints (``logs/sdc_func.log``), and the sign-off figures are those
-of the Release 1.1 record. The hold reports of the release-bar sign-off runs
-find the path from ``u_core_regs.hit_load_store_q[1]`` to
-``hit_load_store_q[0]`` in the base and revision A on metal, and from
-``u_drain.next_data_q[42]`` to ``u_store_buffer.g_entry[3].dword_q[35]`` in
-revisions A and B.
+of the full sign-off runs on the layouts of commit d940106 (run record of the
+RTL faults, section Sign-off). In every revision the sign-off's hold report
+finds the path from ``u_alias.group_load_store_q[0][6]`` to the scan input of
+``u_alias.group_load_store_q[0][0]``.
 
-At the ports the worst hold lies at FF on ``is0_addr[26]``, 14.1 ps in the
-base and revisions A and A on metal and 15.8 ps in revision B. Because the
-early budgets are 0 ps, the hold slack at a port is what your skew between the
-launching neighbour and the block may use, beyond that 8 ps. The tables above
-give it for each group of ports. For the APB it is 15.0 ps at ``pwdata[1]`` in
-the base and revisions A and A on metal, and 14.3 ps at ``pwdata[2]``, a bit
-that only revision B reads.
+At the ports the worst hold lies at FF on ``sd_data[44]``, 14.8 ps, in the
+base and revisions A and A on metal, and on ``is0_addr[3]``, 10.6 ps, in
+revision B. Because the early budgets are 0 ps, the hold slack at a port is
+what your skew between the launching neighbour and the block may use, beyond
+that 8 ps. The tables above give it for each group of ports. For the APB it
+is 15.0 ps at ``pwdata[0]`` in the base and revisions A and A on metal, and
+10.9 ps at ``pwdata[1]`` in revision B.
 
-In every revision the four ``hw*_way`` inputs read 4.9 ps (FF) to 5.8 ps (SS)
-more hold slack through the model than the block has, and up to 8.4 ps less
-setup slack (``make views-check`` on the release 1.1 layouts). Their long wires
-inside the block are lumped into the pin load. Keep 6 ps of hold slack at these
-pins in your top's timing, or time them flat with the netlist and SPEF.
+In every revision the four ``hw*_way`` inputs read 4.4 ps (FF) to 4.9 ps (SS)
+more hold slack through the model than the block has, and up to 7.2 ps less
+setup slack (TT), in ``make views-check`` on the layouts of commit d940106.
+Their long wires inside the block are lumped into the pin load. Keep 6 ps of
+hold slack at these pins in your top's timing, or time them flat with the
+netlist and SPEF.
 
 Power
 -----
 
-The supply pins are horizontal M8 straps of the release 1.1 abstract, 1.6 um
-wide, from x = 1.08 um to 274.05 um. The 12 VDD straps are centred at
-y = 9.18 um and every 10.8 um up to 127.98 um. The 13 VSS straps are centred
+The supply pins are horizontal M8 straps of the abstract, 1.6 um wide, from
+x = 1.08 um to 274.05 um. The 12 VDD straps are centred at y = 9.18 um and every 10.8 um up to 127.98 um. The 13 VSS straps are centred
 at y = 3.78 um and every 10.8 um up to 133.38 um.
 
 The static IR analysis fed each rail at the points where your grid's M9 straps
@@ -376,8 +396,9 @@ Scan
 ----
 
 Every flip-flop except the first stage of each reset synchronizer and the 30
-spare flip-flops is on one of eight chains. The chain trace of the release 1.1
-final netlists (``tests/trace_chains.py`` with the spares left unchained)
+spare flip-flops is on one of eight chains. The chain trace of the final
+netlists of commit d940106 (``tests/trace_chains.py`` with the spares left
+unchained)
 found 6,502 flip-flops on the chains in the base and revisions A and A on
 metal, and 6,518 in revision B:
 
@@ -401,7 +422,8 @@ inverted, and it is the same in every revision. Revision B puts its six new
 so build the patterns of each revision from its own netlist.
 
 A shift through every chain of each revision's final netlist passed in the
-simulator in the release 1.1 run (Release 1.1 record). Shift with
+simulator on these layouts (``make scan-shift`` and the change orders' checks;
+run record of the RTL faults, section Hand-off views). Shift with
 ``scan_mode`` and ``scan_en`` high and both clocks at 10 ns (100 MHz). With
 ``scan_mode`` high the reset synchronizers are bypassed, so both resets act at
 once. The shift-mode constraints give every port 4 ns against its clock, which
@@ -475,11 +497,12 @@ registers.
 Spare cells and late changes
 ----------------------------
 
-From release 1.1 the base carries 632 spare cells in 30 islands, and a fourth
-revision, ``mou_eco_a_metal``, carries change order A on metal alone. The
-figures in the sections above come from the release 1.1 layouts (final DEF
-SHA-256 ``4158bec2`` for the base, ``b1d869ab`` for A, ``81865513`` for B and
-``984314e9`` for A on metal), except where a figure names a release 1.0 run.
+The base carries 632 spare cells in 30 islands, and a fourth revision,
+``mou_eco_a_metal``, carries change order A on metal alone. The figures in the
+sections above come from the layouts of commit d940106 (final DEF SHA-256
+``d077c325`` for the base, ``69f62ec4`` for A, ``57a9a9dc`` for B and
+``a3603f15`` for A on metal), except where a figure names a release 1.0 or 1.1
+run.
 The outline, pins, pin order, clock tree and power grid are unchanged by the
 spares, so your floorplan stands.
 
@@ -497,19 +520,20 @@ report-spares`` lists the free ones by kind. The 30 spare flip-flops
 low; using one means wiring its clock to a nearby leaf with fewer than 20
 sinks and putting it into a chain, both on metal.
 
-Masks of the metal-only revision. Against the base it changes six masks: V1,
-M2, V2, M3, V3 and M4. Every front-end layer, every cell and the fill, M1's
-drawn shapes, V4 to V8 and M5 to M9 stay (record of change order A on metal
-alone, section Masks).
+Masks of the metal-only revision. Against the base it changes four masks:
+V1, M2, V2 and M3. Every front-end layer, every cell and the fill, M1, V3 to
+V8 and M4 to M9 stay (``make gds-layers-mou_eco_a_metal`` on the layouts of
+commit d940106; run record of the RTL faults, section Change order A on
+metal).
 
 Which revision to take. A and A on metal do the same thing at the ports and
 registers, and pass the same bench. If change order A is approved before the
-base's front-end masks are released, take revision A: its gates stand where
-the logic is, and its trap path keeps +93.4 ps against +50.3 ps (router's
-timing, record of change order A on metal alone, section Timing). If the
-approval comes after that, take ``mou_eco_a_metal`` with the base's masks and
-its own V1 to M4. Revision B builds on revision A, not on the
-metal-only revision.
+base's front-end masks are released, take revision A, the change made in the
+netlist. On these layouts both meet timing: revision A's trap outputs keep
++73.2 ps and A on metal's +89.7 ps (router's timing, views runs of commit
+d940106). If the approval comes after that, take ``mou_eco_a_metal`` with the
+base's masks and its own V1 to M3. Revision B builds on revision A, not on
+the metal-only revision.
 
 950 MHz speed grade
 -------------------
@@ -537,40 +561,45 @@ grade): issue inputs 475 ps, hit-way and commit inputs 582 ps, store data
 ``mou_func.sdc`` of the grade's views writes them against its own reference
 registers:
 
-====== ============================================ ================== ==================
-Corner Reference register                           clk, early, late   pclk, early, late
-====== ============================================ ================== ==================
-SS     ``u_store_buffer.g_entry[7].dword_q[7]``     200.9, 234.3       56.4, 66.2
-FF     ``u_store_buffer.g_entry[7].dword_q[7]``     128.3, 148.7       33.6, 38.9
-====== ============================================ ================== ==================
+====== =============================================== ================== ==================
+Corner Reference registers                             clk, early, late   pclk, early, late
+====== =============================================== ================== ==================
+SS     ``u_alias.g_entry[54].dword_q[25]``,            199.2, 238.4       56.7, 66.5
+       ``u_apb.prdata[8]``
+TT     same                                            155.0, 183.6       41.5, 48.3
+FF     same                                            132.3, 156.1       33.7, 39.0
+====== =============================================== ================== ==================
 
-The models agree with flat timing of the routed grade within 1.6 ps at SS and
-FF at every port group (``make views-check``, ``build/mou_950/views/logs``).
-The slack left at the ports, by the grade's SS and FF model checks:
+The models agree with flat timing of the routed grade within 1.4 ps at SS, TT
+and FF at every port group, the resets included (``make views-check``,
+``build/mou_950/views/logs``, on the layout of commit d940106). The slack left
+at the ports, by the grade's SS and FF model checks:
 
 =================== ============= ============= ===============================
 Port group          Setup, SS     Hold, FF      Worst port (setup)
 =================== ============= ============= ===============================
-issue address in    +19.9 ps      +20.2 ps      ``is0_addr[22]``
-hit way in          +23.7 ps      +31.9 ps      ``hw0_way[0]``
-load data out       +136.0 ps     +35.1 ps      ``ld1_data[39]``
-trap out            +45.3 ps      +49.3 ps      ``tr_trap[0]``
-fill in             +166.7 ps     +22.9 ps      ``fl_valid``
-``is_stall`` out    +66.0 ps      +112.2 ps     ``is_stall``
-APB in              +5383.9 ps    +16.9 ps      ``paddr[11]``
+issue address in    +11.9 ps      +27.4 ps      ``is1_addr[7]``
+hit way in          +61.6 ps      +39.3 ps      ``hw0_way[0]``
+load data out       +108.7 ps     +32.8 ps      ``ld0_data[0]``
+trap out            +22.9 ps      +41.5 ps      ``tr_trap[0]``
+fill in             +138.4 ps     +10.4 ps      ``fl_valid``
+``is_stall`` out    +49.1 ps      +124.5 ps     ``is_stall``
+APB in              +5445.3 ps    +15.8 ps      ``paddr[7]``
 =================== ============= ============= ===============================
 
-The issue and hit-way inputs are the grade's tightest paths, so give their
-wires from the issue unit the same care as for the base, with about 20 ps
-less in hand. Pin loads differ from the base's. In the grade's SS model, the
-pins over 10 fF are ``scan_mode`` 27.3 fF, ``hw0_way[1]`` 14.9 fF,
-``is0_alias_check`` 12.2 fF, ``scan_en`` 11.7 fF, ``clk`` 10.8 fF,
-``ev_data[71]`` 10.4 fF and ``fl_data[48]`` 10.1 fF.
+The issue inputs and the trap outputs are the grade's tightest ports, so give
+the wires from the issue unit and to the commit unit the same care as for the
+base, with about 40 ps less in hand at the issue inputs (router's timing; the
+sign-off's timing of the grade keeps +20.7 ps on the same path). Pin loads
+differ from the base's. In the grade's SS model, the input pins over 10 fF are
+``fl_data[60]`` 25.5 fF, ``hw1_way[0]`` 22.5 fF, ``fl_way[1]`` 18.4 fF,
+``fl_data[41]`` 13.9 fF and ``hw0_way[1]`` 10.8 fF.
 
-Clock. Insertion at SS is 186.2 to 264.7 ps, under the spine's 350 ps, and
-the registers on port paths lie within 15.5 ps of their mean arrival at SS
-and 12.0 ps at FF (``make grade-checks``). Balance the grade's clock to the
-mean arrival that its own views give, not to the base's.
+Clock. Insertion at SS is 189.0 to 265.0 ps, under the spine's 350 ps, and
+the registers on port paths lie within 21.6 ps of their mean arrival at SS
+and 22.6 ps at FF (``make views-clock`` of the grade, on the layout of commit
+d940106). Balance the grade's clock to the mean arrival that its own views
+give, not to the base's.
 
 Power. The grade's grid, supply pins and feed points are the base's. With
 2.80 mW on each 256x64 macro and 0.45 mW on each 32x46, the static drop at SS
@@ -597,16 +626,17 @@ order of the base's pins along that edge. The places are the base's, scaled
 by 0.9048 along the south and north edges and 0.9047 along the west and east
 edges, on the same tracks and at least two tracks apart. Where the base's
 pins already stood two tracks apart they keep that spacing, so a run of them
-drifts up to 0.97 um (north edge) from its scaled place. Take the places
-from the derivative's LEF, not from the base's.
+drifts up to 0.54 um (north edge) from its scaled place. Take the places
+from the derivative's LEF, not from the base's; both are those of the
+layouts of commit d940106.
 
 ====== ====== ===== ===================================== ===================================== ==========================
 Edge   Layer  Pins  First pin (um along the edge)         Last pin (um along the edge)          Interfaces
 ====== ====== ===== ===================================== ===================================== ==========================
-west   M4     125   42.300, ``is1_addr[16]``              87.468, ``is0_addr[19]``              issue, hit way, stall
-south  M5     197   96.924, ``sd_data[0]``                167.820, ``ld0_valid``                load data, store data,
-                                                                                                ``clk`` at 126.540
-north  M5     284   144.972, ``fl_index[1]``              186.444, ``fl_data[125]``             fill, eviction
+west   M4     125   44.892, ``is0_signed``                87.276, ``is0_addr[26]``              issue, hit way, stall
+south  M5     197   103.308, ``sd_data[17]``              150.012, ``ld0_valid``                load data, store data,
+                                                                                                ``clk`` at 126.636
+north  M5     284   147.324, ``ev_data[44]``              186.540, ``fl_data[124]``             fill, eviction
 east   M4     107   2.028, ``pwdata[10]``                 123.516, ``scan_in[7]``               commit, trap, APB, scan,
                                                                                                 resets
 ====== ====== ===== ===================================== ===================================== ==========================
@@ -635,33 +665,38 @@ views writes them against its own reference registers, whose arrivals are:
 ====== =============================================== ================== ==================
 Corner Reference registers                             clk, early, late   pclk, early, late
 ====== =============================================== ================== ==================
-SS     ``u_alias.g_entry[57].dword_q[11]``,            202.3, 242.8       56.0, 65.4
-       ``u_apb.prdata[3]``
-TT     same                                            156.8, 186.1       41.0, 47.7
-FF     same                                            133.3, 157.2       33.4, 38.5
+SS     ``u_alias.g_entry[24].mask_q[7]``,              207.8, 250.2       55.8, 65.6
+       ``u_apb.prdata[14]``
+TT     same                                            158.5, 189.2       41.1, 47.9
+FF     same                                            132.8, 157.7       33.5, 38.9
 ====== =============================================== ================== ==================
 
-The models agree with flat timing of the routed derivative within 4.4 ps at
-SS, TT and FF at every port group, the resets included (``make views-check
-REVISION=mou_compact``, ``build/mou_compact/views/logs``). The slack left at
-the ports:
+The models agree with flat timing of the routed derivative within 7.5 ps at
+SS, TT and FF at every port group, the resets included, and within 0.7 ps
+outside the hit-way inputs (``make views-check REVISION=mou_compact``,
+``build/mou_compact/views/logs``, on the layout of commit d940106). The slack
+left at the ports:
 
 =================== ============= ============= ===============================
 Port group          Setup, SS     Hold, FF      Worst port (setup)
 =================== ============= ============= ===============================
-issue address in    +47.5 ps      +13.2 ps      ``is1_addr[37]``
-hit way in          +63.8 ps      +30.8 ps      ``hw0_way[0]``
-load data out       +175.4 ps     +70.6 ps      ``ld1_data[28]``
-trap out            +46.7 ps      +74.7 ps      ``tr_trap[1]``
-fill in             +270.8 ps     +10.9 ps      ``fl_valid``
-``is_stall`` out    +97.5 ps      +133.8 ps     ``is_stall``
-APB in              +5362.8 ps    +16.5 ps      ``paddr[11]``
+issue address in    +43.5 ps      +18.7 ps      ``is0_addr[16]``
+hit way in          +134.3 ps     +32.8 ps      ``hw1_way[1]``
+load data out       +154.2 ps     +36.9 ps      ``ld0_data[23]``
+trap out            +78.3 ps      +82.4 ps      ``tr_trap[0]``
+fill in             +193.7 ps     +6.8 ps       ``fl_valid``
+``is_stall`` out    +106.4 ps     +117.7 ps     ``is_stall``
+APB in              +5384.2 ps    +13.7 ps      ``paddr[11]``
 =================== ============= ============= ===============================
 
-Clock. Insertion at SS is 186.3 to 269.3 ps, under the spine's 350 ps, and
-the registers on port paths lie within 21.3 ps of their mean arrival at SS
-and 9.0 ps at FF (``make compact-checks``). Balance the derivative's clock to
-the mean arrival that its own views give.
+The fill inputs keep the least hold, 6.8 ps at ``fl_data[60]``, beyond the
+constraints' 8 ps.
+
+Clock. Insertion at SS is 177.2 to 271.5 ps, under the spine's 350 ps, and
+the registers on port paths lie within 35.9 ps of their mean arrival at SS
+and 21.0 ps at FF (``make views-clock REVISION=mou_compact``, on the layout of
+commit d940106). Balance the derivative's clock to the mean arrival that its
+own views give.
 
 64 KB derivative
 ----------------
@@ -689,16 +724,17 @@ Pins. Each interface keeps its edge, and every pin keeps its place in the
 order of the base's pins along that edge, with the places scaled to the
 derivative's die and kept in the band's reach on the west and east edges. The
 two ports that differ from the base's take their new top bit beside bit 6 on
-the north edge: ``fl_index[7]`` at x = 210.396 um and ``ev_req_index[7]`` at
-213.132 um. Take the places from the derivative's LEF, not from the base's.
+the north edge: ``fl_index[7]`` at x = 237.804 um and ``ev_req_index[7]`` at
+236.700 um. Take the places from the derivative's LEF, not from the base's;
+both are those of the layouts of commit d940106.
 
 ====== ====== ===== ===================================== ===================================== ==========================
 Edge   Layer  Pins  First pin (um along the edge)         Last pin (um along the edge)          Interfaces
 ====== ====== ===== ===================================== ===================================== ==========================
-west   M4     125   29.052, ``is1_addr[16]``              94.332, ``is0_addr[19]``              issue, hit way, stall
-south  M5     197   140.460, ``sd_data[0]``               243.180, ``ld0_valid``                load data, store data,
+west   M4     125   33.084, ``is0_signed``                94.332, ``is0_addr[26]``              issue, hit way, stall
+south  M5     197   149.676, ``sd_data[17]``              217.404, ``ld0_valid``                load data, store data,
                                                                                                 ``clk`` at 183.612
-north  M5     286   210.060, ``fl_index[1]``              270.108, ``fl_data[125]``             fill, eviction
+north  M5     286   213.468, ``ev_data[44]``              270.252, ``fl_data[124]``             fill, eviction
 east   M4     107   2.028, ``pwdata[10]``                 94.332, ``scan_in[7]``                commit, trap, APB, scan,
                                                                                                 resets
 ====== ====== ===== ===================================== ===================================== ==========================
@@ -731,37 +767,38 @@ views writes them against its own reference registers, whose arrivals are:
 ====== =============================================== ================== ==================
 Corner Reference registers                             clk, early, late   pclk, early, late
 ====== =============================================== ================== ==================
-SS     ``u_alias.g_entry[29].mask_q[0]``,              205.5, 247.0       56.1, 66.0
-       ``u_apb.pslverr``
-TT     same                                            156.7, 186.7       41.2, 48.1
-FF     same                                            131.3, 155.5       33.6, 38.9
+SS     ``u_store_buffer.g_entry[24].dword_q[25]``,     204.8, 243.3       55.9, 65.7
+       ``u_apb.prdata[12]``
+TT     same                                            155.2, 183.4       41.1, 48.0
+FF     same                                            129.7, 152.2       33.6, 38.9
 ====== =============================================== ================== ==================
 
-The models agree with flat timing of the routed derivative within 3.8 ps at
+The models agree with flat timing of the routed derivative within 3.5 ps at
 SS, TT and FF at every port group, the resets included (``make
-k64-views-check REVISION=mou_64k ...``, ``build/mou_64k/views/logs``). The
-slack left at the ports, from the same check:
+k64-views-check REVISION=mou_64k ...``, ``build/mou_64k/views/logs``, on the
+layout of commit d940106). The slack left at the ports, from the same check:
 
 =================== ============= ============= ===============================
 Port group          Setup, SS     Hold, FF      Worst port (setup)
 =================== ============= ============= ===============================
-issue address in    +48.8 ps      +19.9 ps      ``is1_addr[10]``
-hit way in          +70.6 ps      +29.7 ps      ``hw0_way[0]``
-load data out       +222.9 ps     +30.1 ps      ``ld0_data[3]``
-trap out            +85.0 ps      +94.4 ps      ``tr_trap[1]``
-fill in             +183.4 ps     +24.9 ps      ``fl_data[8]``
-``is_stall`` out    +95.5 ps      +126.8 ps     ``is_stall``
-``fl_ready`` out    +89.3 ps      +85.7 ps      ``fl_ready``
-APB in              +5297.6 ps    +15.7 ps      ``paddr[11]``
+issue address in    +48.2 ps      +19.7 ps      ``is1_addr[39]``
+hit way in          +116.0 ps     +25.4 ps      ``hw1_way[0]``
+load data out       +201.6 ps     +34.3 ps      ``ld1_data[56]``
+trap out            +77.9 ps      +68.7 ps      ``tr_trap[0]``
+fill in             +159.5 ps     +44.3 ps      ``fl_data[38]``
+``is_stall`` out    +116.8 ps     +118.8 ps     ``is_stall``
+``fl_ready`` out    +112.0 ps     +96.0 ps      ``fl_ready``
+APB in              +5297.2 ps    +16.5 ps      ``paddr[11]``
 =================== ============= ============= ===============================
 
-Clock. Insertion at SS is 183.8 to 264.7 ps, under the spine's 350 ps, and
-the registers on port paths lie within 28.1 ps of their mean arrival at SS
-and 17.2 ps at FF (``make k64-checks``). Balance the derivative's clock to the
-mean arrival that its own views give. The data macros' clock pins are clocked
-+6.6 to +38.4 ps after the registers' mean at SS (+5.4 to +34.3 ps at FF),
-with 28.2 ps of slew, and the store-data macros +6.0 to +10.0 ps after it,
-with 46.6 ps (``make k64-report-macro-clock``).
+Clock. Insertion at SS is 185.8 to 260.8 ps, under the spine's 350 ps, and
+the registers on port paths lie within 23.6 ps of their mean arrival at SS
+and 11.2 ps at FF (``make k64-views-clock ...``, on the layout of commit
+d940106). Balance the derivative's clock to the mean arrival that its own
+views give. The data macros' clock pins are clocked +9.1 to +24.2 ps after
+the registers' mean at SS (+11.4 to +26.6 ps at FF), with 27.3 ps of slew,
+and the store-data macros +16.5 to +23.4 ps after it, with 45.0 ps (``make
+k64-report-macro-clock``, same layout).
 
 Low-power revision
 ------------------
@@ -775,21 +812,24 @@ its macro or port reads or writes, so use the revision's own views, in
 ``build/mou_lp/views`` (``make lp-final``, then ``make views views-check
 REVISION=mou_lp``).
 
-Power. The revision draws 81.219 mW on the workload at TT, against the
-base's 121.898 mW, with the same per-macro budgets of 2.5 and 0.4 mW added by
-the analysis:
+Power. The revision draws 81.420 mW on the workload at TT, where its goal of
+88.0 mW is set, and 79.648 mW at SS, against the base's 120.717 mW at SS,
+with the same per-macro budgets of 2.5 and 0.4 mW added by the analysis. By
+group, from the sign-off runs of the layouts of commit d940106 (``mou``,
+``mou_lp_ss`` and ``mou_lp``), split by ``flow/power_breakdown.py``:
 
-========================================= ========= ===========
-Group                                     Base      Revision
-========================================= ========= ===========
-data macros (model)                       36.889 mW 14.366 mW
-store-data macros, read clocks            13.770 mW 3.589 mW
-store-data macros, write clocks           13.782 mW 6.064 mW
-clock tree, gates and registers           5.384 mW  5.177 mW
-other logic and hold buffers              6.736 mW  6.708 mW
-leakage                                   2.938 mW  2.915 mW
-the limits' macro budgets                 42.400 mW 42.400 mW
-========================================= ========= ===========
+========================================= ========== ========== ==========
+Group                                     Base, SS   Revision,  Revision,
+                                                     SS         TT
+========================================= ========== ========== ==========
+data macros (model)                       36.899 mW  14.382 mW  14.384 mW
+store-data macros, read clocks            13.770 mW  3.594 mW   3.595 mW
+store-data macros, write clocks           13.782 mW  6.064 mW   6.064 mW
+clock tree, gates and registers           4.406 mW   4.187 mW   5.199 mW
+other logic and hold buffers              5.875 mW   5.591 mW   6.858 mW
+leakage                                   3.587 mW   3.431 mW   2.921 mW
+the limits' macro budgets                 42.400 mW  42.400 mW  42.400 mW
+========================================= ========== ========== ==========
 
 The saving rests on the kit's macro models, which draw 1.345 pJ on every
 clock edge, so it is an estimate and an upper bound for a macro that draws
@@ -797,41 +837,43 @@ less while deselected. The power falls most where the macros stand, so the
 static drop is 0.61% on VDD and 0.82% on VSS at SS (the base's 1.54% and
 1.73%), with the same feed points as the base.
 
-Clock. Insertion at SS is 195.5 to 278.7 ps, under the spine's 350 ps, and
-the registers on port paths lie within 18.7 ps of their mean arrival at SS
-and 11.5 ps at FF (the base's 31.6 ps at SS). The data macros' clock pins are
-clocked -10.0 to +20.8 ps from the registers' mean at SS, with at most
-26.1 ps of slew, and the store-data pins -7.7 to +4.0 ps, with at most
-37.9 ps. Balance the revision's clock to the mean arrival that its own views
-give:
+Clock. Insertion at SS is 190.5 to 283.5 ps, under the spine's 350 ps, and
+the registers on port paths lie within 27.5 ps of their mean arrival at SS
+and 19.1 ps at FF (the base's 24.8 ps at SS), in ``make views-clock
+REVISION=mou_lp`` on the layout of commit d940106. The data macros' clock
+pins are clocked -9.8 to +37.7 ps from the registers' mean at SS, with at
+most 26.6 ps of slew, and the store-data pins +4.7 to +28.6 ps, with at most
+38.0 ps (``make lp-report-macro-clock``, same layout). Balance the revision's
+clock to the mean arrival that its own views give:
 
 ====== =============================================== ================== ==================
 Corner Reference registers                             clk, early, late   pclk, early, late
 ====== =============================================== ================== ==================
-SS     ``u_alias.g_entry[25].mask_q[1]``,              218.9, 261.6       55.6, 65.5
-       ``u_apb.pslverr``
-TT     same                                            171.1, 203.0       41.0, 47.9
-FF     same                                            146.4, 172.4       33.5, 38.9
+SS     ``u_alias.g_entry[15].mask_q[2]``,              210.7, 253.4       57.0, 66.8
+       ``u_apb.prdata[10]``
+TT     same                                            161.5, 192.9       41.7, 48.5
+FF     same                                            135.7, 160.8       33.8, 39.1
 ====== =============================================== ================== ==================
 
-The models agree with flat timing of the routed revision within 8.0 ps at
+The models agree with flat timing of the routed revision within 3.7 ps at
 SS, TT and FF at every port group, the resets included (``make views
-views-check REVISION=mou_lp``, ``build/mou_lp/views/logs``). The slack left
-at the ports, from the same check:
+views-check REVISION=mou_lp``, ``build/mou_lp/views/logs``, on the layout of
+commit d940106). The slack left at the ports, from the same check:
 
 =================== ============= ============= ===============================
 Port group          Setup, SS     Hold, FF      Worst port (setup)
 =================== ============= ============= ===============================
-issue address in    +32.2 ps      +18.2 ps      ``is0_addr[13]``
-hit way in          +84.6 ps      +14.3 ps      ``hw0_way[0]``
-load data out       +158.7 ps     +27.8 ps      ``ld1_data[25]``
-trap out            +89.2 ps      +72.9 ps      ``tr_trap[1]``
-fill in             +190.5 ps     +9.3 ps       ``fl_valid``
-``is_stall`` out    +105.0 ps     +118.5 ps     ``is_stall``
-``fl_ready`` out    +84.3 ps      +71.8 ps      ``fl_ready``
-APB in              +5392.3 ps    +15.6 ps      ``paddr[11]``
+issue address in    +24.4 ps      +17.6 ps      ``is0_addr[12]``
+hit way in          +71.7 ps      +35.2 ps      ``hw1_way[1]``
+load data out       +152.6 ps     +33.9 ps      ``ld0_data[13]``
+trap out            +31.1 ps      +62.6 ps      ``tr_trap[1]``
+fill in             +186.6 ps     +19.5 ps      ``fl_valid``
+``is_stall`` out    +93.6 ps      +119.2 ps     ``is_stall``
+``fl_ready`` out    +57.1 ps      +69.3 ps      ``fl_ready``
+APB in              +5317.3 ps    +15.4 ps      ``paddr[11]``
 =================== ============= ============= ===============================
 
-The issue address inputs keep less setup than in the base, since the spare
-islands stand beside the alias file's cones after the last repair (the
+The issue address inputs, the trap outputs and ``fl_ready`` keep less setup
+than in the base (+53.2, +91.8 and +136.1 ps in the base's views check). The
+spare islands stand beside the alias file's cones after the last repair (the
 revision's run record, Spare cells).

@@ -408,12 +408,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 05af03d, with ``ALIAS_ENTRIES`` at 64. The frozen
-netlist synthesizes to 35,323 cells, and 45% starting utilization gives a die of
-275.13 um by 138.78 um (38,183 um2) with a core of 272.97 um by 136.62 um. These
-figures come from the sign-off run recorded as the sign-off pass of the base
-layout. The floorplan fixes the outline at these figures rather than deriving
-it from the netlist, and the specification's limits hold the die to at most
-38,200 um2. Change orders after the freeze leave this RTL as it is and apply as
+netlist synthesized to 35,323 cells, and 45% starting utilization gave a die of
+275.13 um by 138.78 um (38,183 um2) with a core of 272.97 um by 136.62 um
+(sign-off run recorded as the sign-off pass of the base layout). The
+floorplan fixes the outline at these figures rather than deriving it from the
+netlist, and the specification's limits hold the die to at most 38,200 um2.
+With its two faults mended (commits 0e69716 and d894310) the RTL synthesizes
+to 35,428 cells (the base's sign-off run on the layout of commit d940106). Change orders after the freeze leave this RTL as it is and apply as
 patches to a copy.
 
 Change orders
@@ -563,8 +564,9 @@ common         2 INVx1, BUFx2, NAND2x1, NOR2x2, AOI21x1, OAI21x1,     16
 ============== ===================================================== ======
 
 That is 632 spares (74 inverters, 58 buffers, 30 flip-flops, 30 of each
-common gate and 17 or 18 of each rare one) and 111 tie cells, together 1.71% of the
-base's 43,559 cells and 1.31% of its cell area. The gates of the full islands
+common gate and 17 or 18 of each rare one) and 111 tie cells, together 1.69% of the
+base's 43,914 cells and 1.30% of its cell area (``make report-spares`` on the
+base's layout of commit d940106). The gates of the full islands
 are SLVT because the logic beside them holds the block's tightest paths. Their
 leakage is a few microwatts in all.
 
@@ -580,15 +582,17 @@ to it. Sixteen common islands cover the rest of the rows the same way.
 ========================================================= ========= ========
 Distance to the nearest spare of each kind                Limit     Base
 ========================================================= ========= ========
-from a cell of the alias compare-to-trap logic            30 um     27.4 um
-from a cell of the bank arbitration                       30 um     20.4 um
-from any point of the rows, common kinds                  35 um     28.9 um
-from any point of the rows, rare kinds                    80 um     78.4 um
+from a cell of the alias compare-to-trap logic            30 um     25.7 um
+from a cell of the bank arbitration                       30 um     19.7 um
+from any point of the rows, common kinds                  35 um     33.5 um
+from any point of the rows, rare kinds                    80 um     82.2 um
 ========================================================= ========= ========
 
 ``make report-spares`` measures these on the final layout and fails over a
 limit, for a missing kind, or for a free spare whose inputs have left its tie
-net. The base figures come from its sign-off layout.
+net. The base figures come from its layout of commit d940106, on which a row
+point lies 82.2 um from the nearest OA332, over the rare kinds' limit; that
+miss is open.
 
 Spare flip-flops. They stay off the clock tree and the scan chains, clock, data,
 scan input and enable tied low. On a leaf, 30 flip-flops would load the tree
@@ -671,8 +675,8 @@ around the mean arrival and take no offsets. The group flip-flops capture the
 issue compare and launch the trap outputs, so skew there only moves slack
 between the two.
 
-Starting point. The base's routed layout, timed under the grade's
-constraints, misses setup by 18.6 ps on 74 endpoints and meets hold. Sign-off's
+Starting point. The base's routed layout of release 1.1, timed under the
+grade's constraints, misses setup by 18.6 ps on 74 endpoints and meets hold. Sign-off's
 timing of the same layout gives -13.2 ps on 42 endpoints, and its drop at the
 grade's powers is 2.09% on VDD and 2.19% on VSS.
 
@@ -1132,7 +1136,7 @@ Each choice and the figure behind it:
   the router's 25% reserve. The rest leave over the macros on M5 and M7, which
   the macros do not block (about 400 tracks a macro after the reserve). The
   derivative's placed channels hold 8 to 166 um2 of cells (1% to 27% of their
-  rows), against 43 to 159 um2 in the base's final layout. The mouths of
+  rows), against 43 to 159 um2 in the base's final layout of release 1.2. The mouths of
   channels 3 to 5, and the tracks over pairs 4 and 5 that the fill and
   eviction pins share, are the first thing to judge at global route, with a
   map of the edges over the router's adjusted capacity for every floorplan.
@@ -1225,7 +1229,7 @@ what its map shows.
 
 Clock tree. The register tree stays the base's. Its sinks lie within 228.7 um
 of the clock pin for 99% of them, against 225.5 um in the base, whose
-insertion at SS is 183.1 to 267.8 ps. The farthest are eviction and fill data
+insertion at SS was 183.1 to 267.8 ps in release 1.0. The farthest are eviction and fill data
 registers in the channels near the north edge, 276.8 um away against 229.5 um
 in the base, which adds about 25 ps at the top of the range. The macros get a
 buffer at their own clock pins instead of beside the nearest register leaf,
@@ -1412,7 +1416,8 @@ lines hit in way 0. The saving on a clock pin rests on the model drawing its
 full energy on every edge. A real macro draws less while it is deselected, so
 this part of the saving is an upper bound and an estimate.
 
-Power by group. The base's sign-off run on the workload at TT, by instance:
+Power by group. The base's sign-off run of release 1.4 on the workload at TT,
+by instance, from which the revision was planned:
 
 =========================================== ========== ============
 Group                                       Base       Expected
@@ -1450,7 +1455,8 @@ and hold is repaired at the base's 4 ps margin already.
 Place of the gates in the tree. In the base each macro clock pin hangs on its
 own buffer (BUFx12 for a data macro, one BUFx6f for both pins of a 32x46),
 placed beside the nearest register leaf and fed from that leaf's input net.
-On the base's final layout:
+On the base's final layout of release 1.4, from which the revision was
+planned:
 
 ============================================ ================ ================
 Base, final layout                           SS               FF
@@ -1482,25 +1488,29 @@ for gated pins is a setting that is off in the released levels.
 
 The first layout put the buffers beside the leaves, as the base does. Two
 data macros, whose nearest leaf stands 72 to 82 um from the pin, then had
-71.5 ps of slew at TT, as the base's own buffers have (70.6 ps), so each
-gated pin's buffer now stands at the pin. The gate then drives the wire from
+71.5 ps of slew at TT, as the base's own buffers had (70.6 ps in release
+1.4), so each gated pin's buffer now stands at the pin. The gate then drives the wire from
 the parent to the pin. An ICGx4 in SLVT does so, where an ICGx2 put the
-farthest pins 12 ps later at SS and cost the issue paths 21 ps. On the final
-layout the macro pins arrive within -10.0 to +20.8 ps of the register mean at
-SS with at most 19.1 ps of slew at TT, and the insertion is 195.5 to 278.7 ps.
-The worst gate enable keeps +126.5 ps of setup at SS and the worst macro
-input +16.9 ps of hold at FF.
+farthest pins 12 ps later at SS and cost the issue paths 21 ps. On the layout
+of commit d940106 the data macro pins arrive within -9.8 to +37.7 ps of the
+register mean at SS and the store-data pins within +4.7 to +28.6 ps, with at
+most 19.6 and 26.6 ps of slew at TT (``make lp-report-macro-clock``), and the
+insertion is 190.5 to 283.5 ps (``make views-clock REVISION=mou_lp``). The
+worst gate enable keeps +119.1 ps of setup at SS and the worst macro input
++24.1 ps of hold at FF (``make lp-report-groups``, the router's parasitics).
 The plan's reading found that the gates' clock pins load the tree's feed nets
-after the tree is built. On the revision's own tree the port registers lie
-within 18.7 ps of their mean at SS (the base's 31.6 ps), and the layout has
-1,298 hold buffers against the base's 1,509 (low-power revision's run record,
-Gates in the tree).
+after the tree is built. On the revision's own tree of commit d940106 the port
+registers lie within 27.5 ps of their mean at SS (the base's 24.8 ps), and the
+layout has 1,455 hold buffers against the base's 1,683 (views clock reports,
+and the hold repair's cells in the power split of the sign-off runs).
 
 Spare cells. The base's plan, kinds and limits. Placed after global
 placement, as in the base, the bank arbitration's islands missed their 30 um
 limit by up to 5.0 um for 13 rare kinds on the revision's placement, and the
 alias file's by up to 1.4 um for 6. The islands are placed after the routed
-repair instead, as the speed grade's are, and then meet every limit.
+repair instead, as the speed grade's are. On the layout of commit d940106 the
+bank arbitration's cells still lie up to 33.9 um from an island of every
+kind, over the 30 um limit (``make lp-report-spares``); that miss is open.
 
 The revision reports the macro clock arrival against the register mean, the
 clock-pin slew at SS, TT and FF and the insertion delay, and judges each gate
