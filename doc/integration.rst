@@ -114,8 +114,8 @@ and ``check/source_func.slacks`` of the base). Under that bound a model read
 trial on the release 1.1 layouts (run record of the hand-off views, section
 TT models and the resets); the trial was not repeated on the delivered
 layouts. If your top times the bound, time the reset pins flat with the
-netlist and SPEF, not through the model. ``scan_en`` and ``scan_mode`` are held at 0 in the functional mode
-and have no timed path. The remaining data and scan ports are in no group,
+netlist and SPEF, not through the model. ``scan_en`` and ``scan_mode`` are
+held at 0 in the functional mode and have no timed path. The remaining data and scan ports are in no group,
 and a trial on the release 1.0 layouts that grouped them agreed within
 0.7 ps.
 
