@@ -367,6 +367,7 @@ module mou_tb;
   endfunction
 
   // Outputs in the two cycles after the core reset ends
+  // The fill and eviction request handshakes stay closed in the first of them, and may open in the second.
   function automatic void check_release_outputs();
     if (is_stall !== 1'b1)
       error($sformatf("is_stall low in cycle %0d after the core reset ended", core_high_edges - 2));
@@ -374,6 +375,9 @@ module mou_tb;
       error("load response right after core reset");
     if (tr_trap !== 2'b00 || tr_conflict !== 1'b0 || ev_valid !== 1'b0)
       error("trap, conflict or eviction beat right after core reset");
+    if (core_high_edges == 3 && (fl_ready !== 1'b0 || ev_req_ready !== 1'b0))
+      error($sformatf("fill or eviction request handshake open in the first cycle after the core reset ended, fl_ready %b ev_req_ready %b",
+                      fl_ready, ev_req_ready));
   endfunction
 
   function automatic void check_load(int slot, expect_t e, logic valid, logic miss, logic [63:0] data);
