@@ -768,6 +768,14 @@ Wait bounds
   k64-mutants``, ``make base-mutants``). The checks were read by a second
   engineer, and the three gaps found (W1, W2, W4) are closed.
 
+Bench
+~~~~~
+
+* The bench holds ``fl_ready`` and ``ev_req_ready`` low in the first cycle
+  after each core reset ends, and fails on a fill or eviction port whose
+  running flag resets to 1; both such mutants are caught at both sizes, the
+  32 KB run made once in a working copy (``reset-release.rst``).
+
 Open items
 ----------
 
@@ -876,6 +884,9 @@ a705d77   passed                952 s       release 1.3, with the compact deriva
 2ba86cc   35 passed, 0 failed   1,018 s     empty ``HOME``, the mended RTL and the new
                                             directed cases, beside two or three sign-off
                                             runs; the four lanes took 758 s
+9e7c770   35 passed, 0 failed   850 s       empty ``HOME``, the check of the first cycle
+                                            after a core reset and two targeted mutants
+                                            added
 ========= ===================== =========== ==========================================
 
 Make targets
