@@ -887,6 +887,8 @@ a705d77   passed                952 s       release 1.3, with the compact deriva
 9e7c770   35 passed, 0 failed   850 s       empty ``HOME``, the check of the first cycle
                                             after a core reset and two targeted mutants
                                             added
+98ae86c   35 passed, 0 failed   966 s       empty ``HOME``, the same steps; run record,
+                                            pending rows and README of that check
 ========= ===================== =========== ==========================================
 
 Make targets

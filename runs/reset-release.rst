@@ -37,7 +37,9 @@ working copy (not kept: the list is locked)
 ``make k64-test-verilator``                 12 passed, 0 failed
 ``signoff run signoff/mou.toml --only       22 of 22 items passed, on the synthesized
 gatesim`` after ``make final``              netlist and the final netlist
-``.ci/run``, fresh clone, empty ``HOME``    35 passed, 0 failed, 850 s
+``.ci/run``, fresh clone, empty ``HOME``    35 passed, 0 failed, 850 s; on commit 98ae86c,
+                                            which adds this record, 35 passed, 0 failed,
+                                            966 s
 =========================================== ================================================
 
 Excerpts of the sign-off reports:
